@@ -7,7 +7,7 @@
 export SEGMENT_TOP            := dsp_segment
 export SEGMENT_JSON           ?= designs/segment.json
 export SEGMENT_DIR            ?= build/segment
-export SEGMENT_THREADS        ?= 6
+export SEGMENT_THREADS        ?= 8
 export SEGMENT_SLICES         ?= 28
 export SEGMENT_TILES          := $(shell expr $(SEGMENT_SLICES) / 2)
 export SEGMENT_TILE_TOP       := dsp_tile
@@ -129,6 +129,8 @@ export SEGMENT_RAIL_WIDTH_UM  := 0.018
 export SEGMENT_RAIL_VIA_CUTS  := 2
 export SEGMENT_M7_STRAP       := 0.544 0.256 10.8
 export SEGMENT_M67_CUT_PITCH  := 0.078
+# Rows next to a tile edge, four at 0.27 um, kept clear of via stacks
+export SEGMENT_PIN_LANE_UM    := 1.1
 
 # ----- Placement ------------------------------------------------------------
 
@@ -166,7 +168,8 @@ export SEGMENT_MAX_BUFFER_PCT := 50
 # ----- Routing --------------------------------------------------------------
 
 export SEGMENT_ROUTING_ADJUSTMENT := 0.25
-export SEGMENT_FILL_CELLS     := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Fillers of every flavour, since a filler takes its neighbours' implant
+export SEGMENT_FILL_CELLS     := $(foreach vt,$(SEGMENT_VT_FLAVOURS),FILLER_ASAP7_75t_$(SEGMENT_VT_TAG_$(vt)) FILLERxp5_ASAP7_75t_$(SEGMENT_VT_TAG_$(vt)))
 export SEGMENT_ROUTE_ITERATIONS := 10
 
 # ----- Stages ---------------------------------------------------------------
@@ -191,7 +194,7 @@ SEGMENT_FLOORPLAN_VARS := $(SEGMENT_KIT_VARS) SEGMENT_TILES SEGMENT_STRIP_INSTAN
                           SEGMENT_TAP_DISTANCE_UM SEGMENT_EDGE_PIN_LAYERS SEGMENT_END_PIN_LAYER \
                           SEGMENT_PIN_LENGTH_UM SEGMENT_PIN_SLOT_TRACKS SEGMENT_PORT_BUFFER_CELL
 SEGMENT_PDN_VARS       := $(SEGMENT_KIT_VARS) SEGMENT_RAIL_WIDTH_UM SEGMENT_RAIL_VIA_CUTS SEGMENT_M7_STRAP \
-                          SEGMENT_M67_CUT_PITCH
+                          SEGMENT_M67_CUT_PITCH SEGMENT_PIN_LANE_UM
 SEGMENT_PLACE_VARS     := $(SEGMENT_KIT_VARS) SEGMENT_SCAN_FLOP_TO SEGMENT_PLACE_DENSITY_MARGIN \
                           SEGMENT_CELL_PAD_SITES SEGMENT_SCAN_ENABLE_PORT \
                           SEGMENT_MIN_ROUTING_LAYER SEGMENT_MAX_ROUTING_LAYER
@@ -204,8 +207,8 @@ SEGMENT_CLOCK_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_SCAN_FLOP_TO SEGMENT_CL
 SEGMENT_CTS_VARS       := $(SEGMENT_CORNER_VARS) SEGMENT_SCAN_ENABLE_PORT SEGMENT_HOLD_MARGIN_PS \
                           SEGMENT_MAX_BUFFER_PCT
 SEGMENT_GRT_VARS       := $(SEGMENT_CTS_VARS) SEGMENT_ROUTING_ADJUSTMENT
-SEGMENT_ROUTE_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_FILL_CELLS SEGMENT_RCX_RULES \
-                          SEGMENT_ROUTE_ITERATIONS
+SEGMENT_ROUTE_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_ROUTE_ITERATIONS
+SEGMENT_FINAL_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_FILL_CELLS SEGMENT_RCX_RULES
 SEGMENT_GDS_VARS       := SEGMENT_TOP SEGMENT_TILE_TOP SEGMENT_TECH_LEF SEGMENT_SC_LEFS SEGMENT_TILE_LEF \
                           SEGMENT_CELL_GDS SEGMENT_TILE_GDS SEGMENT_KLAYOUT_TECH
 
@@ -223,7 +226,7 @@ segment_run = @mkdir -p $(SEGMENT_DIR)/logs && echo "segment: $(1)" && start=$$(
 
 .PHONY: segment-stamps segment-synth segment-scan segment-floorplan segment-pdn \
         segment-place segment-clock segment-cts segment-grt \
-        segment-route segment-gds segment segment-check segment-check-floorplan \
+        segment-route segment-final segment-gds segment segment-check segment-check-floorplan \
         segment-check-cases segment-check-clocks segment-signoff segment-early segment-ci segment-clean
 
 $(SEGMENT_DIR)/1_synth.stamp: segment-stamps
@@ -279,8 +282,14 @@ $(SEGMENT_DIR)/6_grt.odb: $(SEGMENT_DIR)/6_grt.stamp
 $(SEGMENT_DIR)/6_route.stamp: $(SEGMENT_DIR)/6_grt.odb segment-stamps
 	$(call segment_stamp,$< flow/segment/6_route.tcl $(SEGMENT_REPORT) $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_ROUTE_VARS))
 
-$(SEGMENT_DIR)/6_final.odb: $(SEGMENT_DIR)/6_route.stamp
+$(SEGMENT_DIR)/6_route.odb: $(SEGMENT_DIR)/6_route.stamp
 	$(call segment_run,6_route,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_route.tcl)
+
+$(SEGMENT_DIR)/6_final.stamp: $(SEGMENT_DIR)/6_route.odb segment-stamps
+	$(call segment_stamp,$< flow/segment/6_final.tcl $(SEGMENT_REPORT) $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_FINAL_VARS))
+
+$(SEGMENT_DIR)/6_final.odb: $(SEGMENT_DIR)/6_final.stamp
+	$(call segment_run,6_final,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_final.tcl)
 
 $(SEGMENT_DIR)/6_final.def $(SEGMENT_DIR)/6_final.spef: $(SEGMENT_DIR)/6_final.odb
 
@@ -301,7 +310,8 @@ segment-place: $(SEGMENT_DIR)/5_place.odb
 segment-clock: $(SEGMENT_DIR)/6_clock.odb
 segment-cts: $(SEGMENT_DIR)/6_cts.odb
 segment-grt: $(SEGMENT_DIR)/6_grt.odb
-segment-route: $(SEGMENT_DIR)/6_final.odb
+segment-route: $(SEGMENT_DIR)/6_route.odb
+segment-final: $(SEGMENT_DIR)/6_final.odb
 segment-gds: $(SEGMENT_DIR)/6_final.gds
 segment: segment-gds
 

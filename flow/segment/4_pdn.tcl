@@ -63,11 +63,61 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $::env(SEGMENT_M67_CUT_PI
 
 pdngen
 
+# ===== Pin lanes ============================================================
+
+# A via stack from the rails to a strap leaves M3 to M6 pads in the rows
+# next to a tile's north or south edge, on the M5 tracks on which the
+# cascade and bus links cross the channel straight from pin to pin. The
+# router could not detour in a channel of four rows (170 of 179 violations
+# in the first detailed route lay there), so each stack within a tile's x
+# span and within SEGMENT_PIN_LANE_UM of its edges is removed. Those rails
+# are then fed from the stacks under the port-buffer columns' straps.
+set lane [expr {round($::env(SEGMENT_PIN_LANE_UM) * $dbu)}]
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tile_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend lanes [list [$box xMin] [$box xMax] [expr {[$box yMax]}] [expr {[$box yMax] + $lane}]]
+  lappend lanes [list [$box xMin] [$box xMax] [expr {[$box yMin] - $lane}] [expr {[$box yMin]}]]
+}
+
+proc stack_layer {box} {
+  if {[$box isVia]} {
+    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+    return [[$via getBottomLayer] getName]
+  }
+  return [[$box getTechLayer] getName]
+}
+
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[stack_layer $box] ni {M2 M3 M4 M5 M6} || (![$box isVia] && [stack_layer $box] eq "M2")} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach area $lanes {
+        lassign $area x_min x_max y_min y_max
+        if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+
 # ===== Check ================================================================
 
 set report [open $out/reports/4_pdn.txt w]
 puts $report [format "%-28s %d pairs, %.3f um pitch, first at %.3f um" "M7 straps" \
   [expr {$pairs + 1}] $pitch [expr {[$core xMin] / double($dbu) + $offset}]]
+puts $report [format "%-28s %d" "stack shapes in pin lanes" $removed]
 close $report
 check_power_grid -net VDD
 check_power_grid -net VSS

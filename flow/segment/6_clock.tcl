@@ -129,7 +129,7 @@ proc spine_buffer {name position input {master ""}} {
     set master $::spine_master
   }
   set inst [odb::dbInst_create $::block $master $name]
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -228,7 +228,7 @@ proc add_delay {root name} {
     incr index
   }
   set inst [odb::dbInst_create $::block $master [format "%s_%02d" $name $index]]
-  set net [odb::dbNet_create $::block [format "%s_%02d" $name $index]]
+  set net [odb::dbNet_create $::block [format "%s_%02d_out" $name $index]]
   $net setSigType CLOCK
   foreach iterm [$root getITerms] {
     if {![$iterm isOutputSignal]} {

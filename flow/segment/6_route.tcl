@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# 6_route.tcl : detailed route, filler cells, final database and DEF
+# 6_route.tcl : detailed route and antenna check of the segment
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/report.tcl
@@ -17,51 +17,8 @@ set_routing_layers -signal $::env(SEGMENT_MIN_ROUTING_LAYER)-$::env(SEGMENT_MAX_
 detailed_route -output_drc $out/reports/6_route_drc.rpt -verbose 1 \
   -droute_end_iter $::env(SEGMENT_ROUTE_ITERATIONS)
 
-# The router's own report lists each remaining violation once
-set violations 0
-if {[file exists $out/reports/6_route_drc.rpt]} {
-  set channel [open $out/reports/6_route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
+# ASAP7's technology LEF has no antenna rules, so this finds nothing unless
+# the rules change
+check_antennas -report_file $out/reports/6_route_antennas.txt
 
-# ===== Filler cells =========================================================
-
-filler_placement $::env(SEGMENT_FILL_CELLS)
-check_placement -verbose
-global_connect
-
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-
-# The database and DEF are written before extraction, which drops the
-# router's patches
-save_design $out/6_final.odb
-write_def $out/6_final.def.tmp
-file rename -force $out/6_final.def.tmp $out/6_final.def
-
-# ===== Reports ==============================================================
-
-extract_parasitics -ext_model_file $::env(SEGMENT_RCX_RULES)
-write_spef $out/6_final.spef
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $out/6_final.spef
-}
-report_stage $out/reports/6_route.txt "Propagated clocks, extracted parasitics."
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/6_route_electrical.txt
-report_cells $out/reports/6_route_cells.txt
-
-set channel [open $out/reports/6_route_cells.txt a]
-puts $channel [format "%-28s %9d" "router violations" $violations]
-puts $channel [format "%-28s %9d" "unrouted nets" $unrouted]
-close $channel
-if {$violations > 0 || $unrouted > 0} {
-  puts "WARNING: $violations router violations, $unrouted unrouted nets"
-}
+save_design $out/6_route.odb
