@@ -18,6 +18,7 @@ include flow/tile.mk
 include flow/segment.mk
 include ci.mk
 include $(wildcard verify.mk)
+include signoff.mk
 
 T        := $(TILE_DIR)
 TILE_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TILE_JSON))

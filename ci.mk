@@ -8,7 +8,8 @@ CI_JOBS ?= 3
 PICTURE_TILE_DB    ?= $(TILE_DIR)/5_stitch.odb
 PICTURE_SEGMENT_DB ?= $(SEGMENT_DIR)/5_place.odb
 
-.PHONY: ci ci-model ci-function-tile ci-function-segment ci-segment-early
+.PHONY: ci ci-model ci-function-tile ci-function-segment ci-coverage-tile ci-coverage-segment \
+        ci-segment-early
 
 # ----- Reference model ------------------------------------------------------
 
@@ -23,6 +24,14 @@ ci-function-tile:
 ci-function-segment:
 	$(SIGNOFF) run signoff/segment.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/segment_function
 
+# ----- Coverage -------------------------------------------------------------
+
+ci-coverage-tile:
+	$(SIGNOFF) run signoff/tile.toml --only coverage -j $(CI_JOBS) --out $(CI_DIR)/tile_coverage
+
+ci-coverage-segment:
+	$(SIGNOFF) run signoff/segment.toml --only coverage -j $(CI_JOBS) --out $(CI_DIR)/segment_coverage
+
 # ----- Segment constraints on its synthesised netlist -----------------------
 
 ci-segment-early: $(SEGMENT_DIR)/1_synth.v
@@ -30,7 +39,8 @@ ci-segment-early: $(SEGMENT_DIR)/1_synth.v
 
 # ----- Everything -----------------------------------------------------------
 
-ci: ci-model ci-function-tile ci-function-segment tile-ci ci-segment-early
+ci: ci-model ci-function-tile ci-function-segment ci-coverage-tile ci-coverage-segment tile-ci \
+    ci-segment-early
 
 # ----- Layout pictures ------------------------------------------------------
 

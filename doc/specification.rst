@@ -888,3 +888,13 @@ every chain, a four-state simulation in which no output is unknown after
 reset, flat timing across the tile edges, utilization, skew and insertion
 delay, the SLVT share, the register slots, and the CI floorplan and scan
 check.
+
+14. RTL freeze
+==============
+
+The RTL is frozen at commit beb7726, the RTL from which the tile was signed
+off (run T8 in the table of implementation runs). Line and branch coverage of
+both testbenches is part of CI from that commit on. A later change to rtl/
+needs a reason from a report, a review or a failing test, and is listed in
+this section with its commit and reason. No change has been made since the
+freeze.

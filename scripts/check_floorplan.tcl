@@ -43,6 +43,9 @@ if {abs($::env(COLUMN_ASPECT) - 8.0) > 0.5} {
 lappend checked utilization
 set cell_area 0.0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
   set box [$inst getBBox]
   set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
 }
@@ -203,6 +206,8 @@ if {$pairs == 0} {
 
 lappend checked layers
 set top_level [[$tech findLayer M6] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
+set via_opcodes [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -227,9 +232,14 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        fail layers "wire of [$net getName] on [[$shape getTechLayer] getName]"
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in $via_opcodes} {
+        continue
+      }
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        fail layers "wire of [$net getName] on [$layer getName]"
         break
       }
     }
@@ -293,7 +303,8 @@ if {$scan_flops == 0} {
 # ===== Scan chains ==========================================================
 # Each chain runs from its scan_in pin through one port buffer, from QN to SI
 # of flop after flop, and through one port buffer to the scan_out pin of the
-# same index; together the chains hold every scan flop once
+# same index; together the chains hold every scan flop once. Buffers that
+# hold repair adds may stand on any link.
 
 lappend checked chains
 
@@ -302,10 +313,34 @@ proc only_driver {net} {
   return [expr {[llength $drivers] == 1 ? [lindex $drivers 0] : ""}]
 }
 
+# SI pins on a net and behind the buffers that hold repair puts on it, and
+# the nets reached through those buffers
+proc buffered_nets {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set out_net [[$inst findITerm Y] getNet]
+        if {$out_net ne "NULL" && $out_net ni $nets} {
+          lappend nets $out_net
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 proc scan_inputs {net} {
-  return [lmap iterm [$net getITerms] {
-    expr {[[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}
-  }]
+  set inputs {}
+  foreach reached [buffered_nets $net] {
+    foreach iterm [$reached getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend inputs $iterm
+      }
+    }
+  }
+  return $inputs
 }
 
 proc port_buffer_output {net} {
@@ -351,15 +386,11 @@ foreach bterm [$block getBTerms] {
   if {[llength [scan_inputs $net]] > 1} {
     fail chains "chain $bit forks after $length flops"
   }
-  # The last QN may also drive logic; one of its loads is the pin's buffer
+  # The last QN may also drive logic; buffers alone lead to the pin
   set reached 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      set out_net [[$inst findITerm Y] getNet]
-      if {[lsearch -exact [lmap port [$out_net getBTerms] {$port getName}] "scan_out\[$bit\]"] >= 0} {
-        set reached 1
-      }
+  foreach out_net [lrange [buffered_nets $net] 1 end] {
+    if {[lsearch -exact [lmap port [$out_net getBTerms] {$port getName}] "scan_out\[$bit\]"] >= 0} {
+      set reached 1
     }
   }
   if {!$reached} {

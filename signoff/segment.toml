@@ -12,10 +12,11 @@ odb   = "build/segment/6_final.odb"
 gds   = "build/segment/6_final.gds"
 
 [[macro]]
-name = "dsp_tile"
-lef  = "build/tile/views/dsp_tile.lef"
-gds  = "build/tile/6_final.gds"
-lib  = { slow = "build/tile/views/dsp_tile_SS.lib", typical = "build/tile/views/dsp_tile_TT.lib", fast = "build/tile/views/dsp_tile_FF.lib" }
+name   = "dsp_tile"
+lef    = "build/tile/views/dsp_tile.lef"
+gds    = "build/tile/6_final.gds"
+report = "build/signoff_tile/report.json"
+lib    = { slow = "build/tile/views/dsp_tile_SS.lib", typical = "build/tile/views/dsp_tile_TT.lib", fast = "build/tile/views/dsp_tile_FF.lib" }
 
 # ----- Port budgets the specification leaves to the project -----------------
 

@@ -1,0 +1,43 @@
+# ---------------------------------------------------------------------------
+# signoff.mk : full rebuild, sign-off runs and project checks
+# ---------------------------------------------------------------------------
+
+SIGNOFF_LOG_DIR ?= build/signoff_logs
+
+# Slot, chain, pin and layer checks of the routed tile
+.PHONY: tile-check-final
+tile-check-final: $(TILE_DIR)/6_final.odb
+	CHECK_DB=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# ----- Steps ----------------------------------------------------------------
+
+# A build step that fails stops the run. Sign-off and check steps run
+# whatever the verdict of the ones before, and the run fails at the end if
+# any of them failed.
+SIGNOFF_BUILD_STEPS := tile tile-signoff segment segment-views
+
+SIGNOFF_STEPS := segment-signoff \
+                 tile-check-final tile-check-clocks tile-check-cases tile-check-clock-cases \
+                 segment-check-final segment-check-clocks segment-check-cases segment-check-clock-cases \
+                 scan-shift scan-shift-cases reset-x reset-x-cases \
+                 flat-timing flat-timing-cases vt-share vt-share-cases
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@for step in $(SIGNOFF_BUILD_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if ! $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOG_DIR)/$$step.log 2>&1; then \
+	    tail -20 $(SIGNOFF_LOG_DIR)/$$step.log; echo "signoff: $$step failed, the run stops"; exit 1; fi; \
+	done
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOG_DIR)/$$step.log 2>&1; then \
+	    grep -E '^SIGNOFF ' $(SIGNOFF_LOG_DIR)/$$step.log || true; \
+	  else \
+	    tail -5 $(SIGNOFF_LOG_DIR)/$$step.log; failed="$$failed $$step"; fi; \
+	done; \
+	grep -h -E '^SIGNOFF ' $(SIGNOFF_LOG_DIR)/tile-signoff.log $(SIGNOFF_LOG_DIR)/segment-signoff.log; \
+	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: no step failed, verdicts above"
