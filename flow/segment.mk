@@ -361,3 +361,47 @@ segment-ci: segment-check segment-early
 segment-clean:
 	rm -rf $(SEGMENT_DIR)/*.stamp $(SEGMENT_DIR)/*.odb $(SEGMENT_DIR)/*.v $(SEGMENT_DIR)/*.def \
 	  $(SEGMENT_DIR)/*.spef $(SEGMENT_DIR)/*.gds $(SEGMENT_DIR)/logs $(SEGMENT_DIR)/reports
+
+# ----- Hand-off views -------------------------------------------------------
+
+export SEGMENT_VIEW_CORNERS   := SS FF
+export SEGMENT_VIEW_MODES     := func shift
+export SEGMENT_PHYSICAL_CELLS := $(SEGMENT_TAP_CELL) $(SEGMENT_FILL_CELLS)
+SEGMENT_VIEW_DIR              := $(SEGMENT_DIR)/views
+SEGMENT_VIEW_VARS             := $(SEGMENT_CORNER_VARS) SEGMENT_SDC
+SEGMENT_ABSTRACT_VARS         := $(SEGMENT_KIT_VARS) SEGMENT_PHYSICAL_CELLS
+SEGMENT_MODE_SDCS             := $(foreach mode,$(SEGMENT_VIEW_MODES),constraints/segment_$(mode).sdc)
+
+.PHONY: segment-views
+
+# Timing views one corner a session, constraints one mode a session
+SEGMENT_LIBS := $(foreach corner,$(SEGMENT_VIEW_CORNERS),$(SEGMENT_VIEW_DIR)/$(SEGMENT_TOP)_$(corner).lib)
+SEGMENT_SDCS := $(foreach mode,$(SEGMENT_VIEW_MODES),$(SEGMENT_VIEW_DIR)/$(SEGMENT_TOP)_$(mode).sdc)
+
+$(SEGMENT_DIR)/7_views.stamp: $(SEGMENT_DIR)/6_final.odb $(SEGMENT_DIR)/6_final.spef segment-stamps
+	$(call segment_stamp,$< $(SEGMENT_DIR)/6_final.spef flow/segment/7_views.tcl $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_VIEW_VARS))
+
+$(SEGMENT_VIEW_DIR)/$(SEGMENT_TOP)_%.lib: $(SEGMENT_DIR)/7_views.stamp
+	$(call segment_run,7_views_$*,env VIEW_CORNER=$* openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/7_views.tcl)
+
+$(SEGMENT_DIR)/7_sdc.stamp: $(SEGMENT_DIR)/6_final.odb $(SEGMENT_DIR)/6_final.spef segment-stamps
+	$(call segment_stamp,$< $(SEGMENT_DIR)/6_final.spef flow/segment/7_views.tcl $(SEGMENT_SETUP) $(SEGMENT_MODE_SDCS),$(SEGMENT_KIT_VARS))
+
+$(SEGMENT_VIEW_DIR)/$(SEGMENT_TOP)_%.sdc: $(SEGMENT_DIR)/7_sdc.stamp
+	$(call segment_run,7_sdc_$*,env VIEW_MODE=$* openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/7_views.tcl)
+
+# Abstract, netlist and pin order in a session of their own
+SEGMENT_ABSTRACT := $(SEGMENT_VIEW_DIR)/$(SEGMENT_TOP).lef $(SEGMENT_VIEW_DIR)/$(SEGMENT_TOP).v \
+                    $(SEGMENT_VIEW_DIR)/$(SEGMENT_TOP)_pins.txt
+
+$(SEGMENT_DIR)/7_abstract.stamp: $(SEGMENT_DIR)/6_final.odb segment-stamps
+	$(call segment_stamp,$< flow/segment/7_abstract.tcl $(SEGMENT_SETUP),$(SEGMENT_ABSTRACT_VARS))
+
+$(SEGMENT_ABSTRACT) &: $(SEGMENT_DIR)/7_abstract.stamp
+	$(call segment_run,7_abstract,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/7_abstract.tcl)
+
+# Parasitics as extracted for sign-off
+$(SEGMENT_VIEW_DIR)/$(SEGMENT_TOP).spef: $(SEGMENT_DIR)/6_final.spef
+	@mkdir -p $(@D) && cp $< $@.tmp && mv $@.tmp $@
+
+segment-views: $(SEGMENT_LIBS) $(SEGMENT_SDCS) $(SEGMENT_ABSTRACT) $(SEGMENT_VIEW_DIR)/$(SEGMENT_TOP).spef
