@@ -1,0 +1,59 @@
+# ---------------------------------------------------------------------------
+# checks.mk : project checks of the final databases
+# ---------------------------------------------------------------------------
+
+CHECKS_DIR          ?= build/checks
+
+# The specification's bound on the SLVT share of each level
+export SLVT_MAX_PCT := 35
+
+.PHONY: vt-share vt-share-cases segment-check-final segment-check-clock-cases
+
+# A bad input is a Tcl edit that $(1) applies to a copy of the database
+# $(2). The check $(4) then reads the copy through the variable $(3), and
+# must fail with a line that matches the edit's "expect:" comment.
+define check_cases
+	@mkdir -p $(CHECKS_DIR)/cases; missed=0; \
+	for case in $(5); do \
+	  name=$$(basename $$case .tcl); copy=$(CHECKS_DIR)/cases/$$name.odb; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if [ -z "$$expect" ]; then echo "$$name: no expect line"; missed=1; continue; fi; \
+	  CASE_DB=$(2) CASE_EDIT=$$case CASE_OUT=$$copy $(OPENROAD_RUN) $(1) > $(CHECKS_DIR)/cases/$$name.edit.log 2>&1 || \
+	    { echo "$$name: the edit did not apply, see $(CHECKS_DIR)/cases/$$name.edit.log"; missed=1; continue; }; \
+	  $(3)=$$copy $(4) > $(CHECKS_DIR)/cases/$$name.log 2>&1 && status=0 || status=$$?; \
+	  line=$$(grep -E '^FAIL: ' $(CHECKS_DIR)/cases/$$name.log | grep -E -m1 -- "$$expect"); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "$$name: fails as it should: $${line#FAIL: }"; \
+	  else echo "$$name: NOT caught (exit $$status), see $(CHECKS_DIR)/cases/$$name.log"; missed=1; fi; \
+	done; \
+	if [ -z "$(strip $(5))" ]; then echo "no bad inputs found"; missed=1; fi; \
+	exit $$missed
+endef
+
+# ----- SLVT share -----------------------------------------------------------
+
+# The routed segment's own cells, the routed tile's, and the whole with the
+# tile's cells once for every tile instance
+VT_SHARE_RUN        = $(OPENROAD_RUN) scripts/vt_share.tcl
+vt-share: $(SEGMENT_DIR)/6_final.odb $(TILE_DIR)/6_final.odb
+	CHECK_DB=$< CHECK_TILE_DB=$(TILE_DIR)/6_final.odb $(VT_SHARE_RUN)
+
+# The edits apply to a copy of the routed tile
+VT_SHARE_CASES ?= $(sort $(wildcard tests/cases/vt_share_*.tcl))
+vt-share-cases: $(SEGMENT_DIR)/6_final.odb $(TILE_DIR)/6_final.odb
+	$(call check_cases,scripts/apply_case.tcl,$(TILE_DIR)/6_final.odb,CHECK_TILE_DB,CHECK_DB=$< $(VT_SHARE_RUN),$(VT_SHARE_CASES))
+
+# ----- Segment floorplan ----------------------------------------------------
+
+# Utilization over all levels, aspect, channels and port buffer places of
+# the routed and filled segment
+segment-check-final: $(SEGMENT_DIR)/6_final.odb
+	CHECK_DB=$< $(OPENROAD_RUN) scripts/segment_floorplan.tcl
+
+# ----- Segment clocks -------------------------------------------------------
+
+# The edits apply to a copy of the routed segment, timed at SS with
+# estimated parasitics
+SEGMENT_CLOCKS_RUN  = CHECK_CORNER=SS $(OPENROAD_RUN) scripts/segment_clocks.tcl
+SEGMENT_CLOCK_CASES ?= $(sort $(wildcard tests/cases/segment_clocks_*.tcl))
+segment-check-clock-cases: $(SEGMENT_DIR)/6_final.odb
+	$(call check_cases,scripts/segment_apply_case.tcl,$<,CHECK_DB,$(SEGMENT_CLOCKS_RUN),$(SEGMENT_CLOCK_CASES))
