@@ -73,6 +73,25 @@ set tile_registers [lmap entry $tiles {
   lassign $entry name early late
   list $name [expr {$early + $insertion_min}] [expr {$late + $insertion_max}]
 }]
+
+# Sign-off holds only the segment's own registers on port paths near the
+# mean arrival from which the port budgets count. The tiles' registers are
+# held here to the same window, each tile by its clock pin's arrival plus
+# the view's insertion range.
+set period [get_property [get_clocks clk] period]
+set limit [expr {$::env(PORT_ARRIVAL_PCT) / 100.0 * $period}]
+set mean [mean_clock_arrival clk]
+set outside {}
+foreach entry $tile_registers {
+  lassign $entry name early late
+  foreach {edge value} [list early $early late $late] {
+    if {abs($value - $mean) > $limit} {
+      lappend outside [format "registers behind %s are clocked %+.1f ps, %s, from the mean" $name \
+        [expr {$value - $mean}] $edge]
+    }
+  }
+}
+
 set bridge [arrivals [lmap pin [dict get $flops clk] {
   expr {[string match u_strip.u_bridge.* [get_full_name $pin]] ? $pin : [continue]}
 }]]
@@ -94,4 +113,13 @@ foreach entry $tiles {
   lassign $entry name early late
   puts [format "  %-28s %7.1f %7.1f" $name $early $late]
 }
-puts "segment_clocks: $corner measured"
+puts ""
+puts [format "%-30s %.1f ps, %.1f ps allowed (%s%% of %.0f ps)" "mean arrival of clk" $mean $limit \
+  $::env(PORT_ARRIVAL_PCT) $period]
+foreach line $outside {
+  puts "FAIL: $line"
+}
+if {[llength $outside] > 0} {
+  exit 1
+}
+puts "segment_clocks: $corner clean"
