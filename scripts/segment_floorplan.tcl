@@ -119,12 +119,22 @@ foreach bterm [$block getBTerms] {
     west - east {
       lassign [dict get $columns $side] low high
       check {$x > $low && $x < $high} [format "%s buffer at x %.3f um lies outside the %s column" $name [um $x] $side]
+      # Hold repair may put buffers between the port buffer and the tile
+      # pin, so the pin is sought along the chain of buffers
       set output [expr {[$bterm getIoType] eq "OUTPUT"}]
       set tile_pin {}
-      foreach iterm [[[$buffer findITerm [expr {$output ? "A" : "Y"}]] getNet] getITerms] {
-        if {[[$iterm getInst] getMaster] eq $tile_master} {
-          set tile_pin $iterm
+      set link $buffer
+      while {$link ne ""} {
+        set next {}
+        foreach iterm [[[$link findITerm [expr {$output ? "A" : "Y"}]] getNet] getITerms] {
+          set inst [$iterm getInst]
+          if {[$inst getMaster] eq $tile_master} {
+            set tile_pin $iterm
+          } elseif {$inst ne $link && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend next $inst
+          }
         }
+        set link [expr {$tile_pin eq "" && [llength $next] == 1 ? [lindex $next 0] : ""}]
       }
       if {$tile_pin eq ""} {
         lappend faults "$name buffer meets no tile pin"
