@@ -47,6 +47,18 @@ modes     = ["shift"]
 input_ns  = [0.0, 3.997]
 output_ns = [0.0, 3.997]
 
+# ----- Structure ------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "the slave answers OKAY (00) or SLVERR (10) alone, so bit 0 of each response is always 0 (Interface Specification, section 5.2 Responses, strobes and reserved bits)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every access is to a whole word under its strobes, so address bits [1:0] are ignored (Interface Specification, section 4 Address map)"
+
 # ----- Modes ----------------------------------------------------------------
 
 [[mode]]
@@ -58,7 +70,17 @@ name = "shift"
 sdc  = ["constraints/segment_shift.sdc"]
 
 [[inserted]]
-hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*", "scan_cfg_in", "scan_cfg_out"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by the flow after synthesis"
+reason = "scan flops are swapped in and stitched by the flow after synthesis. Tile 0's scan_in pins, tied low in the RTL, take the ends of the strip's chains, and a tile reads them only while scan_en is 1 (its own equivalence check holds scan_en at 0 with scan_in free)"
+
+[inserted.hold]
+scan_en                       = 0
+"g_tile[0].u_tile/scan_in[0]" = 0
+"g_tile[0].u_tile/scan_in[1]" = 0
+"g_tile[0].u_tile/scan_in[2]" = 0
+"g_tile[0].u_tile/scan_in[3]" = 0
+"g_tile[0].u_tile/scan_in[4]" = 0
+"g_tile[0].u_tile/scan_in[5]" = 0
+"g_tile[0].u_tile/scan_in[6]" = 0
+"g_tile[0].u_tile/scan_in[7]" = 0

@@ -337,7 +337,9 @@ foreach name [lsort -dictionary $free_south] {
 buffer_ports -inputs -outputs -buffer_cell $::env(SEGMENT_PORT_BUFFER_CELL)
 
 # buffer_ports leaves clock inputs, inputs under case analysis and ports on
-# a shared tie net alone: those get a buffer between the port and the net
+# a shared tie net alone: those get a buffer between the port and the net.
+# The port keeps a net of its own name, since a netlist names a port's net
+# after the port, and an inner net of that name would be joined to it.
 proc port_buffer {bterm} {
   set iterms [[$bterm getNet] getITerms]
   if {[llength $iterms] == 1 &&
@@ -353,7 +355,8 @@ foreach bterm [$block getBTerms] {
   }
   set name [$bterm getName]
   set net [$bterm getNet]
-  set port_net [odb::dbNet_create $block port_net_$name]
+  $net rename buffered_$name
+  set port_net [odb::dbNet_create $block $name]
   $bterm connect $port_net
   set inst [odb::dbInst_create $block $buffer_master port_buffer_$name]
   if {[$bterm getIoType] eq "INPUT"} {

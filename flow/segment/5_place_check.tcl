@@ -86,6 +86,24 @@ foreach net {VDD VSS} {
   }
 }
 
+# ===== Port nets ============================================================
+# A netlist names a port's net after the port, so an inner net of that name
+# would be joined to the port
+
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    incr port_nets
+    if {$port_nets <= 5} {
+      lappend faults "net [$net getName] is not the net of port [$bterm getName]"
+    }
+  }
+}
+if {$port_nets > 5} {
+  lappend faults "[expr {$port_nets - 5}] more nets take a port's name"
+}
+
 # ===== Report ===============================================================
 
 set channel [open $out/reports/5_place_check.txt w]

@@ -21,6 +21,15 @@ report_stage $out/reports/6_cts_before_repair.txt "Propagated clocks, placement 
 
 # ===== Repair ===============================================================
 
+# Each port's net, from the pin to its own buffer, is left alone by every
+# repair from here on, so that a hold buffer goes behind the port buffer
+# and not between it and the pin (151 south ports had one there in run S4)
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    [$bterm getNet] setDoNotTouch true
+  }
+}
+
 # scan_en is held in this mode, so its case is lifted while its fanout to
 # the strip and the tiles is repaired
 set scan_enable [get_ports $::env(SEGMENT_SCAN_ENABLE_PORT)]
