@@ -20,6 +20,7 @@ include ci.mk
 include $(wildcard verify.mk)
 include signoff.mk
 include flow/checks.mk
+include flow/flat.mk
 
 T        := $(TILE_DIR)
 TILE_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TILE_JSON))
