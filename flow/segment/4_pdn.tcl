@@ -44,7 +44,9 @@ set offset [expr {$west_middle - [$core xMin] / double($dbu) - $pair_width / 2}]
 # M2 as in the kit's own grid, rise to the M7 straps. A stack from M1 leaves
 # its V1 cuts without an M2 end cap, which signal vias beside them break
 # (V1.S.3). Narrow via stacks keep most M3 to M6 tracks under the straps
-# free for the port wires.
+# free for the port wires. Their cuts stand at the pitch that the tiles'
+# M6 to M7 vias use: at the default pitch the V6 cuts of each stack were
+# 34 nm apart, against the 45 nm of V6.S.1-2-3 (3,270 markers in run S4).
 set rail $::env(SEGMENT_RAIL_WIDTH_UM)
 define_pdn_grid -name segment -voltage_domains CORE -pins M7
 add_pdn_stripe -grid segment -layer M1 -width $rail -followpins
@@ -52,7 +54,8 @@ add_pdn_stripe -grid segment -layer M2 -width $rail -followpins
 add_pdn_stripe -grid segment -layer M7 -width $width -spacing $spacing -pitch $pitch \
   -offset $offset -extend_to_boundary
 add_pdn_connect -grid segment -layers {M1 M2}
-add_pdn_connect -grid segment -layers {M2 M7} -max_columns $::env(SEGMENT_RAIL_VIA_CUTS)
+add_pdn_connect -grid segment -layers {M2 M7} -max_columns $::env(SEGMENT_RAIL_VIA_CUTS) \
+  -cut_pitch $::env(SEGMENT_M67_CUT_PITCH)
 
 # ===== Tiles ================================================================
 

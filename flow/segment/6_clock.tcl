@@ -108,19 +108,22 @@ clock_tree_synthesis -buf_list $::env(SEGMENT_CLOCK_BUFFERS) -root_buf $::env(SE
 
 set spine_master [$db findMaster $::env(SEGMENT_SPINE_BUFFER)]
 set core [$block getCoreArea]
-set column_x [expr {([[[lindex $tiles 0] getBBox] xMax] + [$core xMax]) / 2}]
 set first_y [expr {([[lindex [[$block findRegion strip] getBoundaries] 0] yMax] + \
   [[[lindex $tiles 0] getBBox] yMin]) / 2}]
 set pitch [expr {[[[lindex $tiles 1] getBBox] yMin] - [[[lindex $tiles 0] getBBox] yMin]}]
 
-# Places a cell in the column, a position in tile pitches north of the
-# channel below tile 0
+# Places a cell at the core's east edge, a position in tile pitches north
+# of the channel below tile 0. The column's M7 strap pair takes the tracks
+# over its middle, so the trunk runs on the free tracks east of the pair,
+# over the cells' outputs. With the cells in the middle (run S4) the south
+# half of the trunk was routed on M5, and tiles 0 to 7 were clocked about
+# 30 ps after tiles 8 to 13.
 proc place_in_column {inst position} {
   set y [expr {round($::first_y + $position * $::pitch)}]
   set row_height [[[$inst getMaster] getSite] getHeight]
   set y [expr {[$::core yMin] + (($y - [$::core yMin]) / $row_height) * $row_height}]
   set width [[$inst getMaster] getWidth]
-  $inst setLocation [expr {$::column_x - $width / 2}] $y
+  $inst setLocation [expr {[$::core xMax] - $width}] $y
   $inst setPlacementStatus PLACED
 }
 

@@ -13,8 +13,9 @@ set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $::env(SEGMENT_MIN_ROUTING_LAYER)-$::env(SEGMENT_MAX_ROUTING_LAYER) \
   -clock $::env(SEGMENT_MIN_CLOCK_LAYER)-$::env(SEGMENT_MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(SEGMENT_MIN_ROUTING_LAYER)-$::env(SEGMENT_MAX_ROUTING_LAYER) \
+set_global_routing_layer_adjustment $::env(SEGMENT_MIN_ROUTING_LAYER)-$::env(SEGMENT_TRUNK_LAYER_BELOW) \
   $::env(SEGMENT_ROUTING_ADJUSTMENT)
+set_global_routing_layer_adjustment $::env(SEGMENT_CLOCK_WIRE_LAYER) 0
 
 # The global router leaves the tiles' keep-out out of its capacity (it ran
 # the clock spine on M5 across the tiles), so those layers get none there
@@ -27,6 +28,23 @@ foreach obstruction [$block getObstructions] {
           [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] \
     -layer [[$box getTechLayer] getName] -adjustment 1.0
 }
+
+# The clock trunk keeps to M7 over its whole length: the east column gets
+# no M5, and M7, which holds only the straps and the trunk, keeps its whole
+# capacity. In run S4 the router took M5 for the trunk's south half, which
+# it shares with the feed, and tiles 0 to 7 were clocked about 30 ps after
+# tiles 8 to 13.
+set core [$block getCoreArea]
+set tile_right [$core xMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SEGMENT_TILE_TOP)} {
+    set tile_right [expr {max($tile_right, [[$inst getBBox] xMax])}]
+  }
+}
+set_global_routing_region_adjustment \
+  [list [expr {double($tile_right) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
+        [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]] \
+  -layer $::env(SEGMENT_TRUNK_BLOCKED_LAYER) -adjustment 1.0
 
 # Overflow stops the stage
 global_route -congestion_report_file $out/reports/6_grt_congestion.rpt -verbose
