@@ -5,8 +5,8 @@
 CI_DIR  ?= build/ci
 CI_JOBS ?= 3
 
-PICTURE_TILE_DB    ?= $(TILE_DIR)/5_stitch.odb
-PICTURE_SEGMENT_DB ?= $(SEGMENT_DIR)/5_place.odb
+PICTURE_TILE_DB    ?= $(TILE_DIR)/6_final.odb
+PICTURE_SEGMENT_DB ?= $(SEGMENT_DIR)/6_final.odb
 
 .PHONY: ci ci-model ci-function-tile ci-function-segment ci-coverage-tile ci-coverage-segment \
         ci-segment-early

@@ -348,10 +348,11 @@ segment-check-cases: $(SEGMENT_DIR)/5_place.odb
 
 # Insertion delay and skew of the routed segment, one corner a session
 segment-check-clocks: $(SEGMENT_DIR)/6_final.odb $(SEGMENT_DIR)/6_final.spef
-	@for corner in SS FF; do \
+	@status=0; for corner in SS FF; do \
 	  CHECK_DB=$< CHECK_SPEF=$(SEGMENT_DIR)/6_final.spef CHECK_CORNER=$$corner \
-	    openroad -exit -no_init -threads $(SEGMENT_THREADS) scripts/segment_clocks.tcl | grep -v -E '^\[(INFO|WARNING)'; \
-	done
+	    openroad -exit -no_init -threads $(SEGMENT_THREADS) scripts/segment_clocks.tcl \
+	    | grep -v -E '^\[(INFO|WARNING)' || status=1; \
+	done; exit $$status
 
 # The whole sign-off of the routed segment, on the tile's views
 segment-signoff: $(SEGMENT_DIR)/6_final.odb $(SEGMENT_DIR)/6_final.gds

@@ -18,7 +18,7 @@ GROUPS = [
     ("attributes",      r"^u_attributes",                                         "#fdae6b"),
     ("debug chain",     r"^u_debug",                                              "#bcbddc"),
     ("strip",           r"^u_strip",                                              "#fd8d3c"),
-    ("clock tree",      r"^(clkbuf|clkload|cts|clk)",                             "#000000"),
+    ("clock tree",      r"^(clkbuf|clkload|cts|clk|clock_)",                      "#000000"),
     ("other",           r".",                                                     "#bdbdbd"),
 ]
 
