@@ -275,38 +275,52 @@ if {$mode eq "bypass"} {
   create_clock -name cfg_clk -period [expr {2 * $bypass_period}] [get_ports cfg_clk]
 }
 
-# Shift mode: scan_en is left free, as in the tile's shift mode. Held at 1
-# it would give every clock gate a constant test enable, through which
-# OpenSTA passes no clock edge, and every gated register would go untimed.
-# Free, it is timed as a port with half a cycle, and both the SI and the D
-# paths are checked.
+# Shift mode: scan_en is held at 1 on the scan flops' SE pins rather than
+# at the port. Held at the port it would also give every clock gate a
+# constant test enable, through which OpenSTA passes no clock edge, and every
+# gated register would go untimed. The gates' test enables are timed instead
+# from the port, with half a cycle as the segment gives its other test ports.
 if {$mode eq "shift"} {
   if {![info exists ::core_outside] || ![info exists ::core_half]} {
     fail "$segment_sdc sets no core_outside or core_half for the scan_en delay"
     finish {}
   }
+  set scan_enables {}
+  foreach pin [all_registers -edge_triggered -data_pins] {
+    if {[get_property $pin lib_pin_name] eq "SE"} {
+      lappend scan_enables $pin
+    }
+  }
+  if {[llength $scan_enables] == 0} {
+    fail "no scan flop SE pin found"
+    finish {}
+  }
   unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enables
+  puts "flat_timing: scan_en held at 1 on [llength $scan_enables] scan flop SE pins"
   set_input_delay {*}$::core_outside -max $::core_half [get_ports scan_en]
   set_input_delay {*}$::core_outside -min 0 [get_ports scan_en]
 }
 
 # Depth attributes held on every tile's own registers. Each line must find
 # its pins in every tile, and as many in each.
-set case_lines 0
+set case_pins 0
 foreach {value pattern} [dict get $tile_constraints cases] {
-  incr case_lines
   set counts {}
   foreach tile $tiles {
     set pins [get_pins -quiet $tile/$pattern]
     lappend counts [llength $pins]
     if {[llength $pins] > 0} {
       set_case_analysis $value $pins
+      incr case_pins [llength $pins]
     }
   }
   if {[lsearch -exact $counts 0] >= 0 || [llength [lsort -unique $counts]] != 1} {
     fail "case analysis $value on $pattern finds {$counts} pins in the tiles"
   }
 }
+puts "flat_timing: [expr {[llength [dict get $tile_constraints cases]] / 2}] case analysis lines of $tile_sdc\
+on $case_pins pins"
 
 set_propagated_clock [all_clocks]
 
@@ -332,6 +346,7 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated_count] ||
   fail "report_parasitic_annotation gave no counts"
   finish {}
 }
+
 proc load_count {pin} {
   set count 0
   set iterator [$pin connected_pin_iterator]
@@ -404,7 +419,7 @@ proc path_summary {path} {
 set figures [list period_ps [format %.0f [get_property [get_clocks clk] period]]]
 set report [open $out/timing.txt w]
 puts $report "Flat timing of $::env(FLAT_TOP), mode $mode, corner $corner\n"
-puts $report [format "%-6s %10s %12s %9s %9s" check "worst ps" "total ps" failing endpoints]
+puts $report [format "%-6s %10s %12s %9s" check "worst ps" "total ps" failing]
 foreach {check delay} {setup max hold min} {
   set worst [ps [sta::worst_slack_cmd $delay]]
   if {abs($worst) > 1e6} {
@@ -413,46 +428,56 @@ foreach {check delay} {setup max hold min} {
   }
   set total [ps [sta::total_negative_slack_cmd $delay]]
   set failing [sta::endpoint_violation_count $delay]
-  puts $report [format "%-6s %10s %12s %9d %9d" $check $worst $total $failing [sta::endpoint_count]]
+  puts $report [format "%-6s %10s %12s %9d" $check $worst $total $failing]
   lappend figures ${check}_wns_ps $worst ${check}_tns_ps $total ${check}_failing $failing
   if {$worst < 0} {
     fail "$check slack $worst ps at $corner in $mode, $failing endpoints failing"
   }
 }
-lappend figures endpoints [sta::endpoint_count]
 
 # Port paths count from the reference that the segment's constraints take
 # for the mean clock arrival, here over every register of every level
 if {[info exists ::core_outside] && [set index [lsearch -exact $::core_outside -reference_pin]] >= 0} {
   set reference [lindex $::core_outside [expr {$index + 1}]]
-  puts $report [format "\nPort budgets of clk count from %s (clock arrival %s ps late, %s ps early)" \
+  puts $report [format "\nPort budgets of clk count from %s (clock arrival %.1f ps late, %.1f ps early)" \
     [get_full_name $reference] [get_property $reference arrival_max_rise] [get_property $reference arrival_min_rise]]
 }
 
-puts $report "\nWorst slack by path class\n"
-puts $report [format "%-24s %10s %10s" class "setup ps" "hold ps"]
-foreach {name arguments} [list \
-  "register to register"  [list -from [all_registers -clock_pins] -to [all_registers -data_pins]] \
-  "from input ports"      [list -from [all_inputs -no_clocks]] \
-  "to output ports"       [list -to [all_outputs]] \
-] {
-  set line [format "%-24s" $name]
-  foreach delay {max min} {
-    set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1 {*}$arguments] 0]
-    append line [format " %10s" [expr {$path eq "" ? "no path" : [format %.1f [get_property $path slack]]}]]
-  }
-  puts $report $line
-}
-
+# Worst endpoints, and the worst endpoint whose worst path is of each kind,
+# among the 2,000 worst endpoints of each path group
+set class_worst [dict create]
 foreach {check delay} {setup max hold min} {
+  set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 2000 -endpoint_path_count 1]
   puts $report "\nWorst $check endpoints\n"
   puts $report [format "%9s  %-60s %s" "slack ps" startpoint endpoint]
-  set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 20 -endpoint_path_count 1]
   foreach path [lrange $paths 0 19] {
     puts $report [path_summary $path]
   }
+  foreach path $paths {
+    if {[[get_property $path startpoint] is_top_level_port]} {
+      set class "from input ports"
+    } elseif {[[get_property $path endpoint] is_top_level_port]} {
+      set class "to output ports"
+    } else {
+      set class "register to register"
+    }
+    if {![dict exists $class_worst $class $check]} {
+      dict set class_worst $class $check [format %.1f [get_property $path slack]]
+    }
+  }
   report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $out/$check.rpt
+}
+
+puts $report "\nWorst endpoint by the kind of its worst path (- beyond the 2,000 worst of each group)\n"
+puts $report [format "%-24s %10s %10s" "worst path" "setup ps" "hold ps"]
+foreach class {"register to register" "from input ports" "to output ports"} {
+  set line [format "%-24s" $class]
+  foreach check {setup hold} {
+    append line [format " %10s" [expr {[dict exists $class_worst $class $check] ?
+      [dict get $class_worst $class $check] : "-"}]]
+  }
+  puts $report $line
 }
 
 step slack
