@@ -62,7 +62,7 @@ $(FLAT_SEGMENT_NETLIST) $(FLAT_PORT_NETS) &: $(FLAT_SEGMENT_DB) scripts/flat_net
 # Every session runs even when another fails, and the summary line of each
 # is printed at the end
 flat-timing:
-	@$(MAKE) --no-print-directory -k $(FLAT_SESSIONS); status=$$?; \
+	@$(MAKE) --no-print-directory -k $(FLAT_SESSIONS) && status=0 || status=$$?; \
 	echo "flat timing, reports in $(FLAT_DIR):"; \
 	for session in $(FLAT_SESSIONS); do \
 	  summary=$(FLAT_DIR)/$${session#flat-timing-}/summary.txt; \
