@@ -16,7 +16,6 @@ FLAT_TILE_SPEF       ?= $(TILE_DIR)/6_final.spef
 FLAT_SEGMENT_DB      ?= $(SEGMENT_DIR)/6_final.odb
 FLAT_SEGMENT_SPEF    ?= $(SEGMENT_DIR)/6_final.spef
 FLAT_SEGMENT_NETLIST := $(FLAT_DIR)/$(SEGMENT_TOP).v
-FLAT_PORT_NETS       := $(FLAT_DIR)/$(SEGMENT_TOP)_ports.txt
 
 # The kit's Liberty of a corner: the segment's list and any file the tile
 # adds to it
@@ -31,13 +30,13 @@ FLAT_TILE_SDC_func      := constraints/tile_func.sdc
 FLAT_TILE_SDC_shift     := constraints/tile_shift.sdc
 FLAT_TILE_SDC_bypass    := constraints/tile_bypass.sdc
 
-FLAT_INPUTS          := $(FLAT_SEGMENT_NETLIST) $(FLAT_PORT_NETS) $(FLAT_SEGMENT_SPEF) \
+FLAT_INPUTS          := $(FLAT_SEGMENT_NETLIST) $(FLAT_SEGMENT_SPEF) \
                         $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) scripts/flat_timing.tcl
 
 # One session of the script: mode, corner, report folder, and assignments
 # that replace any before them
 flat_session = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_LIBS="$(call flat_libs,$(2))" \
-  FLAT_TOP=$(SEGMENT_TOP) FLAT_SEGMENT_NETLIST=$(FLAT_SEGMENT_NETLIST) FLAT_PORT_NETS=$(FLAT_PORT_NETS) \
+  FLAT_TOP=$(SEGMENT_TOP) FLAT_SEGMENT_NETLIST=$(FLAT_SEGMENT_NETLIST) \
   FLAT_SEGMENT_SPEF=$(FLAT_SEGMENT_SPEF) FLAT_SEGMENT_SDC=$(FLAT_SEGMENT_SDC_$(1)) \
   FLAT_TILE_TOP=$(TILE_TOP) FLAT_TILES=$(SEGMENT_TILES) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
   FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_TILE_SDC=$(FLAT_TILE_SDC_$(1)) \
@@ -52,16 +51,17 @@ FLAT_CASE_RUNS       := $(patsubst tests/cases/%.sh,flat-case-%,$(FLAT_CASES))
 
 # ----- Netlist --------------------------------------------------------------
 
-$(FLAT_SEGMENT_NETLIST) $(FLAT_PORT_NETS) &: $(FLAT_SEGMENT_DB) scripts/flat_netlist.tcl
-	@mkdir -p $(FLAT_DIR)
-	FLAT_DB=$< FLAT_NETLIST=$(FLAT_SEGMENT_NETLIST) FLAT_PORT_NETS=$(FLAT_PORT_NETS) \
-	  FLAT_PHYSICAL_CELLS="$(SEGMENT_PHYSICAL_CELLS)" $(OPENROAD_RUN) scripts/flat_netlist.tcl > $(FLAT_DIR)/netlist.log 2>&1
+$(FLAT_SEGMENT_NETLIST): $(FLAT_SEGMENT_DB) scripts/flat_netlist.tcl
+	@mkdir -p $(@D)
+	FLAT_DB=$< FLAT_NETLIST=$@ FLAT_PHYSICAL_CELLS="$(SEGMENT_PHYSICAL_CELLS)" \
+	  $(OPENROAD_RUN) scripts/flat_netlist.tcl > $(FLAT_DIR)/netlist.log 2>&1
 
 # ----- Sessions -------------------------------------------------------------
 
 # Every session runs even when another fails, and the summary line of each
-# is printed at the end
-flat-timing:
+# is printed at the end. The inputs are made here, once, before the sessions.
+flat-timing: $(FLAT_INPUTS)
+	@rm -f $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session:flat-timing-%=%)/summary.txt)
 	@$(MAKE) --no-print-directory -k $(FLAT_SESSIONS) && status=0 || status=$$?; \
 	echo "flat timing, reports in $(FLAT_DIR):"; \
 	for session in $(FLAT_SESSIONS); do \
@@ -85,7 +85,7 @@ $(FLAT_SESSIONS): flat-timing-%: $(FLAT_INPUTS)
 # functional mode into its own folder and prints the assignment that hands
 # it to the script, which must then fail at SS with the line that the case's
 # expect comment gives
-flat-timing-cases:
+flat-timing-cases: $(FLAT_INPUTS)
 	@[[ -n "$(FLAT_CASE_RUNS)" ]] || { echo "no flat timing case under tests/cases"; exit 1; }
 	@$(MAKE) --no-print-directory -k $(FLAT_CASE_RUNS)
 
@@ -93,8 +93,9 @@ $(FLAT_CASE_RUNS): flat-case-%: tests/cases/%.sh $(FLAT_INPUTS)
 	@rm -rf $(FLAT_DIR)/cases/$* && mkdir -p $(FLAT_DIR)/cases/$*
 	@expect=$$(sed -n -E 's@^# expect: @@p' $<); \
 	if [[ -z $$expect ]]; then echo "$*: no expect line"; exit 1; fi; \
-	assignments=$$(CASE_DIR=$(FLAT_DIR)/cases/$* TILE_SPEF=$(FLAT_TILE_SPEF) SEGMENT_SPEF=$(FLAT_SEGMENT_SPEF) \
-	  SEGMENT_SDC=$(FLAT_SEGMENT_SDC_func) TILE_SDC=$(FLAT_TILE_SDC_func) bash $<) || \
+	assignments=$$(CASE_DIR=$(FLAT_DIR)/cases/$* SEGMENT_NETLIST=$(FLAT_SEGMENT_NETLIST) \
+	  SEGMENT_SPEF=$(FLAT_SEGMENT_SPEF) SEGMENT_SDC=$(FLAT_SEGMENT_SDC_func) TILE_SPEF=$(FLAT_TILE_SPEF) \
+	  TILE_SDC=$(FLAT_TILE_SDC_func) bash $<) || \
 	  { echo "$*: the case did not apply"; exit 1; }; \
 	$(call flat_session,func,SS,$(FLAT_DIR)/cases/$*,$$assignments) \
 	  > $(FLAT_DIR)/cases/$*/flat_timing.log 2>&1 && status=0 || status=$$?; \

@@ -89,30 +89,8 @@ if {[catch {link_design $::env(FLAT_TOP)} message]} {
   finish {}
 }
 
-# Input ports that the database puts on a net of another name: the netlist
-# joins each to the net that bears its name, behind its port buffer, so the
-# port is moved back onto its own net as in the database
-set port_nets $::env(FLAT_PORT_NETS)
-if {![file exists $port_nets]} {
-  fail "port net list $port_nets is missing"
-  finish {}
-}
-set channel [open $port_nets]
-foreach line [split [string trim [read $channel]] \n] {
-  if {[llength $line] == 0} {
-    continue
-  }
-  lassign $line port net
-  if {[llength $line] != 2 || [llength [get_ports -quiet $port]] != 1 || [llength [get_nets -quiet $net]] != 1} {
-    fail "$port_nets: cannot move port [lindex $line 0] onto [lindex $line 1]"
-    continue
-  }
-  disconnect_pin $port [get_ports $port]
-  connect_pin $net [get_ports $port]
-}
-close $channel
-
-# No input port may share its net with a driver inside
+# No input port may share its net with a driver inside, as when a netlist
+# names a port's net after an inner one
 foreach port [all_inputs] {
   set iterator [[sta::get_port_pin $port] connected_pin_iterator]
   while {[$iterator has_next]} {
