@@ -1,8 +1,6 @@
 # ---------------------------------------------------------------------------
 # flat_timing.tcl : flat timing of the segment through every tile
 # ---------------------------------------------------------------------------
-# Runs in sta, one mode and one corner a session. Every failure prints a line
-# that starts with FAIL: and makes the exit status 1.
 
 set start  [clock seconds]
 set mode   $::env(FLAT_MODE)
@@ -486,10 +484,6 @@ proc receiver {pin} {
   return segment
 }
 
-proc slack_text {slack} {
-  return [expr {$slack eq "" ? "no path" : [format %.1f $slack]}]
-}
-
 set crossing_report [open $out/crossings.txt w]
 puts $crossing_report "Tile crossings of $::env(FLAT_TOP), mode $mode, corner $corner"
 
@@ -515,6 +509,7 @@ foreach tile $tiles {
   puts $crossing_report [format "%-18s %10.1f %10.1f" $tile [tcl::mathfunc::max {*}$late] \
     [tcl::mathfunc::min {*}$early]]
 }
+
 foreach {check delay} {setup max hold min} {
   set worst_crossing {}
   set by_receiver [dict create]
