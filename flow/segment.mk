@@ -176,6 +176,12 @@ export SEGMENT_TRUNK_BLOCKED_LAYER := M5
 export SEGMENT_FILL_CELLS     := $(foreach vt,$(SEGMENT_VT_FLAVOURS),FILLER_ASAP7_75t_$(SEGMENT_VT_TAG_$(vt)) FILLERxp5_ASAP7_75t_$(SEGMENT_VT_TAG_$(vt)))
 export SEGMENT_ROUTE_ITERATIONS := 10
 
+# ----- ECO ------------------------------------------------------------------
+
+# Hold repair of the routed segment on extracted parasitics
+export SEGMENT_ECO_HOLD_MARGIN_PS := 5
+export SEGMENT_ECO_MAX_BUFFER_PCT := 5
+
 # ----- Stages ---------------------------------------------------------------
 
 SEGMENT_RTL   := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SEGMENT_JSON))
@@ -213,6 +219,9 @@ SEGMENT_CTS_VARS       := $(SEGMENT_CORNER_VARS) SEGMENT_SCAN_ENABLE_PORT SEGMEN
 SEGMENT_GRT_VARS       := $(SEGMENT_CTS_VARS) SEGMENT_ROUTING_ADJUSTMENT SEGMENT_TRUNK_LAYER_BELOW \
                           SEGMENT_TRUNK_BLOCKED_LAYER
 SEGMENT_ROUTE_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_ROUTE_ITERATIONS
+SEGMENT_ECO_VARS       := $(SEGMENT_CORNER_VARS) SEGMENT_RCX_RULES SEGMENT_ECO_HOLD_MARGIN_PS \
+                          SEGMENT_ECO_MAX_BUFFER_PCT SEGMENT_ROUTE_ITERATIONS SEGMENT_ROUTING_ADJUSTMENT \
+                          SEGMENT_TRUNK_LAYER_BELOW SEGMENT_TRUNK_BLOCKED_LAYER
 SEGMENT_FINAL_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_FILL_CELLS SEGMENT_RCX_RULES
 SEGMENT_GDS_VARS       := SEGMENT_TOP SEGMENT_TILE_TOP SEGMENT_TECH_LEF SEGMENT_SC_LEFS SEGMENT_TILE_LEF \
                           SEGMENT_CELL_GDS SEGMENT_TILE_GDS SEGMENT_KLAYOUT_TECH
@@ -231,7 +240,7 @@ segment_run = @mkdir -p $(SEGMENT_DIR)/logs && echo "segment: $(1)" && start=$$(
 
 .PHONY: segment-stamps segment-synth segment-scan segment-floorplan segment-pdn \
         segment-place segment-clock segment-cts segment-grt \
-        segment-route segment-final segment-gds segment segment-check segment-check-floorplan \
+        segment-route segment-eco segment-final segment-gds segment segment-check segment-check-floorplan \
         segment-check-cases segment-check-clocks segment-signoff segment-early segment-ci segment-clean
 
 $(SEGMENT_DIR)/1_synth.stamp: segment-stamps
@@ -290,7 +299,13 @@ $(SEGMENT_DIR)/6_route.stamp: $(SEGMENT_DIR)/6_grt.odb segment-stamps
 $(SEGMENT_DIR)/6_route.odb: $(SEGMENT_DIR)/6_route.stamp
 	$(call segment_run,6_route,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_route.tcl)
 
-$(SEGMENT_DIR)/6_final.stamp: $(SEGMENT_DIR)/6_route.odb segment-stamps
+$(SEGMENT_DIR)/6_eco.stamp: $(SEGMENT_DIR)/6_route.odb segment-stamps
+	$(call segment_stamp,$< flow/segment/6_eco.tcl $(SEGMENT_REPORT) $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_ECO_VARS))
+
+$(SEGMENT_DIR)/6_eco.odb: $(SEGMENT_DIR)/6_eco.stamp
+	$(call segment_run,6_eco,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_eco.tcl)
+
+$(SEGMENT_DIR)/6_final.stamp: $(SEGMENT_DIR)/6_eco.odb segment-stamps
 	$(call segment_stamp,$< flow/segment/6_final.tcl $(SEGMENT_REPORT) $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_FINAL_VARS))
 
 $(SEGMENT_DIR)/6_final.odb: $(SEGMENT_DIR)/6_final.stamp
@@ -316,6 +331,7 @@ segment-clock: $(SEGMENT_DIR)/6_clock.odb
 segment-cts: $(SEGMENT_DIR)/6_cts.odb
 segment-grt: $(SEGMENT_DIR)/6_grt.odb
 segment-route: $(SEGMENT_DIR)/6_route.odb
+segment-eco: $(SEGMENT_DIR)/6_eco.odb
 segment-final: $(SEGMENT_DIR)/6_final.odb
 segment-gds: $(SEGMENT_DIR)/6_final.gds
 segment: segment-gds

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/report.tcl
-open_design $out/6_route.odb $::env(SEGMENT_REPAIR_CORNERS)
+open_design $out/6_eco.odb $::env(SEGMENT_REPAIR_CORNERS)
 set ::clock_tree_built 1
 read_constraints $::env(SEGMENT_SDC)
 set_propagated_clock [all_clocks]
@@ -15,6 +15,23 @@ if {[file exists $out/reports/6_route_drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
 }
+
+# ===== Names ================================================================
+# The floorplan names each port's own buffer and inner net after the port,
+# brackets included, and repair derives names from them. Timers cannot find
+# such an instance again in the SPEF (22 nets read as without parasitics in
+# run S5), so the brackets become underscores before anything is written.
+
+set renamed 0
+set block [ord::get_db_block]
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[regexp {^(port_buffer_|buffered_)} $name] && [regexp {[][]} $name]} {
+    $object rename [string map {[ _ ] {}} $name]
+    incr renamed
+  }
+}
+puts "renamed $renamed port buffer cells and nets"
 
 # ===== Filler cells =========================================================
 
