@@ -14,7 +14,7 @@ tile-check-final: $(TILE_DIR)/6_final.odb
 # A build step that fails stops the run. Sign-off and check steps run
 # whatever the verdict of the ones before, and the run fails at the end if
 # any of them failed.
-SIGNOFF_BUILD_STEPS := tile tile-signoff segment segment-views
+SIGNOFF_BUILD_STEPS := tile tile-handoff tile-signoff segment segment-views
 
 SIGNOFF_STEPS := segment-signoff \
                  tile-check-final tile-check-clocks tile-check-cases tile-check-clock-cases \
@@ -41,3 +41,18 @@ signoff:
 	grep -h -E '^SIGNOFF ' $(SIGNOFF_LOG_DIR)/tile-signoff.log $(SIGNOFF_LOG_DIR)/segment-signoff.log; \
 	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: no step failed, verdicts above"
+
+# ----- Tile hand-off --------------------------------------------------------
+
+# Parasitics and constraints beside the tile's views, as the segment's are
+TILE_HANDOFF := $(TILE_DIR)/views/$(TILE_TOP).spef \
+                $(foreach mode,func shift bypass,$(TILE_DIR)/views/$(TILE_TOP)_$(mode).sdc)
+
+$(TILE_DIR)/views/$(TILE_TOP).spef: $(TILE_DIR)/6_final.spef
+	@mkdir -p $(@D) && cp $< $@.tmp && mv $@.tmp $@
+
+$(TILE_DIR)/views/$(TILE_TOP)_%.sdc: constraints/tile_%.sdc
+	@mkdir -p $(@D) && cp $< $@.tmp && mv $@.tmp $@
+
+.PHONY: tile-handoff
+tile-handoff: $(TILE_HANDOFF)

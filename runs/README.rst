@@ -30,4 +30,8 @@ T5   tile     sign-off      +7.5    0         +8.9 FF   0         43       17,90
 T6   tile     sign-off      +2.0    0         +9.1 FF   0         0        17,901        2bbabac  tile_signoff
 T7   tile     sign-off      +2.0    0         +9.1 FF   0         0        17,901        2bbabac  tile_signoff
 T8   tile     sign-off      +1.2    0         +8.3 FF   0         0        17,862        49f4820  tile_signoff
+S3   segment  route         +55.7   0         +9.7 FF   0         179      not written   f6f967b  segment_route
+S4   segment  sign-off      +50.7   0         +5.1      0         3,270    12,072 own    b852a8c  segment_route
+S5   segment  sign-off      +29.5   0         -14.2     0         0        11,381 own    508cfd2  segment_route
+S6   segment  sign-off      +30.3   0         +4.6      0         0        11,464 own    d9a5b68  segment_route
 ===  =======  ============  ======  ========  ========  ========  =======  ============  =======  =================

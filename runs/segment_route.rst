@@ -172,3 +172,77 @@ that routed only the nets on the added buffers stopped in the router
 (``checkConnectivity break, net s_axi_awaddr[5]``, then a segmentation
 fault), since the incremental global route left guides that missed the pins
 of untouched nets.
+
+Run S6
+======
+
+Run S6 is run S5's routed database taken through the ECO stage and the
+final stage (commit d9a5b68). Before the ECO, the extracted timing matched
+S5's sign-off figure. Repair added 83 hold buffers against a 5 ps margin,
+and the signal nets were routed again in 25 minutes, ending with no
+violation.
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 83 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 83 hold buffers.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The flow's own report, with propagated clocks and extracted parasitics, is
+listed below.
+
+======  ======  ===========  ==========
+Corner  Check   Before ECO   After ECO
+======  ======  ===========  ==========
+SS      setup   +29.5 ps     +30.3 ps
+SS      hold    -14.2 ps     +4.6 ps
+FF      setup   +278.1 ps    +282.5 ps
+FF      hold    +2.8 ps      +5.4 ps
+======  ======  ===========  ==========
+
+The whole ``signoff run signoff/segment.toml --record`` on this layout gave
+SIGNOFF PASS, with the tile's own run T8 as its level check. It took about
+30 minutes on 8 cores, most of it in DRC and mutants.
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 58 s
+   PASS  slack        30 of 30 items passed, 60 s
+   PASS  ir           2 of 2 items passed, 691 s
+   PASS  drc          3 of 3 items passed, 1779 s
+   PASS  mutants      2 of 2 items passed, 1805 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS segment: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ============  ================
+Figure                      Limit         S6
+==========================  ============  ================
+Setup slack, SS             0 ps          +30.3 ps
+Hold slack, SS              0 ps          +4.6 ps
+Hold slack, FF              0 ps          +4.7 ps
+Port skew                   5% (58.8 ps)  11.9 ps
+Static IR drop              1.5%          1.42%
+DRC violations              0             0
+Mutants caught              85% and 70%   100% and 95%
+Line and branch coverage    90%           99.7% and 99.5%
+Multiply-accumulates        24 a cycle    28.0 a cycle
+Power, workload             none          74.3 mW
+==========================  ============  ================
+
+The project's scripts on this layout: the scan shift passes through all nine
+chains (15,406 flops), utilization over all levels is 58.6% at an aspect of
+8.00, the SLVT share is 0.8% over all levels, and the tile's slot, chain,
+pin and layer check passes on the routed tile. Two scripts fail. The flat
+timing through the tiles misses setup by 26.4 ps at SS and hold by 22.7 ps
+at FF, and the segment clock check finds tile registers up to 107 ps early
+from the strip's mean clock arrival at SS. Both come from the clock
+spine: its south half still runs on M5 against its M7 guides, so the tile
+clock pins spread 62.8 ps at SS and 55.8 ps at FF. Both misses are listed
+in signoff/pending. Keeping the trunk on M7 in detailed routing (a routed
+trunk before the signal route, or an M5 blockage under the trunk's track)
+was not tried.
+
+Note that make rebuilt stages 2 to 6_grt of this folder after run S5's
+route, once the build folder was renamed. The routed database of run S5
+was kept and marked current, so the files under 6_grt in the folder are a
+rebuild from the same commit, not the ones that the route read.
