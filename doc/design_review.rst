@@ -38,12 +38,12 @@ DR-2   high      passed   Slices that run the four-lane add   ``macs_per_cycle``
                           f their share, and never reaches    a phase of its own, checked but     ``bench_macs_per_cycle``.
                           24.                                 not counted.
 
-DR-3   high      partial  Sign-off needs a buffer or pad at   A port-buffer column on the west    The segment flow buffered every
-                          every port, but the west and east   and east sides and rows above the   one of the 5,145 ports at 24
-                          ports landed straight on tile       top tile, with each buffer at the   slices (run S1). The segment
-                          pins, with no rows at the edges     y of the tile pin that it feeds.    sign-off electrical check (port
-                          and M7 running north over the       The tiles are narrower than the     buffers) has not run.
-                          tiles. About 5,000 ports would be   column.
+DR-3   high      passed   Sign-off needs a buffer or pad at   A port-buffer column on the west    The segment sign-off electrical
+                          every port, but the west and east   and east sides and rows above the   check passed on the routed
+                          ports landed straight on tile       top tile, with each buffer at the   segment (run S6), and the final
+                          pins, with no rows at the edges     y of the tile pin that it feeds.    floorplan check finds every
+                          and M7 running north over the       The tiles are narrower than the     west and east buffer within
+                          tiles. About 5,000 ports would be   column.                             0.27 µm of its tile pin's y.
                           bare.
 
 DR-4   medium    passed   A read of slice 23 is on the        After either reset, AWREADY and     resets run, with a read and a
@@ -56,17 +56,17 @@ DR-4   medium    passed   A read of slice 23 is on the        After either reset
                           because its command runs ahead of   clears.
                           the reset wave.
 
-DR-5   medium    partial  The boundary budgets, 412 ps in     The SDC holds ``south_`` to 529 ps  The segment func constraints hold
+DR-5   medium    passed   The boundary budgets, 412 ps in     The SDC holds ``south_`` to 529 ps  The segment func constraints hold
                           and 647 ps out, add up to 1,059 ps  and ``north_`` to 764 ps, as        ``south_`` to 529 ps and
                           against 1,141 ps usable, so two     derived in the Segment              ``north_`` to 764 ps, and the
-                          segments that pass alone can miss   Specification, section 8.5.         early sign-off times them.
-                          the joined path by up to 82 ps.                                         Sign-off timing with extracted
-                                                                                                  parasitics has not run.
+                          segments that pass alone can miss   Specification, section 8.5.         segment's sign-off timing with
+                          the joined path by up to 82 ps.                                         extracted parasitics passed
+                                                                                                  (run S6, setup +30.3 ps).
 
-DR-6   medium    partial  Chains do not mix clocks and the    A ``cfg_clk`` chain of its own,     The strip's 86 ``cfg_clk`` flops
-                          tiles have only ``clk`` chains, so  with ``scan_cfg_in`` and            form their own chain (run S1). The
-                          a chain through the strip's         ``scan_cfg_out`` on the south       scan shift simulation through
-                          ``cfg_clk`` registers cannot reach  edge.                               every chain is not written yet.
+DR-6   medium    passed   Chains do not mix clocks and the    A ``cfg_clk`` chain of its own,     The scan shift simulation of the
+                          tiles have only ``clk`` chains, so  with ``scan_cfg_in`` and            routed segment passes through the
+                          a chain through the strip's         ``scan_cfg_out`` on the south       86-flop ``cfg_clk`` chain and the
+                          ``cfg_clk`` registers cannot reach  edge.                               eight ``clk`` chains (run S6).
                           ``scan_out`` on the north edge.
 
 DR-7   medium    partial  With a launch share of 200 ps, the  A launch share of 280 ps for        The tile func constraints carry
@@ -75,9 +75,10 @@ DR-7   medium    partial  With a launch share of 200 ps, the  A launch share of 
                           197 ps), plus 5% OCV and 35 ps      receiving tile's input delay at     ``north_b`` is met after the clock
                           uncertainty, leave nothing for      the share less 35 ps.               tree (run T4, setup +0.2 ps at
                           wire or exceed the share by 42 ps,                                      global route at SS, hold +10.0 ps
-                          while the receiving tile uses                                           at FF). The flat timing script
-                          under 200 ps of its 976 ps.                                             across tile edges is not written
-                                                                                                  yet.
+                          while the receiving tile uses                                           at FF). Flat timing across the
+                          under 200 ps of its 976 ps.                                             tile edges misses setup by 26.4
+                                                                                                  ps at SS (run S6), with the tile
+                                                                                                  clock pins 62.8 ps apart.
 
 DR-8   medium    passed   In the rated setting A:B took A     A:B takes A after A1, so A, B and   Lane-add phase of the workload
                           from A2 and B from its single       C reach the ALU together, two       run, and the attributes run,
@@ -117,12 +118,12 @@ R2-2   medium    passed   Boundary banks tied to slice 0's    A BOUNDARY bit for
                           one-cycle RSTP of slice 0 clears
                           the bank and erases the next term.
 
-R2-3   high      open     Case analysis on the depth          The depth case settings serve       The bypass mode exists and was
-                          attributes removes the bypass       setup only. A timing mode with the  timed for hold on the placed tile
-                          paths from the hold checks as well  depth attributes free and ``clk``   only (+10.1 ps with ideal clocks,
-                          as setup, so a bypass setting can   at the bypass-rated period is       run T3). It has not run on the
-                          fail hold, and a slower clock       judged for hold at SS and FF on     routed tile or on the flat
-                          cannot repair hold.                 the tile and the flat segment, and  segment.
+R2-3   high      open     Case analysis on the depth          The depth case settings serve       The routed tile's repair holds in
+                          attributes removes the bypass       setup only. A timing mode with the  the bypass mode (run T8). The
+                          paths from the hold checks as well  depth attributes free and ``clk``   mode is not a sign-off mode, and
+                          as setup, so a bypass setting can   at the bypass-rated period is       the flat segment's bypass run has
+                          fail hold, and a slower clock       judged for hold at SS and FF on     not finished.
+                          cannot repair hold.                 the tile and the flat segment, and
                                                               hold is repaired in it.
 
 R2-4   medium    passed   A shift issued soon after a         The capture's response, and with    debug run, issuing a shift in the
