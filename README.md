@@ -118,8 +118,9 @@ setup, floorplan and scan checks and `signoff run --early`, and
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and views,
 runs `signoff run` on the tile and then on the segment, and runs every
-project check with its bad inputs. It takes several hours. The main targets
-are listed below.
+project check with its bad inputs. It takes several hours and has not yet
+been run end to end from a clean checkout: its steps were run one by one
+for runs T8 and S6. The main targets are listed below.
 
 | Target | What it does |
 |---|---|
