@@ -119,10 +119,10 @@ R2-2   medium    passed   Boundary banks tied to slice 0's    A BOUNDARY bit for
                           the bank and erases the next term.
 
 R2-3   high      open     Case analysis on the depth          The depth case settings serve       The routed tile's repair holds in
-                          attributes removes the bypass       setup only. A timing mode with the  the bypass mode (run T8). The
-                          paths from the hold checks as well  depth attributes free and ``clk``   mode is not a sign-off mode, and
-                          as setup, so a bypass setting can   at the bypass-rated period is       the flat segment's bypass run has
-                          fail hold, and a slower clock       judged for hold at SS and FF on     not finished.
+                          attributes removes the bypass       setup only. A timing mode with the  the bypass mode (run T8). Flat in
+                          paths from the hold checks as well  depth attributes free and ``clk``   that mode the segment misses hold
+                          as setup, so a bypass setting can   at the bypass-rated period is       by 22.7 ps at FF on west inputs
+                          fail hold, and a slower clock       judged for hold at SS and FF on     alone, as in ``func`` (run S6).
                           cannot repair hold.                 the tile and the flat segment, and
                                                               hold is repaired in it.
 

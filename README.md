@@ -85,16 +85,21 @@ Closed:
 - Coverage at both levels in CI, and the RTL freeze at beb7726.
 
 Open:
-- Flat timing through the tiles fails (run S6): setup -26.4 ps at SS, hold
-  -5.0 ps at SS and -22.7 ps at FF in `func`, hold -5.6 ps at FF in
-  `shift`. The segment clock check fails with tile registers up to 107 ps
-  from the strip's mean arrival. The cause is the clock spine: the router
-  takes M5 for its south half against the M7 guides. Keeping the trunk on
-  M7 in detailed routing has not been tried.
+- Flat timing through the tiles fails (run S6): setup -26.4 ps at SS on the
+  P cascade from tile 7 into tile 8, hold -5.0 ps at SS and -22.7 ps at FF
+  in `func` on west inputs into tiles 4 to 7, hold -5.6 ps at FF in `shift`.
+  The segment clock check fails with tile registers up to 107 ps from the
+  strip's mean arrival. The cause is the clock spine: the router takes M5
+  for its south half against the M7 guides, so tiles 4 to 7 are clocked
+  about 52 ps after tiles 8 to 13 at SS. Keeping the trunk on M7 in
+  detailed routing has not been tried.
+- Flat in the bypass mode, setup fails by up to 15.2 ns at SS: with PREG = 0
+  in every slice the P cascade runs combinationally through all fourteen
+  tiles, which the bypass-rated clock of one tile does not cover. The
+  specification must bound such chains or rate them.
 - The bypass timing mode is not a sign-off mode. The routed tile misses the
   4,040 ps in its constraints by 27.7 ps (a trial timing run at 4,080 ps
-  passed setup and hold), and the flat bypass analysis of the segment is
-  not finished.
+  passed setup and hold).
 - Two mutant survivors have no exposing test: a bus-stage clock-gate enable
   stuck at 1 (tile) and the AXI slave's redundant `!req_q` idle term
   (segment).
