@@ -91,8 +91,11 @@ Open:
   The segment clock check fails with tile registers up to 107 ps from the
   strip's mean arrival. The cause is the clock spine: the router takes M5
   for its south half against the M7 guides, so tiles 4 to 7 are clocked
-  about 52 ps after tiles 8 to 13 at SS. Keeping the trunk on M7 in
-  detailed routing has not been tried.
+  about 52 ps after tiles 8 to 13 at SS. Every global-route guide of the
+  trunk lies on M7 (M5 is kept out of the east column there), and a trial
+  detailed route with M5 blocked under the trunk's tracks still took the
+  south half off M7 (onto M5 further west and M3). A trunk routed before
+  the signal nets, or a skew ECO after routing, has not been tried.
 - Flat in the bypass mode, setup fails by up to 15.2 ns at SS: with PREG = 0
   in every slice the P cascade runs combinationally through all fourteen
   tiles, which the bypass-rated clock of one tile does not cover. The
