@@ -61,4 +61,8 @@ ir_drop_pct = 1.5
 
 [[goal]]
 figure = "bench_macs_per_cycle"
-min = 24
+min = 28
+
+[[goal]]
+figure = "die_area_um2"
+max = 54100

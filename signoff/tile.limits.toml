@@ -16,6 +16,12 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
 
+[[timing.clock]]
+name = "clk"
+modes = ["bypass"]
+period_ns = 4.2
+uncertainty_ns = [0.008, 0.035]
+
 [routing]
 top_layer = "M6"
 
