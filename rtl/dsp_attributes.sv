@@ -19,7 +19,7 @@ module dsp_attributes (
   output logic        preg,
   output logic        a_input,
   output logic        b_input,
-  output logic        acout_sel,
+  output logic [3:0]  acout_sel,
   output logic [1:0]  lanes,
   output logic        pat_source,
   output logic [47:0] pattern,
@@ -93,6 +93,20 @@ module dsp_attributes (
     end else begin
       config_q <= config_next;
     end
+  end
+
+  // The ACOUT select drives all 30 cascade multiplexer bits, so four copies
+  // of its bit each serve a quarter of them. Each copy is a module of its
+  // own so that synthesis keeps it apart from the others.
+  for (genvar copy = 0; copy < 4; copy++) begin : g_acout_sel
+    dsp_attribute_copy #(
+      .RESET (CONFIG_RESET[10])
+    ) u_copy (
+      .clk      (config_clk),
+      .tile_rst (tile_rst),
+      .d        (config_next[10]),
+      .q        (acout_sel[copy])
+    );
   end
 
   // ---------------------------------------------------------------------------
@@ -193,10 +207,35 @@ module dsp_attributes (
   assign preg       = config_q[7];
   assign a_input    = config_q[8];
   assign b_input    = config_q[9];
-  assign acout_sel  = config_q[10];
   assign lanes      = config_q[12:11];
   assign pat_source = config_q[13];
   assign pattern    = pattern_q;
   assign mask       = mask_q;
+
+endmodule
+
+// ---------------------------------------------------------------------------
+// Copy of one attribute bit
+// ---------------------------------------------------------------------------
+module dsp_attribute_copy #(
+  parameter logic RESET = 1'b0
+) (
+  input  logic clk,
+  input  logic tile_rst,
+  input  logic d,
+  output logic q
+);
+
+  logic copy_q;
+
+  always_ff @(posedge clk) begin
+    if (tile_rst) begin
+      copy_q <= RESET;
+    end else begin
+      copy_q <= d;
+    end
+  end
+
+  assign q = copy_q;
 
 endmodule

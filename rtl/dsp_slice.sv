@@ -42,7 +42,7 @@ module dsp_slice (
   input  logic        preg,
   input  logic        a_input,
   input  logic        b_input,
-  input  logic        acout_sel,
+  input  logic [3:0]  acout_sel,
   input  logic [1:0]  lanes,
   input  logic        pat_source,
   input  logic [47:0] pattern,
@@ -208,7 +208,11 @@ module dsp_slice (
   end
 
   // Cascades out
-  assign acout = acout_sel ? a2_stage : a1_stage;
+  always_comb begin
+    for (int bit_index = 0; bit_index < 30; bit_index++) begin
+      acout[bit_index] = acout_sel[bit_index / 8] ? a2_stage[bit_index] : a1_stage[bit_index];
+    end
+  end
   assign bcout = b_stage;
 
   // -------------------------------------------------------------------------

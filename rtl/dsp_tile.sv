@@ -144,7 +144,7 @@ module dsp_tile (
   logic [1:0]        preg;
   logic [1:0]        a_input;
   logic [1:0]        b_input;
-  logic [1:0]        acout_sel;
+  logic [1:0][3:0]   acout_sel;
   logic [1:0][1:0]   lanes;
   logic [1:0]        pat_source;
   logic [1:0][47:0]  pattern;
