@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# verify.mk : scan shift and four-state reset checks
+# verify.mk : scan shift, four-state reset and mutant proof checks
 # ---------------------------------------------------------------------------
 
 VERIFY_DIR          ?= build/verify
@@ -7,11 +7,12 @@ SCAN_TILE_NETLIST   ?= $(TILE_DIR)/views/dsp_tile.v
 SCAN_SEGMENT_DB     ?= $(SEGMENT_DIR)/6_final.odb
 RESET_TILE_NETLIST  ?= $(TILE_DIR)/1_synth.v
 
-SCAN_CASES  := tests/cases/scan_shift_broken.py tests/cases/scan_shift_inverted.py
-RESET_CASES := tests/cases/reset_x_error_q.patch
+SCAN_CASES     := tests/cases/scan_shift_broken.py tests/cases/scan_shift_inverted.py
+RESET_CASES    := tests/cases/reset_x_error_q.patch
+AXI_IDLE_CASES := tests/cases/axi_idle_proof_bvalid.sed
 
 .PHONY: scan-shift scan-shift-tile scan-shift-segment scan-shift-cases \
-        reset-x reset-x-segment reset-x-tile reset-x-cases
+        reset-x reset-x-segment reset-x-tile reset-x-cases axi-idle-proof axi-idle-proof-cases
 
 # A bad input passes when its check fails on a line that matches the case's
 # expect line
@@ -77,6 +78,26 @@ reset-x-cases:
 	  out=$(VERIFY_DIR)/reset_cases/$$name; \
 	  expect=$$(sed -n -E 's@^# expect: @@p' $$case); \
 	  check="python3 scripts/reset_x_check.py $(RESET_SEGMENT_OPTIONS) --patch $$case --work $$out"; \
+	  $(CASE_VERDICT); \
+	done; \
+	exit $$status
+
+# ----- AXI4-Lite idle term --------------------------------------------------
+
+# The slave's !req_q idle term survives the segment's mutants. The proof
+# shows that the strip with that term stuck at 0 drives every output as the
+# original does, from the reset on.
+axi-idle-proof:
+	scripts/axi_idle_proof.sh $(VERIFY_DIR)/axi_idle
+
+axi-idle-proof-cases:
+	@mkdir -p $(VERIFY_DIR)/axi_idle_cases
+	@status=0; \
+	for case in $(AXI_IDLE_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  out=$(VERIFY_DIR)/axi_idle_cases/$$name; \
+	  expect=$$(sed -n -E 's@^# expect: @@p' $$case); \
+	  check="scripts/axi_idle_proof.sh $$out $$case"; \
 	  $(CASE_VERDICT); \
 	done; \
 	exit $$status

@@ -746,12 +746,14 @@ In cycle t ``north_cfg_*`` shows that command with three changes: valid is 0
 when broadcast is 0 and hops is 0, hops is decremented when it is not 0, and
 for a capture data[3:0] is decremented modulo 16. The other fields pass
 unchanged. While ``north_cfg_valid`` is 0 the other ``north_cfg_`` fields
-carry no command and are not specified. ``south_debug`` is slot 0's debug
+carry no command and keep the values of the last command that the tile
+received, or 0 after the tile reset. ``south_debug`` is slot 0's debug
 register. The south read register, which drives ``south_rdata_valid`` and
 ``south_rdata``, takes the tile's own answer at the edge at which it acts on a
-read and otherwise passes on ``north_rdata_valid`` and ``north_rdata``. While
-``south_rdata_valid`` is 0, ``south_rdata`` carries no data and is not
-specified. A capture with count c starts a countdown in the tile. The strip
+read and otherwise passes on ``north_rdata_valid`` and ``north_rdata``, the
+data only while it is valid. While ``south_rdata_valid`` is 0,
+``south_rdata`` carries no data and keeps its last data, or 0 after the tile
+reset. A capture with count c starts a countdown in the tile. The strip
 sends no further command until every tile has loaded, so a second capture or a
 shift never reaches a tile while its countdown runs.
 

@@ -209,6 +209,7 @@ module tile_tb;
   logic [47:0] debug_model [2];
 
   command_t stage;
+  command_t stage_bank;
   logic     stage_known;
   logic     rdata_valid_model;
   logic [31:0] rdata_model;
@@ -297,13 +298,13 @@ module tile_tb;
     end
     debug_model = debug_next;
 
-    // Read return register
+    // Read return register, which loads only with valid data
     if (act && stage.op == OP_READ) begin
       rdata_valid_model = 1'b1;
       rdata_model = attr_read(model_attr[stage.slice], int'(stage.word));
     end else begin
       rdata_valid_model = north_rdata_valid;
-      rdata_model = north_rdata;
+      if (north_rdata_valid) rdata_model = north_rdata;
     end
     rdata_known = 1'b1;
 
@@ -316,8 +317,9 @@ module tile_tb;
     end
     if (act) commands_acted++;
 
-    // Configuration stage
+    // Configuration stage; its fields load only with a valid command
     stage = south_cfg;
+    if (south_cfg.valid) stage_bank = south_cfg;
     stage_known = 1'b1;
 
     if (tile_reset) begin
@@ -326,7 +328,9 @@ module tile_tb;
         debug_model[i] = '0;
       end
       stage.valid = 1'b0;
+      stage_bank = '0;
       rdata_valid_model = 1'b0;
+      rdata_model = '0;
       capture_pending = 1'b0;
     end
 
@@ -503,14 +507,17 @@ module tile_tb;
       fail($sformatf("north_rst_n %b, expected %b", north_rst_n, rst_pin_last));
     end
 
+    // Both stage registers are clock-gated, so between commands their
+    // fields keep the last command and read data
     if (stage_known) begin
-      expected = north_expected(stage);
-      if (north_cfg.valid !== expected.valid || (expected.valid && north_cfg !== expected)) begin
+      expected = north_expected(stage_bank);
+      expected.valid = north_expected(stage).valid;
+      if (north_cfg !== expected) begin
         fail($sformatf("north_cfg %h, expected %h", north_cfg, expected));
       end
     end
     if (rdata_known) begin
-      if (south_rdata_valid !== rdata_valid_model || (rdata_valid_model && south_rdata !== rdata_model)) begin
+      if (south_rdata_valid !== rdata_valid_model || south_rdata !== rdata_model) begin
         fail($sformatf("south_rdata %b %h, expected %b %h", south_rdata_valid, south_rdata,
                        rdata_valid_model, rdata_model));
       end
@@ -846,6 +853,7 @@ module tile_tb;
     south_p = '0;
     check_on = 1'b0;
     stage = '0;
+    stage_bank = '0;
     stage_known = 1'b0;
     rdata_known = 1'b0;
     rdata_valid_model = 1'b0;
