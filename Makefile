@@ -21,6 +21,7 @@ include $(wildcard verify.mk)
 include signoff.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/handoff.mk
 
 T        := $(TILE_DIR)
 TILE_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TILE_JSON))

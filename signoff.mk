@@ -14,13 +14,13 @@ tile-check-final: $(TILE_DIR)/6_final.odb
 # A build step that fails stops the run. Sign-off and check steps run
 # whatever the verdict of the ones before, and the run fails at the end if
 # any of them failed.
-SIGNOFF_BUILD_STEPS := tile tile-handoff tile-signoff segment segment-views
+SIGNOFF_BUILD_STEPS := tile tile-handoff tile-signoff segment segment-views handoff
 
 SIGNOFF_STEPS := segment-signoff \
                  tile-check-final tile-check-clocks tile-check-cases tile-check-clock-cases \
                  segment-check-final segment-check-clocks segment-check-cases segment-check-clock-cases \
                  scan-shift scan-shift-cases reset-x reset-x-cases axi-idle-proof axi-idle-proof-cases \
-                 flat-timing flat-timing-cases vt-share vt-share-cases
+                 flat-timing flat-timing-cases vt-share vt-share-cases handoff-check handoff-check-cases
 
 .PHONY: signoff
 signoff:

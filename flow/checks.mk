@@ -21,7 +21,7 @@ define check_cases
 	  CASE_DB=$(2) CASE_EDIT=$$case CASE_OUT=$$copy $(OPENROAD_RUN) $(1) > $(CHECKS_DIR)/cases/$$name.edit.log 2>&1 || \
 	    { echo "$$name: the edit did not apply, see $(CHECKS_DIR)/cases/$$name.edit.log"; missed=1; continue; }; \
 	  $(3)=$$copy $(4) > $(CHECKS_DIR)/cases/$$name.log 2>&1 && status=0 || status=$$?; \
-	  line=$$(grep -E '^FAIL: ' $(CHECKS_DIR)/cases/$$name.log | grep -E -m1 -- "$$expect"); \
+	  line=$$(grep -E '^FAIL: ' $(CHECKS_DIR)/cases/$$name.log | grep -E -m1 -- "$$expect" || true); \
 	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "$$name: fails as it should: $${line#FAIL: }"; \
 	  else echo "$$name: NOT caught (exit $$status), see $(CHECKS_DIR)/cases/$$name.log"; missed=1; fi; \
 	done; \
@@ -51,9 +51,9 @@ segment-check-final: $(SEGMENT_DIR)/6_final.odb
 
 # ----- Segment clocks -------------------------------------------------------
 
-# The edits apply to a copy of the routed segment, timed at SS with
-# estimated parasitics
-SEGMENT_CLOCKS_RUN  = CHECK_CORNER=SS $(OPENROAD_RUN) scripts/segment_clocks.tcl
+# The edits apply to a copy of the routed segment, timed at SS with its
+# extracted parasitics; nets that an edit adds have none
+SEGMENT_CLOCKS_RUN  = CHECK_CORNER=SS CHECK_SPEF=$(SEGMENT_DIR)/6_final.spef $(OPENROAD_RUN) scripts/segment_clocks.tcl
 SEGMENT_CLOCK_CASES ?= $(sort $(wildcard tests/cases/segment_clocks_*.tcl))
-segment-check-clock-cases: $(SEGMENT_DIR)/6_final.odb
+segment-check-clock-cases: $(SEGMENT_DIR)/6_final.odb $(SEGMENT_DIR)/6_final.spef
 	$(call check_cases,scripts/segment_apply_case.tcl,$<,CHECK_DB,$(SEGMENT_CLOCKS_RUN),$(SEGMENT_CLOCK_CASES))
