@@ -5,13 +5,14 @@
 
 # ===== Clock ================================================================
 # Every depth attribute may bypass its register here, so a path can join all
-# five pipeline stages of both slices. The period is the least at which every
-# setting meets setup at SS on the placed tile (scripts/bypass_period.tcl:
-# 4,040 ps, west_a through both slices to north_p with every depth at 0).
-# The mode is judged for hold, which no period moves.
+# five pipeline stages of both slices. The period is the specification's
+# bypass rating. The routed tile needs 4,068 ps at SS with every depth at 0
+# (west_a through both slices to north_p, scripts/bypass_period.tcl), and the
+# 132 ps above that is margin for later changes to placement and routing.
+# The period script sets bypass_period to time each setting on its own.
 
 if {![info exists bypass_period]} {
-  set bypass_period 4040
+  set bypass_period 4200
 }
 set period $bypass_period
 create_clock -name clk -period $period [get_ports clk]
@@ -43,9 +44,13 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# In the segment the west pins count from the strip's registers, whose
+# clock shares little of the spine with the tile's: a west input may reach
+# the pin up to 35 ps before the tile's mean arrival (specification, section
+# Tile budgets), so the tile's hold repair pads west inputs for that
 set west_inputs [get_ports west_*]
 set_input_delay {*}$outside -max 510 $west_inputs
-set_input_delay {*}$outside -min 0   $west_inputs
+set_input_delay {*}$outside -min -35 $west_inputs
 
 set east_outputs [get_ports east_*]
 set_output_delay {*}$outside -max 510 $east_outputs

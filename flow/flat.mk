@@ -22,7 +22,8 @@ FLAT_SEGMENT_NETLIST := $(FLAT_DIR)/$(SEGMENT_TOP).v
 flat_libs = $(SEGMENT_$(1)_LIBS) $(filter-out $(SEGMENT_$(1)_LIBS),$($(1)_LIBS))
 
 # The bypass mode keeps the segment's functional ports and takes its clock
-# and its free depth attributes from the tile's bypass mode
+# and its free depth attributes from the tile's bypass mode. The script adds
+# the chain rule for setup.
 FLAT_SEGMENT_SDC_func   := constraints/segment_func.sdc
 FLAT_SEGMENT_SDC_shift  := constraints/segment_shift.sdc
 FLAT_SEGMENT_SDC_bypass := constraints/segment_func.sdc
@@ -82,9 +83,9 @@ $(FLAT_SESSIONS): flat-timing-%: $(FLAT_INPUTS)
 # ----- Bad inputs -----------------------------------------------------------
 
 # Each case under tests/cases writes a bad copy of one input of the
-# functional mode into its own folder and prints the assignment that hands
-# it to the script, which must then fail at SS with the line that the case's
-# expect comment gives
+# functional mode, or of the mode it assigns, into its own folder and prints
+# the assignments that hand it to the script, which must then fail at SS with
+# the line that the case's expect comment gives
 flat-timing-cases: $(FLAT_INPUTS)
 	@[[ -n "$(FLAT_CASE_RUNS)" ]] || { echo "no flat timing case under tests/cases"; exit 1; }
 	@$(MAKE) --no-print-directory -k $(FLAT_CASE_RUNS)
@@ -95,7 +96,8 @@ $(FLAT_CASE_RUNS): flat-case-%: tests/cases/%.sh $(FLAT_INPUTS)
 	if [[ -z $$expect ]]; then echo "$*: no expect line"; exit 1; fi; \
 	assignments=$$(CASE_DIR=$(FLAT_DIR)/cases/$* SEGMENT_NETLIST=$(FLAT_SEGMENT_NETLIST) \
 	  SEGMENT_SPEF=$(FLAT_SEGMENT_SPEF) SEGMENT_SDC=$(FLAT_SEGMENT_SDC_func) TILE_SPEF=$(FLAT_TILE_SPEF) \
-	  TILE_SDC=$(FLAT_TILE_SDC_func) bash $<) || \
+	  TILE_SDC=$(FLAT_TILE_SDC_func) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	  TILE_BYPASS_SDC=$(FLAT_TILE_SDC_bypass) bash $<) || \
 	  { echo "$*: the case did not apply"; exit 1; }; \
 	$(call flat_session,func,SS,$(FLAT_DIR)/cases/$*,$$assignments) \
 	  > $(FLAT_DIR)/cases/$*/flat_timing.log 2>&1 && status=0 || status=$$?; \

@@ -3,13 +3,24 @@
 # ---------------------------------------------------------------------------
 source flow/tile/setup.tcl
 open_design $::env(CHECK_DB)
-estimate_parasitics -placement
 
 # Every external delay of the bypass mode is fixed in ps, so a setting's
 # worst slack moves one for one with the period, and one timing update at
 # the functional period gives its least period
 set bypass_period 1176
-read_sdc constraints/tile_bypass.sdc
+
+# Routed tile with its extracted parasitics where CHECK_SPEF names them,
+# read ahead of the constraints so that the port budgets count from the
+# extracted tree's mean arrival; otherwise placement estimates
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+  set ::clock_tree_built 1
+  read_sdc constraints/tile_bypass.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc constraints/tile_bypass.sdc
+  estimate_parasitics -placement
+}
 
 # Depth bits as config_q[1:0] AREG, [2] BREG ... [7] PREG; QN holds the inverse
 set rated {1 1 1 1 1 1 1 0}

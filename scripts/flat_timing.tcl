@@ -298,6 +298,30 @@ foreach {value pattern} [dict get $tile_constraints cases] {
 puts "flat_timing: [expr {[llength [dict get $tile_constraints cases]] / 2}] case analysis lines of $tile_sdc\
 on $case_pins pins"
 
+# Bypass chain rule, found here and applied for setup alone, after hold has
+# been timed with every depth free. In every tile the top slice keeps a
+# register behind each north cascade output, so that no bypassed chain
+# crosses a tile edge (specification, section Rated configuration). Each
+# value is the inverse of the stored bit, held on its register's QN pin.
+set chain_rule {}
+if {$mode eq "bypass"} {
+  foreach tile $tiles {
+    set top $tile/u_attributes1
+    # PREG = 1: north_p from the P register
+    lappend chain_rule 0 "$top.config_q_reg\[7\]/QN"
+    # BREG = 1: north_b from the B register
+    lappend chain_rule 0 "$top.config_q_reg\[2\]/QN"
+    # AREG = 2: north_a from A1 or A2, whichever ACOUT_SEL picks
+    lappend chain_rule 0 "$top.config_q_reg\[1\]/QN"
+  }
+  foreach {value name} $chain_rule {
+    if {[llength [get_pins -quiet $name]] != 1} {
+      fail "chain rule: no pin $name"
+    }
+  }
+  puts "flat_timing: chain rule on [expr {[llength $chain_rule] / 2}] pins, held for setup alone"
+}
+
 set_propagated_clock [all_clocks]
 
 # Timing under constraints that did not apply as written means nothing
@@ -385,84 +409,24 @@ if {[llength $lines] > 0} {
   fail "check_setup: [lindex $lines 0]"
 }
 
-# ===== Slack ================================================================
+# ===== Slack and tile crossings =============================================
+# Each check in turn, hold first in the bypass mode so that the chain rule
+# can then be applied for setup. The reports list setup ahead of hold in
+# every mode.
+
+set checks {setup max hold min}
+if {$mode eq "bypass"} {
+  set checks {hold min setup max}
+}
 
 proc path_summary {path} {
   return [format "%9.1f  %-60s %s" [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
-set figures [list period_ps [format %.0f [get_property [get_clocks clk] period]]]
-set report [open $out/timing.txt w]
-puts $report "Flat timing of $::env(FLAT_TOP), mode $mode, corner $corner\n"
-puts $report [format "%-6s %10s %12s %9s" check "worst ps" "total ps" failing]
-foreach {check delay} {setup max hold min} {
-  set worst [ps [sta::worst_slack_cmd $delay]]
-  if {abs($worst) > 1e6} {
-    fail "no $check path is timed"
-    continue
-  }
-  set total [ps [sta::total_negative_slack_cmd $delay]]
-  set failing [sta::endpoint_violation_count $delay]
-  puts $report [format "%-6s %10s %12s %9d" $check $worst $total $failing]
-  lappend figures ${check}_wns_ps $worst ${check}_tns_ps $total ${check}_failing $failing
-  if {$worst < 0} {
-    fail "$check slack $worst ps at $corner in $mode, $failing endpoints failing"
-  }
-}
-
-# Port paths count from the reference that the segment's constraints take
-# for the mean clock arrival, here over every register of every level
-if {[info exists ::core_outside] && [set index [lsearch -exact $::core_outside -reference_pin]] >= 0} {
-  set reference [lindex $::core_outside [expr {$index + 1}]]
-  puts $report [format "\nPort budgets of clk count from %s (clock arrival %.1f ps late, %.1f ps early)" \
-    [get_full_name $reference] [get_property $reference arrival_max_rise] [get_property $reference arrival_min_rise]]
-}
-
-# Worst endpoints, and the worst endpoint whose worst path is of each kind,
-# among the 2,000 worst endpoints of each path group
-set class_worst [dict create]
-foreach {check delay} {setup max hold min} {
-  set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 2000 -endpoint_path_count 1]
-  puts $report "\nWorst $check endpoints\n"
-  puts $report [format "%9s  %-60s %s" "slack ps" startpoint endpoint]
-  foreach path [lrange $paths 0 19] {
-    puts $report [path_summary $path]
-  }
-  foreach path $paths {
-    if {[[get_property $path startpoint] is_top_level_port]} {
-      set class "from input ports"
-    } elseif {[[get_property $path endpoint] is_top_level_port]} {
-      set class "to output ports"
-    } else {
-      set class "register to register"
-    }
-    if {![dict exists $class_worst $class $check]} {
-      dict set class_worst $class $check [format %.1f [get_property $path slack]]
-    }
-  }
-  report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $out/$check.rpt
-}
-
-puts $report "\nWorst endpoint by the kind of its worst path (- beyond the 2,000 worst of each group)\n"
-puts $report [format "%-24s %10s %10s" "worst path" "setup ps" "hold ps"]
-foreach class {"register to register" "from input ports" "to output ports"} {
-  set line [format "%-24s" $class]
-  foreach check {setup hold} {
-    append line [format " %10s" [expr {[dict exists $class_worst $class $check] ?
-      [dict get $class_worst $class $check] : "-"}]]
-  }
-  puts $report $line
-}
-
-step slack
-
-# ===== Tile crossings =======================================================
 # Paths through the tile pins, by the pins they cross and by the block that
 # receives them: from the strip into tile 0, between neighbouring tiles both
 # ways, and from the top tile to the north_ ports
-
 set crossings [list \
   "P cascade"         $tiles {south_p*} \
   "A and B cascades"  $tiles {south_a* south_b*} \
@@ -484,12 +448,8 @@ proc receiver {pin} {
   return segment
 }
 
-set crossing_report [open $out/crossings.txt w]
-puts $crossing_report "Tile crossings of $::env(FLAT_TOP), mode $mode, corner $corner"
-
 # Clock arrival at the first cells behind each tile's clock pin
-puts $crossing_report "\nClock arrival in each tile\n"
-puts $crossing_report [format "%-18s %10s %10s" tile "late ps" "early ps"]
+set arrival_lines [list [format "%-18s %10s %10s" tile "late ps" "early ps"]]
 foreach tile $tiles {
   set late {}
   set early {}
@@ -506,15 +466,68 @@ foreach tile $tiles {
     fail "no cell behind the clock pin of $tile"
     continue
   }
-  puts $crossing_report [format "%-18s %10.1f %10.1f" $tile [tcl::mathfunc::max {*}$late] \
+  lappend arrival_lines [format "%-18s %10.1f %10.1f" $tile [tcl::mathfunc::max {*}$late] \
     [tcl::mathfunc::min {*}$early]]
 }
 
-foreach {check delay} {setup max hold min} {
+file delete $out/crossings.rpt
+set slack_lines [dict create]
+set endpoint_lines [dict create]
+set crossing_lines [dict create]
+set check_figures [dict create]
+set class_worst [dict create]
+
+foreach {check delay} $checks {
+  if {$mode eq "bypass" && $check eq "setup"} {
+    foreach {value name} $chain_rule {
+      set_case_analysis $value [get_pins $name]
+    }
+    puts "flat_timing: chain rule applied for setup"
+  }
+
+  # Worst and total slack
+  set worst [ps [sta::worst_slack_cmd $delay]]
+  if {abs($worst) > 1e6} {
+    fail "no $check path is timed"
+  } else {
+    set total [ps [sta::total_negative_slack_cmd $delay]]
+    set failing [sta::endpoint_violation_count $delay]
+    dict set slack_lines $check [format "%-6s %10s %12s %9d" $check $worst $total $failing]
+    dict set check_figures $check [list ${check}_wns_ps $worst ${check}_tns_ps $total ${check}_failing $failing]
+    if {$worst < 0} {
+      fail "$check slack $worst ps at $corner in $mode, $failing endpoints failing"
+    }
+  }
+
+  # Worst endpoints, and the worst endpoint whose worst path is of each kind,
+  # among the 2,000 worst endpoints of each path group
+  set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 2000 -endpoint_path_count 1]
+  set lines [list "\nWorst $check endpoints\n" [format "%9s  %-60s %s" "slack ps" startpoint endpoint]]
+  foreach path [lrange $paths 0 19] {
+    lappend lines [path_summary $path]
+  }
+  dict set endpoint_lines $check $lines
+  foreach path $paths {
+    if {[[get_property $path startpoint] is_top_level_port]} {
+      set class "from input ports"
+    } elseif {[[get_property $path endpoint] is_top_level_port]} {
+      set class "to output ports"
+    } else {
+      set class "register to register"
+    }
+    if {![dict exists $class_worst $class $check]} {
+      dict set class_worst $class $check [format %.1f [get_property $path slack]]
+    }
+  }
+  report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $out/$check.rpt
+  step "$check slack"
+
+  # Crossings
   set worst_crossing {}
   set by_receiver [dict create]
-  puts $crossing_report "\n[string totitle $check] by crossing\n"
-  puts $crossing_report [format "%-18s %9s  %-60s %s" crossing "slack ps" startpoint endpoint]
+  set lines [list "\n[string totitle $check] by crossing\n" \
+    [format "%-18s %9s  %-60s %s" crossing "slack ps" startpoint endpoint]]
   foreach {name instances patterns} $crossings {
     set pins {}
     foreach instance $instances {
@@ -529,11 +542,11 @@ foreach {check delay} {setup max hold min} {
     set paths [find_timing_paths -path_delay $delay -through $pins -sort_by_slack \
       -group_path_count 100000 -endpoint_path_count 1]
     if {[llength $paths] == 0} {
-      puts $crossing_report [format "%-18s %9s" $name "no path"]
+      lappend lines [format "%-18s %9s" $name "no path"]
       continue
     }
     set path [lindex $paths 0]
-    puts $crossing_report [format "%-18s %s" $name [path_summary $path]]
+    lappend lines [format "%-18s %s" $name [path_summary $path]]
     if {$worst_crossing eq "" || [get_property $path slack] < [lindex $worst_crossing 0]} {
       set worst_crossing [list [get_property $path slack] $name \
         [get_property $path startpoint] [get_property $path endpoint]]
@@ -547,29 +560,80 @@ foreach {check delay} {setup max hold min} {
     }
   }
 
-  puts $crossing_report "\n[string totitle $check] by receiving block\n"
-  puts $crossing_report [format "%-18s %9s  %s" block "slack ps" crossing]
+  lappend lines "\n[string totitle $check] by receiving block\n" [format "%-18s %9s  %s" block "slack ps" crossing]
   foreach block [concat segment $tiles ports] {
     if {[dict exists $by_receiver $block]} {
       lassign [dict get $by_receiver $block] slack name
-      puts $crossing_report [format "%-18s %9.1f  %s" $block $slack $name]
+      lappend lines [format "%-18s %9.1f  %s" $block $slack $name]
     }
   }
+  dict set crossing_lines $check $lines
 
   if {$worst_crossing eq ""} {
     fail "no $check path crosses a tile pin"
-    lappend figures crossing_${check}_ps none
-    continue
+    dict set check_figures crossing_$check [list crossing_${check}_ps none]
+  } else {
+    lassign $worst_crossing slack name startpoint endpoint
+    dict set check_figures crossing_$check [list crossing_${check}_ps [format %.1f $slack]]
+    report_checks -path_delay $delay -from $startpoint -to $endpoint \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $out/crossings.rpt
   }
-  lassign $worst_crossing slack name startpoint endpoint
-  lappend figures crossing_${check}_ps [format %.1f $slack]
-  report_checks -path_delay $delay -from $startpoint -to $endpoint \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $out/crossings.rpt
+  step "$check crossings"
+}
+
+# ===== Reports ==============================================================
+
+set report [open $out/timing.txt w]
+puts $report "Flat timing of $::env(FLAT_TOP), mode $mode, corner $corner\n"
+if {$mode eq "bypass"} {
+  puts $report "Hold with every depth attribute free, setup under the chain rule\n"
+}
+puts $report [format "%-6s %10s %12s %9s" check "worst ps" "total ps" failing]
+foreach check {setup hold} {
+  if {[dict exists $slack_lines $check]} {
+    puts $report [dict get $slack_lines $check]
+  }
+}
+
+# Port paths count from the reference that the segment's constraints take
+# for the mean clock arrival, here over every register of every level
+if {[info exists ::core_outside] && [set index [lsearch -exact $::core_outside -reference_pin]] >= 0} {
+  set reference [lindex $::core_outside [expr {$index + 1}]]
+  puts $report [format "\nPort budgets of clk count from %s (clock arrival %.1f ps late, %.1f ps early)" \
+    [get_full_name $reference] [get_property $reference arrival_max_rise] [get_property $reference arrival_min_rise]]
+}
+
+foreach check {setup hold} {
+  puts $report [join [dict get $endpoint_lines $check] \n]
+}
+
+puts $report "\nWorst endpoint by the kind of its worst path (- beyond the 2,000 worst of each group)\n"
+puts $report [format "%-24s %10s %10s" "worst path" "setup ps" "hold ps"]
+foreach class {"register to register" "from input ports" "to output ports"} {
+  set line [format "%-24s" $class]
+  foreach check {setup hold} {
+    append line [format " %10s" [expr {[dict exists $class_worst $class $check] ?
+      [dict get $class_worst $class $check] : "-"}]]
+  }
+  puts $report $line
+}
+close $report
+
+set crossing_report [open $out/crossings.txt w]
+puts $crossing_report "Tile crossings of $::env(FLAT_TOP), mode $mode, corner $corner"
+puts $crossing_report "\nClock arrival in each tile\n"
+puts $crossing_report [join $arrival_lines \n]
+foreach check {setup hold} {
+  puts $crossing_report [join [dict get $crossing_lines $check] \n]
 }
 close $crossing_report
-close $report
-step crossings
 
+set figures [list period_ps [format %.0f [get_property [get_clocks clk] period]]]
+foreach key {setup hold crossing_setup crossing_hold} {
+  if {[dict exists $check_figures $key]} {
+    lappend figures {*}[dict get $check_figures $key]
+  }
+}
 lappend figures cells $leaves unannotated [llength $unannotated] partial $partial_count floating $floating \
   runtime_s [expr {[clock seconds] - $start}]
 finish $figures
