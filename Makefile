@@ -68,9 +68,9 @@ STITCH_SETTINGS    := $(KIT_SETTINGS) SCAN_FLOP_TO SCAN_BAND_ROWS PORT_BUFFER_CE
                       MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 CORNER_SETTINGS    := $(KIT_SETTINGS) FF_LIBS REPAIR_CORNERS REPAIR_DONT_USE
 CTS_SETTINGS       := $(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
-                      CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER HOLD_MARGIN_PS
+                      CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER HOLD_MARGIN_PS BYPASS_SETUP_MARGIN_PS
 GRT_SETTINGS       := $(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
-                      ROUTING_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS HOLD_MARGIN_PS
+                      ROUTING_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS HOLD_MARGIN_PS BYPASS_SETUP_MARGIN_PS
 ROUTE_SETTINGS     := $(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
                       FILL_CELLS RCX_RULES
 GDS_SETTINGS       := TILE_TOP TECH_LEF SC_LEFS CELL_GDS KLAYOUT_TECH
@@ -116,12 +116,12 @@ $(T)/5_stitch.odb: $(T)/5_stitch.stamp
 	$(call run,5_stitch,$(OPENROAD_RUN) flow/tile/5_stitch.tcl)
 
 $(T)/6_cts.stamp: $(T)/5_stitch.odb FORCE
-	$(call stamp,$< $(TILE_SETUP) $(TILE_REPORT) $(TILE_REPAIR) flow/tile/6_cts.tcl constraints/tile_func.sdc,$(CTS_SETTINGS))
+	$(call stamp,$< $(TILE_SETUP) $(TILE_REPORT) $(TILE_REPAIR) flow/tile/6_cts.tcl constraints/tile_func.sdc constraints/tile_bypass.sdc,$(CTS_SETTINGS))
 $(T)/6_cts.odb: $(T)/6_cts.stamp
 	$(call run,6_cts,$(OPENROAD_RUN) flow/tile/6_cts.tcl)
 
 $(T)/6_grt.stamp: $(T)/6_cts.odb FORCE
-	$(call stamp,$< $(TILE_SETUP) $(TILE_REPORT) $(TILE_REPAIR) flow/tile/6_grt.tcl constraints/tile_func.sdc,$(GRT_SETTINGS))
+	$(call stamp,$< $(TILE_SETUP) $(TILE_REPORT) $(TILE_REPAIR) flow/tile/6_grt.tcl constraints/tile_func.sdc constraints/tile_bypass.sdc,$(GRT_SETTINGS))
 $(T)/6_grt.odb: $(T)/6_grt.stamp
 	$(call run,6_grt,$(OPENROAD_RUN) flow/tile/6_grt.tcl)
 
@@ -211,6 +211,7 @@ tile-check-clocks: $(T)/6_final.odb $(T)/6_final.spef
 tile-signoff: $(T)/6_final.odb $(T)/6_final.gds
 	$(SIGNOFF) run signoff/tile.toml --out build/signoff_tile -j $(NUM_THREADS)
 
-# Least clock period at which every bypass setting meets setup at SS
-tile-bypass-period: $(T)/5_stitch.odb
-	CHECK_DB=$< $(OPENROAD_RUN) scripts/bypass_period.tcl
+# Least clock period at which every bypass setting meets setup at SS, on the
+# routed tile with its extracted parasitics
+tile-bypass-period: $(T)/6_final.odb $(T)/6_final.spef
+	CHECK_DB=$< CHECK_SPEF=$(T)/6_final.spef $(OPENROAD_RUN) scripts/bypass_period.tcl

@@ -65,7 +65,11 @@ set outside [at_mean_arrival clk]
 set switch_box 510
 set west_inputs [get_ports west_*]
 set_input_delay {*}$outside -max $switch_box $west_inputs
-set_input_delay {*}$outside -min 0 $west_inputs
+# In the segment the west pins count from the strip's registers, whose
+# clock shares little of the spine with the tile's: a west input may reach
+# the pin up to 35 ps before the tile's mean arrival (specification, section
+# Tile budgets), so the tile's hold repair pads west inputs for that
+set_input_delay {*}$outside -min -35 $west_inputs
 
 set east_outputs [get_ports east_*]
 set_output_delay {*}$outside -max $switch_box $east_outputs

@@ -57,7 +57,11 @@ set scale [expr {$period / 1176.0}]
 
 set west_inputs [get_ports west_*]
 set_input_delay {*}$outside -max [expr {510 * $scale}] $west_inputs
-set_input_delay {*}$outside -min 0 $west_inputs
+# In the segment the west pins count from the strip's registers, whose
+# clock shares little of the spine with the tile's: a west input may reach
+# the pin up to 35 ps before the tile's mean arrival (specification, section
+# Tile budgets), so the tile's hold repair pads west inputs for that
+set_input_delay {*}$outside -min -35 $west_inputs
 
 set east_outputs [get_ports east_*]
 set_output_delay {*}$outside -max [expr {510 * $scale}] $east_outputs

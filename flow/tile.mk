@@ -135,6 +135,7 @@ export CLOCK_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASA
 export CLOCK_ROOT_BUFFER      := BUFx12f_ASAP7_75t_L
 export MIN_CLOCK_LAYER        := M4
 export HOLD_MARGIN_PS         := 10
+export BYPASS_SETUP_MARGIN_PS := 30
 
 # ----- Routing --------------------------------------------------------------
 

@@ -116,3 +116,34 @@ Power, workload             5.08 mW       5.07 mW
 
 The record check compared T8 with the figures recorded from T7 and passed.
 The bypass mode itself is still not one of the tile's sign-off modes.
+
+Run T9: ACOUT select copies and padded west inputs
+==================================================
+
+Run T9 rebuilt the tile from synthesis with two changes: the ACOUT select
+bit of each slice in four copies (specification, section RTL freeze), and a
+minimum input delay of -35 ps on the ``west_`` pins in every mode, so that
+the tile's own hold repair pads them for the segment's clock derate
+(specification, section Tile budgets). The bypass mode joined the tile's
+sign-off configuration at its 4,200 ps rating.
+
+The flow's last report gave setup +1.0 ps at SS, with the worst path again
+from an ACOUT select register (now a copy) into ``north_a``. The copies cut
+the select's fanout from 30 to 9, but the repair stops once every path
+meets, so the end slack is the repair's target and not the path's. The
+padding added 1,058 cells (19,402 with taps, against 18,344 in run T8).
+
+``signoff run signoff/tile.toml`` failed the bypass mode, and the run was
+stopped after that verdict:
+
+.. code-block:: text
+
+   FAIL  slack        44 of 45 items passed, 221 s
+         fail output_setup/bypass/SS: -0.022802 ns (at least 0), west_a[10] to north_p[47]; 3 of 334 endpoints miss
+
+The failing chain runs from ``west_a`` through the pre-adder, multiplier and
+both ALUs to ``north_p``. Two hold buffers on ``west_a`` (41 and 60 ps at SS)
+came from the new padding, and no repair had ever looked at the chain:
+the functional repair holds the depth attributes, and the hold pass that
+frees them repairs hold alone. Run T10 adds a setup repair in the bypass
+mode after the hold passes, with a 30 ps margin.

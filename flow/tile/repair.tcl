@@ -23,6 +23,19 @@ proc repair_modes {} {
   set_input_delay {*}$outside -min 0 $port
   set_input_delay {*}$outside -max 245 $port
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+
+  # Setup in the bypass mode, at its rated clock with every depth attribute
+  # free. Its chains from the west pins through both slices to north_p came
+  # 22.8 ps short of 4,200 ps once the west inputs were padded for hold, and
+  # the functional repair never sees them. Every functional path keeps its
+  # slack at this clock.
+  foreach bit {0 1 2 3 4 5 6 7} {
+    unset_case_analysis [get_pins "*config_q_reg\[$bit\]/QN"]
+  }
+  read_sdc constraints/tile_bypass.sdc
+  set_propagated_clock [all_clocks]
+  repair_timing -setup -setup_margin $::env(BYPASS_SETUP_MARGIN_PS)
+
   read_sdc constraints/tile_func.sdc
   set_propagated_clock [all_clocks]
 }
