@@ -73,6 +73,8 @@ GRT_SETTINGS       := $(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN
                       ROUTING_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS HOLD_MARGIN_PS BYPASS_SETUP_MARGIN_PS
 ROUTE_SETTINGS     := $(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
                       FILL_CELLS RCX_RULES
+ECO_SETTINGS       := $(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ECO_SETUP_MARGIN_PS \
+                      ECO_ROUNDS RCX_RULES
 GDS_SETTINGS       := TILE_TOP TECH_LEF SC_LEFS CELL_GDS KLAYOUT_TECH
 VIEW_SETTINGS      := $(KIT_SETTINGS) TT_LIBS FF_LIBS VIEW_CORNERS PHYSICAL_CELLS
 
@@ -127,8 +129,16 @@ $(T)/6_grt.odb: $(T)/6_grt.stamp
 
 $(T)/6_route.stamp: $(T)/6_grt.odb FORCE
 	$(call stamp,$< $(TILE_SETUP) $(TILE_REPORT) flow/tile/6_route.tcl constraints/tile_func.sdc,$(ROUTE_SETTINGS))
-$(T)/6_final.odb: $(T)/6_route.stamp
+$(T)/6_routed.odb: $(T)/6_route.stamp
 	$(call run,6_route,$(OPENROAD_RUN) flow/tile/6_route.tcl)
+	@for kind in odb def spef; do mv $(T)/6_final.$$kind $(T)/6_routed.$$kind; done
+$(T)/6_routed.def $(T)/6_routed.spef: $(T)/6_routed.odb
+
+# Threshold swaps on the routed database
+$(T)/6_eco.stamp: $(T)/6_routed.odb $(T)/6_routed.spef FORCE
+	$(call stamp,$< $(T)/6_routed.spef $(TILE_SETUP) $(TILE_REPORT) flow/tile/6_eco.tcl constraints/tile_func.sdc constraints/tile_bypass.sdc,$(ECO_SETTINGS))
+$(T)/6_final.odb: $(T)/6_eco.stamp
+	$(call run,6_eco,$(OPENROAD_RUN) flow/tile/6_eco.tcl)
 $(T)/6_final.def $(T)/6_final.spef: $(T)/6_final.odb
 
 $(T)/6_gds.stamp: $(T)/6_final.def FORCE
@@ -149,7 +159,7 @@ $(T)/7_abstract.stamp: $(T)/6_final.odb FORCE
 $(TILE_ABSTRACT) &: $(T)/7_abstract.stamp
 	$(call run,7_abstract,$(OPENROAD_RUN) flow/tile/7_abstract.tcl)
 
-.PHONY: tile-synth tile-scan tile-floorplan tile-slots tile-pdn tile-place tile-stitch tile-cts tile-grt tile-route \
+.PHONY: tile-synth tile-scan tile-floorplan tile-slots tile-pdn tile-place tile-stitch tile-cts tile-grt tile-route tile-eco \
         tile-gds tile-views tile
 tile-synth:     $(T)/1_synth.v
 tile-scan:      $(T)/2_scan.odb
@@ -160,7 +170,8 @@ tile-place:     $(T)/5_place.odb
 tile-stitch:    $(T)/5_stitch.odb
 tile-cts:       $(T)/6_cts.odb
 tile-grt:       $(T)/6_grt.odb
-tile-route:     $(T)/6_final.odb
+tile-route:     $(T)/6_routed.odb
+tile-eco:       $(T)/6_final.odb
 tile-gds:       $(T)/6_final.gds
 tile-views:     $(TILE_VIEWS) $(TILE_ABSTRACT)
 tile:           tile-gds tile-views

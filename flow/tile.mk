@@ -137,6 +137,10 @@ export MIN_CLOCK_LAYER        := M4
 export HOLD_MARGIN_PS         := 10
 export BYPASS_SETUP_MARGIN_PS := 30
 
+# Setup margin that the threshold swaps on the routed tile aim for
+export ECO_SETUP_MARGIN_PS    := 5
+export ECO_ROUNDS             := 20
+
 # ----- Routing --------------------------------------------------------------
 
 export ROUTING_ADJUSTMENT     := 0.25
