@@ -229,6 +229,37 @@ if {![file exists $segment_sdc]} {
   fail "segment constraints $segment_sdc are missing"
   finish {}
 }
+
+# Sign-off counts the port budgets from the segment's own registers, the
+# strip's, as the tiles are macros there. Flat, every tile register would
+# join the mean, so the constraints take the strip register nearest the
+# strip's mean arrival as their reference instead.
+create_clock -name clk -period 1176 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+set strip_pins {}
+foreach cell [get_cells -quiet u_strip.*] {
+  set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+  if {$pin eq "" || [llength [get_property $pin clocks]] != 1 || [get_name [get_property $pin clocks]] ne "clk"} {
+    continue
+  }
+  lappend strip_pins $pin
+}
+if {[llength $strip_pins] == 0} {
+  fail "no strip register on clk"
+  finish {}
+}
+set middles [lmap pin $strip_pins {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+}]
+set strip_mean [expr {[::tcl::mathop::+ {*}$middles] / [llength $middles]}]
+set nearest {}
+foreach pin $strip_pins middle $middles {
+  if {$nearest eq "" || abs($middle - $strip_mean) < $nearest_offset} {
+    set nearest $pin
+    set nearest_offset [expr {abs($middle - $strip_mean)}]
+  }
+}
+set ::flat_reference [list -clock clk -reference_pin $nearest]
 if {[catch {capture text {read_sdc $segment_sdc}} message]} {
   fail "segment constraints $segment_sdc: $message"
   finish {}
@@ -595,8 +626,7 @@ foreach check {setup hold} {
   }
 }
 
-# Port paths count from the reference that the segment's constraints take
-# for the mean clock arrival, here over every register of every level
+# Port paths count from the strip register nearest the strip's mean arrival
 if {[info exists ::core_outside] && [set index [lsearch -exact $::core_outside -reference_pin]] >= 0} {
   set reference [lindex $::core_outside [expr {$index + 1}]]
   puts $report [format "\nPort budgets of clk count from %s (clock arrival %.1f ps late, %.1f ps early)" \
