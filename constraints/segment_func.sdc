@@ -29,14 +29,24 @@ set_case_analysis 0 [get_ports scan_en]
 
 # ===== Port loads ===========================================================
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# A timing view is written without the drivers, since the driver of the
+# clock port would count into every arc of the view
+if {![info exists timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ===== Port budgets =========================================================
 # Counted from the mean clock arrival at the registers
 
 source /opt/signoff/sdc.tcl
-set core_outside   [at_mean_arrival clk]
+# The flat timing script, which sees every tile register as the segment's
+# own, names the strip's registers as the reference instead
+if {[info exists flat_reference]} {
+  set core_outside $flat_reference
+} else {
+  set core_outside [at_mean_arrival clk]
+}
 set config_outside [at_mean_arrival cfg_clk]
 
 # West operands and controls, east results, beside abutting switch boxes

@@ -25,7 +25,11 @@ set_case_analysis 1 [get_ports scan_en]
 
 # ===== Port loads ===========================================================
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# A timing view is written without the drivers, since the driver of the
+# clock port would count into every arc of the view
+if {![info exists timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ===== Port budgets =========================================================
@@ -34,7 +38,13 @@ set_load 4 [all_outputs]
 # period and neighbouring blocks see the same split.
 
 source /opt/signoff/sdc.tcl
-set core_outside   [at_mean_arrival clk]
+# The flat timing script, which sees every tile register as the segment's
+# own, names the strip's registers as the reference instead
+if {[info exists flat_reference]} {
+  set core_outside $flat_reference
+} else {
+  set core_outside [at_mean_arrival clk]
+}
 set config_outside [at_mean_arrival cfg_clk]
 set core_scale     [expr {$period / 1176.0}]
 set config_scale   [expr {$period / 2352.0}]

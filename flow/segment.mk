@@ -152,12 +152,11 @@ export SEGMENT_SPINE_LONE_BUFFER := BUFx6f_ASAP7_75t_L
 export SEGMENT_DELAY_BUFFER   := BUFx4_ASAP7_75t_L
 
 # The strip's clk registers set the mean clock arrival from which every
-# port budget counts. They lag the tiles' registers by this much, so that a
-# west input with no minimum delay meets the tile's hold across the clock
-# OCV between the two trees, with the repair margin: at a 10 ps lag the
-# worst such input missed hold by 8 ps at FF. At this lag the east outputs
-# keep some 35 ps of hold at FF and the west inputs 280 ps of setup at SS.
-export SEGMENT_STRIP_LAG_PS   := 35
+# port budget counts, so they are clocked with the tiles' registers. The
+# clock check holds them within this offset, and the tile clock pins within
+# this spread, at SS and FF on extracted parasitics.
+export SEGMENT_STRIP_OFFSET_PS   := 5
+export SEGMENT_TILE_PIN_SPREAD_PS := 10
 
 # A feed repeater every this many tile pitches, from the strip to the
 # spine's root
@@ -175,6 +174,22 @@ export SEGMENT_TRUNK_BLOCKED_LAYER := M5
 # Fillers of every flavour, since a filler takes its neighbours' implant
 export SEGMENT_FILL_CELLS     := $(foreach vt,$(SEGMENT_VT_FLAVOURS),FILLER_ASAP7_75t_$(SEGMENT_VT_TAG_$(vt)) FILLERxp5_ASAP7_75t_$(SEGMENT_VT_TAG_$(vt)))
 export SEGMENT_ROUTE_ITERATIONS := 10
+
+# The spine is routed alone first, with these layers kept out of the east
+# column except this far around its cells
+export SEGMENT_TRUNK_KEEP_OUT_LAYERS := M3 M5
+export SEGMENT_TRUNK_CHANNEL_KEEP_OUT_LAYER := M2
+export SEGMENT_TRUNK_WINDOW_UM := 3
+
+# ----- Clock trim -----------------------------------------------------------
+
+# Sizes that the strip's and the cfg_clk delay chains may take after
+# routing, until the registers lie this close to their targets at SS
+export SEGMENT_TRIM_BUFFERS   := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+                                 BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+                                 BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SEGMENT_TRIM_TOLERANCE_PS := 1.5
+export SEGMENT_TRIM_STEPS     := 12
 
 # ----- ECO ------------------------------------------------------------------
 
@@ -213,12 +228,15 @@ SEGMENT_CORNER_VARS    := $(SEGMENT_KIT_VARS) SEGMENT_FF_LIBS SEGMENT_TILE_FF_LI
                           SEGMENT_MIN_CLOCK_LAYER SEGMENT_CLOCK_WIRE_LAYER
 SEGMENT_CLOCK_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_SCAN_FLOP_TO SEGMENT_CLOCK_BUFFERS \
                           SEGMENT_CLOCK_ROOT_BUFFER SEGMENT_SPINE_BUFFER SEGMENT_SPINE_LONE_BUFFER SEGMENT_DELAY_BUFFER \
-                          SEGMENT_FEED_PITCHES SEGMENT_STRIP_LAG_PS
+                          SEGMENT_FEED_PITCHES
 SEGMENT_CTS_VARS       := $(SEGMENT_CORNER_VARS) SEGMENT_SCAN_ENABLE_PORT SEGMENT_HOLD_MARGIN_PS \
                           SEGMENT_MAX_BUFFER_PCT
 SEGMENT_GRT_VARS       := $(SEGMENT_CTS_VARS) SEGMENT_ROUTING_ADJUSTMENT SEGMENT_TRUNK_LAYER_BELOW \
                           SEGMENT_TRUNK_BLOCKED_LAYER
-SEGMENT_ROUTE_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_ROUTE_ITERATIONS
+SEGMENT_ROUTE_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_ROUTE_ITERATIONS SEGMENT_TRUNK_WINDOW_UM \
+                          SEGMENT_TRUNK_KEEP_OUT_LAYERS SEGMENT_TRUNK_CHANNEL_KEEP_OUT_LAYER
+SEGMENT_TRIM_VARS      := $(SEGMENT_CLOCK_VARS) SEGMENT_RCX_RULES SEGMENT_TRIM_BUFFERS SEGMENT_TRIM_STEPS \
+                          SEGMENT_TRIM_TOLERANCE_PS
 SEGMENT_ECO_VARS       := $(SEGMENT_CORNER_VARS) SEGMENT_RCX_RULES SEGMENT_ECO_HOLD_MARGIN_PS \
                           SEGMENT_ECO_MAX_BUFFER_PCT SEGMENT_ROUTE_ITERATIONS SEGMENT_ROUTING_ADJUSTMENT \
                           SEGMENT_TRUNK_LAYER_BELOW SEGMENT_TRUNK_BLOCKED_LAYER
@@ -240,7 +258,7 @@ segment_run = @mkdir -p $(SEGMENT_DIR)/logs && echo "segment: $(1)" && start=$$(
 
 .PHONY: segment-stamps segment-synth segment-scan segment-floorplan segment-pdn \
         segment-place segment-clock segment-cts segment-grt \
-        segment-route segment-eco segment-final segment-gds segment segment-check segment-check-floorplan \
+        segment-route segment-trim segment-eco segment-final segment-gds segment segment-check segment-check-floorplan \
         segment-check-cases segment-check-clocks segment-signoff segment-early segment-ci segment-clean
 
 $(SEGMENT_DIR)/1_synth.stamp: segment-stamps
@@ -274,7 +292,7 @@ $(SEGMENT_DIR)/5_place.odb: $(SEGMENT_DIR)/5_place.stamp
 	$(call segment_run,5_place,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/5_place.tcl)
 
 $(SEGMENT_DIR)/6_clock.stamp: $(SEGMENT_DIR)/5_place.odb segment-stamps
-	$(call segment_stamp,$< flow/segment/6_clock.tcl $(SEGMENT_SETUP) $(SEGMENT_SDC),$(SEGMENT_CLOCK_VARS))
+	$(call segment_stamp,$< flow/segment/6_clock.tcl flow/segment/clocks.tcl $(SEGMENT_SETUP) $(SEGMENT_SDC),$(SEGMENT_CLOCK_VARS))
 
 $(SEGMENT_DIR)/6_clock.odb: $(SEGMENT_DIR)/6_clock.stamp
 	$(call segment_run,6_clock,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_clock.tcl)
@@ -294,13 +312,19 @@ $(SEGMENT_DIR)/6_grt.odb: $(SEGMENT_DIR)/6_grt.stamp
 	$(call segment_run,6_grt,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_grt.tcl)
 
 $(SEGMENT_DIR)/6_route.stamp: $(SEGMENT_DIR)/6_grt.odb segment-stamps
-	$(call segment_stamp,$< flow/segment/6_route.tcl $(SEGMENT_REPORT) $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_ROUTE_VARS))
+	$(call segment_stamp,$< flow/segment/6_route.tcl flow/segment/trunk.tcl $(SEGMENT_REPORT) $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_ROUTE_VARS))
 
 $(SEGMENT_DIR)/6_route.odb: $(SEGMENT_DIR)/6_route.stamp
 	$(call segment_run,6_route,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_route.tcl)
 
-$(SEGMENT_DIR)/6_eco.stamp: $(SEGMENT_DIR)/6_route.odb segment-stamps
-	$(call segment_stamp,$< flow/segment/6_eco.tcl $(SEGMENT_REPORT) $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_ECO_VARS))
+$(SEGMENT_DIR)/6_trim.stamp: $(SEGMENT_DIR)/6_route.odb segment-stamps
+	$(call segment_stamp,$< flow/segment/6_trim.tcl flow/segment/clocks.tcl $(SEGMENT_SETUP) $(SEGMENT_SDC),$(SEGMENT_TRIM_VARS))
+
+$(SEGMENT_DIR)/6_trim.odb: $(SEGMENT_DIR)/6_trim.stamp
+	$(call segment_run,6_trim,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trim.tcl)
+
+$(SEGMENT_DIR)/6_eco.stamp: $(SEGMENT_DIR)/6_trim.odb segment-stamps
+	$(call segment_stamp,$< flow/segment/6_eco.tcl flow/segment/trunk.tcl $(SEGMENT_REPORT) $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_ECO_VARS))
 
 $(SEGMENT_DIR)/6_eco.odb: $(SEGMENT_DIR)/6_eco.stamp
 	$(call segment_run,6_eco,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_eco.tcl)
@@ -331,6 +355,7 @@ segment-clock: $(SEGMENT_DIR)/6_clock.odb
 segment-cts: $(SEGMENT_DIR)/6_cts.odb
 segment-grt: $(SEGMENT_DIR)/6_grt.odb
 segment-route: $(SEGMENT_DIR)/6_route.odb
+segment-trim: $(SEGMENT_DIR)/6_trim.odb
 segment-eco: $(SEGMENT_DIR)/6_eco.odb
 segment-final: $(SEGMENT_DIR)/6_final.odb
 segment-gds: $(SEGMENT_DIR)/6_final.gds

@@ -96,6 +96,32 @@ set bridge [arrivals [lmap pin [dict get $flops clk] {
   expr {[string match u_strip.u_bridge.* [get_full_name $pin]] ? $pin : [continue]}
 }]]
 
+# ===== Bounds of the specification =========================================
+# Tile clock pins within SEGMENT_TILE_PIN_SPREAD_PS of each other, the
+# strip's registers within SEGMENT_STRIP_OFFSET_PS of the tiles' registers,
+# from which every port budget counts, and the cfg_clk registers within the
+# register window of the bridge's clk registers
+
+proc middle_mean {entries} {
+  return [lindex [spread $entries] 5]
+}
+
+lassign [spread $tiles] - - pin_low pin_high pin_spread
+if {$pin_spread > $::env(SEGMENT_TILE_PIN_SPREAD_PS)} {
+  lappend outside [format "tile clock pins are %.1f ps apart, more than %s ps" $pin_spread \
+    $::env(SEGMENT_TILE_PIN_SPREAD_PS)]
+}
+set strip_offset [expr {[middle_mean [arrivals [dict get $flops clk]]] - [middle_mean $tile_registers]}]
+if {abs($strip_offset) > $::env(SEGMENT_STRIP_OFFSET_PS)} {
+  lappend outside [format "strip registers are clocked %+.1f ps from the tiles' registers, more than %s ps" \
+    $strip_offset $::env(SEGMENT_STRIP_OFFSET_PS)]
+}
+set config_offset [expr {[middle_mean [arrivals [dict get $flops cfg_clk]]] - [middle_mean $bridge]}]
+if {abs($config_offset) > $limit} {
+  lappend outside [format "cfg_clk registers are clocked %+.1f ps from the bridge's clk registers, more than %.1f ps" \
+    $config_offset $limit]
+}
+
 # ===== Report ===============================================================
 
 puts [format "%-30s %s" "corner" $corner]
@@ -116,6 +142,9 @@ foreach entry $tiles {
 puts ""
 puts [format "%-30s %.1f ps, %.1f ps allowed (%s%% of %.0f ps)" "mean arrival of clk" $mean $limit \
   $::env(PORT_ARRIVAL_PCT) $period]
+puts [format "%-30s %.1f ps, %s ps allowed" "tile clock pin spread" $pin_spread $::env(SEGMENT_TILE_PIN_SPREAD_PS)]
+puts [format "%-30s %+.1f ps, %s ps allowed" "strip from tile registers" $strip_offset $::env(SEGMENT_STRIP_OFFSET_PS)]
+puts [format "%-30s %+.1f ps, %.1f ps allowed" "cfg_clk from bridge clk" $config_offset $limit]
 foreach line $outside {
   puts "FAIL: $line"
 }

@@ -355,10 +355,14 @@ foreach bterm [$block getBTerms] {
   }
   set name [$bterm getName]
   set net [$bterm getNet]
-  $net rename buffered_$name
+  # Timers cannot find a bracketed instance name again in a SPEF (22 nets
+  # read as without parasitics in run S5), so the bus index joins with an
+  # underscore
+  set flat_name [string map {[ _ ] {}} $name]
+  $net rename buffered_$flat_name
   set port_net [odb::dbNet_create $block $name]
   $bterm connect $port_net
-  set inst [odb::dbInst_create $block $buffer_master port_buffer_$name]
+  set inst [odb::dbInst_create $block $buffer_master port_buffer_$flat_name]
   if {[$bterm getIoType] eq "INPUT"} {
     [$inst findITerm A] connect $port_net
     [$inst findITerm Y] connect $net

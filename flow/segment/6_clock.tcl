@@ -2,6 +2,7 @@
 # 6_clock.tcl : tile clock spine, strip trees and their balance
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clocks.tcl
 
 # Balanced at SS alone, so that every early and late arrival read below is
 # that corner's
@@ -14,61 +15,6 @@ set_dont_use $::env(SEGMENT_REPAIR_DONT_USE)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-
-# Net behind a port's own buffer
-proc root_net {port} {
-  set net [[$::block findBTerm $port] getNet]
-  set buffer [[lindex [$net getITerms] 0] getInst]
-  return [[$buffer findITerm Y] getNet]
-}
-
-# Clock pins of the flops of one clock
-proc clock_pins {clock {pattern *}} {
-  set pins {}
-  foreach pin [get_pins */CLK] {
-    set cell [get_cells -of_objects $pin]
-    if {![string match $pattern [get_full_name $cell]] ||
-        ![string match $::env(SEGMENT_SCAN_FLOP_TO)* [get_property $cell ref_name]]} {
-      continue
-    }
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] == 1 && [get_name $clocks] eq $clock} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-# Halfway between early and late arrival, averaged over the pins
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-# The tile's insertion delay as its timing view gives it, halfway between
-# its earliest and its latest register
-proc tile_insertion {lib} {
-  set channel [open $lib]
-  set text [read $channel]
-  close $channel
-  set start [string first {pin("clk")} $text]
-  if {$start < 0} {
-    error "$lib: no clock pin"
-  }
-  set clock_pin [string range $text $start [string first "\n    \}" $text $start]]
-  set delays {}
-  foreach kind {min max} {
-    set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
-    if {![regexp $pattern $clock_pin -> delay]} {
-      error "$lib: no ${kind}_clock_tree_path on clk"
-    }
-    dict set delays $kind $delay
-  }
-  return $delays
-}
 
 set_wire_rc -clock -layer $::env(SEGMENT_CLOCK_WIRE_LAYER)
 set clock_root [root_net clk]
@@ -216,46 +162,10 @@ estimate_parasitics -placement
 
 # ===== Balance ==============================================================
 # The strip's clk registers are held to the tiles' registers, that is the
-# arrival at the tile pins plus the tile's insertion delay, with a lag of
-# SEGMENT_STRIP_LAG_PS; the cfg_clk
+# arrival at the tile pins plus the tile's insertion delay, and the cfg_clk
 # registers to the arrival of clk at the bridge's registers, which cross
 # between the two clocks. A chain of buffers ahead of the strip tree's
 # root makes up the difference.
-
-# Puts a buffer between a root net and its loads, beside the root's driver
-proc add_delay {root name} {
-  set master [$::db findMaster $::env(SEGMENT_DELAY_BUFFER)]
-  set box [[[$root getFirstOutput] getInst] getBBox]
-  set index 0
-  while {[$::block findInst [format "%s_%02d" $name $index]] ne "NULL"} {
-    incr index
-  }
-  set inst [odb::dbInst_create $::block $master [format "%s_%02d" $name $index]]
-  set net [odb::dbNet_create $::block [format "%s_%02d_out" $name $index]]
-  $net setSigType CLOCK
-  foreach iterm [$root getITerms] {
-    if {![$iterm isOutputSignal]} {
-      $iterm connect $net
-    }
-  }
-  [$inst findITerm A] connect $root
-  [$inst findITerm Y] connect $net
-  $inst setLocation [$box xMax] [$box yMin]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-# Takes the buffer next to the root out again
-proc remove_delay {root inst} {
-  set net [[$inst findITerm Y] getNet]
-  [$inst findITerm A] disconnect
-  [$inst findITerm Y] disconnect
-  foreach iterm [$net getITerms] {
-    $iterm connect $root
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-}
 
 proc measure {pins} {
   join_strip
@@ -301,10 +211,18 @@ proc delay_chain {root name pins target} {
   return [list [llength $chain] $arrival]
 }
 
-# The strip's clk tree hangs from the spine node that drives tile 0, so
-# that its clock and tile 0's part only after that node. Its delay chain
-# goes between the tap, at the foot of the column, and the tree.
-set tap_net [[[lindex $tiles 0] findITerm clk] getNet]
+# The strip's clk tree hangs from the input of the spine node above tiles
+# 0 to 3, so that its clock and theirs part only after that node, and a
+# delay chain between the tap and the strip's tree makes up the rest. The
+# tap must come early, since the chain and the trim after routing can only
+# add delay. Hung from the output of the node that drives tile 0 (run S6),
+# the strip came 36 ps after the tiles' registers at SS with no delay
+# buffer at all, and hung from that node's input 13 ps after in run S7's
+# placement estimate. The tap sits one row above
+# the node beside which it branches off: at the foot of the column its
+# branch put tiles 0 and 1 7 ps after the middle tiles in the placement
+# estimate.
+set tap_net [[[$block findInst clock_spine_02] findITerm A] getNet]
 set strip_root [odb::dbNet_create $block clock_strip]
 $strip_root setSigType CLOCK
 foreach iterm [$clock_root getITerms] {
@@ -315,16 +233,18 @@ foreach iterm [$clock_root getITerms] {
 set tap [odb::dbInst_create $block $spine_master clock_strip_tap]
 [$tap findITerm A] connect $tap_net
 [$tap findITerm Y] connect $strip_root
-place_in_column $tap 0
-$tap setLocation [lindex [$tap getLocation] 0] [expr {[$strip_box yMax] - 2 * [[$tap getMaster] getHeight]}]
+set tap_neighbour [$block findInst clock_spine_02]
+$tap setLocation {*}[$tap_neighbour getLocation]
+$tap setLocation [lindex [$tap getLocation] 0] \
+  [expr {[lindex [$tap getLocation] 1] + [[$tap getMaster] getHeight]}]
+$tap setPlacementStatus PLACED
 
 set tile_pins [lmap inst $tiles {get_pins -of_objects [get_cells [$inst getName]] -filter "name == clk"}]
 set insertion [tile_insertion $::env(SEGMENT_TILE_LIB)]
 set tile_registers [expr {[measure $tile_pins] + ([dict get $insertion min] + [dict get $insertion max]) / 2}]
 
 set strip_pins [clock_pins clk u_strip.*]
-lassign [delay_chain $strip_root clock_strip_delay $strip_pins \
-  [expr {$tile_registers + $::env(SEGMENT_STRIP_LAG_PS)}]] strip_added strip_arrival
+lassign [delay_chain $strip_root clock_strip_delay $strip_pins $tile_registers] strip_added strip_arrival
 
 set bridge_pins [clock_pins clk u_strip.u_bridge.*]
 set bridge_arrival [mean_arrival $bridge_pins]

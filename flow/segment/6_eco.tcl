@@ -3,7 +3,8 @@
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/report.tcl
-open_design $out/6_route.odb $::env(SEGMENT_REPAIR_CORNERS)
+source [file dirname [info script]]/trunk.tcl
+open_design $out/6_trim.odb $::env(SEGMENT_REPAIR_CORNERS)
 set_dont_use $::env(SEGMENT_REPAIR_DONT_USE)
 set ::clock_tree_built 1
 read_constraints $::env(SEGMENT_SDC)
@@ -57,10 +58,12 @@ foreach inst $fixed {
 # ===== Route ================================================================
 # An incremental route of the nets on the added buffers left guides that
 # missed the pins of untouched nets, and the router stopped. Every signal
-# net is routed again instead, with the settings of the first global route.
+# net but the clock spine's is routed again instead, with the settings of
+# the first global route.
 
+set spine [spine_nets $block]
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" && $net ni $spine} {
     odb::dbWire_destroy [$net getWire]
   }
 }

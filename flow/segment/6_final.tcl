@@ -8,30 +8,14 @@ set ::clock_tree_built 1
 read_constraints $::env(SEGMENT_SDC)
 set_propagated_clock [all_clocks]
 
-# The router's own report lists each remaining violation once
+# The router's own report of the last route, after the ECO, lists each
+# remaining violation once
 set violations 0
-if {[file exists $out/reports/6_route_drc.rpt]} {
-  set channel [open $out/reports/6_route_drc.rpt]
+if {[file exists $out/reports/6_eco_drc.rpt]} {
+  set channel [open $out/reports/6_eco_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
 }
-
-# ===== Names ================================================================
-# The floorplan names each port's own buffer and inner net after the port,
-# brackets included, and repair derives names from them. Timers cannot find
-# such an instance again in the SPEF (22 nets read as without parasitics in
-# run S5), so the brackets become underscores before anything is written.
-
-set renamed 0
-set block [ord::get_db_block]
-foreach object [concat [$block getInsts] [$block getNets]] {
-  set name [$object getName]
-  if {[regexp {^(port_buffer_|buffered_)} $name] && [regexp {[][]} $name]} {
-    $object rename [string map {[ _ ] {}} $name]
-    incr renamed
-  }
-}
-puts "renamed $renamed port buffer cells and nets"
 
 # ===== Filler cells =========================================================
 

@@ -3,15 +3,21 @@
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/trunk.tcl
 open_design $out/6_grt.odb $::env(SEGMENT_REPAIR_CORNERS)
 set ::clock_tree_built 1
 read_constraints $::env(SEGMENT_SDC)
 set_propagated_clock [all_clocks]
 
-# ===== Detailed route =======================================================
-
 set_routing_layers -signal $::env(SEGMENT_MIN_ROUTING_LAYER)-$::env(SEGMENT_MAX_ROUTING_LAYER) \
   -clock $::env(SEGMENT_MIN_CLOCK_LAYER)-$::env(SEGMENT_MAX_ROUTING_LAYER)
+
+# ===== Clock trunk ==========================================================
+
+route_trunk [ord::get_db_block] $out/reports/6_route_trunk_drc.rpt
+
+# ===== Detailed route =======================================================
+
 # The router's last iterations gain little here (171 violations after 6,
 # 93 after 40 more at up to half an hour each), so the count is capped
 detailed_route -output_drc $out/reports/6_route_drc.rpt -verbose 1 \

@@ -33,15 +33,10 @@ if {[info exists ::env(VIEW_MODE)]} {
   set corner $::env(VIEW_CORNER)
   open_design $out/6_final.odb [list $corner]
 
-  # The functional constraints drive every input, the clock ports too, and
-  # the clock port's driver would count into every arc. The view is written
-  # without drivers, as the tile's is, by reading them with
-  # set_driving_cell turned into a no-op.
-  rename set_driving_cell sdc_set_driving_cell
-  proc set_driving_cell {args} {}
+  # The segment's drivers stay out of the view: the clock port's driver
+  # would count into every arc
+  set timing_view 1
   read_constraints $::env(SEGMENT_SDC)
-  rename set_driving_cell {}
-  rename sdc_set_driving_cell set_driving_cell
   set_propagated_clock [all_clocks]
   read_spef $out/6_final.spef
 

@@ -1,0 +1,146 @@
+# ---------------------------------------------------------------------------
+# 6_trim.tcl : strip and cfg_clk delay chains trimmed on extracted parasitics
+# ---------------------------------------------------------------------------
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clocks.tcl
+
+# Trimmed at SS alone, as the chains were balanced
+open_design $out/6_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SEGMENT_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(SEGMENT_REPAIR_DONT_USE)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# ===== Parasitics ===========================================================
+# The chains were balanced on placement estimates, which put the tile pins
+# 43 ps late on average in run S6. Added cells are not routed yet and are
+# timed without wire.
+
+extract_parasitics -ext_model_file $::env(SEGMENT_RCX_RULES)
+write_spef $out/6_trim_before.spef
+read_spef $out/6_trim_before.spef
+
+# ===== Targets ==============================================================
+
+set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(SEGMENT_TILE_TOP)"] -filter "name == clk"]
+set insertion [tile_insertion $::env(SEGMENT_TILE_LIB)]
+set strip_pins [clock_pins clk u_strip.*]
+set bridge_pins [clock_pins clk u_strip.u_bridge.*]
+set config_pins [clock_pins cfg_clk]
+
+proc tile_registers {} {
+  return [expr {[mean_arrival $::tile_pins] + ([dict get $::insertion min] + [dict get $::insertion max]) / 2}]
+}
+
+proc bridge_registers {} {
+  return [mean_arrival $::bridge_pins]
+}
+
+# ===== Trim =================================================================
+# Each step takes whichever single change brings the registers' mean nearest
+# its target: another size for one buffer of the chain, or one more delay
+# buffer next to the root.
+
+proc chain_cells {name} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    if {[string match ${name}_* [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc trim {root name pins target_proc report} {
+  set masters [lmap name_of_master $::env(SEGMENT_TRIM_BUFFERS) {$::db findMaster $name_of_master}]
+  set offset [expr {[mean_arrival $pins] - [$target_proc]}]
+  puts $report [format "%-24s start %+7.1f ps, %d buffers" $name $offset [llength [chain_cells $name]]]
+  for {set step 0} {$step < $::env(SEGMENT_TRIM_STEPS)} {incr step} {
+    if {abs($offset) <= $::env(SEGMENT_TRIM_TOLERANCE_PS)} {
+      break
+    }
+    set best {}
+    set best_offset $offset
+    foreach inst [chain_cells $name] {
+      set original [$inst getMaster]
+      foreach master $masters {
+        if {$master eq $original} {
+          continue
+        }
+        $inst swapMaster $master
+        set trial [expr {[mean_arrival $pins] - [$target_proc]}]
+        if {abs($trial) < abs($best_offset)} {
+          set best [list $inst $master]
+          set best_offset $trial
+        }
+      }
+      $inst swapMaster $original
+    }
+    if {$offset < 0} {
+      set inst [add_delay $root $name]
+      set trial [expr {[mean_arrival $pins] - [$target_proc]}]
+      remove_delay $root $inst
+      if {abs($trial) < abs($best_offset)} {
+        set best added
+        set best_offset $trial
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    if {$best eq "added"} {
+      set inst [add_delay $root $name]
+      puts $report [format "  %-22s added %s, %+7.1f ps" [$inst getName] [[$inst getMaster] getName] $best_offset]
+    } else {
+      lassign $best inst master
+      puts $report [format "  %-22s %s to %s, %+7.1f ps" [$inst getName] [[$inst getMaster] getName] \
+        [$master getName] $best_offset]
+      $inst swapMaster $master
+    }
+    set offset [expr {[mean_arrival $pins] - [$target_proc]}]
+  }
+  puts $report [format "%-24s end   %+7.1f ps, %d buffers" $name $offset [llength [chain_cells $name]]]
+  return $offset
+}
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+set report [open $out/reports/6_trim.txt w]
+puts $report "Clock chains trimmed at SS on extracted parasitics, offsets from the target\n"
+set strip_root [[[$block findInst clock_strip_tap] findITerm Y] getNet]
+trim $strip_root clock_strip_delay $strip_pins tile_registers $report
+
+# The cfg_clk registers follow the bridge's clk registers, which the strip's
+# trim has just moved
+trim [root_net cfg_clk] clock_config_delay $config_pins bridge_registers $report
+close $report
+puts [read [open $out/reports/6_trim.txt]]
+
+# ===== Legalize =============================================================
+# Only the changed cells move into place
+
+set moved {}
+set fixed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend moved $name
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend fixed $inst
+  }
+}
+join_strip
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+puts "trim: [llength $moved] cells changed or added: $moved"
+
+save_design $out/6_trim.odb

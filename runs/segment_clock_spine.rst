@@ -1,0 +1,69 @@
+.. ---------------------------------------------------------------------------
+.. segment_clock_spine.rst : the clock trunk's layer in runs S6 and S7
+.. ---------------------------------------------------------------------------
+
+=====================================
+Segment clock spine: the trunk's layer
+=====================================
+
+Finding on run S6
+=================
+
+Run S6 clocked the tiles' pins 62.8 ps apart at SS and 55.8 ps at FF
+(``make segment-check-clocks`` on the routed database of commit d9a5b68).
+Tiles 4 to 7 came last, tiles 8 to 13 first. The wire lengths of the spine's
+nets, read from the routed DEF, show why. Every net of the north half lies on
+M7 but one, while the south half of the trunk lies on M5.
+
+====================  =========================  ===============================
+Net                   Drives                     Routed length by layer, µm
+====================  =========================  ===============================
+clock_spine_08_out    nodes 04 and 12 (root)     M5 181.0, M7 181.1
+clock_spine_04_out    nodes 02 and 06            M5 180.9
+clock_spine_12_out    nodes 10 and 14            M7 180.9
+clock_spine_02_out    nodes 01 and 03            M7 87.2
+clock_spine_06_out    nodes 05 and 07            M5 51.9, M7 38.3
+clock_spine_10_out    nodes 09 and 11            M5 90.1
+clock_spine_14_out    node 13                    M7 45.1
+clock_feed_*_out      feed, four nets            M7 only
+====================  =========================  ===============================
+
+M5 has 19.3 Ω/µm in the kit's extraction settings and M7 12.5 Ω/µm, so the
+south half's 362 µm of M5 behind the root account for the south tiles' lag.
+Every global-route guide of these nets was on M7.
+
+The east column holds 40 M7 tracks between the tiles' east edge (x = 79.164
+µm) and the core's edge (81.702 µm). The VSS and VDD straps (79.454 to
+79.998 µm and 80.254 to 80.798 µm) take about 21 of them with their spacing,
+which leaves about 19. At any height of the south half, the routed database
+has two or three of them in use: the feed at x = 80.976 µm, the branch of
+node 02 or 06 at x = 80.144 µm, and the trunk itself where it lay on M7. No
+signal net used M7 in the column. Neither the count of tracks nor the
+access to the spine's pins explains the router's choice. Its costs are
+wire length, vias and rule markers, with no term for resistance, and an M5
+run needs two via levels fewer from the cells' M1 pins than an M7 run.
+
+A scratch detailed route of run S6's global route with M5 kept out of the
+column (but for windows at the spine's cells) still routed node 08's south
+branch on M5 west of the keep-out and node 04's net on M3. A scratch route of
+the spine's 19 nets alone, with M3 and M5 kept out of the whole column but
+for windows of 3 µm at the cells, put every trunk net on M7 (clock_spine_08_out
+M7 359.8 µm, clock_spine_04_out M7 177.1 µm, the rest of the trunk on M7 but
+for stubs under 11 µm). That route took 10.5 minutes at 8 threads and ended
+with no violations. Two branches to the tile pins found other resistive
+layers there: their vertical runs took M3 just east of the core's edge, and
+node 09's horizontal run took M2 along half a channel. A full detailed route
+of every net on top of that scratch route, from a fresh global route, kept
+the spine's wires (the trunk's M7 lengths unchanged, up to 3.4 µm more M6
+at its pins). It was stopped after six iterations with 227 violations.
+
+Fix
+===
+
+The route stage now routes the spine and its feed alone first, with M3 and
+M5 kept out of the east column out to the die's edge and M2 kept out of the
+channels between the tiles, all but 3 µm windows at the spine's cells
+(``flow/segment/trunk.tcl``). The other nets set their guides aside
+meanwhile, which the router reads as nothing to route, and get them back for
+the full route. The hold ECO keeps the spine's wires when it routes the
+other nets again.
