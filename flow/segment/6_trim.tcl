@@ -41,8 +41,8 @@ proc bridge_registers {} {
 
 # ===== Trim =================================================================
 # Each step takes whichever single change brings the registers' mean nearest
-# its target: another size for one buffer of the chain, or one more delay
-# buffer next to the root.
+# its target: another size for one buffer of the chain, or one more buffer
+# of any size among the root's loads.
 
 proc chain_cells {name} {
   set cells {}
@@ -52,6 +52,34 @@ proc chain_cells {name} {
     }
   }
   return $cells
+}
+
+# A buffer between the root net and its loads, placed among the loads, so
+# that it drives the short net to them and not the long wire from the tap
+proc add_trim_buffer {root name master} {
+  set loads [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    incr x [$box xMin]
+    incr y [$box yMin]
+  }
+  set index 0
+  while {[$::block findInst [format "%s_%02d" $name $index]] ne "NULL"} {
+    incr index
+  }
+  set inst [odb::dbInst_create $::block $master [format "%s_%02d" $name $index]]
+  set net [odb::dbNet_create $::block [format "%s_%02d_out" $name $index]]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $root
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $inst setPlacementStatus PLACED
+  return $inst
 }
 
 proc trim {root name pins target_proc report} {
@@ -80,19 +108,21 @@ proc trim {root name pins target_proc report} {
       $inst swapMaster $original
     }
     if {$offset < 0} {
-      set inst [add_delay $root $name]
-      set trial [expr {[mean_arrival $pins] - [$target_proc]}]
-      remove_delay $root $inst
-      if {abs($trial) < abs($best_offset)} {
-        set best added
-        set best_offset $trial
+      foreach master $masters {
+        set inst [add_trim_buffer $root $name $master]
+        set trial [expr {[mean_arrival $pins] - [$target_proc]}]
+        remove_delay $root $inst
+        if {abs($trial) < abs($best_offset)} {
+          set best [list added $master]
+          set best_offset $trial
+        }
       }
     }
     if {$best eq ""} {
       break
     }
-    if {$best eq "added"} {
-      set inst [add_delay $root $name]
+    if {[lindex $best 0] eq "added"} {
+      set inst [add_trim_buffer $root $name [lindex $best 1]]
       puts $report [format "  %-22s added %s, %+7.1f ps" [$inst getName] [[$inst getMaster] getName] $best_offset]
     } else {
       lassign $best inst master
