@@ -142,7 +142,70 @@ foreach inst [$block getInsts] {
 }
 
 set report [open $out/reports/6_trim.txt w]
-puts $report "Clock chains trimmed at SS on extracted parasitics, offsets from the target\n"
+puts $report "Clock trim at SS on extracted parasitics\n"
+
+# ===== Spine balance ========================================================
+# The router still jogs some trunk nets between M7 tracks over M6, and in
+# run S7 the tiles under nodes 08 to 13 came 13 ps before the rest. A spine
+# cell swapped for another threshold keeps its footprint and pins, so its
+# routed wires stand. Each step takes the one swap that narrows the spread
+# of the tile pins most.
+
+proc pin_spread {} {
+  set middles [lmap pin $::tile_pins {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+  }]
+  return [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
+}
+
+proc flavours {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem]} {
+    return {}
+  }
+  set found {}
+  foreach tag {L R SL} {
+    set other [$::db findMaster $stem$tag]
+    if {$other ne "NULL" && $other ne $master && [llength [get_lib_cells -quiet */$stem$tag]] > 0} {
+      lappend found $other
+    }
+  }
+  return $found
+}
+
+set spine_cells [lmap inst [$block getInsts] {
+  expr {[regexp {^clock_spine_[0-9]+$} [$inst getName]] ? $inst : [continue]}
+}]
+set spread [pin_spread]
+puts $report [format "%-24s start %7.1f ps" "tile pin spread" $spread]
+for {set step 0} {$step < $::env(SEGMENT_TRIM_STEPS) && $spread > $::env(SEGMENT_TRIM_SPREAD_PS)} {incr step} {
+  set best {}
+  set best_spread $spread
+  foreach inst $spine_cells {
+    set original [$inst getMaster]
+    foreach master [flavours $original] {
+      $inst swapMaster $master
+      set trial [pin_spread]
+      if {$trial < $best_spread - 0.2} {
+        set best [list $inst $master]
+        set best_spread $trial
+      }
+    }
+    $inst swapMaster $original
+  }
+  if {$best eq ""} {
+    break
+  }
+  lassign $best inst master
+  puts $report [format "  %-22s %s to %s, %7.1f ps" [$inst getName] [[$inst getMaster] getName] \
+    [$master getName] $best_spread]
+  $inst swapMaster $master
+  set spread [pin_spread]
+}
+puts $report [format "%-24s end   %7.1f ps\n" "tile pin spread" $spread]
+
+# ===== Chains ===============================================================
+
+puts $report "Delay chains, offsets from the target\n"
 set strip_root [[[$block findInst clock_strip_tap] findITerm Y] getNet]
 trim $strip_root clock_strip_delay $strip_pins tile_registers $report
 
