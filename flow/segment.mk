@@ -178,7 +178,6 @@ export SEGMENT_ROUTE_ITERATIONS := 10
 # The spine is routed alone first, with these layers kept out of the east
 # column except this far around its cells
 export SEGMENT_TRUNK_KEEP_OUT_LAYERS := M3 M5
-export SEGMENT_TRUNK_CHANNEL_KEEP_OUT_LAYER := M2
 export SEGMENT_TRUNK_WINDOW_UM := 3
 
 # ----- Clock trim -----------------------------------------------------------
@@ -235,8 +234,9 @@ SEGMENT_CTS_VARS       := $(SEGMENT_CORNER_VARS) SEGMENT_SCAN_ENABLE_PORT SEGMEN
                           SEGMENT_MAX_BUFFER_PCT
 SEGMENT_GRT_VARS       := $(SEGMENT_CTS_VARS) SEGMENT_ROUTING_ADJUSTMENT SEGMENT_TRUNK_LAYER_BELOW \
                           SEGMENT_TRUNK_BLOCKED_LAYER
-SEGMENT_ROUTE_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_ROUTE_ITERATIONS SEGMENT_TRUNK_WINDOW_UM \
-                          SEGMENT_TRUNK_KEEP_OUT_LAYERS SEGMENT_TRUNK_CHANNEL_KEEP_OUT_LAYER
+SEGMENT_TRUNK_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_TILE_TOP SEGMENT_ROUTE_ITERATIONS SEGMENT_TRUNK_WINDOW_UM \
+                          SEGMENT_TRUNK_KEEP_OUT_LAYERS
+SEGMENT_ROUTE_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_ROUTE_ITERATIONS
 SEGMENT_TRIM_VARS      := $(SEGMENT_CLOCK_VARS) SEGMENT_RCX_RULES SEGMENT_TRIM_BUFFERS SEGMENT_TRIM_STEPS \
                           SEGMENT_TRIM_TOLERANCE_PS SEGMENT_TRIM_SPREAD_PS
 SEGMENT_ECO_VARS       := $(SEGMENT_CORNER_VARS) SEGMENT_RCX_RULES SEGMENT_ECO_HOLD_MARGIN_PS \
@@ -260,7 +260,7 @@ segment_run = @mkdir -p $(SEGMENT_DIR)/logs && echo "segment: $(1)" && start=$$(
 
 .PHONY: segment-stamps segment-synth segment-scan segment-floorplan segment-pdn \
         segment-place segment-clock segment-cts segment-grt \
-        segment-route segment-trim segment-eco segment-final segment-gds segment segment-check segment-check-floorplan \
+        segment-trunk segment-route segment-trim segment-eco segment-final segment-gds segment segment-check segment-check-floorplan \
         segment-check-cases segment-check-clocks segment-signoff segment-early segment-ci segment-clean
 
 $(SEGMENT_DIR)/1_synth.stamp: segment-stamps
@@ -313,8 +313,14 @@ $(SEGMENT_DIR)/6_grt.stamp: $(SEGMENT_DIR)/6_cts.odb segment-stamps
 $(SEGMENT_DIR)/6_grt.odb: $(SEGMENT_DIR)/6_grt.stamp
 	$(call segment_run,6_grt,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_grt.tcl)
 
-$(SEGMENT_DIR)/6_route.stamp: $(SEGMENT_DIR)/6_grt.odb segment-stamps
-	$(call segment_stamp,$< flow/segment/6_route.tcl flow/segment/trunk.tcl $(SEGMENT_REPORT) $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_ROUTE_VARS))
+$(SEGMENT_DIR)/6_trunk.stamp: $(SEGMENT_DIR)/6_grt.odb segment-stamps
+	$(call segment_stamp,$< flow/segment/6_trunk.tcl flow/segment/trunk.tcl $(SEGMENT_SETUP),$(SEGMENT_TRUNK_VARS))
+
+$(SEGMENT_DIR)/6_trunk.odb: $(SEGMENT_DIR)/6_trunk.stamp
+	$(call segment_run,6_trunk,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trunk.tcl)
+
+$(SEGMENT_DIR)/6_route.stamp: $(SEGMENT_DIR)/6_trunk.odb segment-stamps
+	$(call segment_stamp,$< flow/segment/6_route.tcl $(SEGMENT_REPORT) $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_ROUTE_VARS))
 
 $(SEGMENT_DIR)/6_route.odb: $(SEGMENT_DIR)/6_route.stamp
 	$(call segment_run,6_route,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_route.tcl)
@@ -356,6 +362,7 @@ segment-place: $(SEGMENT_DIR)/5_place.odb
 segment-clock: $(SEGMENT_DIR)/6_clock.odb
 segment-cts: $(SEGMENT_DIR)/6_cts.odb
 segment-grt: $(SEGMENT_DIR)/6_grt.odb
+segment-trunk: $(SEGMENT_DIR)/6_trunk.odb
 segment-route: $(SEGMENT_DIR)/6_route.odb
 segment-trim: $(SEGMENT_DIR)/6_trim.odb
 segment-eco: $(SEGMENT_DIR)/6_eco.odb

@@ -3,18 +3,13 @@
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/report.tcl
-source [file dirname [info script]]/trunk.tcl
-open_design $out/6_grt.odb $::env(SEGMENT_REPAIR_CORNERS)
+open_design $out/6_trunk.odb $::env(SEGMENT_REPAIR_CORNERS)
 set ::clock_tree_built 1
 read_constraints $::env(SEGMENT_SDC)
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $::env(SEGMENT_MIN_ROUTING_LAYER)-$::env(SEGMENT_MAX_ROUTING_LAYER) \
   -clock $::env(SEGMENT_MIN_CLOCK_LAYER)-$::env(SEGMENT_MAX_ROUTING_LAYER)
-
-# ===== Clock trunk ==========================================================
-
-route_trunk [ord::get_db_block] $out/reports/6_route_trunk_drc.rpt
 
 # ===== Detailed route =======================================================
 

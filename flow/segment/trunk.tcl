@@ -2,11 +2,24 @@
 # trunk.tcl : detailed route of the clock spine ahead of the rest
 # ---------------------------------------------------------------------------
 
-# Nets of the spine and its feed, from the clk port's buffer to the tile pins
+# Nets of the trunk and its feed, from the clk port's buffer to the last
+# spine nodes. The nets of the last nodes, which run along the channels to
+# the tile pins, are routed with the rest: kept from a route of their own,
+# they left the router no path across the tiles in run S7's hold ECO.
 proc spine_nets {block} {
   set nets {}
   foreach inst [$block getInsts] {
     if {![regexp {^clock_(spine|feed)_} [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set drives_tile 0
+    foreach iterm [$output getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $::env(SEGMENT_TILE_TOP)} {
+        set drives_tile 1
+      }
+    }
+    if {$drives_tile} {
       continue
     }
     dict set nets [[$inst findITerm Y] getNet] 1
@@ -23,7 +36,9 @@ proc spine_nets {block} {
 # therefore routed alone first, with M3 and M5 kept out of the east column
 # but for windows at its cells, so that every vertical run there lies on M7.
 # The other nets leave their guides aside meanwhile, which the router reads
-# as nothing to route. The full route that follows keeps these wires.
+# as nothing to route. The full route that follows keeps these wires. It
+# runs in a session of its own: in the same session the router still saw
+# the removed keep-outs, and run S7 ended with 3,441 violations in them.
 proc route_trunk {block report} {
   set tech [[$block getDataBase] getTech]
   set dbu [$block getDefUnits]
@@ -43,17 +58,13 @@ proc route_trunk {block report} {
     $net clearGuides
   }
 
-  # Keep-outs: M3 and M5 in the east column out to the die's edge, where
-  # the tile pins' branches also took M3, and M2 in the channels between
-  # the tiles, where one branch took M2 for half its length
+  # Keep-outs: M3 and M5 in the east column out to the die's edge
   set core [$block getCoreArea]
   set die [$block getDieArea]
   set column_left [$core xMin]
-  set tiles {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(SEGMENT_TILE_TOP)} {
       set column_left [expr {max($column_left, [[$inst getBBox] xMax])}]
-      lappend tiles [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
     }
   }
   set margin [expr {round($::env(SEGMENT_TRUNK_WINDOW_UM) * $dbu)}]
@@ -75,16 +86,6 @@ proc route_trunk {block report} {
       }
     }
     set bottom [expr {max($bottom, $high)}]
-  }
-  set strip_top [[lindex [[$block findRegion strip] getBoundaries] 0] yMax]
-  set below $strip_top
-  foreach tile [lsort -integer -index 0 $tiles] {
-    lassign $tile low high
-    if {$low > $below} {
-      lappend keep_outs [odb::dbObstruction_create $block [$tech findLayer $::env(SEGMENT_TRUNK_CHANNEL_KEEP_OUT_LAYER)] \
-        [$core xMin] $below $column_left $low]
-    }
-    set below $high
   }
 
   detailed_route -output_drc $report -verbose 1 -droute_end_iter $::env(SEGMENT_ROUTE_ITERATIONS)
