@@ -168,6 +168,13 @@ arrives on the bus, as the hop count of an access and the delay count of a
 capture. The tile's ports and behaviour are given in the Interface
 Specification, section 8.
 
+The routed tile is shown below, fillers and taps left out: slice 0 in blue,
+slice 1 in green, the bit-ordered slot registers in red, the attributes in
+orange and the clock cells in black.
+
+.. image:: images/tile.png
+   :width: 600
+
 4. Control strip
 ================
 
@@ -206,6 +213,12 @@ tile and travel to the top. Only capture and shift are broadcast. The hop
 count has four bits, enough for 16 tiles. A read of tile k returns to the
 strip 2k + 2 cycles after its command leaves, 28 cycles for the top tile at
 28 slices.
+
+Each stage register is a gated bank (section 2.8) whose clock gate opens only
+for a valid command or valid read data, and at the tile reset, which clears
+it. Between commands the ``north_cfg_`` fields other than valid therefore
+keep the values of the last command that the tile received, and
+``south_rdata`` keeps its last data while ``south_rdata_valid`` is 0.
 
 4.3 Debug capture and shift
 ---------------------------
@@ -276,16 +289,51 @@ the AXI4-Lite port gets its own clock at the boundary. The two clocks are
 timed as related, and every crossing between them is an ordinary path of one
 ``clk`` period, so the bridge needs no synchronizer.
 
-The ``clk`` tree is rooted at the south pin. The segment's tree drives the
-clock pin of each tile, at the middle of its south edge, and the strip's
-registers. Its buffers sit in the strip and in the channels, its trunk runs
-north on M7, and it is balanced to each tile's own insertion delay, which is
-taken from the tile's timing view. Inside a tile, the tile's own tree serves
-1,077 flops behind 32 clock gates (run T3). The
-``cfg_clk`` tree drives only the strip's ``cfg_clk`` registers and is
-balanced to the arrival of ``clk`` at the strip's crossing registers, so that
-both sides of the bridge see aligned edges. Insertion delay and skew are
-measured by a project script. In shift mode every clock runs at 10 ns.
+The ``clk`` tree is rooted at the south pin. A feed with a repeater every
+two tile pitches carries it up the east column to the root of a balanced
+binary spine of ``BUFx12f_ASAP7_75t_L`` cells in the same column. Each
+last-level node drives the clock pins of two tiles, at the middle of their
+south edges, along the channels beside them. The spine's trunk runs on M7.
+The detailed router picks a layer for length and vias alone and put half
+of the trunk on M5 in runs S4 to S6, so the spine and its feed are routed
+before every other net, with M3 and M5 kept out of the east column except
+around their cells. Inside a tile, the tile's own tree serves 1,077 flops
+behind 32 clock gates (run T3).
+
+The strip's ``clk`` tree hangs from the input of the spine node above tiles
+0 to 3, behind a chain of delay buffers that puts the strip's registers at
+the mean arrival of the tiles' registers, that is the arrival
+at the tile pins plus the insertion delay of the tile's timing view. The
+strip's registers set the reference from which every port budget counts
+(section 8.4), so the two groups must agree. The ``cfg_clk`` tree drives
+only the strip's ``cfg_clk`` registers, behind its own delay chain, and
+follows the arrival of ``clk`` at the bridge's registers, so that both sides
+of the bridge see aligned edges. Both chains are set on placement
+estimates and trimmed after routing on extracted parasitics at SS, by
+resizing or adding chain buffers. Hold is repaired at SS and FF after the
+trim, because any change of the ``clk`` tree moves the bridge's crossings.
+
+A project script measures the trees at SS and FF on extracted parasitics
+and holds them to the bounds listed below.
+
+=====================================================  ==========  ==============================================
+Quantity                                               Bound       Basis
+=====================================================  ==========  ==============================================
+Spread of the tile clock pins                          10 ps       Every crossing between tiles is timed in one
+                                                                   cycle against budgets that assume one arrival.
+
+Strip's registers from the mean of the tiles'          5 ps        The reference of the port budgets.
+registers
+
+Any tile's registers from the strip's mean             58.8 ps     5% of the period, as sign-off holds the
+                                                                   registers on port paths.
+
+``cfg_clk`` registers from the bridge's ``clk``        58.8 ps     5% of the period. The crossings keep one
+registers                                                          ``clk`` period for setup and are repaired for
+                                                                   hold after the last clock change.
+=====================================================  ==========  ==============================================
+
+In shift mode every clock runs at 10 ns.
 
 6. Resets
 =========
@@ -416,8 +464,8 @@ func    ``clk`` 1,176 ps, ``cfg_clk`` 2,352 ps  ``scan_en`` 0. Depth attributes 
 
 shift   every clock 10 ns                       ``scan_en`` 1 in the segment, free in the tile (section 7).
 
-bypass  ``clk`` 3,980 ps                        ``scan_en`` 0. Depth attributes free. Judged for hold at SS
-                                                and FF (section 8.2). Tile only so far.
+bypass  ``clk`` 4,200 ps                        ``scan_en`` 0. Depth attributes free. Signed off on the tile
+                                                and checked flat on the segment (section 8.2).
 ======  ======================================  ==============================================================
 
 8.2 Rated configuration
@@ -431,49 +479,111 @@ by ``set_case_analysis`` on the outputs of the attribute registers, one
 commented line for each of the eight bits (``config_q[1:0]`` = 2 for AREG,
 and each bit of ``config_q[7:2]`` = 1 for BREG to PREG).
 
-Bypass settings have a lower rated clock, listed below. Each figure is the
-least period, rounded up to 10 ps, at which the placed tile meets setup at SS
-with only that setting bypassed and its port budgets kept in ps (run T3,
-``scripts/bypass_period.tcl``). The figures are estimates from placement and
-will be measured again on the routed tile. The integration notes carry them.
+Every other setting of the depth attributes is a bypass setting, and every
+bypass setting is rated at one clock period, 4,200 ps (238 MHz). The longest
+setting bypasses every register, and its path from ``west_a`` through every
+stage of both slices to ``north_p`` needed 4,068 ps at SS on the routed
+tile of run T8. The 132 ps above that, about 3%, was set as margin for later
+changes to the tile's placement and routing, and the rating is within the
+4.2 ns that the locked sign-off limits allow. The west inputs' hold padding
+of section 8.6 then lengthened that path (run T9), so the tile's repair now
+closes setup in the bypass mode at 4,200 ps as well, and the routed tile of
+run T10 meets it with 57.9 ps to spare. The bypass constraints and the
+integration notes use the same figure.
 
-============  ========================================  ===========
-Setting       Stages joined into one path               Rated clock
-============  ========================================  ===========
-AREG = 1      ``west_a`` into the A:B operand and the   1,690 ps
+The least period of each single bypass setting on the same routed tile is
+listed below for comparison. Each figure is the least period, rounded up to
+10 ps, at which the tile meets setup at SS with only that setting bypassed,
+its port budgets kept in ps, with extracted parasitics and propagated clocks
+(``scripts/bypass_period.tcl``, run T8). These figures replace the placement
+estimates of run T3. They carry no margin and are not rated. DREG = 0 adds
+no path longer than those of the rated configuration, whose worst path has
++1.2 ps of slack at 1,176 ps.
+
+============  ========================================  ============
+Setting       Stages joined into one path               Least period
+============  ========================================  ============
+AREG = 1      ``west_a`` into the A:B operand and the   1,720 ps
               ALU
 
-AREG = 0      ``west_a`` into the pre-adder and the     1,690 ps
+AREG = 0      ``west_a`` into the pre-adder and the     1,720 ps
               A:B operand
 
-BREG = 0      ``west_b`` into the Booth recoder and     1,850 ps
+BREG = 0      ``west_b`` into the Booth recoder and     1,990 ps
               the A:B operand
 
-CREG = 0      ``west_c`` into the ALU and the pattern   1,470 ps
+CREG = 0      ``west_c`` into the ALU and the pattern   1,600 ps
               detector
 
-DREG = 0      ``west_d`` into the pre-adder             1,220 ps
+DREG = 0      ``west_d`` into the pre-adder             1,180 ps
 
-ADREG = 0     Pre-adder and Booth multiplier            1,380 ps
+ADREG = 0     Pre-adder and Booth multiplier            1,430 ps
 
-MREG = 0      Booth multiplier and ALU                  1,820 ps
+MREG = 0      Booth multiplier and ALU                  1,950 ps
 
-PREG = 0      ALU and detector into ``east_``,          2,630 ps
+PREG = 0      ALU and detector into ``east_``,          2,660 ps
               ``north_`` and the next slice's ALU
 
-all bypassed  West pins through every stage of both      3,980 ps
+all bypassed  West pins through every stage of both      4,070 ps
               slices to ``north_p``
-============  ========================================  ===========
+============  ========================================  ============
+
+The cascades chain bypassed slices across tile edges. With PREG = 0 in
+consecutive slices the P cascade runs from one slice's ALU into the next
+slice's ALU with no register between them, and the A and B cascades do the
+same when AREG or BREG bypasses their registers and the next slice takes
+ACIN or BCIN. Such a chain can run through every tile of the segment, and
+through all fourteen it needs about 19.2 ns at SS (run S6). The bypass
+rating therefore holds only when the top slice of every tile (slice 1)
+keeps a register on each north cascade output. The attribute values that do
+so follow from the slice's cascade outputs (Interface Specification, section
+2.6) and are listed below.
+
+==============  ============================================  ============================================
+Output          Registered when                               Word 0 bits of slice 1
+==============  ============================================  ============================================
+``north_p``     PREG = 1                                      [7] = 1
+
+``north_b``     BREG = 1                                      [2] = 1
+
+``north_a``     AREG = 2, whatever ACOUT_SEL holds, or        [1] = 1, or [1:0] = 1 with [10] = 1
+                AREG = 1 with ACOUT_SEL = 1 (A2 stage)
+==============  ============================================  ============================================
+
+Under this rule every path that crosses a tile edge starts at a register,
+as in the rated configuration, and the tile's bypass mode covers every path
+that a bypass setting creates. The other slices and the top slice's other
+attributes are free. A configuration that breaks the rule is outside rated
+use. A chain that it forms through n tiles is rated per tile crossed, at n x
+4,200 ps, because the part of the chain in each tile fits within that tile's
+own rating. This bound is derived and not signed off.
 
 Case analysis removes the bypass paths from the hold checks as well, and a
 slower clock cannot repair hold. The depth case settings of the func mode
 therefore serve setup only. The bypass mode (``constraints/tile_bypass.sdc``)
-runs ``clk`` at 3,980 ps, the period with every depth at 0, and leaves the
-depth attributes free, so every bypass path is checked for hold. It is judged
-for hold at SS and FF on the tile and on the flat segment, and hold is
-repaired in it. On the placed tile with ideal clocks its worst hold slack was
-+10.1 ps (run T3). It has not yet been run on the routed tile or on the flat
-segment.
+runs ``clk`` at 4,200 ps and leaves the depth attributes free, so every bypass
+path is timed for setup and hold, and hold is repaired in it. It is one of
+the tile's sign-off modes, at SS and FF, with the functional port budgets in
+ps (section 8.6). The segment's sign-off sees the tiles through timing views
+of the rated configuration and has no bypass mode. The flat timing script
+checks the segment in bypass instead, at SS and FF, with ``cfg_clk`` at
+twice the period. Hold is checked with every depth attribute free. Setup is
+checked at 4,200 ps under the rule above, held by case analysis on the PREG,
+BREG and AREG bits of slice 1 in every tile (AREG = 2). The rule's other
+``north_a`` setting, AREG = 1 with ACOUT_SEL = 1, adds only paths inside the
+top slice, which the tile's bypass mode times.
+
+On the routed tile of run T10 the bypass mode has +57.9 ps of setup slack
+at SS and meets hold with every depth attribute free, by +26.5 ps at SS and
++9.2 ps at FF, west inputs included. On the routed tile of run T8, repaired
+for a 0 ps minimum west input delay, west inputs had missed hold by up to
+24.3 ps at FF under the -35 ps of section 8.6. Flat on the
+routed segment of run S6, setup under the rule has +806.2 ps of slack at SS
+and +2,071.5 ps at FF. With every depth attribute free, hold is met between
+registers (+3.1 ps at SS, +8.5 ps at FF) and across tile edges (+56.4 ps and
++4.1 ps). The flat hold misses are those of the func mode on paths from the
+west inputs, -5.0 ps at SS and -22.7 ps at FF, which come from the clock
+spine's skew between tiles.
 
 The P feedback into the Z and W selects is taken from the P register itself,
 not from the P stage. With PREG = 0 the P stage is the ALU result, and a
@@ -523,9 +633,12 @@ in line for SLVT cells.
 8.4 Segment port budgets
 ------------------------
 
-The port budgets of the segment, counted from the mean clock arrival at the
-registers, are listed below. Every port is driven by ``BUFx2_ASAP7_75t_L``,
-every output drives 4 fF, and every minimum delay is 0 ps.
+The port budgets of the segment are listed below. They count from the mean
+clock arrival at the segment's own registers, which are the strip's, and the
+strip's registers are held within 5 ps of the mean arrival at the tiles'
+registers (section 5). Sign-off and the flat timing script count from this
+one reference. Every port is driven by ``BUFx2_ASAP7_75t_L``, every output
+drives 4 fF, and every minimum delay is 0 ps.
 
 =================================  ===========  ===========  ============  ==============================================================
 Ports                              Clock        Input delay  Output delay  Basis
@@ -625,6 +738,20 @@ the crossings between abutting tiles is met inside the receiving tile, whose
 minimum input delay is 0 ps, and a project script checks flat timing across
 the tile edges.
 
+The ``west_`` pins take a minimum input delay of -35 ps instead, in every
+mode of the tile, so that the tile's own hold repair pads them. A west
+input leaves its port buffer at the segment's reference, the strip's
+registers, while the tile's registers are clocked through the spine. Sign-off
+derates the reference's clock early and the capture clock late by 5% over
+the whole spine, whose insertion up to the tile pins was about 245 ps at FF
+in run S6, and no reconvergence credit applies to a port's reference. That
+opens 24.5 ps. The strip may lie 5 ps early (section 5) and a tile's pin 5
+ps late within the 10 ps spread, which gives 34.5 ps, rounded up to 35 ps.
+The repair binds at FF. The same padding gives about 1.6 times the delay
+at SS, where the spine's 365 ps add 36.5 ps of derate. The west inputs keep
+about 300 ps of setup slack inside the tile (section 8.3), which pays for
+the padding.
+
 9. Size and area
 ================
 
@@ -706,6 +833,13 @@ SLICES  TILES  Ports  Cells in the tiles     Placed cells
 28 slices come nearest, about 4,300 cells below 250,000, so SLICES defaults
 to 28. The estimate leaves out the clock tree and the repair buffers of
 the segment's own rows.
+
+The routed counts came out higher. The routed tile has 17,862 cells (run
+T8) and the routed segment 261,532, of which 11,464 are its own (run S6).
+With 13 tiles, 26 slices would now give about 243,700 cells, 6,300 below
+250,000, against 11,532 above it at 28 slices. Both sizes lie within 5% of
+250,000. A change of SLICES reruns both levels, because the tile's outline
+follows it, so SLICES stays at 28.
 
 10. Floorplan
 =============
@@ -896,5 +1030,15 @@ The RTL is frozen at commit beb7726, the RTL from which the tile was signed
 off (run T8 in the table of implementation runs). Line and branch coverage of
 both testbenches is part of CI from that commit on. A later change to rtl/
 needs a reason from a report, a review or a failing test, and is listed in
-this section with its commit and reason. No change has been made since the
-freeze.
+this section with its commit and reason. The changes since the freeze are
+listed below.
+
+=======  ==================================================================
+Commit   Change and reason
+=======  ==================================================================
+2f1347b  The ACOUT select bit of each slice's attributes is held in four
+         copies, each driving a quarter of the 30 cascade multiplexer bits.
+         Run T8's worst setup path (+1.2 ps at SS) ran from the one select
+         register through a fanout of 30 into ``north_a``. The function is
+         unchanged. Word 0 still reads the original register.
+=======  ==================================================================

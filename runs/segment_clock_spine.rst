@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
-.. segment_clock_spine.rst : the clock trunk's layer in runs S6 and S7
+.. segment_clock_spine.rst : the clock trunk's layer, runs S6 to S8
 .. ---------------------------------------------------------------------------
 
-=====================================
+======================================
 Segment clock spine: the trunk's layer
-=====================================
+======================================
 
 Finding on run S6
 =================
@@ -67,3 +67,44 @@ channels between the tiles, all but 3 µm windows at the spine's cells
 meanwhile, which the router reads as nothing to route, and get them back for
 the full route. The hold ECO keeps the spine's wires when it routes the
 other nets again.
+
+Run S7
+======
+
+Run S7 took the segment from synthesis through the hold ECO with the fix
+above, on the tile of run T9 (commit 2f8c766, the strip's tap on the input
+of the node that drives tiles 0 and 1). Every net of the spine and its feed
+came out on M7 over its length, the branches to the tile pins included:
+
+====================  ===============================
+Net                   Routed length by layer, µm
+====================  ===============================
+clock_spine_08_out    M7 356.9, M6 58.7, M5 5.4
+clock_spine_04_out    M7 179.6, M6 41.9, M5 1.5
+clock_spine_12_out    M7 181.0
+clock_spine_01_out    M4 75.7, M7 39.6, M6 2.4
+clock_feed_*_out      M7 only
+====================  ===============================
+
+On the routed database with extracted parasitics the tile pins still
+spread 19.6 ps at SS and 15.9 ps at FF, tiles 8 to 13 about 13 ps before
+the rest. The wires of nodes 04, 08 and 10 hop between M7 tracks over M6
+every few µm, while node 12's runs straight on one track. A trial of the
+new threshold balance on that database swapped nodes 04 and 05 to SLVT and
+brought the spread to 5.8 ps at SS.
+
+The run also showed two faults of the route itself, and was stopped in its
+hold ECO:
+
+- The full route ran in the session of the trunk's route and ended with
+  3,441 violations, 3,226 of them shorts of port-buffer nets on M3 and M5
+  inside the removed column keep-out. The router had kept the keep-outs.
+- The hold ECO kept the wires of the nodes' branches to the tile pins, which
+  run over the tiles on M7 there, and the router found no path around them
+  (``DRT-0255 Maze Route cannot find path of net clock_spine_01_out``);
+  after three iterations 4,226 violations remained.
+
+Run S8 routes the trunk in a stage of its own, leaves the branches to the
+tile pins to the full route, and hangs the strip's tap from the input of
+the node above tiles 0 to 3, where the placement estimate put the strip 14
+ps early rather than 13 ps late.

@@ -12,15 +12,15 @@ segment,setup_slack_ns,0.030295
 segment,synth_cells,1364
 segment,timed_endpoints,19264
 segment,wire_length_um,40673.8
-tile,cell_area_um2,2139.27
-tile,core_area_um2,3223.93
-tile,die_area_um2,3352.35
+tile,cell_area_um2,2209.6
+tile,core_area_um2,3228.6
+tile,die_area_um2,3357.13
 tile,excepted_endpoints,0
-tile,exceptions,17
-tile,hold_slack_ns,0.009134
+tile,exceptions,18
+tile,hold_slack_ns,0.009206
 tile,period_ns,1.176
-tile,power_mw,5.07679
-tile,setup_slack_ns,0.001988
-tile,synth_cells,16560
-tile,timed_endpoints,6081
-tile,wire_length_um,89768.5
+tile,power_mw,5.37355
+tile,setup_slack_ns,0.005156
+tile,synth_cells,16580
+tile,timed_endpoints,8639
+tile,wire_length_um,98976.5

@@ -147,3 +147,39 @@ came from the new padding, and no repair had ever looked at the chain:
 the functional repair holds the depth attributes, and the hold pass that
 frees them repairs hold alone. Run T10 adds a setup repair in the bypass
 mode after the hold passes, with a 30 ps margin.
+
+Run T10: bypass repair and threshold swaps
+==========================================
+
+Run T10 rebuilt the tile from the clock tree with the bypass setup repair
+(commit 94cfe4f). Routing left the worst setup path at -0.1 ps at SS, again
+from an ACOUT select copy into ``north_a``. A new stage on the routed
+database swaps the cells of the worst path to their SLVT twins, which keep
+the footprint and the routed wires, round by round until 5 ps of margin
+(commit 5c113c5). It swapped 17 cells in five rounds; the bypass mode needed
+none. Its first version read the constraints before the parasitics, which
+chose a different reference pin for the port budgets, and saw +3.5 ps where
+the stage's own report saw -0.1 ps; the constraints are now read after the
+parasitics.
+
+``signoff run signoff/tile.toml --record`` then gave SIGNOFF PASS. The first
+whole run failed only the record check, on the figures that the bypass mode
+and the padding had moved (endpoints 6,081 to 8,639, exceptions 17 to 18),
+so the run was repeated with ``--record``.
+
+==========================  ============  ============
+Figure                      T8            T10
+==========================  ============  ============
+Setup slack, func, SS       +1.2 ps       +5.2 ps
+Setup slack, bypass, SS     not a mode    +57.9 ps
+Hold slack, FF              +8.3 ps       +9.2 ps
+Clock skew                  24.0 ps       23.0 ps
+Port register skew          12.2 ps       13.7 ps
+Static IR drop              0.21%         0.24%
+Placed cells                17,862        18,920
+Cell area                   2,136.4 µm²   2,209.6 µm²
+Power, workload             5.07 mW       5.37 mW
+==========================  ============  ============
+
+The padding of the west inputs accounts for most of the 1,058 added cells.
+The tile's outline grew 0.108 µm in width with the synthesised area.
