@@ -182,21 +182,20 @@ export SEGMENT_TRUNK_WINDOW_UM := 3
 
 # ----- Clock trim -----------------------------------------------------------
 
-# Sizes that the strip's and the cfg_clk delay chains may take after
-# routing, until the registers lie this close to their targets at SS
-export SEGMENT_TRIM_BUFFERS   := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
-                                 BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
-                                 BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Threshold swaps of the clock buffers after routing, until the strip's
+# and the cfg_clk registers lie this close to their targets at SS
 export SEGMENT_TRIM_TOLERANCE_PS := 1.5
-export SEGMENT_TRIM_STEPS     := 12
+export SEGMENT_TRIM_STEPS     := 30
 # Spread of the tile clock pins below which the spine is left as routed
 export SEGMENT_TRIM_SPREAD_PS := 3
 
 # ----- ECO ------------------------------------------------------------------
 
-# Hold repair of the routed segment on extracted parasitics
+# Hold repair of the routed segment on extracted parasitics, by threshold
+# swaps that leave setup at least this much slack
 export SEGMENT_ECO_HOLD_MARGIN_PS := 5
-export SEGMENT_ECO_MAX_BUFFER_PCT := 5
+export SEGMENT_ECO_SETUP_FLOOR_PS := 10
+export SEGMENT_ECO_ROUNDS     := 60
 
 # ----- Stages ---------------------------------------------------------------
 
@@ -237,11 +236,10 @@ SEGMENT_GRT_VARS       := $(SEGMENT_CTS_VARS) SEGMENT_ROUTING_ADJUSTMENT SEGMENT
 SEGMENT_TRUNK_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_TILE_TOP SEGMENT_ROUTE_ITERATIONS SEGMENT_TRUNK_WINDOW_UM \
                           SEGMENT_TRUNK_KEEP_OUT_LAYERS
 SEGMENT_ROUTE_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_ROUTE_ITERATIONS
-SEGMENT_TRIM_VARS      := $(SEGMENT_CLOCK_VARS) SEGMENT_RCX_RULES SEGMENT_TRIM_BUFFERS SEGMENT_TRIM_STEPS \
+SEGMENT_TRIM_VARS      := $(SEGMENT_CLOCK_VARS) SEGMENT_RCX_RULES SEGMENT_TRIM_STEPS \
                           SEGMENT_TRIM_TOLERANCE_PS SEGMENT_TRIM_SPREAD_PS
 SEGMENT_ECO_VARS       := $(SEGMENT_CORNER_VARS) SEGMENT_RCX_RULES SEGMENT_ECO_HOLD_MARGIN_PS \
-                          SEGMENT_ECO_MAX_BUFFER_PCT SEGMENT_ROUTE_ITERATIONS SEGMENT_ROUTING_ADJUSTMENT \
-                          SEGMENT_TRUNK_LAYER_BELOW SEGMENT_TRUNK_BLOCKED_LAYER
+                          SEGMENT_ECO_SETUP_FLOOR_PS SEGMENT_ECO_ROUNDS
 SEGMENT_FINAL_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_FILL_CELLS SEGMENT_RCX_RULES
 SEGMENT_GDS_VARS       := SEGMENT_TOP SEGMENT_TILE_TOP SEGMENT_TECH_LEF SEGMENT_SC_LEFS SEGMENT_TILE_LEF \
                           SEGMENT_CELL_GDS SEGMENT_TILE_GDS SEGMENT_KLAYOUT_TECH
@@ -332,7 +330,7 @@ $(SEGMENT_DIR)/6_trim.odb: $(SEGMENT_DIR)/6_trim.stamp
 	$(call segment_run,6_trim,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trim.tcl)
 
 $(SEGMENT_DIR)/6_eco.stamp: $(SEGMENT_DIR)/6_trim.odb segment-stamps
-	$(call segment_stamp,$< flow/segment/6_eco.tcl flow/segment/trunk.tcl $(SEGMENT_REPORT) $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_ECO_VARS))
+	$(call segment_stamp,$< flow/segment/6_eco.tcl $(SEGMENT_REPORT) $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_ECO_VARS))
 
 $(SEGMENT_DIR)/6_eco.odb: $(SEGMENT_DIR)/6_eco.stamp
 	$(call segment_run,6_eco,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_eco.tcl)

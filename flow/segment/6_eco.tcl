@@ -1,103 +1,128 @@
 # ---------------------------------------------------------------------------
-# 6_eco.tcl : hold repair of the routed segment on extracted parasitics
+# 6_eco.tcl : hold repair of the routed segment by threshold swaps
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/report.tcl
-source [file dirname [info script]]/trunk.tcl
 open_design $out/6_trim.odb $::env(SEGMENT_REPAIR_CORNERS)
-set_dont_use $::env(SEGMENT_REPAIR_DONT_USE)
-set ::clock_tree_built 1
-read_constraints $::env(SEGMENT_SDC)
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $::env(SEGMENT_MIN_ROUTING_LAYER)-$::env(SEGMENT_MAX_ROUTING_LAYER) \
-  -clock $::env(SEGMENT_MIN_CLOCK_LAYER)-$::env(SEGMENT_MAX_ROUTING_LAYER)
-
-set block [ord::get_db_block]
 
 # ===== Parasitics ===========================================================
-# The routed clock wires differ from the estimates that the clock tree was
+# The routed clock wires differ from the estimates that the clock trees were
 # balanced on, which left the strip's clk to cfg_clk registers short of hold
-# at SS in run S5. Repair reads the extracted parasitics; the nets that it
-# adds are estimated from placement.
+# at SS in run S5. The repair reads the extracted parasitics, and the
+# constraints follow them so that the port budgets count from the extracted
+# trees.
 
-estimate_parasitics -placement
 extract_parasitics -ext_model_file $::env(SEGMENT_RCX_RULES)
 write_spef $out/6_eco_before.spef
 foreach corner [sta::scenes] {
   read_spef -corner $corner $out/6_eco_before.spef
 }
+set ::clock_tree_built 1
+read_constraints $::env(SEGMENT_SDC)
+set_propagated_clock [all_clocks]
 report_stage $out/reports/6_eco_before.txt "Propagated clocks, extracted parasitics, before the ECO."
 
-# ===== Repair ===============================================================
+# ===== Threshold swaps ======================================================
+# Buffers added for hold had to be routed again with every other net, and
+# that route could not pass the trunk kept from its own route (run S8's first
+# hold ECO stopped with DRT-0255). The data cells of the worst hold path
+# swap to a slower threshold instead, which keeps their footprint and wires,
+# while setup keeps its margin; a round that would break setup is undone.
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc slower_twin {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem tag]} {
+    return NULL
+  }
+  set slower [expr {$tag eq "SL" ? "L" : "R"}]
+  set twin [$::db findMaster $stem$slower]
+  if {$twin eq "NULL" || [llength [get_lib_cells -quiet */$stem$slower]] < [llength [sta::scenes]]} {
+    return NULL
+  }
+  return $twin
+}
+
+proc worst_slack {delay} {
+  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  return [get_property $path slack]
+}
 
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [$inst getMaster]
+}
+set report [open $out/reports/6_eco.txt w]
+puts $report "Hold repair by threshold swaps, extracted parasitics\n"
+set setup_floor [expr {min([worst_slack max], $::env(SEGMENT_ECO_SETUP_FLOOR_PS))}]
+set skipped {}
+for {set round 0} {$round < $::env(SEGMENT_ECO_ROUNDS)} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -sort_by_slack]
+  set path {}
+  foreach candidate $paths {
+    if {[get_property $candidate slack] >= $::env(SEGMENT_ECO_HOLD_MARGIN_PS)} {
+      break
+    }
+    if {[get_full_name [get_property $candidate endpoint]] ni $skipped} {
+      set path $candidate
+      break
+    }
+  }
+  if {$path eq ""} {
+    break
+  }
+  set slack [get_property $path slack]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set swapped {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match clock_* [$inst getName]] || [$inst isFixed]} {
+      continue
+    }
+    set twin [slower_twin [$inst getMaster]]
+    if {$twin ne "NULL"} {
+      lappend swapped [list $inst [$inst getMaster]]
+      $inst swapMaster $twin
+    }
+  }
+  set after [worst_slack min]
+  if {[llength $swapped] == 0 || [worst_slack max] < $setup_floor} {
+    foreach entry $swapped {
+      lassign $entry inst master
+      $inst swapMaster $master
+    }
+    lappend skipped $endpoint
+    puts $report [format "round %2d: %s at %.1f ps, left (no swap that keeps setup)" $round $endpoint $slack]
+    continue
+  }
+  puts $report [format "round %2d: %s at %.1f ps, %d cells slower, worst hold now %.1f ps" \
+    $round $endpoint $slack [llength $swapped] $after]
 }
 
-repair_timing -hold -hold_margin $::env(SEGMENT_ECO_HOLD_MARGIN_PS) \
-  -max_buffer_percent $::env(SEGMENT_ECO_MAX_BUFFER_PCT)
-
-# Only the added buffers move into place: every routed cell stays put
-set added {}
-set fixed {}
+# Anything but a swap within one footprint stops the stage
+set changed 0
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend added $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend fixed $inst
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "the ECO added $name"
+  }
+  set old [dict get $before $name]
+  if {$old ne [$inst getMaster]} {
+    if {[$old getWidth] != [[$inst getMaster] getWidth]} {
+      error "$name changed footprint"
+    }
+    incr changed
   }
 }
-join_strip
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
+puts $report [format "\n%d cells swapped, worst hold %.1f ps, worst setup %.1f ps" $changed \
+  [worst_slack min] [worst_slack max]]
+close $report
+puts [read [open $out/reports/6_eco.txt]]
 
-# ===== Route ================================================================
-# An incremental route of the nets on the added buffers left guides that
-# missed the pins of untouched nets, and the router stopped. Every signal
-# net but the clock spine's is routed again instead, with the settings of
-# the first global route.
-
-set spine [spine_nets $block]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" && $net ni $spine} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-set_global_routing_layer_adjustment $::env(SEGMENT_MIN_ROUTING_LAYER)-$::env(SEGMENT_TRUNK_LAYER_BELOW) \
-  $::env(SEGMENT_ROUTING_ADJUSTMENT)
-set_global_routing_layer_adjustment $::env(SEGMENT_CLOCK_WIRE_LAYER) 0
-set dbu [$block getDefUnits]
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  set_global_routing_region_adjustment \
-    [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-          [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] \
-    -layer [[$box getTechLayer] getName] -adjustment 1.0
-}
-set core [$block getCoreArea]
-set tile_right [$core xMin]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(SEGMENT_TILE_TOP)} {
-    set tile_right [expr {max($tile_right, [[$inst getBBox] xMax])}]
-  }
-}
-set_global_routing_region_adjustment \
-  [list [expr {double($tile_right) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
-        [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]] \
-  -layer $::env(SEGMENT_TRUNK_BLOCKED_LAYER) -adjustment 1.0
-global_route -congestion_report_file $out/reports/6_eco_congestion.rpt -verbose
-
-detailed_route -output_drc $out/reports/6_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(SEGMENT_ROUTE_ITERATIONS)
-check_antennas -report_file $out/reports/6_eco_antennas.txt
-
-set channel [open $out/reports/6_eco.txt w]
-puts $channel [format "%-28s %d" "buffers added" [llength $added]]
-close $channel
-
+report_stage $out/reports/6_eco_after.txt "Propagated clocks, extracted parasitics, after the ECO."
 save_design $out/6_eco.odb

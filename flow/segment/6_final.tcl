@@ -8,11 +8,10 @@ set ::clock_tree_built 1
 read_constraints $::env(SEGMENT_SDC)
 set_propagated_clock [all_clocks]
 
-# The router's own report of the last route, after the ECO, lists each
-# remaining violation once
+# The router's own report lists each remaining violation once
 set violations 0
-if {[file exists $out/reports/6_eco_drc.rpt]} {
-  set channel [open $out/reports/6_eco_drc.rpt]
+if {[file exists $out/reports/6_route_drc.rpt]} {
+  set channel [open $out/reports/6_route_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
 }

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# 6_trim.tcl : strip and cfg_clk delay chains trimmed on extracted parasitics
+# 6_trim.tcl : clock trees trimmed by threshold swaps, extracted parasitics
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clocks.tcl
@@ -16,8 +16,7 @@ set block [ord::get_db_block]
 
 # ===== Parasitics ===========================================================
 # The chains were balanced on placement estimates, which put the tile pins
-# 43 ps late on average in run S6. Added cells are not routed yet and are
-# timed without wire.
+# 43 ps late on average in run S6
 
 extract_parasitics -ext_model_file $::env(SEGMENT_RCX_RULES)
 write_spef $out/6_trim_before.spef
@@ -40,99 +39,64 @@ proc bridge_registers {} {
 }
 
 # ===== Trim =================================================================
-# Each step takes whichever single change brings the registers' mean nearest
-# its target: another size for one buffer of the chain, or one more buffer
-# of any size among the root's loads.
+# Every change is a threshold swap, which keeps the cell's footprint and
+# pins, so the routed wires stand and nothing is routed again: resized and
+# added buffers left opens that a full route had to mend, and that route
+# could not pass the kept trunk (run S8's first hold ECO, DRT-0255). Each
+# step takes the one swap, of any clock buffer behind the root, that brings
+# the registers' mean nearest its target.
 
-proc chain_cells {name} {
+# Clock buffers that a root net reaches, through buffers alone
+proc clock_cells {root} {
   set cells {}
-  foreach inst [$::block getInsts] {
-    if {[string match ${name}_* [$inst getName]]} {
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
       lappend cells $inst
+      lappend nets [[$inst findITerm Y] getNet]
     }
   }
   return $cells
 }
 
-# A buffer between the root net and its loads, placed among the loads, so
-# that it drives the short net to them and not the long wire from the tap
-proc add_trim_buffer {root name master} {
-  set loads [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-  set x 0
-  set y 0
-  foreach iterm $loads {
-    set box [[$iterm getInst] getBBox]
-    incr x [$box xMin]
-    incr y [$box yMin]
-  }
-  set index 0
-  while {[$::block findInst [format "%s_%02d" $name $index]] ne "NULL"} {
-    incr index
-  }
-  set inst [odb::dbInst_create $::block $master [format "%s_%02d" $name $index]]
-  set net [odb::dbNet_create $::block [format "%s_%02d_out" $name $index]]
-  $net setSigType CLOCK
-  foreach iterm $loads {
-    $iterm connect $net
-  }
-  [$inst findITerm A] connect $root
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
 proc trim {root name pins target_proc report} {
-  set masters [lmap name_of_master $::env(SEGMENT_TRIM_BUFFERS) {$::db findMaster $name_of_master}]
+  set cells [clock_cells $root]
   set offset [expr {[mean_arrival $pins] - [$target_proc]}]
-  puts $report [format "%-24s start %+7.1f ps, %d buffers" $name $offset [llength [chain_cells $name]]]
+  puts $report [format "%-24s start %+7.1f ps, %d clock buffers" $name $offset [llength $cells]]
   for {set step 0} {$step < $::env(SEGMENT_TRIM_STEPS)} {incr step} {
     if {abs($offset) <= $::env(SEGMENT_TRIM_TOLERANCE_PS)} {
       break
     }
     set best {}
     set best_offset $offset
-    foreach inst [chain_cells $name] {
+    foreach inst $cells {
       set original [$inst getMaster]
-      foreach master $masters {
-        if {$master eq $original} {
-          continue
-        }
+      foreach master [flavours $original] {
         $inst swapMaster $master
         set trial [expr {[mean_arrival $pins] - [$target_proc]}]
-        if {abs($trial) < abs($best_offset)} {
+        if {abs($trial) < abs($best_offset) - 0.1} {
           set best [list $inst $master]
           set best_offset $trial
         }
       }
       $inst swapMaster $original
     }
-    if {$offset < 0} {
-      foreach master $masters {
-        set inst [add_trim_buffer $root $name $master]
-        set trial [expr {[mean_arrival $pins] - [$target_proc]}]
-        remove_delay $root $inst
-        if {abs($trial) < abs($best_offset)} {
-          set best [list added $master]
-          set best_offset $trial
-        }
-      }
-    }
     if {$best eq ""} {
       break
     }
-    if {[lindex $best 0] eq "added"} {
-      set inst [add_trim_buffer $root $name [lindex $best 1]]
-      puts $report [format "  %-22s added %s, %+7.1f ps" [$inst getName] [[$inst getMaster] getName] $best_offset]
-    } else {
-      lassign $best inst master
-      puts $report [format "  %-22s %s to %s, %+7.1f ps" [$inst getName] [[$inst getMaster] getName] \
-        [$master getName] $best_offset]
-      $inst swapMaster $master
-    }
+    lassign $best inst master
+    puts $report [format "  %-40s %s to %s, %+7.1f ps" [$inst getName] [[$inst getMaster] getName] \
+      [$master getName] $best_offset]
+    $inst swapMaster $master
     set offset [expr {[mean_arrival $pins] - [$target_proc]}]
   }
-  puts $report [format "%-24s end   %+7.1f ps, %d buffers" $name $offset [llength [chain_cells $name]]]
+  puts $report [format "%-24s end   %+7.1f ps" $name $offset]
   return $offset
 }
 
@@ -203,37 +167,34 @@ for {set step 0} {$step < $::env(SEGMENT_TRIM_STEPS) && $spread > $::env(SEGMENT
 }
 puts $report [format "%-24s end   %7.1f ps\n" "tile pin spread" $spread]
 
-# ===== Chains ===============================================================
+# ===== Strip and cfg_clk trees =============================================
 
-puts $report "Delay chains, offsets from the target\n"
+puts $report "Strip and cfg_clk trees, offsets from the target\n"
 set strip_root [[[$block findInst clock_strip_tap] findITerm Y] getNet]
-trim $strip_root clock_strip_delay $strip_pins tile_registers $report
+trim $strip_root strip_clk $strip_pins tile_registers $report
 
 # The cfg_clk registers follow the bridge's clk registers, which the strip's
 # trim has just moved
-trim [root_net cfg_clk] clock_config_delay $config_pins bridge_registers $report
+trim [root_net cfg_clk] cfg_clk $config_pins bridge_registers $report
 close $report
 puts [read [open $out/reports/6_trim.txt]]
 
-# ===== Legalize =============================================================
-# Only the changed cells move into place
+# ===== Check ================================================================
+# Swaps alone: a cell that changed footprint, or came or went, stops the stage
 
-set moved {}
-set fixed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend moved $name
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend fixed $inst
+  if {![dict exists $before $name]} {
+    error "the trim added $name"
+  }
+  set old [$db findMaster [dict get $before $name]]
+  set new [$inst getMaster]
+  if {[$old getWidth] != [$new getWidth]} {
+    error "$name changed footprint, [$old getName] to [$new getName]"
   }
 }
-join_strip
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
+if {[dict size $before] != [llength [$block getInsts]]} {
+  error "the trim removed cells"
 }
-puts "trim: [llength $moved] cells changed or added: $moved"
 
 save_design $out/6_trim.odb
