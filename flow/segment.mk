@@ -185,6 +185,9 @@ export SEGMENT_TRUNK_WINDOW_UM := 3
 # Threshold swaps of the clock buffers after routing, until the strip's
 # and the cfg_clk registers lie this close to their targets at SS
 export SEGMENT_TRIM_TOLERANCE_PS := 1.5
+# The cfg_clk registers' target lies this far after the bridge's clk
+# registers at SS
+export SEGMENT_CONFIG_OFFSET_PS := 8
 export SEGMENT_TRIM_STEPS     := 30
 # Spread of the tile clock pins below which the spine is left as routed
 export SEGMENT_TRIM_SPREAD_PS := 3
@@ -195,7 +198,7 @@ export SEGMENT_TRIM_SPREAD_PS := 3
 # swaps that leave setup at least this much slack
 export SEGMENT_ECO_HOLD_MARGIN_PS := 5
 export SEGMENT_ECO_SETUP_FLOOR_PS := 10
-export SEGMENT_ECO_ROUNDS     := 60
+export SEGMENT_ECO_ROUNDS     := 120
 
 # ----- Stages ---------------------------------------------------------------
 
@@ -237,7 +240,7 @@ SEGMENT_TRUNK_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_TILE_TOP SEGMENT_ROUTE_
                           SEGMENT_TRUNK_KEEP_OUT_LAYERS
 SEGMENT_ROUTE_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_ROUTE_ITERATIONS
 SEGMENT_TRIM_VARS      := $(SEGMENT_CLOCK_VARS) SEGMENT_RCX_RULES SEGMENT_TRIM_STEPS \
-                          SEGMENT_TRIM_TOLERANCE_PS SEGMENT_TRIM_SPREAD_PS
+                          SEGMENT_TRIM_TOLERANCE_PS SEGMENT_TRIM_SPREAD_PS SEGMENT_CONFIG_OFFSET_PS
 SEGMENT_ECO_VARS       := $(SEGMENT_CORNER_VARS) SEGMENT_RCX_RULES SEGMENT_ECO_HOLD_MARGIN_PS \
                           SEGMENT_ECO_SETUP_FLOOR_PS SEGMENT_ECO_ROUNDS
 SEGMENT_FINAL_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_FILL_CELLS SEGMENT_RCX_RULES

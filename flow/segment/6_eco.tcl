@@ -28,6 +28,8 @@ report_stage $out/reports/6_eco_before.txt "Propagated clocks, extracted parasit
 # hold ECO stopped with DRT-0255). The data cells of the worst hold path
 # swap to a slower threshold instead, which keeps their footprint and wires,
 # while setup keeps its margin; a round that would break setup is undone.
+# Run S8's crossings from cfg_clk into the bridge kept -3.5 ps at FF once
+# no data cell was left to slow.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -95,6 +97,32 @@ for {set round 0} {$round < $::env(SEGMENT_ECO_ROUNDS)} {incr round} {
     foreach entry $swapped {
       lassign $entry inst master
       $inst swapMaster $master
+    }
+
+    # Where no data cell is left to slow, the buffer that clocks the
+    # capturing register may take a faster threshold instead, as long as
+    # setup keeps its margin and no hold path gets worse
+    set capture [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+    set clock_net [[$capture findITerm CLK] getNet]
+    set buffer [expr {$clock_net eq "NULL" ? "NULL" : [[$clock_net getFirstOutput] getInst]}]
+    set faster NULL
+    if {$buffer ne "NULL" && [regexp {^(.*_ASAP7_75t_)(R|L)$} [[$buffer getMaster] getName] -> stem tag]} {
+      set name_of_faster $stem[expr {$tag eq "R" ? "L" : "SL"}]
+      if {[llength [get_lib_cells -quiet */$name_of_faster]] >= [llength [sta::scenes]]} {
+        set faster [$::db findMaster $name_of_faster]
+      }
+    }
+    set hold_before [worst_slack min]
+    if {$faster ne "NULL"} {
+      set original [$buffer getMaster]
+      $buffer swapMaster $faster
+      if {[worst_slack max] < $setup_floor || [worst_slack min] < $hold_before} {
+        $buffer swapMaster $original
+      } else {
+        puts $report [format "round %2d: %s at %.1f ps, clock buffer %s faster, worst hold now %.1f ps" \
+          $round $endpoint $slack [$buffer getName] [worst_slack min]]
+        continue
+      }
     }
     lappend skipped $endpoint
     puts $report [format "round %2d: %s at %.1f ps, left (no swap that keeps setup)" $round $endpoint $slack]

@@ -34,8 +34,12 @@ proc tile_registers {} {
   return [expr {[mean_arrival $::tile_pins] + ([dict get $::insertion min] + [dict get $::insertion max]) / 2}]
 }
 
+# The cfg_clk tree is mostly delay buffers, whose delay falls further from
+# SS to FF than that of the clk spine's long wires, so cfg_clk set level
+# with the bridge at SS comes early at FF. Set level, run S8's crossings
+# from cfg_clk into the bridge missed hold at FF by 2.0 ps after the ECO.
 proc bridge_registers {} {
-  return [mean_arrival $::bridge_pins]
+  return [expr {[mean_arrival $::bridge_pins] + $::env(SEGMENT_CONFIG_OFFSET_PS)}]
 }
 
 # ===== Trim =================================================================
