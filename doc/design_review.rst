@@ -120,22 +120,22 @@ R2-2   medium    passed   Boundary banks tied to slice 0's    A BOUNDARY bit for
                           one-cycle RSTP of slice 0 clears
                           the bank and erases the next term.
 
-R2-3   high      partial  Case analysis on the depth          The depth case settings serve       Tile sign-off timing with the
-                          attributes removes the bypass       setup only. A timing mode with the  bypass mode on the routed tile of
-                          paths from the hold checks as well  depth attributes free and ``clk``   run T8: every hold path not from a
-                          as setup, so a bypass setting can   at the bypass-rated period is       west input meets hold (+25.2 ps at
-                          fail hold, and a slower clock       judged for hold at SS and FF on     SS, +8.3 ps at FF), and the west
-                          cannot repair hold.                 the tile and the flat segment, and  inputs miss by up to 24.3 ps at FF
-                                                              hold is repaired in it.             under their new -35 ps minimum, as
-                                                                                                  in ``func`` (R3-3). Flat timing in
-                                                                                                  bypass on the routed segment of
-                                                                                                  run S6: hold between registers
-                                                                                                  +3.1 ps at SS and +8.5 ps at FF,
-                                                                                                  across tile edges +56.4 ps and
-                                                                                                  +4.1 ps, west inputs -22.7 ps at
-                                                                                                  FF as in ``func``. The repaired
-                                                                                                  tile is to be covered by the
-                                                                                                  closure run.
+R2-3   high      partial  Case analysis on the depth          The depth case settings serve       Tile sign-off of run T10 with the
+                          attributes removes the bypass       setup only. A timing mode with the  bypass mode: hold met with every
+                          paths from the hold checks as well  depth attributes free and ``clk``   depth attribute free, +26.5 ps at
+                          as setup, so a bypass setting can   at the bypass-rated period is       SS and +9.2 ps at FF, west inputs
+                          fail hold, and a slower clock       judged for hold at SS and FF on     included. Flat in bypass on run
+                          cannot repair hold.                 the tile and the flat segment, and  S8: to be read from its report
+                                                              hold is repaired in it.             (section 10 of the integration
+                                                                                                  notes). Not yet covered by a whole
+                                                                                                  segment sign-off.
+
+
+
+
+
+
+
 
 R2-4   medium    passed   A shift issued soon after a         The capture's response, and with    debug run, issuing a shift in the
                           capture reaches the lower tiles     it every later command, waits       first cycle after the capture's
@@ -145,17 +145,17 @@ R2-4   medium    passed   A shift issued soon after a         The capture's resp
                           it, so a captured P is lost and
                           the chain end reads a stale value.
 
-R3-1   high      partial  The tile's sign-off had no bypass   ``bypass`` is a sign-off mode of    Tile sign-off timing with the
-                          mode, so a tile whose bypass        the tile, with ``clk`` at 4,200     bypass mode on the routed tile of
-                          settings failed setup or hold       ps, within the locked 4.2 ns and    run T8: setup +132.4 ps at SS, the
-                          still passed, and nothing held the  set from the routed tile's 4,068    port budget, constraint and
-                          bypass clock in its constraints.    ps. Its port entries are in ps,     exception checks pass, and
-                          Its port entries were shares of     ahead of the shares: the            ``func`` and ``shift``, under the
-                          the period with no mode, so at      functional budgets of 470 ps on     constraints of run T8, give its
-                          4,040 ps they asked for a 1,614 ps  ``west_`` and ``east_``, 245 ps in  figures unchanged. Hold misses at
-                          west input, which no constraints    and 896 ps out on the crossings,    the west inputs (R2-3). The whole
-                          can give, since the west input and  946 ps out on ``north_p``, and 195  sign-off of the rebuilt tile is to
-                          ``north_p`` output shares add up    ps in and 470 ps out elsewhere.     be covered by the closure run.
+R3-1   high      passed   The tile's sign-off had no bypass   ``bypass`` is a sign-off mode of    Tile sign-off of run T10 (SIGNOFF
+                          mode, so a tile whose bypass        the tile, with ``clk`` at 4,200     PASS): bypass setup +57.9 ps at SS
+                          settings failed setup or hold       ps, within the locked 4.2 ns and    at 4,200 ps, hold +26.5 ps at SS
+                          still passed, and nothing held the  set from the routed tile's 4,068    and +9.2 ps at FF, its port
+                          bypass clock in its constraints.    ps. Its port entries are in ps,     entries in ps checked by the port
+                          Its port entries were shares of     ahead of the shares: the            budget item.
+                          the period with no mode, so at      functional budgets of 470 ps on
+                          4,040 ps they asked for a 1,614 ps  ``west_`` and ``east_``, 245 ps in
+                          west input, which no constraints    and 896 ps out on the crossings,
+                          can give, since the west input and  946 ps out on ``north_p``, and 195
+                          ``north_p`` output shares add up    ps in and 470 ps out elsewhere.
                           to 120% of any period.
 
 R3-2   high      partial  With PREG = 0 in all 28 slices the  The segment has no bypass mode.     Flat timing in bypass on the
@@ -172,37 +172,37 @@ R3-2   high      partial  With PREG = 0 in all 28 slices the  The segment has no
                           a segment bypass mode would pass    and FF, hold with every depth free
                           blind.                              and setup under the rule.
 
-R3-3   high      open     Sign-off counts the segment's port  One reference for both. The         To be covered by the closure run:
-                          budgets from the strip's            strip's registers are held within   segment clock check, flat timing
-                          registers, which lagged the tiles'  about 5 ps of the tiles' mean at    and sign-off agreeing at every
-                          registers by 35 ps by design,       SS and FF on extracted parasitics,  port group.
-                          while the flat timing script        checked by the segment clock
-                          counted from the mean over every    script, and the lag goes. The flat
-                          register. In run S6 the same west   timing script is to count from the
-                          inputs show hold of at least +4.7   strip's registers too. The tile's
-                          ps in sign-off and -22.7 ps flat    west inputs take a -35 ps minimum
-                          at FF. Without the lag the          input delay, so the tile's hold
-                          shortfall is still about 18 ps at   repair puts the delay inside the
-                          FF, and 33 ps of delay behind the   tile.
+R3-3   high      partial  Sign-off counts the segment's port  One reference for both. The         Run S8: the strip's registers lie
+                          budgets from the strip's            strip's registers are held within   +0.4 ps (SS) and +4.1 ps (FF) from
+                          registers, which lagged the tiles'  about 5 ps of the tiles' mean at    the tiles' (make segment-check-
+                          registers by 35 ps by design,       SS and FF on extracted parasitics,  clocks); flat timing counts from
+                          while the flat timing script        checked by the segment clock        the strip register nearest the
+                          counted from the mean over every    script, and the lag goes. The flat  strip's mean and passes in func at
+                          register. In run S6 the same west   timing script is to count from the  SS (+9.2 ps setup, +15.0 ps hold)
+                          inputs show hold of at least +4.7   strip's registers too. The tile's   and FF (+0.4 ps hold). The segment
+                          ps in sign-off and -22.7 ps flat    west inputs take a -35 ps minimum   sign-off of run S8 failed in
+                          at FF. Without the lag the          input delay, so the tile's hold     routing and LVS, so the agreement
+                          shortfall is still about 18 ps at   repair puts the delay inside the    at every port group is not yet
+                          FF, and 33 ps of delay behind the   tile.                               shown.
                           port buffers would overrun the
                           tile's 510 ps west budget.
 
-R3-4   medium    partial  At 28 slices a defect that stalls   The goal is 28, one                 The workload run printed
-                          every slice one cycle in seven      multiply-accumulate a slice a       ``macs_per_cycle`` 28.0 at 28
-                          gives 28 x 6/7 = 24.0               cycle, in the segment's locked      slices (run S6). The goal of 28 in
-                          multiply-accumulates a cycle,       limits.                             sign-off is to be covered by the
-                          which passed the goal of 24.                                            closure run.
+R3-4   medium    passed   At 28 slices a defect that stalls   The goal is 28, one                 The workload run gave 28.0
+                          every slice one cycle in seven      multiply-accumulate a slice a       multiply-accumulates a cycle at 28
+                          gives 28 x 6/7 = 24.0               cycle, in the segment's locked      slices against the goal of 28
+                          multiply-accumulates a cycle,       limits.                             (segment bench in CI on commit
+                          which passed the goal of 24.                                            6b9948e and run S8).
 
-R3-5   medium    open     The strip's ``clk`` tree hangs      After any change to the ``clk``     To be covered by the closure run:
-                          from the spine and the ``cfg_clk``  tree, the ``cfg_clk`` balance at    segment clock check and sign-off
-                          tree is balanced to the bridge's    the bridge and the hold repair are  hold at SS and FF.
-                          ``clk`` registers. A skew change    redone at SS and FF on extracted
-                          that makes the strip's branch       parasitics, and the segment clock
-                          about 5 ps earlier reopens the      script bounds the offset between
-                          ``clk`` to ``cfg_clk`` crossings,   the bridge's ``clk`` registers and
-                          which missed hold by up to 14.2 ps  ``cfg_clk``.
-                          in run S5 and were repaired to
-                          +4.6 ps in run S6.
+R3-5   medium    partial  The strip's ``clk`` tree hangs      After any change to the ``clk``     Run S8: after the clock trim, the
+                          from the spine and the ``cfg_clk``  tree, the ``cfg_clk`` balance at    hold ECO on extracted parasitics
+                          tree is balanced to the bridge's    the bridge and the hold repair are  at SS and FF left +15.0 ps at SS
+                          ``clk`` registers. A skew change    redone at SS and FF on extracted    and +0.4 ps at FF; cfg_clk lies
+                          that makes the strip's branch       parasitics, and the segment clock   +8.6 ps (SS) and -36.7 ps (FF)
+                          about 5 ps earlier reopens the      script bounds the offset between    from the bridge's clk registers,
+                          ``clk`` to ``cfg_clk`` crossings,   the bridge's ``clk`` registers and  inside the 58.8 ps bound that the
+                          which missed hold by up to 14.2 ps  ``cfg_clk``.                        clock check holds. A whole segment
+                          in run S5 and were repaired to                                          sign-off of the current flow is
+                          +4.6 ps in run S6.                                                      still to come.
 =====  ========  =======  ==================================  ==================================  ==================================
 
 The first review also raised the strip estimate to 24 µm, recomputed the tile

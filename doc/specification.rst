@@ -308,10 +308,16 @@ strip's registers set the reference from which every port budget counts
 (section 8.4), so the two groups must agree. The ``cfg_clk`` tree drives
 only the strip's ``cfg_clk`` registers, behind its own delay chain, and
 follows the arrival of ``clk`` at the bridge's registers, so that both sides
-of the bridge see aligned edges. Both chains are set on placement
-estimates and trimmed after routing on extracted parasitics at SS, by
-resizing or adding chain buffers. Hold is repaired at SS and FF after the
-trim, because any change of the ``clk`` tree moves the bridge's crossings.
+of the bridge see nearly aligned edges. Its target lies 8 ps after the
+bridge's ``clk`` registers at SS, because its tree of delay buffers speeds
+up more from SS to FF than the spine's long wires, and set level at SS its
+crossings into the bridge missed hold at FF by 2.0 ps (run S8). Both chains
+are set on placement estimates. After routing, on extracted parasitics at
+SS, the spine is balanced and both trees are trimmed onto their targets by
+swapping the threshold flavour of clock buffers, which keeps every
+footprint and routed wire. Hold is then repaired at SS and FF, in the same
+way on the data cells of each failing path, because any change of the
+``clk`` tree moves the bridge's crossings.
 
 A project script measures the trees at SS and FF on extracted parasitics
 and holds them to the bounds listed below.

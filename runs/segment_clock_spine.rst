@@ -108,3 +108,38 @@ Run S8 routes the trunk in a stage of its own, leaves the branches to the
 tile pins to the full route, and hangs the strip's tap from the input of
 the node above tiles 0 to 3, where the placement estimate put the strip 14
 ps early rather than 13 ps late.
+
+Run S8
+======
+
+Run S8 rebuilt the segment from synthesis on the tile of run T10, with the
+trunk routed in a stage of its own (commits 32cd93e to 6b9948e). The trunk's
+route and the full route that followed ended with no violations, and every
+trunk and feed net lay on M7 (clock_spine_08_out M7 356.9 µm and M6 12.4
+µm of hops; clock_spine_12_out M7 181.0 µm). The branches to the tile pins,
+routed with the other nets, took M3 and M4 alike.
+
+On extracted parasitics the tiles under nodes 08 to 13 still came 33 ps
+before tiles 0 to 7 at SS: the feed runs beside the trunk's south half on
+the next M7 tracks, and the coupling loads it. The trim stage balanced the
+spine by threshold swaps and then put both trees on their targets:
+
+.. code-block:: text
+
+   tile pin spread          start    39.6 ps
+     clock_spine_12         BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_R,    22.7 ps
+     clock_spine_04         BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL,    11.6 ps
+     clock_spine_13         BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_R,     4.9 ps
+   strip_clk                start   -10.6 ps, 19 clock buffers
+   strip_clk                end      +0.6 ps
+   cfg_clk                  start    +4.0 ps, 30 clock buffers
+   cfg_clk                  end      +0.2 ps
+
+Two hold ECOs failed on the way. The first inserted five hold buffers and
+routed every net but the trunk again, and the router stopped with
+``DRT-0255 Maze Route cannot find path of net clock_spine_04_out``. The ECO
+now swaps thresholds only. With ``cfg_clk`` level with the bridge at SS,
+the crossings from ``cfg_clk`` into the bridge kept -2.0 ps at FF once no
+data cell was left to slow; with ``cfg_clk`` 8 ps later at SS, the ECO
+slowed 95 cells and ended at +0.4 ps at FF and +15.0 ps at SS, with setup
+at +71.4 ps.
