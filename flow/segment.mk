@@ -90,7 +90,11 @@ export SEGMENT_SCAN_FLOP_TO   := SDFHx
 
 # ----- Floorplan ------------------------------------------------------------
 
-export SEGMENT_UTILIZATION    := 0.58
+# The locked outline is the one that 58% gave for the cell area frozen with
+# the RTL. The tile's hold padding added 3.3% to its cells (run T10), and at
+# 58% the die grew to 55,296 µm² (run S8), so the target rises to keep the
+# outline.
+export SEGMENT_UTILIZATION    := 0.60
 export SEGMENT_STRIP_MAX_DENSITY := 0.65
 export SEGMENT_CHANNEL_UM     := 1.0
 export SEGMENT_TOP_ROWS       := 6
@@ -327,9 +331,10 @@ $(SEGMENT_DIR)/6_route.odb: $(SEGMENT_DIR)/6_route.stamp
 	$(call segment_run,6_route,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_route.tcl)
 
 $(SEGMENT_DIR)/6_trim.stamp: $(SEGMENT_DIR)/6_route.odb segment-stamps
-	$(call segment_stamp,$< flow/segment/6_trim.tcl flow/segment/clocks.tcl $(SEGMENT_SETUP) $(SEGMENT_SDC),$(SEGMENT_TRIM_VARS))
+	$(call segment_stamp,$< flow/segment/6_extract.tcl flow/segment/6_trim.tcl flow/segment/clocks.tcl $(SEGMENT_SETUP) $(SEGMENT_SDC),$(SEGMENT_TRIM_VARS))
 
 $(SEGMENT_DIR)/6_trim.odb: $(SEGMENT_DIR)/6_trim.stamp
+	$(call segment_run,6_extract,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_extract.tcl)
 	$(call segment_run,6_trim,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trim.tcl)
 
 $(SEGMENT_DIR)/6_eco.stamp: $(SEGMENT_DIR)/6_trim.odb segment-stamps

@@ -8,14 +8,12 @@ open_design $out/6_trim.odb $::env(SEGMENT_REPAIR_CORNERS)
 # ===== Parasitics ===========================================================
 # The routed clock wires differ from the estimates that the clock trees were
 # balanced on, which left the strip's clk to cfg_clk registers short of hold
-# at SS in run S5. The repair reads the extracted parasitics, and the
-# constraints follow them so that the port budgets count from the extracted
-# trees.
+# at SS in run S5. The repair reads the routed database's parasitics, which
+# threshold swaps leave as they are, and the constraints follow them so that
+# the port budgets count from the extracted trees.
 
-extract_parasitics -ext_model_file $::env(SEGMENT_RCX_RULES)
-write_spef $out/6_eco_before.spef
 foreach corner [sta::scenes] {
-  read_spef -corner $corner $out/6_eco_before.spef
+  read_spef -corner $corner $out/6_route.spef
 }
 set ::clock_tree_built 1
 read_constraints $::env(SEGMENT_SDC)

@@ -16,11 +16,11 @@ set block [ord::get_db_block]
 
 # ===== Parasitics ===========================================================
 # The chains were balanced on placement estimates, which put the tile pins
-# 43 ps late on average in run S6
+# 43 ps late on average in run S6. The routed parasitics come from a session
+# of their own: extraction drops the router's patches from the database,
+# which run S8 saved with 9,539 minimum-area markers.
 
-extract_parasitics -ext_model_file $::env(SEGMENT_RCX_RULES)
-write_spef $out/6_trim_before.spef
-read_spef $out/6_trim_before.spef
+read_spef $out/6_route.spef
 
 # ===== Targets ==============================================================
 
