@@ -1,0 +1,683 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst : placing the segment as a hard block
+.. ---------------------------------------------------------------------------
+
+=================================
+antpitta-dsp Integration Notes
+=================================
+
+1. The block
+============
+
+``dsp_segment`` is one column segment of the DSP fabric of an FPGA, hardened
+in ASAP7 at 850 MHz and placed in the fabric's DSP column as a hard block. It
+holds 28 slices as fourteen identical two-slice tiles (``dsp_tile``) stacked
+north of a control strip, and completes 28 multiply-accumulates a cycle
+(segment bench, run S8). The routing switch boxes abut its west and east
+sides, and the segments below and above abut its south and north edges. Its
+function, ports and registers are given in the Segment Specification and
+the Interface Specification.
+
+Every figure in these notes names the run that made it, as listed in the
+table of implementation runs. Tile figures come from run T10, which gave
+SIGNOFF PASS. Segment figures come from run S8, the current flow on the tile
+of run T10, whose routed databases the hand-off views are now written from.
+Run S8's sign-off was stopped before its last checks and wrote no figures,
+so the segment's IR drop, power and north output slack come from run S6,
+its last whole SIGNOFF PASS, made on the tile of run T8 before the clock
+work of section 4. The block is not yet signed off (section 10).
+
+1.1 Outline
+-----------
+
+The outline of the routed segment of run S8 is listed below. It is not the
+final outline (see below). The plan from which it was derived is in the
+Segment Specification, section 10.1.
+
+===========================  ==========================================================  =======
+Item                         Value                                                       Run
+===========================  ==========================================================  =======
+Die                          82.35 x 671.49 µm, 55,297.2 µm²                             S8
+Core                         81.27 x 670.41 µm, 54,484.2 µm², 0.54 µm inside the die     S8
+Aspect of the core           8.25                                                        S8
+Tile                         75.816 x 44.28 µm, 3,357.1 µm²                              T10
+Tile placement               14 at a pitch of 45.312 µm, from x = 3.456 µm and           S8
+                             y = 35.904 µm
+Channels between tiles       1.032 µm (three rows)                                       S8
+Strip region                 81.27 x 34.29 µm at the south end                           S8
+Rows above the top tile      1.62 µm                                                     S8
+Port-buffer columns          2.916 µm on the west side, 2.538 µm on the east side        S8
+Placed cells                 273,073 (14 x 18,920 in the tiles, 8,193 in the             T10, S8
+                             segment's own rows)
+Utilization, all levels      58.1%                                                       S8
+Signal pins                  5,949                                                       S8
+===========================  ==========================================================  =======
+
+The locked limits hold the die to 54,100 µm² at most, and the die of run S8
+exceeds them by 1,197.2 µm². The floorplan sizes the core for 58%
+utilization of all levels, and the tile of run T10 carries 3.4% more cell
+area than that of run T8, so the die grew by 20.79 µm in height, nearly all
+of it in the strip region. Run S6, on the tile of run T8, had a die of
+82.242 x 650.7 µm (53,514.9 µm²). The next run sizes the core for 60%
+utilization to bring the outline back within the limit, so the height, the
+tile placement and the strip region above will change.
+
+1.2 Abutment and boundary budgets
+---------------------------------
+
+Segments stack in the column at a pitch of the die's height, 671.49 µm in
+run S8. Every ``north_a``, ``north_b``, ``north_p`` and ``scan_out`` pin has
+its ``south_`` or ``scan_in`` partner at the same x on M5 (104 pairs in the
+pin file of run S8), so the cascades and the ``clk`` scan chains of abutted
+segments meet in line at the shared edge. The strip registers every
+``south_`` input once before slice 0 (Segment Specification, section 4.4).
+The path across the joint therefore runs from a register of the top slice
+of the lower segment to a boundary register of the upper one, in one cycle.
+
+The budgets of that path are listed below (Segment Specification, section
+8.5).
+
+=============================================  ==========  ==========================================
+Quantity                                       Value       Basis
+=============================================  ==========  ==========================================
+Usable cycle                                   1,141 ps    1,176 ps less the 35 ps setup uncertainty
+Input delay on ``south_``                      529 ps      1,176 ps less the 647 ps of the
+                                                           specification
+Output delay on ``north_``                     764 ps      1,176 ps less the 412 ps of the
+                                                           specification
+Lower segment, reference to ``north_`` pins    377 ps      1,141 ps less 764 ps
+Upper segment, ``south_`` pins to register     612 ps      1,141 ps less 529 ps
+Joined path                                    989 ps      377 ps plus 612 ps, of the 1,141 ps
+=============================================  ==========  ==========================================
+
+The specification's own figures, 412 ps in and 647 ps out, add up to
+1,059 ps, so two segments that each meet them could miss the joined path by
+82 ps. Each segment is therefore held to the delays that assume its
+neighbour spends the whole share that the specification leaves the
+neighbour, 117 ps above each figure. The joined path then needs at most
+989 ps, which leaves 152 ps of setup margin across the joint. In run S6 the
+``north_`` outputs kept at least +180.1 ps of setup slack against 764 ps at
+SS. Both segments count from their own references (section 4), and the
+composition assumes that the two references coincide, so ``clk`` must reach
+abutted segments with equal arrival.
+
+2. Pins
+=======
+
+The pins of the segment are grouped by interface on the four edges, as
+listed below from the pin file of run S8. Supply pins are given in section 3.
+
+=====  ========================  =====  ==============================================================
+Edge   Layers                    Pins   Groups
+=====  ========================  =====  ==============================================================
+West   M4 (2,380), M6 (1,848)    4,228  Operands, mode selects, clock enables and resets, 151 a slice
+
+East   M4 (868), M6 (532)        1,400  ``east_p`` and the two detect flags, 50 a slice
+
+South  M5                        217    ``south_`` cascades (96), AXI4-Lite (107), ``clk``,
+                                        ``cfg_clk``, ``rst_n``, ``scan_en``, ``scan_in`` (8),
+                                        ``scan_cfg_in`` and ``scan_cfg_out``
+
+North  M5                        104    ``north_`` cascades (96) and ``scan_out`` (8)
+=====  ========================  =====  ==============================================================
+
+Each ``west_`` and ``east_`` pin sits at the y of the tile pin that it feeds
+or is fed by, with its port buffer in the port-buffer column between them.
+The pins of a slice therefore lie beside that slice, slice 0 southmost, in
+the order of the tile's west and east edges (Segment Specification, section
+10.3), with bit 0 southmost in every bus. On the north and south edges the
+cascade and scan pins lie at the x of the tiles' own cascade and scan pins,
+and the AXI4-Lite, clock, reset and test pins fill the south edge between
+them. ``clk`` enters at x = 41.388 µm with ``scan_en`` beside it, and
+``cfg_clk`` at x = 0.684 µm.
+
+The pin order of both levels, generated from their abstracts by
+``make pin-order``, is given below.
+
+.. include:: generated/pin_order.rst
+
+3. Supply
+=========
+
+The segment has one supply, VDD and VSS. Its supply pins are its M7 straps,
+which run north over the whole height of the die, 671.49 µm in run S8, and
+are pins along their length. They are listed below from the abstract of run
+S8.
+
+====  ======  =========  ==========  ====================================
+Net   Straps  Width      Pitch       x of the westmost strap's west edge
+====  ======  =========  ==========  ====================================
+VSS   8       0.544 µm   11.2 µm     1.054 µm
+VDD   8       0.544 µm   11.2 µm     1.854 µm
+====  ======  =========  ==========  ====================================
+
+Each VDD strap lies 0.256 µm east of its VSS partner. The outermost pairs
+stand over the port-buffer columns and the others share the width between
+them. The segment uses M1 to M7, and its abstract blocks all seven layers
+over the whole outline, so the device routes over the block on M8 and above
+only. The device grid joins the segment from above, by vias onto the M7
+straps along the column. The segment is analysed with every strap held at
+the supply along its whole length, so the device grid must strap them at
+short intervals, and its own drop down to M7 is not part of the figures
+below.
+
+Inside the block, the segment's M7 straps land on the M6 supply pins of each
+tile, eight a net. The tile's grid has M1 rails doubled on M2, and M5 and M6
+straps at a pitch of 5.4 µm (tile grid settings). The strip, the channels
+and the port-buffer columns have M1 rails doubled on M2, joined to the M7
+straps by via stacks.
+Signals are routed on M2 to M6 in the tile (run T10) and on M2 to M7 in the
+segment (run S8).
+
+The static IR-drop budget is 3% of the supply on each rail, shared 1.5% to
+the tile and 1.5% to the segment, because the drops of the two levels add
+(Segment Specification, section 11). Each level is analysed with its supply
+held at the points where the level above joins it. The worst drop of each
+level is listed below (sign-off IR-drop check).
+
+=======  ======  ==================  ======================================  ===
+Level    Budget  Worst static drop   Place                                   Run
+=======  ======  ==================  ======================================  ===
+tile     1.5%    0.24%, 1.70 mV      VSS, near the tile's west edge          T10
+segment  1.5%    1.42%, 9.93 mV      VSS, port buffers above the top tile    S6
+=======  ======  ==================  ======================================  ===
+
+Together the two levels take 1.66% of the 3%. The segment's figure comes
+from run S6, on the tile of run T8, because run S8's sign-off stopped before
+its IR-drop check. The segment draws 74.3 mW in the workload run, 71.0 mW
+of it in the tiles (run S6, sign-off power check). The tile of run T10 draws
+5.37 mW in its own workload run, against 5.07 mW in run T8.
+
+4. Clocks
+=========
+
+4.1 Clocks and insertion delay
+------------------------------
+
+The segment has the two clocks listed below. Both enter on the south edge.
+
+===========  ==================  ============================================================
+Clock        Period              Registers
+===========  ==================  ============================================================
+``clk``      1,176 ps (850 MHz)  Slices, tiles, the configuration bus, the strip registers,
+                                 the boundary registers and the reset chain.
+
+``cfg_clk``  2,352 ps (425 MHz)  AXI4-Lite slave and the ``cfg_clk`` side of the bridge.
+===========  ==================  ============================================================
+
+In the shift mode both clocks run at 10 ns.
+
+``clk`` climbs the east column from its south pin through a feed of
+repeaters to a balanced spine of clock buffers, whose trunk runs on M7 and
+whose last nodes each drive the clock pins of two tiles (Segment
+Specification, section 5). The strip's ``clk`` tree hangs from the spine
+behind a chain of delay buffers that puts the strip's registers at the
+mean arrival of the tiles' registers. The ``cfg_clk`` tree has its own delay
+chain and follows the bridge's ``clk`` registers. After routing, the spine
+is balanced and both trees are trimmed onto their targets at SS by swapping
+the threshold flavour of clock buffers, which keeps every footprint and
+routed wire.
+
+The insertion delay of each clock pin, as the clock tree path of the
+segment's timing views of run S8 gives it for the rising edge, is listed
+below. The views are written with no source latency, so the delay of the
+device's clock network up to the pins adds to these figures. The arrivals at
+the registers, which set the reference of the port budgets, are given in
+section 4.2.
+
+===========  ======  ========  ========
+Pin          Corner  Minimum   Maximum
+===========  ======  ========  ========
+``clk``      SS      385.4 ps  400.1 ps
+``clk``      FF      247.2 ps  274.0 ps
+``cfg_clk``  SS      542.3 ps  575.7 ps
+``cfg_clk``  FF      317.0 ps  338.4 ps
+===========  ======  ========  ========
+
+4.2 Reference of the port budgets
+---------------------------------
+
+Every port budget counts from one reference for each clock, the mean clock
+arrival at the segment's own registers, which are the strip's. The
+specification holds the strip's registers within 5 ps of the mean arrival at
+the tiles' registers, and the tiles' clock pins within 10 ps of each other,
+at SS and FF on extracted parasitics (Segment Specification, sections 5 and
+8.4). Sign-off and the flat timing script count from this one reference. The
+references of run S8 are listed below (``make segment-check-clocks``), with
+the register clock pin nearest each that the func constraints of the
+hand-off name as their reference pin. The shift constraints name
+``u_strip.u_bridge.ack_reg/CLK`` and ``u_strip.u_axi_slave.req_reg/CLK``.
+
+===========  ========  ========  ================================================
+Clock        SS        FF        Reference pin in the hand-off constraints
+===========  ========  ========  ================================================
+``clk``      549.5 ps  360.2 ps  ``u_strip.u_bridge.north_cfg_data_reg[20]/CLK``
+``cfg_clk``  560.5 ps  326.2 ps  ``u_strip.u_axi_slave.req_data_reg[16]/CLK``
+===========  ========  ========  ================================================
+
+The arrivals at each group of clock sinks in run S8 are listed below, on
+extracted parasitics. Each figure is the mean over the group of the middle
+of the early and late arrival, and the spread is the range of those middles.
+A tile's registers are counted at its clock pin's arrival plus the insertion
+delay of the tile's timing view. The bridge's registers are part of the
+strip's.
+
+=============================  =====  ========  ========  =========  =========
+Sinks                          Count  Mean SS   Mean FF   Spread SS  Spread FF
+=============================  =====  ========  ========  =========  =========
+Tile clock pins                14     396.5 ps  263.7 ps  4.9 ps     20.7 ps
+Tile registers, by tile        14     549.1 ps  356.1 ps  4.9 ps     20.7 ps
+Strip ``clk`` registers        242    549.5 ps  360.2 ps  14.0 ps    20.1 ps
+Bridge ``clk`` registers       145    552.0 ps  362.9 ps  8.7 ps     12.0 ps
+``cfg_clk`` registers          86     560.5 ps  326.2 ps  18.4 ps    14.7 ps
+=============================  =====  ========  ========  =========  =========
+
+The bounds of the specification are compared with these arrivals below.
+
+=========================================  ==========  ========  ========
+Quantity                                   Bound       SS        FF
+=========================================  ==========  ========  ========
+Spread of the tile clock pins              10 ps       4.9 ps    20.7 ps
+Strip's registers from the tiles'          5 ps        +0.4 ps   +4.1 ps
+``cfg_clk`` registers from the bridge's    58.8 ps     +8.6 ps   -36.7 ps
+``clk`` registers
+=========================================  ==========  ========  ========
+
+The strip therefore stands within 5 ps of the tiles' registers at both
+corners, and every port budget of the segment counts from a reference that
+the tiles share. The tile clock pins keep their bound at SS but spread
+20.7 ps at FF, tiles 8 to 13 earliest, and the clock check fails there
+(section 10).
+
+The fabric's registers that drive the ``west_`` ports and take the ``east_``
+ports must be clocked at the ``clk`` reference, that is at the arrival of
+``clk`` at the segment's pin plus the reference above. Every minimum delay is
+0 ps, so an offset of those registers from the reference comes off the
+470 ps budget in one direction and off the hold margin in the other. The
+same holds for the AXI4-Lite master against the ``cfg_clk`` reference, and
+for the segments below and above (section 1.2).
+
+Inside the block, each tile's own constraints take its ``west_`` pins with a
+minimum input delay of -35 ps in every mode, and the tile's hold repair pads
+them for that (Segment Specification, section 8.6). A west input leaves its
+port buffer at the reference, while the tile's registers are clocked through
+the spine. The 5% derate of the spine's insertion delay, with the strip 5 ps
+early and a tile pin 5 ps late within the bounds above, opens about 35 ps.
+The padding is the tile's own and asks nothing of the device.
+
+4.3 Phase of ``cfg_clk``
+------------------------
+
+``cfg_clk`` is divided from ``clk`` by the device's clock network and must
+rise with every second rising edge of ``clk`` at the pins. It enters as a
+pin of its own, so the AXI4-Lite port gets its own clock at the boundary.
+The two clocks are timed as related, with their edges aligned at the pins,
+and every crossing between them is an ordinary path of one ``clk`` period
+with no synchronizer (Segment Specification, section 5). Inside the block
+the target of the ``cfg_clk`` registers lies 8 ps after the bridge's ``clk``
+registers at SS, because the delay buffers of the ``cfg_clk`` tree speed up
+more from SS to FF than the spine's long wires. In run S8 they lie +8.6 ps
+from the bridge's ``clk`` registers at SS and -36.7 ps at FF. The tightest
+crossing held by +0.4 ps at FF, from the AXI4-Lite slave's request data into
+the bridge's configuration bus registers, which is also the segment's worst
+hold path (flow report after the hold ECO). At SS hold keeps +15.0 ps. Skew
+between the two pins must therefore stay within the 8 ps hold uncertainty.
+In the shift mode the two clocks run at the same 10 ns period with their
+edges aligned.
+
+5. Port budgets
+===============
+
+The budgets of each port group are listed below in ps, as the hand-off
+constraints of run S8 hold them (Segment Specification, section 8.4). Each
+counts from the reference of its clock (section 4.2). Every input is driven
+by ``BUFx2_ASAP7_75t_L``, every output drives 4 fF, and every minimum delay
+is 0 ps. In the shift mode the core and configuration groups keep their
+functional share of the 10 ns period, rounded to 1 ps, and the reset and
+scan ports get half of it.
+
+=================================  ===========  ========  =========  =========  ==========
+Ports                              Clock        func in   func out   shift in   shift out
+=================================  ===========  ========  =========  =========  ==========
+``west_``                          ``clk``      470                  3,997
+``east_``                          ``clk``                470                   3,997
+``south_``                         ``clk``      529                  4,498
+``north_``                         ``clk``                764                   6,497
+``s_axi_``, ``s_axi_aresetn``      ``cfg_clk``  1,176     1,176      5,000      5,000
+``rst_n``                          ``clk``      588                  5,000
+``scan_in``, ``scan_out``          ``clk``      588       588        5,000      5,000
+``scan_cfg_in``, ``scan_cfg_out``  ``cfg_clk``  1,176     1,176      5,000      5,000
+``scan_en``                        none         held 0               held 1
+=================================  ===========  ========  =========  =========  ==========
+
+The ``west_`` and ``east_`` budgets leave the switch boxes 470 ps each way
+because the boxes abut. The ports that have no budget in the specification
+get half a cycle of their clock, so that a path that joins two of them, as
+the ``scan_out`` to ``scan_in`` link between abutted segments does, still
+fits in one cycle.
+
+6. Resets
+=========
+
+Each clock domain has its own reset, synchronous to its clock and active
+low. The resets are listed below (Segment Specification, section 6, and
+Interface Specification, sections 5.3 and 8.5). In the table, the reset is
+low from cycle n, high again from cycle m, and R is the first ``clk`` edge
+that samples ``rst_n`` high.
+
+===================  ===========  ============================  ==============================================
+Reset                Clock        Resets                        Timing
+===================  ===========  ============================  ==============================================
+``rst_n``            ``clk``      Every ``clk`` register of     Low for at least two ``clk`` cycles. The strip
+                                  the strip and the tiles,      resets at edge n+2 and tile k at edge n+3+k.
+                                  through the reset chain       Tile k loads normally from edge m+3+k and
+                                                                samples its west inputs from cycle m+2+k. The
+                                                                ``clk`` side reports ready at edge R+32
+                                                                (R + 2 x TILES + 4), and the first address
+                                                                handshake follows 3 or 4 edges later.
+
+``s_axi_aresetn``    ``cfg_clk``  AXI4-Lite slave and the       The slave drops its ready and valid outputs at
+                                  ``cfg_clk`` side of the       the first ``cfg_clk`` edge that samples it low.
+                                  bridge                        It accepts again from the first ``cfg_clk``
+                                                                edge that samples it high, once the ``clk``
+                                                                side is idle.
+===================  ===========  ============================  ==============================================
+
+Either reset may be asserted and released alone. Both together return the
+segment to its reset state and give no response. ``rst_n`` must stay low
+for two ``clk`` cycles so that the ``cfg_clk`` side sees every core reset.
+The AXI4-Lite port accepts no transfer while the logic behind it is in
+reset, and after either reset ends it accepts nothing until the ``clk``
+side reports that the configuration bus is empty. An access presented in
+the first cycle after a reset ends is therefore held off and then served
+normally. The outcome of a transfer in flight at each reset is given in the
+Segment Specification, section 6.
+
+Tile k leaves reset k+1 cycles after the strip, and its west inputs are
+ignored until then, so operands sent to tile k before cycle m+2+k are lost.
+``rst_n`` clears the boundary registers, which ignore ``south_`` until the
+strip leaves reset. The resets of neighbouring segments are independent, so
+values that a chain passes into a segment in reset are lost there.
+
+7. Scan
+=======
+
+The segment is full scan with ``SDFHx1_ASAP7_75t_L`` flops, which have only
+QN, so every chain inverts at each flop. Chains never mix clocks. The chains
+of the routed segment are listed below (scan shift simulation of the final
+netlist of run S8, 9 chains and 15,518 flops). A chain with an odd number
+of flops delivers the complement of what was shifted in.
+
+================  ================  ===========  =====  ===============
+Input             Output            Clock        Flops  At the output
+================  ================  ===========  =====  ===============
+``scan_in[0]``    ``scan_out[0]``   ``clk``      1,920  as shifted in
+``scan_in[1]``    ``scan_out[1]``   ``clk``      1,934  as shifted in
+``scan_in[2]``    ``scan_out[2]``   ``clk``      1,920  as shifted in
+``scan_in[3]``    ``scan_out[3]``   ``clk``      1,935  complemented
+``scan_in[4]``    ``scan_out[4]``   ``clk``      1,934  as shifted in
+``scan_in[5]``    ``scan_out[5]``   ``clk``      1,920  as shifted in
+``scan_in[6]``    ``scan_out[6]``   ``clk``      1,934  as shifted in
+``scan_in[7]``    ``scan_out[7]``   ``clk``      1,935  complemented
+``scan_cfg_in``   ``scan_cfg_out``  ``cfg_clk``     86  as shifted in
+================  ================  ===========  =====  ===============
+
+The ``clk`` chains run from ``scan_in`` on the south edge through the strip's
+``clk`` flops and tiles 0 to 13 to ``scan_out`` on the north edge. Chain i
+passes through chain i of every tile, 135 or 136 flops a tile (run T10). The
+``cfg_clk`` chain runs through the strip's ``cfg_clk`` flops, with both ends
+on the south edge.
+
+A shift runs as follows (Interface Specification, section 1.1):
+
+1. ``scan_en`` is held at 1. It selects SI on every scan flop and is the
+   test enable of every clock gate, so every gated clock runs.
+2. ``clk`` and ``cfg_clk`` run at 10 ns (100 MHz) with their edges aligned.
+   Each rising edge moves every chain one flop, so a load of the longest
+   chain takes 1,935 cycles, 19.4 µs.
+3. ``scan_en`` returns to 0 for functional operation.
+
+Both timing modes hold ``scan_en`` constant, so its changes are not timed.
+The device's test sequence must let it settle before the next clock edge.
+The chains exist only in the netlists, because the flow inserts and stitches
+them after synthesis. The RTL ties the scan outputs low.
+
+8. Bypass ratings
+=================
+
+Only the rated configuration, in which every optional register is used, is
+rated at 850 MHz. A bypassed register joins two stages into one path, and
+every other setting of the depth attributes is a bypass setting, rated at
+one clock period of 4,200 ps (238 MHz) for every mix of settings (Segment
+Specification, section 8.2). The longest setting bypasses every register.
+Its path from ``west_a`` through every stage of both slices to ``north_p``
+needed 4,068 ps at SS on the routed tile of run T8, and the rating was set
+132 ps above it. The hold padding of the west inputs (section 4.2) then
+lengthened that path, so the tile's repair now closes setup in the bypass
+mode as well, and the mode is one of the tile's sign-off modes. On the
+routed tile of run T10 the bypass mode, with every depth attribute free, has
++57.9 ps of setup slack at SS at 4,200 ps and meets hold by +26.5 ps at SS
+and +9.2 ps at FF, west inputs included.
+
+The least period of each single setting on the routed tile of run T8 is
+listed below for comparison (rounded up to 10 ps). These figures carry no
+margin and are not ratings, and the padding of the west inputs since then
+lengthens the settings that start at a west pin.
+
+============  ================================================  ============
+Setting       Stages joined into one path                       Least period
+============  ================================================  ============
+AREG = 1      ``west_a`` into the A:B operand and the ALU       1,720 ps
+AREG = 0      ``west_a`` into the pre-adder and the A:B         1,720 ps
+              operand
+BREG = 0      ``west_b`` into the Booth recoder and the A:B     1,990 ps
+              operand
+CREG = 0      ``west_c`` into the ALU and the pattern detector  1,600 ps
+DREG = 0      ``west_d`` into the pre-adder                     1,180 ps
+ADREG = 0     Pre-adder and Booth multiplier                    1,430 ps
+MREG = 0      Booth multiplier and ALU                          1,950 ps
+PREG = 0      ALU and detector into ``east_``, ``north_`` and   2,660 ps
+              the next slice's ALU
+all bypassed  West pins through every stage of both slices to   4,070 ps
+              ``north_p``
+============  ================================================  ============
+
+A bypassed chain can cross tile edges. With PREG = 0 in consecutive slices
+the P cascade runs from one slice's ALU into the next with no register
+between them, and the A and B cascades do the same when AREG or BREG
+bypasses their registers and the next slice takes ACIN or BCIN. Through all
+fourteen tiles such a chain needs about 19.2 ns at SS (run S6). The 4,200 ps
+rating therefore holds only when the top slice of every tile, slice 2k+1 of
+tile k, keeps a register on each north cascade output, as listed below
+(Segment Specification, section 8.2).
+
+===========  ====================================================
+Output       Registered when
+===========  ====================================================
+``north_p``  PREG = 1
+``north_b``  BREG = 1
+``north_a``  AREG = 2, whatever ACOUT_SEL holds, or AREG = 1 with
+             ACOUT_SEL = 1 (A2 stage)
+===========  ====================================================
+
+Under this rule every path that crosses a tile edge starts at a register,
+as in the rated configuration, and the tile's bypass rating covers every
+path. The rule also keeps the ``north_`` outputs registered, so the joint
+between segments is the same as in the rated configuration. The other
+slices and the top slice's other attributes are free. A configuration that
+breaks the rule is outside rated use. A chain that it forms through n tiles
+is rated per tile crossed, at n x 4,200 ps, a bound that is derived and not
+signed off.
+
+The flat timing script checks the segment in bypass at SS and FF, setup at
+4,200 ps under the rule above and hold with every depth attribute free.
+Flat on the routed segment of run S6 at 4,200 ps, setup under the rule had
++806.2 ps of slack at SS and +2,071.5 ps at FF. Hold was met between
+registers and across tile edges, and missed only on paths from the west
+inputs, as in that run's func mode. Those misses came from the skew of the
+clock spine between tiles and from the unpadded west inputs of the tile of
+run T8 (section 4.2 gives both as they stand in run S8). Run S8 had not yet
+been timed flat in bypass when these notes were written.
+
+The segment's own timing views and sign-off cover the rated configuration
+only. A device timer that sees bypass settings uses the tile's bypass views
+(section 9) and applies the rule above.
+
+9. Hand-off files
+=================
+
+9.1 Contents
+------------
+
+``make handoff`` writes the views of both levels into ``build/handoff``,
+from the routed databases and the views that the flow wrote, with an index in
+``README.txt``. Timing views are written at SS (0.63 V, 100 C) and FF
+(0.77 V, 0 C), one corner a session, without input drivers and with no clock
+source latency, which the level above adds. The files are listed below.
+
+===============  ===================================================  =============================================
+Folder           Files                                                Contents
+===============  ===================================================  =============================================
+``segment/``     ``dsp_segment.gds``                                  Layout, with the tile's layout in its cell
+``segment/``     ``dsp_segment.lef``                                  Abstract, with every layer that the segment
+                                                                      uses blocked over its outline
+``segment/``     ``dsp_segment.v``                                    Netlist with 14 instances of ``dsp_tile``
+``segment/``     ``dsp_segment.spef``                                 Parasitics up to the tile pins
+``segment/``     ``dsp_segment_func_SS.lib``,                         Timing models, rated configuration
+                 ``dsp_segment_func_FF.lib``
+``segment/``     ``dsp_segment_func.sdc``, ``dsp_segment_shift.sdc``  Constraints of the two modes
+``segment/``     ``dsp_segment_pins.txt``                             Edge, layer and centre of every pin
+``tile/``        ``dsp_tile.gds``, ``dsp_tile.lef``, ``dsp_tile.v``,  Layout, abstract, netlist and parasitics
+                 ``dsp_tile.spef``
+``tile/``        ``dsp_tile_func_SS.lib``, ``dsp_tile_func_FF.lib``   Timing models, rated configuration
+``tile/``        ``dsp_tile_bypass_SS.lib``,                          Timing models, every depth attribute free
+                 ``dsp_tile_bypass_FF.lib``
+``tile/``        ``dsp_tile_func.sdc``, ``dsp_tile_shift.sdc``,       Constraints of the three modes
+                 ``dsp_tile_bypass.sdc``
+``tile/``        ``dsp_tile_pins.txt``                                Edge, layer and centre of every pin
+``tile/slots/``  ``flow/tile/3_slots.tcl``, ``flow/tile/setup.tcl``,  Placement script of the register slots, the
+                 ``3_floorplan.odb``, ``settings.sh``,                setup that it sources, the floorplan and
+                 ``3_slots.txt``                                      settings that it reads, and the slots that it
+                                                                      gave in the flow
+===============  ===================================================  =============================================
+
+The configuration that each Liberty view holds is listed below.
+
+============================  ==================================  ==========================================
+Views                         Configuration                       Use
+============================  ==================================  ==========================================
+``dsp_segment_func_*.lib``    Rated, the tiles seen through       Timing the segment in the device at
+                              their rated views                   850 MHz
+
+``dsp_tile_func_*.lib``       Rated, depth attributes held by     Timing the tile at 850 MHz, as the segment
+                              case analysis                       itself does
+
+``dsp_tile_bypass_*.lib``     Every depth attribute free, with    A device timer that sees bypass settings,
+                              the combinational arcs of           under the chain rule of section 8
+                              bypassed registers, at 4,200 ps
+============================  ==================================  ==========================================
+
+The constraints are written as the timer holds them, with every port budget
+counted from the register clock pin nearest the mean arrival (section 4.2),
+so they read without the sign-off command's helpers.
+
+9.2 Reading the views back
+--------------------------
+
+``make handoff-check`` reads every view back in a fresh session for each
+level, corner and mode: the abstracts and Liberty with the netlist and its
+parasitics, then the mode's constraints. A session fails on any warning
+while a view loads, on an unannotated net and on a constraint that matches
+nothing. The check then reads the layouts against the abstracts, and the
+tile's cell in the segment's layout against the tile's own. Last, it runs
+the slot script from ``tile/slots`` and compares its slots with those of the
+flow. ``make handoff-check-cases`` damages one view at a time, five cases in
+all, and passes only if the check fails on each.
+
+9.3 Register slots
+------------------
+
+The slot script places the A1, A2, B, D, AD, M0, M1 and P banks and the two
+detect flags of both slices of the tile, 556 flops in 20 banks (run T10), into
+bit-ordered slots and fixes them before global placement (Segment
+Specification, section 10.2). Each bank is a column of slots, one bit a row
+with bit 0 southmost. To place the slots again, run the script from
+``tile/slots`` with the kit in ``$FLOW_HOME``::
+
+    mkdir -p reports && . ./settings.sh && openroad -no_init -exit flow/tile/3_slots.tcl
+
+It opens ``3_floorplan.odb``, which holds the tile's scan netlist on its
+floorplan, places the registers, marks them FIRM and writes ``3_slots.odb``
+and ``reports/3_slots.txt``. That report must match ``3_slots.txt``. The
+script finds the registers by name (``u_slice0.a1_q_reg[0]`` and so on) and
+sizes its columns from the core, so another floorplan of the same netlist,
+saved as ``3_floorplan.odb`` in that folder, can be placed the same way. The
+slots of slot 0 (slice 2k) in run T10 are listed below. Slot 1 has the same
+columns from y = 22.14 µm.
+
+=======  ====  =========  ===================
+Bank     Bits  x          y
+=======  ====  =========  ===================
+a1       30    2.538 µm   0.540 to 13.230 µm
+b        18    3.996 µm   0.540 to 8.100 µm
+d        27    5.454 µm   0.540 to 11.880 µm
+a2       30    6.912 µm   0.540 to 13.230 µm
+ad       27    12.312 µm  0.540 to 11.880 µm
+m0       48    43.092 µm  0.540 to 21.060 µm
+m1       48    44.550 µm  0.540 to 21.060 µm
+p        48    71.766 µm  0.540 to 21.060 µm
+detect   1     71.766 µm  21.330 µm
+bdetect  1     71.766 µm  21.870 µm
+=======  ====  =========  ===================
+
+10. Known misses
+================
+
+The segment is not signed off as a whole. The tile gave SIGNOFF PASS in run
+T10, and the segment last gave SIGNOFF PASS in run S6, on the tile of run T8
+and the flow before the clock work of section 4. Run S8, the current flow
+on the tile of run T10, passed setup and hold in sign-off, but failed its
+routing and LVS checks and was stopped before its IR-drop, DRC and clock
+checks. Flat through the tiles in func, run S8 meets setup by +9.2 ps and
+hold by +15.0 ps at SS, and setup by +243.5 ps and hold by +0.4 ps at FF.
+Its flat timing in shift and bypass had not finished when these notes were
+written. The hand-off views are written from the routed databases of runs
+T10 and S8, so a device built on them inherits the misses listed below,
+each with its figure.
+
+========================  ============================================  ======  ==============================================
+Item                      Figure                                        Run     Cause
+========================  ============================================  ======  ==============================================
+Segment outline           55,297.2 µm² (82.35 x 671.49 µm) against      S8      The floorplan sizes the core for 58%
+                          the locked 54,100 µm².                                utilization of all levels, and the tiles'
+                                                                                cells grew with the west-input padding. The
+                                                                                target is now 60%, which keeps the outline
+                                                                                within the limit. No run with it has yet
+                                                                                finished.
+
+Routing, minimum area     9,539 minimum-area markers on M2 to M6, with  S8      The post-route trim and hold ECO saved the
+                          474 corner-spacing markers on M2 to M5.               database after extracting parasitics in the
+                                                                                same session, and extraction drops the
+                                                                                router's patches. Extraction now runs in a
+                                                                                session of its own, which no sign-off run
+                                                                                has yet checked. The corner-spacing markers
+                                                                                have not been analysed.
+
+Routing shorts and LVS    2 shorts of VDD followpin rails to the M2     S8      The cause is not yet found. Both lie at tile
+                          obstruction edge of tiles 0 and 11. 156               edges, and the new floorplan moves every tile
+                          wires, vias or pins of the database missing           edge.
+                          from the GDS.
+
+Tile clock pins at FF     20.7 ps apart at FF against 10 ps, tiles 8    S8      The feed runs beside the south half of the
+                          to 13 earliest (4.9 ps at SS).                        trunk on the next M7 tracks and its coupling
+                                                                                loads the trunk. The threshold balance made
+                                                                                at SS does not hold at FF. The next fix takes
+                                                                                the feed out of the trunk's column.
+
+Whole sign-off flow       ``make signoff`` has not been run from a      n/a     The figures of these notes come from its
+                          clean checkout.                                       steps run one by one.
+========================  ============================================  ======  ==============================================
+
+The segment's IR drop and power (section 3) and its north output slack
+(section 1.2) come from run S6, because run S8's sign-off stopped before it
+wrote its figures.

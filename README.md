@@ -38,14 +38,14 @@ commit 6b9948e (flow and project checks) unless S6 is named.
 | Tile clock pins | within 10 ps | 4.9 ps at SS, 20.7 ps at FF (`make segment-check-clocks` fails at FF) | S8 |
 | Strip against the tiles' registers | within 5 ps | +0.4 ps at SS, +4.1 ps at FF | S8 |
 | Throughput | 28 MAC a cycle | 28.0 checked MAC a cycle (28 slices, segment bench) | S8 |
-| Die area | 54,100 µm² at most | 55,296 µm² (82.35 x 671.49 µm); S6: 53,515 µm² | S8 |
+| Die area | 54,100 µm² at most | 55,297 µm² (82.35 x 671.49 µm); S6: 53,515 µm² | S8 |
 | Placed cells | about 250,000 | 273,073 (14 x 18,920 + 8,193), fillers and taps left out | T10, S8 |
 | Utilization (all levels) | 58% | 58.1% (`make segment-check-final`) | S8 |
 | Column aspect | about 8 | 8.25 | S8 |
 | Cascade pins at equal x, register slots | every pair, every slot bit | 556 registers in their slots (`make tile-check-final`) | T10 |
 | SLVT share | 35% at most | tile 0.7%, segment 0.0%, all levels 0.6% (`make vt-share`) | T10, S8 |
 | Static IR drop | 1.5% a level | tile 0.24%; segment 1.42% | T10, S6 |
-| DRC, routing, LVS | no class beyond a stock block's | tile 0; segment S8 fails routing (9,539 minimum-area markers, 2 shorts) and LVS (156 database shapes missing from the GDS) | T10, S8 |
+| DRC, routing, LVS | no class beyond a stock block's | tile 0; segment S8 fails routing (9,539 minimum-area and 474 corner-spacing markers, 2 shorts) and LVS (156 database shapes missing from the GDS) | T10, S8 |
 | Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the one survivor proved equivalent, `make axi-idle-proof`) | T10, S8 |
 | Coverage | 90% of lines and branches | tile 100% and 100%; segment passes | T10, S8 |
 | Scan shift | every chain | segment 9 chains, 15,518 flops (`make scan-shift`) | S8 |
@@ -76,7 +76,7 @@ Closed:
   change an output.
 
 Open:
-- The segment's floorplan grew with the tile's cells (run S8: 55,296 µm²
+- The segment's floorplan grew with the tile's cells (run S8: 55,297 µm²
   against 54,100 µm²). The target utilization is now 60% so that the
   outline stays within the limit; run S9 with it had not finished when
   this was written.
