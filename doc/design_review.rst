@@ -120,15 +120,15 @@ R2-2   medium    passed   Boundary banks tied to slice 0's    A BOUNDARY bit for
                           one-cycle RSTP of slice 0 clears
                           the bank and erases the next term.
 
-R2-3   high      partial  Case analysis on the depth          The depth case settings serve       Tile sign-off of run T10 with the
-                          attributes removes the bypass       setup only. A timing mode with the  bypass mode: hold met with every
-                          paths from the hold checks as well  depth attributes free and ``clk``   depth attribute free, +26.5 ps at
-                          as setup, so a bypass setting can   at the bypass-rated period is       SS and +9.2 ps at FF, west inputs
-                          fail hold, and a slower clock       judged for hold at SS and FF on     included. Flat in bypass on run
-                          cannot repair hold.                 the tile and the flat segment, and  S8: to be read from its report
-                                                              hold is repaired in it.             (section 10 of the integration
-                                                                                                  notes). Not yet covered by a whole
-                                                                                                  segment sign-off.
+R2-3   high      passed   Case analysis on the depth          The depth case settings serve       Tile sign-off of run T10 (SIGNOFF
+                          attributes removes the bypass       setup only. A timing mode with the  PASS) with the bypass mode: hold
+                          paths from the hold checks as well  depth attributes free and ``clk``   +26.5 ps at SS and +9.2 ps at FF
+                          as setup, so a bypass setting can   at the bypass-rated period is       with every depth attribute free,
+                          fail hold, and a slower clock       judged for hold at SS and FF on     west inputs included. Flat timing
+                          cannot repair hold.                 the tile and the flat segment, and  in bypass on run S8 with every
+                                                              hold is repaired in it.             depth free: hold +15.0 ps at SS
+                                                                                                  and +0.4 ps at FF (make flat-
+                                                                                                  timing).
 
 
 
@@ -158,12 +158,12 @@ R3-1   high      passed   The tile's sign-off had no bypass   ``bypass`` is a si
                           ``north_p`` output shares add up    ps in and 470 ps out elsewhere.
                           to 120% of any period.
 
-R3-2   high      partial  With PREG = 0 in all 28 slices the  The segment has no bypass mode.     Flat timing in bypass on the
-                          P cascade runs through all          The specification rates bypass      routed segment of run S6: setup
-                          fourteen tiles and needs about      settings at 4,200 ps only while     under the rule +806.2 ps at SS and
-                          19.2 ns at SS, far beyond the       the top slice of every tile keeps   +2,071.5 ps at FF; hold as in
-                          bypass clock of one tile, and the   a register on each north cascade    R2-3. The flat timing bad input
-                          A and B cascades chain the same     output (PREG = 1, BREG = 1, AREG =  with the top slice's PREG register
+R3-2   high      passed   With PREG = 0 in all 28 slices the  The segment has no bypass mode.     Flat timing in bypass on run S8:
+                          P cascade runs through all          The specification rates bypass      setup under the chain rule +786.2
+                          fourteen tiles and needs about      settings at 4,200 ps only while     ps at SS and +2,058.6 ps at FF,
+                          19.2 ns at SS, far beyond the       the top slice of every tile keeps   hold with every depth free +15.0
+                          bypass clock of one tile, and the   a register on each north cascade    ps and +0.4 ps. The bad input with
+                          A and B cascades chain the same     output (PREG = 1, BREG = 1, AREG =  the top slice's PREG register
                           way with AREG or BREG bypassed.     2 or AREG = 1 with ACOUT_SEL = 1).  renamed fails as it should.
                           The segment's sign-off sees the     A chain that breaks the rule is
                           tiles through views of the rated    outside rated use, bounded at

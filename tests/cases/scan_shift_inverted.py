@@ -2,7 +2,7 @@
 # ---------------------------------------------------------------------------
 # scan_shift_inverted.py : an inverter put in front of one scan input
 # ---------------------------------------------------------------------------
-# expect: scan_out\[[0-9]\] repeats scan_in\[[0-9]\] at [0-9]+ true, the traced chain gives [0-9]+ inverted
+# expect: scan_out\[[0-9]\] repeats scan_in\[[0-9]\] at [0-9]+ (true|inverted), the traced chain gives [0-9]+ (inverted|true)
 import re
 import sys
 

@@ -33,6 +33,7 @@ commit 6b9948e (flow and project checks) unless S6 is named.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock | 850 MHz (1,176 ps) | tile +5.2 ps worst setup (sign-off); segment +71.4 ps (flow, extracted); flat through the tiles +9.2 ps (`make flat-timing`) | T10, S8 |
+| Flat timing, every mode | setup and hold met at SS and FF | `func` +9.2 / +15.0 ps at SS, +243.5 / +0.4 ps at FF; `shift` and `bypass` (chain rule, 4,200 ps) met, worst hold +0.4 ps at FF | S8 |
 | Bypass clock of the tile | 4.2 ns at most | rated 4,200 ps, +57.9 ps (tile sign-off) | T10 |
 | Hold (SS and FF) | 0 ps or more | tile +9.2 ps (FF); segment +0.4 ps (FF) after the threshold ECO; flat +0.4 ps (FF) | T10, S8 |
 | Tile clock pins | within 10 ps | 4.9 ps at SS, 20.7 ps at FF (`make segment-check-clocks` fails at FF) | S8 |
@@ -66,8 +67,8 @@ Closed:
   trimmed after routing by threshold swaps (runs/segment_clock_spine.rst).
 - One reference for every port budget (the strip's registers, held within
   5 ps of the tiles'), used by sign-off and the flat timing script alike.
-- Flat timing in `func` passes at SS and FF on run S8, and `bypass` is
-  checked flat with the chain rule of the specification.
+- Flat timing through the tiles passes in `func`, `shift` and `bypass` at
+  SS and FF on run S8, `bypass` under the chain rule of the specification.
 - Hand-off: `make handoff`, its read-back check `make handoff-check` with
   damaged views under tests/cases/, and the pin table for the integration
   notes (`make pin-order`).
