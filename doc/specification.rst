@@ -840,12 +840,15 @@ SLICES  TILES  Ports  Cells in the tiles     Placed cells
 to 28. The estimate leaves out the clock tree and the repair buffers of
 the segment's own rows.
 
-The routed counts came out higher. The routed tile has 17,862 cells (run
-T8) and the routed segment 261,532, of which 11,464 are its own (run S6).
-With 13 tiles, 26 slices would now give about 243,700 cells, 6,300 below
-250,000, against 11,532 above it at 28 slices. Both sizes lie within 5% of
-250,000. A change of SLICES reruns both levels, because the tile's outline
-follows it, so SLICES stays at 28.
+The routed counts came out higher. The routed tile had 17,862 cells (run
+T8) and the routed segment 261,532, of which 11,464 were its own (run S6).
+With 13 tiles, 26 slices would have given about 243,700 cells, nearer
+250,000 than 28 slices. The hold padding of the west inputs (section 8.6)
+then added about 1,060 cells a tile: the routed tile has 18,920 cells (run
+T10) and the segment 273,073, of which 8,193 are its own (run S8), 9% above
+250,000. SLICES stays at 28, because the throughput goal of the sign-off
+limits is 28 multiply-accumulates a cycle, one a slice, and a change of
+SLICES reruns both levels.
 
 10. Floorplan
 =============
