@@ -11,14 +11,15 @@ registers that take the cascades in at the segment boundary.
 
 <img src="doc/images/segment.png" height="420" align="right">
 
-The routed segment is shown at the right: fourteen tiles above the strip,
-with the clock spine and the port buffers in the east column. The routed
-tile is pictured in the specification (doc/specification.rst).
+The routed segment of run S8 is shown at the right: fourteen tiles above
+the strip, with the clock spine and the port buffers in the east column.
+The routed tile of run T10 is pictured in the specification
+(doc/specification.rst).
 
 The design is **not signed off**. The tile gives SIGNOFF PASS in its latest
 run (T10), and the segment last gave SIGNOFF PASS in run S6, on the tile of
 run T8 and the flow before the clock work below. The current flow's segment
-(run S8) passes setup and hold in sign-off and flat timing in `func`, but its
+(run S8) passes setup and hold in sign-off and flat timing in every mode, but its
 floorplan outgrew the locked outline and its routing and LVS checks fail
 (see Open). `make signoff` has not been run end to end from a clean
 checkout; the figures below come from its steps run one by one.
