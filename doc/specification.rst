@@ -584,12 +584,9 @@ at SS and meets hold with every depth attribute free, by +26.5 ps at SS and
 +9.2 ps at FF, west inputs included. On the routed tile of run T8, repaired
 for a 0 ps minimum west input delay, west inputs had missed hold by up to
 24.3 ps at FF under the -35 ps of section 8.6. Flat on the
-routed segment of run S6, setup under the rule has +806.2 ps of slack at SS
-and +2,071.5 ps at FF. With every depth attribute free, hold is met between
-registers (+3.1 ps at SS, +8.5 ps at FF) and across tile edges (+56.4 ps and
-+4.1 ps). The flat hold misses are those of the func mode on paths from the
-west inputs, -5.0 ps at SS and -22.7 ps at FF, which come from the clock
-spine's skew between tiles.
+routed segment of run S8 with the tile of run T10, setup under the rule has
++786.2 ps of slack at SS and +2,058.6 ps at FF, and with every depth
+attribute free hold is met everywhere, by +15.0 ps at SS and +0.4 ps at FF.
 
 The P feedback into the Z and W selects is taken from the P register itself,
 not from the P stage. With PREG = 0 the P stage is the ALU result, and a
