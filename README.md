@@ -80,8 +80,10 @@ Closed:
 Open:
 - The segment's floorplan grew with the tile's cells (run S8: 55,297 µm²
   against 54,100 µm²). The target utilization is now 60% so that the
-  outline stays within the limit; run S9 with it had not finished when
-  this was written.
+  outline stays within the limit. Run S9 of the current flow (commit
+  f6dad41) gave a 53,474 µm² die at its floorplan and a detailed route
+  with no violations, and was still in its clock trim when this landed, so
+  it has no sign-off yet.
 - The segment's post-route trim and hold ECO saved the database after
   extracting parasitics in the same session, which drops the router's
   patches (9,539 minimum-area markers in run S8). Extraction now has a
