@@ -143,3 +143,13 @@ the crossings from ``cfg_clk`` into the bridge kept -2.0 ps at FF once no
 data cell was left to slow; with ``cfg_clk`` 8 ps later at SS, the ECO
 slowed 95 cells and ended at +0.4 ps at FF and +15.0 ps at SS, with setup
 at +71.4 ps.
+
+Run S9
+======
+
+Run S9 repeats run S8's flow with the routed parasitics extracted in a
+session of their own and a 60% utilization target (commit f6dad41). Its
+floorplan gave a die of 82.35 x 649.35 µm (53,474 µm², within the 54,100
+µm² of the limits), the trunk's route and the full route ended with no
+violations, and it was still in its clock trim when these records were
+written. It has no sign-off yet.
