@@ -101,6 +101,13 @@ export SEGMENT_TOP_ROWS       := 6
 export SEGMENT_BUFFER_COLUMN_UM := 2.5
 export SEGMENT_CORE_MARGIN_UM := 0.54
 export SEGMENT_TILE_HALO_UM   := 0
+# Rows of a channel end this far from a tile's south and north edges. The
+# tile pitch follows the pin tracks (0.192 um), not the rows (0.27 um), so
+# each tile edge meets the rows at its own offset; where a row's edge came
+# within a rail's width of a tile edge, its M1 and M2 rails met the tile's
+# obstruction (run S8: two shorts at the north edges of tiles 0 and 11).
+# 0.054 um leaves at least 0.045 um from a rail to the tile.
+export SEGMENT_TILE_ROW_GAP_UM := 0.054
 export SEGMENT_PLACE_SITE     := asap7sc7p5t
 
 # Layers that the tiles own over their area, kept clear of segment wires
@@ -221,7 +228,7 @@ SEGMENT_SCAN_VARS      := $(SEGMENT_KIT_VARS) SEGMENT_SCAN_ENABLE_PORT SEGMENT_S
 SEGMENT_FLOORPLAN_VARS := $(SEGMENT_KIT_VARS) SEGMENT_TILES SEGMENT_STRIP_INSTANCE \
                           SEGMENT_UTILIZATION SEGMENT_STRIP_MAX_DENSITY SEGMENT_CHANNEL_UM \
                           SEGMENT_TOP_ROWS SEGMENT_BUFFER_COLUMN_UM SEGMENT_CORE_MARGIN_UM \
-                          SEGMENT_TILE_HALO_UM SEGMENT_TILE_LAYERS SEGMENT_TILE_KEEPOUT_INSET_UM \
+                          SEGMENT_TILE_HALO_UM SEGMENT_TILE_ROW_GAP_UM SEGMENT_TILE_LAYERS SEGMENT_TILE_KEEPOUT_INSET_UM \
                           SEGMENT_PLACE_SITE SEGMENT_TAP_CELL \
                           SEGMENT_TAP_DISTANCE_UM SEGMENT_EDGE_PIN_LAYERS SEGMENT_END_PIN_LAYER \
                           SEGMENT_PIN_LENGTH_UM SEGMENT_PIN_SLOT_TRACKS SEGMENT_PORT_BUFFER_CELL
@@ -331,10 +338,11 @@ $(SEGMENT_DIR)/6_route.odb: $(SEGMENT_DIR)/6_route.stamp
 	$(call segment_run,6_route,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_route.tcl)
 
 $(SEGMENT_DIR)/6_trim.stamp: $(SEGMENT_DIR)/6_route.odb segment-stamps
-	$(call segment_stamp,$< flow/segment/6_extract.tcl flow/segment/6_trim.tcl flow/segment/clocks.tcl $(SEGMENT_SETUP) $(SEGMENT_SDC),$(SEGMENT_TRIM_VARS))
+	$(call segment_stamp,$< flow/segment/6_extract.tcl flow/segment/6_spine.tcl flow/segment/6_trim.tcl flow/segment/clocks.tcl $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_TRIM_VARS))
 
 $(SEGMENT_DIR)/6_trim.odb: $(SEGMENT_DIR)/6_trim.stamp
 	$(call segment_run,6_extract,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_extract.tcl)
+	$(call segment_run,6_spine,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_spine.tcl)
 	$(call segment_run,6_trim,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trim.tcl)
 
 $(SEGMENT_DIR)/6_eco.stamp: $(SEGMENT_DIR)/6_trim.odb segment-stamps

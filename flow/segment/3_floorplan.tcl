@@ -173,13 +173,14 @@ set top_tile [lindex $stack end]
 set bottom_tile [lindex $stack 0]
 set stack_top [expr {$tile_y + ([llength $stack] - 1) * $tile_pitch + $tile_height}]
 
-# Rows under the tiles go; taps end every row that is left
+# Rows under the tiles go, and a channel's rows keep SEGMENT_TILE_ROW_GAP_UM
+# from the tiles' south and north edges; taps end every row that is left
 tapcell \
   -distance $::env(SEGMENT_TAP_DISTANCE_UM) \
   -tapcell_master $::env(SEGMENT_TAP_CELL) \
   -endcap_master $::env(SEGMENT_TAP_CELL) \
   -halo_width_x $::env(SEGMENT_TILE_HALO_UM) \
-  -halo_width_y $::env(SEGMENT_TILE_HALO_UM)
+  -halo_width_y $::env(SEGMENT_TILE_ROW_GAP_UM)
 
 # The tiles own the lower layers over their area, whatever gaps their
 # abstract leaves there, so segment wires cross them high up. The edge band

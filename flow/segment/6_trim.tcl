@@ -1,11 +1,12 @@
 # ---------------------------------------------------------------------------
-# 6_trim.tcl : clock trees trimmed by threshold swaps, extracted parasitics
+# 6_trim.tcl : strip and cfg_clk trees trimmed by threshold swaps, extracted parasitics
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clocks.tcl
 
-# Trimmed at SS alone, as the chains were balanced
-open_design $out/6_route.odb
+# Trimmed at SS alone, as the chains were balanced, on the spine that
+# 6_spine.tcl balanced at both corners
+open_design $out/6_spine.odb
 set ::clock_tree_built 1
 read_constraints $::env(SEGMENT_SDC)
 set_propagated_clock [all_clocks]
@@ -112,20 +113,7 @@ foreach inst [$block getInsts] {
 set report [open $out/reports/6_trim.txt w]
 puts $report "Clock trim at SS on extracted parasitics\n"
 
-# ===== Spine balance ========================================================
-# The router still jogs some trunk nets between M7 tracks over M6, and in
-# run S7 the tiles under nodes 08 to 13 came 13 ps before the rest. A spine
-# cell swapped for another threshold keeps its footprint and pins, so its
-# routed wires stand. Each step takes the one swap that narrows the spread
-# of the tile pins most.
-
-proc pin_spread {} {
-  set middles [lmap pin $::tile_pins {
-    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
-  }]
-  return [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
-}
-
+# Other thresholds of a cell's master, of the same footprint
 proc flavours {master} {
   if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem]} {
     return {}
@@ -139,37 +127,6 @@ proc flavours {master} {
   }
   return $found
 }
-
-set spine_cells [lmap inst [$block getInsts] {
-  expr {[regexp {^clock_spine_[0-9]+$} [$inst getName]] ? $inst : [continue]}
-}]
-set spread [pin_spread]
-puts $report [format "%-24s start %7.1f ps" "tile pin spread" $spread]
-for {set step 0} {$step < $::env(SEGMENT_TRIM_STEPS) && $spread > $::env(SEGMENT_TRIM_SPREAD_PS)} {incr step} {
-  set best {}
-  set best_spread $spread
-  foreach inst $spine_cells {
-    set original [$inst getMaster]
-    foreach master [flavours $original] {
-      $inst swapMaster $master
-      set trial [pin_spread]
-      if {$trial < $best_spread - 0.2} {
-        set best [list $inst $master]
-        set best_spread $trial
-      }
-    }
-    $inst swapMaster $original
-  }
-  if {$best eq ""} {
-    break
-  }
-  lassign $best inst master
-  puts $report [format "  %-22s %s to %s, %7.1f ps" [$inst getName] [[$inst getMaster] getName] \
-    [$master getName] $best_spread]
-  $inst swapMaster $master
-  set spread [pin_spread]
-}
-puts $report [format "%-24s end   %7.1f ps\n" "tile pin spread" $spread]
 
 # ===== Strip and cfg_clk trees =============================================
 
