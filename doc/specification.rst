@@ -312,12 +312,17 @@ of the bridge see nearly aligned edges. Its target lies 8 ps after the
 bridge's ``clk`` registers at SS, because its tree of delay buffers speeds
 up more from SS to FF than the spine's long wires, and set level at SS its
 crossings into the bridge missed hold at FF by 2.0 ps (run S8). Both chains
-are set on placement estimates. After routing, on extracted parasitics at
-SS, the spine is balanced and both trees are trimmed onto their targets by
-swapping the threshold flavour of clock buffers, which keeps every
-footprint and routed wire. Hold is then repaired at SS and FF, in the same
-way on the data cells of each failing path, because any change of the
-``clk`` tree moves the bridge's crossings.
+are set on placement estimates. After routing, on extracted parasitics,
+the spine is balanced at SS and FF together, each swap judged by the
+worse corner's spread, and then both trees are trimmed onto their targets
+at SS, all by swapping the threshold flavour of clock buffers, which keeps
+every footprint and routed wire. Threshold swaps cannot close the spread at
+both corners: the south half of the trunk runs beside the feed and partly
+between the strap pair, and its wire delay scales from SS to FF unlike a
+cell's, so about 15 ps remain at each corner (run S10), a known miss
+listed in the Integration Notes (section 10). Hold is then repaired at SS
+and FF, in the same way on the data cells of each failing path, because
+any change of the ``clk`` tree moves the bridge's crossings.
 
 A project script measures the trees at SS and FF on extracted parasitics
 and holds them to the bounds listed below.

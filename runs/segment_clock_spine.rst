@@ -153,3 +153,89 @@ floorplan gave a die of 82.35 x 649.35 µm (53,474 µm², within the 54,100
 µm² of the limits), the trunk's route and the full route ended with no
 violations, and it was still in its clock trim when these records were
 written. It has no sign-off yet.
+
+Run S9's end
+============
+
+Run S9 was still in its clock trim when the working machine was replaced,
+and its build folder was lost with it. Its route gave no sign-off figures.
+
+Run S10
+=======
+
+Run S10 rebuilt both levels from a clean checkout: the tile at commit
+1c60d95 (run T11, the same figures as run T10) and the segment from
+synthesis through routing at commit 7787f40, whose spine balance is judged
+at SS and FF together and whose channel rows end 0.054 µm from the tiles'
+edges. Its trim, hold ECO, final stage and sign-off ran in a second build
+folder on a copy of that route. The floorplan gave the die of run S9 (82.35
+x 649.35 µm), and no M1 or M2 rail lies within 0.051 µm of a tile's edge
+(a scratch scan of the grid's shapes). The trunk's route and the full route
+ended with no violations.
+
+The trunk's wires show why the south half is slow. Every trunk and feed net
+lies on M7, but the feed took the free tracks east of the strap pair (x =
+80.976 and 81.104 µm) beside the south half, and the south half's nets were
+pushed between the VSS and VDD straps (x = 80.144 µm), where each strap
+lies about 0.1 µm from the wire:
+
+====================  ===============================  ==========================
+Net                   M7, µm                           M7 tracks, µm (length)
+====================  ===============================  ==========================
+clock_spine_08_out    355.9 (root, both halves)        80.144 (234), 80.912 to
+                                                       81.168 (the rest)
+clock_spine_04_out    179.3 (south)                    80.144 (127), 80.912 (39)
+clock_spine_12_out    180.6 (north)                    81.104 (181)
+clock_feed_*_out      90 a net                         80.976 and 81.104
+====================  ===============================  ==========================
+
+On extracted parasitics the tile pins began 40.4 ps apart at SS and 34.3
+ps at FF, tiles 0 to 7 latest. The balance at both corners then swapped
+seven spine cells and stopped at 14.7 ps at SS and 15.2 ps at FF, which
+``make segment-check-clocks`` read alike:
+
+.. code-block:: text
+
+   start                    SS  40.4 ps, FF  34.3 ps
+     clock_spine_12         BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_R,  SS  22.3 ps, FF  26.7 ps
+     clock_spine_04         BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL, SS  11.1 ps, FF  23.0 ps
+     clock_spine_14         BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_R,    SS   4.1 ps, FF  19.4 ps
+     clock_spine_13         BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_R,  SS  10.5 ps, FF  16.8 ps
+     clock_spine_01         BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL, SS  15.3 ps, FF  15.8 ps
+     clock_spine_03         BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL, SS  15.3 ps, FF  15.2 ps
+     clock_spine_08         BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL, SS  14.7 ps, FF  15.2 ps
+   end                      SS  14.7 ps, FF  15.2 ps
+
+A scratch search over every flavour of every spine cell (4,782,969
+choices, each timed as the sum of the changes that its swaps made alone on
+this route) found none better than 14.6 ps at SS and 15.2 ps at FF, so
+threshold swaps on the spine cannot meet the 10 ps bound on this route. The
+strip's registers came to -2.0 ps (SS) and -3.5 ps (FF) from the tiles',
+and ``cfg_clk`` to +8.8 ps and -35.8 ps from the bridge. The hold ECO ended
+at +9.5 ps at SS and +5.1 ps at FF, with setup at +71.9 ps. The strip's
+trim took 30 minutes: its start lay 26.7 ps early, because the placement
+stage's delay chain added no buffer to the strip's tree.
+
+Three scratch routes tried to take the feed off the trunk's tracks, each
+from run S10's global route on a branch that did not land:
+
+- The feed's cells at the column's west edge, against the tiles: the feed
+  still took the track between the straps, and the south half of the trunk
+  shared it (clock_spine_08_out 242 µm at x = 80.144 µm). Stopped after the
+  trunk's route.
+- The trunk first, with M7 kept out from the tiles' edge to the strap
+  pair's east edge, and then the feed with M7 kept out east of that edge:
+  every trunk net lay east of the pair, but the feed's route found the
+  trunk's wires inside its keep-out and stayed at 194 violations after
+  eight iterations. Stopped.
+- The feed first, with M7 kept out east of the pair (it took the track
+  between the straps, with no violations), and then the trunk with M7 kept
+  out over the pair and west of it but for the feed's wires: the trunk's
+  route took 25 minutes, ended with 7 violations, and moved three of the
+  four feed nets back east of the pair beside the south half. Stopped
+  before the full route.
+
+The spread therefore stays a listed miss with the figures of run S10. A
+fix needs the feed's tracks held for the feed alone, for example as
+pre-routed special wires, or a feed that reaches the root from outside the
+column.

@@ -1,17 +1,17 @@
 name,figure,value
 segment,bench_macs_per_cycle,28
-segment,cell_area_um2,958.285
-segment,core_area_um2,52724.5
-segment,die_area_um2,53514.9
+segment,cell_area_um2,773.25
+segment,core_area_um2,52684.9
+segment,die_area_um2,53474
 segment,excepted_endpoints,0
 segment,exceptions,2
-segment,hold_slack_ns,0.004641
+segment,hold_slack_ns,0.005141
 segment,period_ns,1.176
-segment,power_mw,74.3137
-segment,setup_slack_ns,0.030295
+segment,power_mw,78.1241
+segment,setup_slack_ns,0.071897
 segment,synth_cells,1364
 segment,timed_endpoints,19264
-segment,wire_length_um,40673.8
+segment,wire_length_um,35832
 tile,cell_area_um2,2209.6
 tile,core_area_um2,3228.6
 tile,die_area_um2,3357.13
