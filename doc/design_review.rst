@@ -172,18 +172,18 @@ R3-2   high      passed   With PREG = 0 in all 28 slices the  The segment has no
                           a segment bypass mode would pass    and FF, hold with every depth free
                           blind.                              and setup under the rule.
 
-R3-3   high      partial  Sign-off counts the segment's port  One reference for both. The         Run S8: the strip's registers lie
-                          budgets from the strip's            strip's registers are held within   +0.4 ps (SS) and +4.1 ps (FF) from
+R3-3   high      passed   Sign-off counts the segment's port  One reference for both. The         Run S10: the strip's registers lie
+                          budgets from the strip's            strip's registers are held within   -2.0 ps (SS) and -3.5 ps (FF) from
                           registers, which lagged the tiles'  about 5 ps of the tiles' mean at    the tiles' (make segment-check-
-                          registers by 35 ps by design,       SS and FF on extracted parasitics,  clocks); flat timing counts from
-                          while the flat timing script        checked by the segment clock        the strip register nearest the
-                          counted from the mean over every    script, and the lag goes. The flat  strip's mean and passes in func at
-                          register. In run S6 the same west   timing script is to count from the  SS (+9.2 ps setup, +15.0 ps hold)
-                          inputs show hold of at least +4.7   strip's registers too. The tile's   and FF (+0.4 ps hold). The segment
-                          ps in sign-off and -22.7 ps flat    west inputs take a -35 ps minimum   sign-off of run S8 failed in
-                          at FF. Without the lag the          input delay, so the tile's hold     routing and LVS, so the agreement
-                          shortfall is still about 18 ps at   repair puts the delay inside the    at every port group is not yet
-                          FF, and 33 ps of delay behind the   tile.                               shown.
+                          registers by 35 ps by design,       SS and FF on extracted parasitics,  clocks); sign-off and flat timing
+                          while the flat timing script        checked by the segment clock        both count from the strip's
+                          counted from the mean over every    script, and the lag goes. The flat  registers, both pass in func at SS
+                          register. In run S6 the same west   timing script is to count from the  and FF, and both give +5.1 ps as
+                          inputs show hold of at least +4.7   strip's registers too. The tile's   the worst hold at FF (sign-off on
+                          ps in sign-off and -22.7 ps flat    west inputs take a -35 ps minimum   a crossing from cfg_clk into the
+                          at FF. Without the lag the          input delay, so the tile's hold     bridge, flat inside the AXI
+                          shortfall is still about 18 ps at   repair puts the delay inside the    slave).
+                          FF, and 33 ps of delay behind the   tile.
                           port buffers would overrun the
                           tile's 510 ps west budget.
 
@@ -193,16 +193,17 @@ R3-4   medium    passed   At 28 slices a defect that stalls   The goal is 28, on
                           multiply-accumulates a cycle,       limits.                             (segment bench in CI on commit
                           which passed the goal of 24.                                            6b9948e and run S8).
 
-R3-5   medium    partial  The strip's ``clk`` tree hangs      After any change to the ``clk``     Run S8: after the clock trim, the
-                          from the spine and the ``cfg_clk``  tree, the ``cfg_clk`` balance at    hold ECO on extracted parasitics
-                          tree is balanced to the bridge's    the bridge and the hold repair are  at SS and FF left +15.0 ps at SS
-                          ``clk`` registers. A skew change    redone at SS and FF on extracted    and +0.4 ps at FF; cfg_clk lies
-                          that makes the strip's branch       parasitics, and the segment clock   +8.6 ps (SS) and -36.7 ps (FF)
-                          about 5 ps earlier reopens the      script bounds the offset between    from the bridge's clk registers,
-                          ``clk`` to ``cfg_clk`` crossings,   the bridge's ``clk`` registers and  inside the 58.8 ps bound that the
-                          which missed hold by up to 14.2 ps  ``cfg_clk``.                        clock check holds. A whole segment
-                          in run S5 and were repaired to                                          sign-off of the current flow is
-                          +4.6 ps in run S6.                                                      still to come.
+R3-5   medium    passed   The strip's ``clk`` tree hangs      After any change to the ``clk``     Run S10: after the spine balance
+                          from the spine and the ``cfg_clk``  tree, the ``cfg_clk`` balance at    and the trim of both trees, the
+                          tree is balanced to the bridge's    the bridge and the hold repair are  hold ECO on extracted parasitics
+                          ``clk`` registers. A skew change    redone at SS and FF on extracted    at SS and FF left +9.5 ps at SS
+                          that makes the strip's branch       parasitics, and the segment clock   and +5.1 ps at FF; cfg_clk lies
+                          about 5 ps earlier reopens the      script bounds the offset between    +8.8 ps (SS) and -35.8 ps (FF)
+                          ``clk`` to ``cfg_clk`` crossings,   the bridge's ``clk`` registers and  from the bridge's clk registers,
+                          which missed hold by up to 14.2 ps  ``cfg_clk``.                        inside the 58.8 ps bound, and the
+                          in run S5 and were repaired to                                          segment's sign-off passed.
+                          +4.6 ps in run S6.
+
 =====  ========  =======  ==================================  ==================================  ==================================
 
 The first review also raised the strip estimate to 24 µm, recomputed the tile

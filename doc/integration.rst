@@ -13,62 +13,57 @@ antpitta-dsp Integration Notes
 in ASAP7 at 850 MHz and placed in the fabric's DSP column as a hard block. It
 holds 28 slices as fourteen identical two-slice tiles (``dsp_tile``) stacked
 north of a control strip, and completes 28 multiply-accumulates a cycle
-(segment bench, run S8). The routing switch boxes abut its west and east
+(segment bench, run S10). The routing switch boxes abut its west and east
 sides, and the segments below and above abut its south and north edges. Its
 function, ports and registers are given in the Segment Specification and
 the Interface Specification.
 
 Every figure in these notes names the run that made it, as listed in the
 table of implementation runs. Tile figures come from run T10, which gave
-SIGNOFF PASS. Segment figures come from run S8, the current flow on the tile
-of run T10, whose routed databases the hand-off views are now written from.
-Run S8's sign-off was stopped before its last checks and wrote no figures,
-so the segment's IR drop, power and north output slack come from run S6,
-its last whole SIGNOFF PASS, made on the tile of run T8 before the clock
-work of section 4. The block is not yet signed off (section 10).
+SIGNOFF PASS; runs T11 and T12 rebuilt the tile from clean checkouts with
+the same figures. Segment figures come from run S10, the current flow on
+the tile of run T11, whose sign-off passed every check but the record of
+the previous run's figures, since mended. The tile clock pins of run S10
+spread 14.7 ps at SS and 15.2 ps at FF, against the 10 ps of the
+specification, so the block is not fully closed (section 10).
 
 1.1 Outline
 -----------
 
-The outline of the routed segment of run S8 is listed below. It is not the
-final outline (see below). The plan from which it was derived is in the
-Segment Specification, section 10.1.
+The outline of the routed segment of run S10 is listed below. The plan from
+which it was derived is in the Segment Specification, section 10.1.
 
-===========================  ==========================================================  =======
+===========================  ==========================================================  ========
 Item                         Value                                                       Run
-===========================  ==========================================================  =======
-Die                          82.35 x 671.49 µm, 55,297.2 µm²                             S8
-Core                         81.27 x 670.41 µm, 54,484.2 µm², 0.54 µm inside the die     S8
-Aspect of the core           8.25                                                        S8
+===========================  ==========================================================  ========
+Die                          82.35 x 649.35 µm, 53,474.0 µm²                             S10
+Core                         81.27 x 648.27 µm, 52,684.9 µm², 0.54 µm inside the die     S10
+Aspect of the core           7.98                                                        S10
 Tile                         75.816 x 44.28 µm, 3,357.1 µm²                              T10
-Tile placement               14 at a pitch of 45.312 µm, from x = 3.456 µm and           S8
-                             y = 35.904 µm
-Channels between tiles       1.032 µm (three rows)                                       S8
-Strip region                 81.27 x 34.29 µm at the south end                           S8
-Rows above the top tile      1.62 µm                                                     S8
-Port-buffer columns          2.916 µm on the west side, 2.538 µm on the east side        S8
-Placed cells                 273,073 (14 x 18,920 in the tiles, 8,193 in the             T10, S8
+Tile placement               14 at a pitch of 45.312 µm, from x = 3.456 µm and           S10
+                             y = 13.632 µm
+Channels between tiles       1.032 µm, whose rows end 0.054 µm from the tile edges        S10
+Strip region                 81.27 x 11.88 µm at the south end                           S10
+Rows above the top tile      1.62 µm                                                     S10
+Port-buffer columns          2.916 µm on the west side, 2.538 µm on the east side        S10
+Placed cells                 273,803 (14 x 18,920 in the tiles, 8,923 in the             T11, S10
                              segment's own rows)
-Utilization, all levels      58.1%                                                       S8
-Signal pins                  5,949                                                       S8
-===========================  ==========================================================  =======
+Utilization, all levels      59.9%                                                       S10
+Signal pins                  5,949                                                       S10
+===========================  ==========================================================  ========
 
-The locked limits hold the die to 54,100 µm² at most, and the die of run S8
-exceeds them by 1,197.2 µm². The floorplan sizes the core for 58%
-utilization of all levels, and the tile of run T10 carries 3.4% more cell
-area than that of run T8, so the die grew by 20.79 µm in height, nearly all
-of it in the strip region. Run S6, on the tile of run T8, had a die of
-82.242 x 650.7 µm (53,514.9 µm²). The next run sizes the core for 60%
-utilization to bring the outline back within the limit, so the height, the
-tile placement and the strip region above will change.
+The locked limits hold the die to 54,100 µm² at most. The floorplan sizes
+the core for 60% utilization of all levels: the tile of run T10 carries
+3.4% more cell area than that of run T8, and at 58% the die of run S8 grew
+to 55,297.2 µm². Run S10's die lies 626.0 µm² inside the limit.
 
 1.2 Abutment and boundary budgets
 ---------------------------------
 
-Segments stack in the column at a pitch of the die's height, 671.49 µm in
-run S8. Every ``north_a``, ``north_b``, ``north_p`` and ``scan_out`` pin has
+Segments stack in the column at a pitch of the die's height, 649.35 µm in
+run S10. Every ``north_a``, ``north_b``, ``north_p`` and ``scan_out`` pin has
 its ``south_`` or ``scan_in`` partner at the same x on M5 (104 pairs in the
-pin file of run S8), so the cascades and the ``clk`` scan chains of abutted
+pin file of run S10), so the cascades and the ``clk`` scan chains of abutted
 segments meet in line at the shared edge. The strip registers every
 ``south_`` input once before slice 0 (Segment Specification, section 4.4).
 The path across the joint therefore runs from a register of the top slice
@@ -95,9 +90,9 @@ The specification's own figures, 412 ps in and 647 ps out, add up to
 82 ps. Each segment is therefore held to the delays that assume its
 neighbour spends the whole share that the specification leaves the
 neighbour, 117 ps above each figure. The joined path then needs at most
-989 ps, which leaves 152 ps of setup margin across the joint. In run S6 the
-``north_`` outputs kept at least +180.1 ps of setup slack against 764 ps at
-SS. Both segments count from their own references (section 4), and the
+989 ps, which leaves 152 ps of setup margin across the joint. In run S10
+the ``north_`` outputs kept at least +103.8 ps of setup slack against 764 ps
+at SS (sign-off, ``g_tile[13].u_tile/north_a[19]``). Both segments count from their own references (section 4), and the
 composition assumes that the two references coincide, so ``clk`` must reach
 abutted segments with equal arrival.
 
@@ -105,7 +100,7 @@ abutted segments with equal arrival.
 =======
 
 The pins of the segment are grouped by interface on the four edges, as
-listed below from the pin file of run S8. Supply pins are given in section 3.
+listed below from the pin file of run S10. Supply pins are given in section 3.
 
 =====  ========================  =====  ==============================================================
 Edge   Layers                    Pins   Groups
@@ -140,9 +135,9 @@ The pin order of both levels, generated from their abstracts by
 =========
 
 The segment has one supply, VDD and VSS. Its supply pins are its M7 straps,
-which run north over the whole height of the die, 671.49 µm in run S8, and
+which run north over the whole height of the die, 649.35 µm in run S10, and
 are pins along their length. They are listed below from the abstract of run
-S8.
+S10.
 
 ====  ======  =========  ==========  ====================================
 Net   Straps  Width      Pitch       x of the westmost strap's west edge
@@ -167,7 +162,7 @@ straps at a pitch of 5.4 µm (tile grid settings). The strip, the channels
 and the port-buffer columns have M1 rails doubled on M2, joined to the M7
 straps by via stacks.
 Signals are routed on M2 to M6 in the tile (run T10) and on M2 to M7 in the
-segment (run S8).
+segment (run S10).
 
 The static IR-drop budget is 3% of the supply on each rail, shared 1.5% to
 the tile and 1.5% to the segment, because the drops of the two levels add
@@ -179,14 +174,12 @@ level is listed below (sign-off IR-drop check).
 Level    Budget  Worst static drop   Place                                   Run
 =======  ======  ==================  ======================================  ===
 tile     1.5%    0.24%, 1.70 mV      VSS, near the tile's west edge          T10
-segment  1.5%    1.42%, 9.93 mV      VSS, port buffers above the top tile    S6
+segment  1.5%    1.38%, 9.69 mV      VSS, port buffers above the top tile    S10
 =======  ======  ==================  ======================================  ===
 
-Together the two levels take 1.66% of the 3%. The segment's figure comes
-from run S6, on the tile of run T8, because run S8's sign-off stopped before
-its IR-drop check. The segment draws 74.3 mW in the workload run, 71.0 mW
-of it in the tiles (run S6, sign-off power check). The tile of run T10 draws
-5.37 mW in its own workload run, against 5.07 mW in run T8.
+Together the two levels take 1.62% of the 3%. The segment draws 78.1 mW in
+the workload run, 75.2 mW of it in the tiles (run S10, sign-off power
+check). The tile of run T10 draws 5.37 mW in its own workload run.
 
 4. Clocks
 =========
@@ -214,12 +207,12 @@ Specification, section 5). The strip's ``clk`` tree hangs from the spine
 behind a chain of delay buffers that puts the strip's registers at the
 mean arrival of the tiles' registers. The ``cfg_clk`` tree has its own delay
 chain and follows the bridge's ``clk`` registers. After routing, the spine
-is balanced and both trees are trimmed onto their targets at SS by swapping
-the threshold flavour of clock buffers, which keeps every footprint and
-routed wire.
+is balanced at SS and FF together and both trees are trimmed onto their
+targets at SS by swapping the threshold flavour of clock buffers, which
+keeps every footprint and routed wire.
 
 The insertion delay of each clock pin, as the clock tree path of the
-segment's timing views of run S8 gives it for the rising edge, is listed
+segment's timing views of run S10 gives it for the rising edge, is listed
 below. The views are written with no source latency, so the delay of the
 device's clock network up to the pins adds to these figures. The arrivals at
 the registers, which set the reference of the port budgets, are given in
@@ -228,10 +221,10 @@ section 4.2.
 ===========  ======  ========  ========
 Pin          Corner  Minimum   Maximum
 ===========  ======  ========  ========
-``clk``      SS      385.4 ps  400.1 ps
-``clk``      FF      247.2 ps  274.0 ps
-``cfg_clk``  SS      542.3 ps  575.7 ps
-``cfg_clk``  FF      317.0 ps  338.4 ps
+``clk``      SS      498.2 ps  577.2 ps
+``clk``      FF      326.4 ps  374.3 ps
+``cfg_clk``  SS      533.1 ps  553.0 ps
+``cfg_clk``  FF      307.4 ps  317.5 ps
 ===========  ======  ========  ========
 
 4.2 Reference of the port budgets
@@ -243,19 +236,20 @@ specification holds the strip's registers within 5 ps of the mean arrival at
 the tiles' registers, and the tiles' clock pins within 10 ps of each other,
 at SS and FF on extracted parasitics (Segment Specification, sections 5 and
 8.4). Sign-off and the flat timing script count from this one reference. The
-references of run S8 are listed below (``make segment-check-clocks``), with
+references of run S10 are listed below (``make segment-check-clocks``), with
 the register clock pin nearest each that the func constraints of the
 hand-off name as their reference pin. The shift constraints name
-``u_strip.u_bridge.ack_reg/CLK`` and ``u_strip.u_axi_slave.req_reg/CLK``.
+``u_strip.u_bridge.core_ready_reg/CLK`` and
+``u_strip.u_axi_slave.s_axi_awready_reg/CLK``.
 
 ===========  ========  ========  ================================================
 Clock        SS        FF        Reference pin in the hand-off constraints
 ===========  ========  ========  ================================================
-``clk``      549.5 ps  360.2 ps  ``u_strip.u_bridge.north_cfg_data_reg[20]/CLK``
-``cfg_clk``  560.5 ps  326.2 ps  ``u_strip.u_axi_slave.req_data_reg[16]/CLK``
+``clk``      532.1 ps  346.6 ps  ``u_strip.u_bridge.north_cfg_strb_reg[3]/CLK``
+``cfg_clk``  546.8 ps  314.5 ps  ``u_strip.u_axi_slave.req_slice_reg[1]/CLK``
 ===========  ========  ========  ================================================
 
-The arrivals at each group of clock sinks in run S8 are listed below, on
+The arrivals at each group of clock sinks in run S10 are listed below, on
 extracted parasitics. Each figure is the mean over the group of the middle
 of the early and late arrival, and the spread is the range of those middles.
 A tile's registers are counted at its clock pin's arrival plus the insertion
@@ -265,11 +259,11 @@ strip's.
 =============================  =====  ========  ========  =========  =========
 Sinks                          Count  Mean SS   Mean FF   Spread SS  Spread FF
 =============================  =====  ========  ========  =========  =========
-Tile clock pins                14     396.5 ps  263.7 ps  4.9 ps     20.7 ps
-Tile registers, by tile        14     549.1 ps  356.1 ps  4.9 ps     20.7 ps
-Strip ``clk`` registers        242    549.5 ps  360.2 ps  14.0 ps    20.1 ps
-Bridge ``clk`` registers       145    552.0 ps  362.9 ps  8.7 ps     12.0 ps
-``cfg_clk`` registers          86     560.5 ps  326.2 ps  18.4 ps    14.7 ps
+Tile clock pins                14     381.5 ps  257.7 ps  14.7 ps    15.2 ps
+Tile registers, by tile        14     534.1 ps  350.1 ps  14.7 ps    15.2 ps
+Strip ``clk`` registers        242    532.1 ps  346.6 ps  58.6 ps    36.3 ps
+Bridge ``clk`` registers       145    538.0 ps  350.3 ps  44.8 ps    25.3 ps
+``cfg_clk`` registers          86     546.8 ps  314.5 ps  5.1 ps     3.7 ps
 =============================  =====  ========  ========  =========  =========
 
 The bounds of the specification are compared with these arrivals below.
@@ -277,17 +271,18 @@ The bounds of the specification are compared with these arrivals below.
 =========================================  ==========  ========  ========
 Quantity                                   Bound       SS        FF
 =========================================  ==========  ========  ========
-Spread of the tile clock pins              10 ps       4.9 ps    20.7 ps
-Strip's registers from the tiles'          5 ps        +0.4 ps   +4.1 ps
-``cfg_clk`` registers from the bridge's    58.8 ps     +8.6 ps   -36.7 ps
+Spread of the tile clock pins              10 ps       14.7 ps   15.2 ps
+Strip's registers from the tiles'          5 ps        -2.0 ps   -3.5 ps
+``cfg_clk`` registers from the bridge's    58.8 ps     +8.8 ps   -35.8 ps
 ``clk`` registers
 =========================================  ==========  ========  ========
 
 The strip therefore stands within 5 ps of the tiles' registers at both
 corners, and every port budget of the segment counts from a reference that
-the tiles share. The tile clock pins keep their bound at SS but spread
-20.7 ps at FF, tiles 8 to 13 earliest, and the clock check fails there
-(section 10).
+the tiles share. The tile clock pins spread 14.7 ps at SS and 15.2 ps at
+FF, tiles 8 to 13 earliest, and the clock check fails at both corners
+(section 10). The strip's own ``clk`` registers spread 58.6 ps at SS after
+the strip's trim, which sign-off's clock and hold checks pass.
 
 The fabric's registers that drive the ``west_`` ports and take the ``east_``
 ports must be clocked at the ``clk`` reference, that is at the arrival of
@@ -316,11 +311,11 @@ and every crossing between them is an ordinary path of one ``clk`` period
 with no synchronizer (Segment Specification, section 5). Inside the block
 the target of the ``cfg_clk`` registers lies 8 ps after the bridge's ``clk``
 registers at SS, because the delay buffers of the ``cfg_clk`` tree speed up
-more from SS to FF than the spine's long wires. In run S8 they lie +8.6 ps
-from the bridge's ``clk`` registers at SS and -36.7 ps at FF. The tightest
-crossing held by +0.4 ps at FF, from the AXI4-Lite slave's request data into
-the bridge's configuration bus registers, which is also the segment's worst
-hold path (flow report after the hold ECO). At SS hold keeps +15.0 ps. Skew
+more from SS to FF than the spine's long wires. In run S10 they lie +8.8 ps
+from the bridge's ``clk`` registers at SS and -35.8 ps at FF. The tightest
+crossing held by +5.1 ps at FF, from the AXI4-Lite slave's request data into
+the bridge's boundary registers, which is also the segment's worst hold
+path (sign-off). At SS hold keeps +9.5 ps. Skew
 between the two pins must therefore stay within the 8 ps hold uncertainty.
 In the shift mode the two clocks run at the same 10 ns period with their
 edges aligned.
@@ -329,7 +324,7 @@ edges aligned.
 ===============
 
 The budgets of each port group are listed below in ps, as the hand-off
-constraints of run S8 hold them (Segment Specification, section 8.4). Each
+constraints of run S10 hold them (Segment Specification, section 8.4). Each
 counts from the reference of its clock (section 4.2). Every input is driven
 by ``BUFx2_ASAP7_75t_L``, every output drives 4 fF, and every minimum delay
 is 0 ps. In the shift mode the core and configuration groups keep their
@@ -405,7 +400,7 @@ values that a chain passes into a segment in reset are lost there.
 The segment is full scan with ``SDFHx1_ASAP7_75t_L`` flops, which have only
 QN, so every chain inverts at each flop. Chains never mix clocks. The chains
 of the routed segment are listed below (scan shift simulation of the final
-netlist of run S8, 9 chains and 15,518 flops). A chain with an odd number
+netlist of run S10, 9 chains and 15,518 flops). A chain with an odd number
 of flops delivers the complement of what was shifted in.
 
 ================  ================  ===========  =====  ===============
@@ -633,51 +628,28 @@ bdetect  1     71.766 µm  21.870 µm
 10. Known misses
 ================
 
-The segment is not signed off as a whole. The tile gave SIGNOFF PASS in run
-T10, and the segment last gave SIGNOFF PASS in run S6, on the tile of run T8
-and the flow before the clock work of section 4. Run S8, the current flow
-on the tile of run T10, passed setup and hold in sign-off, but failed its
-routing and LVS checks and was stopped before its IR-drop, DRC and clock
-checks. Flat through the tiles in func, run S8 meets setup by +9.2 ps and
-hold by +15.0 ps at SS, and setup by +243.5 ps and hold by +0.4 ps at FF.
-Its flat timing in shift and bypass had not finished when these notes were
-written. The hand-off views are written from the routed databases of runs
-T10 and S8, so a device built on them inherits the misses listed below,
-each with its figure.
+The tile gives SIGNOFF PASS in runs T10 to T12, and the segment in run S10
+and in run S11 of the release run (README, Release 1.0). Every project check
+passes but the segment's clock check, and the hand-off views are written
+from the routed databases of the release run. A device built on them
+inherits the misses listed below, each with its figure.
 
 ========================  ============================================  ======  ==============================================
 Item                      Figure                                        Run     Cause
 ========================  ============================================  ======  ==============================================
-Segment outline           55,297.2 µm² (82.35 x 671.49 µm) against      S8      The floorplan sizes the core for 58%
-                          the locked 54,100 µm².                                utilization of all levels, and the tiles'
-                                                                                cells grew with the west-input padding. The
-                                                                                target is now 60%, which keeps the outline
-                                                                                within the limit. No run with it has yet
-                                                                                finished.
+Tile clock pins           14.7 ps apart at SS and 15.2 ps at FF         S10     The feed takes the free M7 tracks beside the
+                          against 10 ps, tiles 8 to 13 earliest.                south half of the trunk and pushes that half
+                                                                                between the strap pair, where the straps
+                                                                                load it. Wire delay scales from SS to FF
+                                                                                unlike a cell's, so no threshold choice of
+                                                                                the spine's cells meets 10 ps at both
+                                                                                corners (a search of every choice gave 14.6
+                                                                                and 15.2 ps). Sign-off and flat timing still
+                                                                                meet setup and hold on every crossing
+                                                                                between tiles.
 
-Routing, minimum area     9,539 minimum-area markers on M2 to M6, with  S8      The post-route trim and hold ECO saved the
-                          474 corner-spacing markers on M2 to M5.               database after extracting parasitics in the
-                                                                                same session, and extraction drops the
-                                                                                router's patches. Extraction now runs in a
-                                                                                session of its own, which no sign-off run
-                                                                                has yet checked. The corner-spacing markers
-                                                                                have not been analysed.
-
-Routing shorts and LVS    2 shorts of VDD followpin rails to the M2     S8      The cause is not yet found. Both lie at tile
-                          obstruction edge of tiles 0 and 11. 156               edges, and the new floorplan moves every tile
-                          wires, vias or pins of the database missing           edge.
-                          from the GDS.
-
-Tile clock pins at FF     20.7 ps apart at FF against 10 ps, tiles 8    S8      The feed runs beside the south half of the
-                          to 13 earliest (4.9 ps at SS).                        trunk on the next M7 tracks and its coupling
-                                                                                loads the trunk. The threshold balance made
-                                                                                at SS does not hold at FF. The next fix takes
-                                                                                the feed out of the trunk's column.
-
-Whole sign-off flow       ``make signoff`` has not been run from a      n/a     The figures of these notes come from its
-                          clean checkout.                                       steps run one by one.
+Utilization               59.9% of all levels against the 58% of the    S10     The floorplan targets 60% so that the die
+                          requirements.                                         keeps the locked 54,100 µm² after the tile's
+                                                                                cells grew 3.3% with the west-input padding
+                                                                                (55,297 µm² at 58% in run S8).
 ========================  ============================================  ======  ==============================================
-
-The segment's IR drop and power (section 3) and its north output slack
-(section 1.2) come from run S6, because run S8's sign-off stopped before it
-wrote its figures.
