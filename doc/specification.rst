@@ -847,8 +847,8 @@ T8) and the routed segment 261,532, of which 11,464 were its own (run S6).
 With 13 tiles, 26 slices would have given about 243,700 cells, nearer
 250,000 than 28 slices. The hold padding of the west inputs (section 8.6)
 then added about 1,060 cells a tile: the routed tile has 18,920 cells (run
-T10) and the segment 273,073, of which 8,193 are its own (run S8), 9% above
-250,000. SLICES stays at 28, because the throughput goal of the sign-off
+T10) and the segment 273,803, of which 8,923 are its own (run S10), 9.5%
+above 250,000. SLICES stays at 28, because the throughput goal of the sign-off
 limits is 28 multiply-accumulates a cycle, one a slice, and a change of
 SLICES reruns both levels.
 

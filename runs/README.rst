@@ -42,4 +42,7 @@ T10  tile     sign-off      +5.2    0         +9.2 FF   0         0        18,92
 S7   segment  hold ECO      n/a     n/a       n/a       0         3,441    not written   not kept   scratch  segment_clock_spine
 S8   segment  sign-off      +71.4   0         +0.4 FF   0         not run  8,193 own     720.4      6b9948e  segment_clock_spine
 S9   segment  route         n/a     n/a       n/a       0         0        not written   not kept   f6dad41  segment_clock_spine
+T11  tile     sign-off      +5.2    0         +9.2 FF   0         0        18,920        2,209.6    1c60d95  tile_signoff
+S10  segment  sign-off      +71.9   0         +5.1 FF   0         0        8,923 own     773.3      7787f40  segment_clock_spine
+S10F segment  trunk route   n/a     n/a       n/a       n/a       194, 7   not written   not kept   scratch  segment_clock_spine
 ===  =======  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================

@@ -183,3 +183,16 @@ Power, workload             5.07 mW       5.37 mW
 
 The padding of the west inputs accounts for most of the 1,058 added cells.
 The tile's outline grew 0.108 µm in width with the synthesised area.
+
+Runs T11 and T12
+================
+
+The working machine was replaced and every build folder was lost, so the
+tile was rebuilt twice from clean checkouts with the committed flow, whose
+tile files are those of run T10: run T11 at commit 1c60d95, for the segment
+of run S10, and run T12 as the first step of the release run's ``make
+signoff``. Run T11 took 45 minutes to GDS and views at 8 threads (route 34
+minutes), and its sign-off gave SIGNOFF PASS with run T10's figures to the
+digit (setup +5.156 ps func and +57.9 ps bypass at SS, hold +9.2 ps at FF,
+18,920 placed cells, 2,209.6 µm², 5.37 mW, IR 0.24%), so the record check
+passed against run T10's recorded figures.
