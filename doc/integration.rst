@@ -506,13 +506,9 @@ signed off.
 
 The flat timing script checks the segment in bypass at SS and FF, setup at
 4,200 ps under the rule above and hold with every depth attribute free.
-Flat on the routed segment of run S6 at 4,200 ps, setup under the rule had
-+806.2 ps of slack at SS and +2,071.5 ps at FF. Hold was met between
-registers and across tile edges, and missed only on paths from the west
-inputs, as in that run's func mode. Those misses came from the skew of the
-clock spine between tiles and from the unpadded west inputs of the tile of
-run T8 (section 4.2 gives both as they stand in run S8). Run S8 had not yet
-been timed flat in bypass when these notes were written.
+Flat on the routed segment of run S10 at 4,200 ps, setup under the rule had
++786.9 ps of slack at SS and +2,058.6 ps at FF, and hold was met everywhere,
+by +9.5 ps at SS and +5.1 ps at FF, west inputs included.
 
 The segment's own timing views and sign-off cover the rated configuration
 only. A device timer that sees bypass settings uses the tile's bypass views

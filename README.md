@@ -11,48 +11,49 @@ registers that take the cascades in at the segment boundary.
 
 <img src="doc/images/segment.png" height="420" align="right">
 
-The routed segment of run S8 is shown at the right: fourteen tiles above
+The routed segment of run S10 is shown at the right: fourteen tiles above
 the strip, with the clock spine and the port buffers in the east column.
-The routed tile of run T10 is pictured in the specification
-(doc/specification.rst).
+The routed tile is pictured in the specification (doc/specification.rst).
 
-The design is **not signed off**. The tile gives SIGNOFF PASS in its latest
-run (T10), and the segment last gave SIGNOFF PASS in run S6, on the tile of
-run T8 and the flow before the clock work below. The current flow's segment
-(run S8) passes setup and hold in sign-off and flat timing in every mode, but its
-floorplan outgrew the locked outline and its routing and LVS checks fail
-(see Open). `make signoff` has not been run end to end from a clean
-checkout; the figures below come from its steps run one by one.
+Both levels give **SIGNOFF PASS**: the tile in runs T10 and T11 and the
+segment in run S10, each built from a clean checkout, and every project
+check passes on them but one: the tile clock pins of the segment spread
+14.7 ps at SS and 15.2 ps at FF against the 10 ps of the specification
+(`make segment-check-clocks`). That miss stays open in signoff/pending with
+its cause, so the block is **not fully closed**. The release run, one
+`make signoff` from a clean checkout (runs T12 and S11), was still running
+when this landed; see Release 1.0.
 
 ## Targets
 
 Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty
-unless marked, from the runs named in the last column (runs/README.rst):
-the tile's from run T10 at commit 5c113c5, the segment's from run S8 at
-commit 6b9948e (flow and project checks) unless S6 is named.
+unless marked, from run T11 (the tile at commit 1c60d95, the same figures
+as run T10) and run S10 (the segment at commit 7787f40), each from a clean
+checkout, with their sign-off and project checks run step by step
+(runs/README.rst).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1,176 ps) | tile +5.2 ps worst setup (sign-off); segment +71.4 ps (flow, extracted); flat through the tiles +9.2 ps (`make flat-timing`) | T10, S8 |
-| Flat timing, every mode | setup and hold met at SS and FF | `func` +9.2 / +15.0 ps at SS, +243.5 / +0.4 ps at FF; `shift` and `bypass` (chain rule, 4,200 ps) met, worst hold +0.4 ps at FF | S8 |
-| Bypass clock of the tile | 4.2 ns at most | rated 4,200 ps, +57.9 ps (tile sign-off) | T10 |
-| Hold (SS and FF) | 0 ps or more | tile +9.2 ps (FF); segment +0.4 ps (FF) after the threshold ECO; flat +0.4 ps (FF) | T10, S8 |
-| Tile clock pins | within 10 ps | 4.9 ps at SS, 20.7 ps at FF (`make segment-check-clocks` fails at FF) | S8 |
-| Strip against the tiles' registers | within 5 ps | +0.4 ps at SS, +4.1 ps at FF | S8 |
-| Throughput | 28 MAC a cycle | 28.0 checked MAC a cycle (28 slices, segment bench) | S8 |
-| Die area | 54,100 µm² at most | 55,297 µm² (82.35 x 671.49 µm); S6: 53,515 µm² | S8 |
-| Placed cells | about 250,000 | 273,073 (14 x 18,920 + 8,193), fillers and taps left out | T10, S8 |
-| Utilization (all levels) | 58% | 58.1% (`make segment-check-final`) | S8 |
-| Column aspect | about 8 | 8.25 | S8 |
-| Cascade pins at equal x, register slots | every pair, every slot bit | 556 registers in their slots (`make tile-check-final`) | T10 |
-| SLVT share | 35% at most | tile 0.7%, segment 0.0%, all levels 0.6% (`make vt-share`) | T10, S8 |
-| Static IR drop | 1.5% a level | tile 0.24%; segment 1.42% | T10, S6 |
-| DRC, routing, LVS | no class beyond a stock block's | tile 0; segment S8 fails routing (9,539 minimum-area and 474 corner-spacing markers, 2 shorts) and LVS (156 database shapes missing from the GDS) | T10, S8 |
-| Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the one survivor proved equivalent, `make axi-idle-proof`) | T10, S8 |
-| Coverage | 90% of lines and branches | tile 100% and 100%; segment passes | T10, S8 |
-| Scan shift | every chain | segment 9 chains, 15,518 flops (`make scan-shift`) | S8 |
-| Four-state reset | no control output unknown | passes (`make reset-x`) | S8 |
-| Sign-off | SIGNOFF PASS at every level | tile PASS (T10); segment FAIL in S8 (routing, LVS), last PASS in S6 | T10, S8 |
+| Core clock | 850 MHz (1,176 ps) | tile +5.2 ps worst setup (sign-off); segment +71.9 ps (sign-off, on the tile's views); flat through the tiles +9.2 ps (`make flat-timing`) | T11, S10 |
+| Flat timing, every mode | setup and hold met at SS and FF | `func` +9.2 / +9.5 ps at SS, +236.4 / +5.1 ps at FF; `shift` met, worst hold +5.1 ps at FF; `bypass` (chain rule, 4,200 ps) +786.9 ps setup at SS, hold +9.5 / +5.1 ps | S10 |
+| Bypass clock of the tile | 4.2 ns at most | rated 4,200 ps, +57.9 ps (tile sign-off) | T11 |
+| Hold (SS and FF) | 0 ps or more | tile +9.2 ps (FF); segment +5.1 ps (FF) after the threshold ECO | T11, S10 |
+| Tile clock pins | within 10 ps | 14.7 ps at SS, 15.2 ps at FF (`make segment-check-clocks` fails) | S10 |
+| Strip against the tiles' registers | within 5 ps | -2.0 ps at SS, -3.5 ps at FF | S10 |
+| Throughput | 28 MAC a cycle | 28.0 checked MAC a cycle (28 slices, segment bench) | S10 |
+| Die area | 54,100 µm² at most | 53,474 µm² (82.35 x 649.35 µm) | S10 |
+| Placed cells | about 250,000 | 273,803 (14 x 18,920 + 8,923), fillers and taps left out | T11, S10 |
+| Utilization (all levels) | 58% | 59.9%, against a 60% floorplan target that keeps the locked die area (see Open) | S10 |
+| Column aspect | about 8 | 7.98 | S10 |
+| Cascade pins at equal x, register slots | every pair, every slot bit | 556 registers in their slots (`make tile-check-final`) | T11 |
+| SLVT share | 35% at most | tile 0.7%, segment 0.1%, all levels 0.6% (`make vt-share`) | T11, S10 |
+| Static IR drop | 1.5% a level | tile 0.24%; segment 1.38% | T11, S10 |
+| DRC, routing, LVS | no class beyond a stock block's | tile and segment pass (sign-off drc, routing, lvs) | T11, S10 |
+| Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the one survivor proved equivalent, `make axi-idle-proof`) | T11, S10 |
+| Coverage | 90% of lines and branches | tile 100% and 100%; segment 99.7% and 99.5% | T11, S10 |
+| Scan shift | every chain | tile 8 chains, 1,085 flops; segment 9 chains, 15,518 flops (`make scan-shift`) | T11, S10 |
+| Four-state reset | no control output unknown | passes (`make reset-x`) | S10 |
+| Sign-off | SIGNOFF PASS at every level | tile PASS, segment PASS | T11, S10 |
 
 ## Status
 
@@ -62,44 +63,68 @@ Closed:
   benches (tb/) with mutants and coverage at both levels in CI.
 - The tile with the bypass mode as a sign-off mode (4,200 ps), padded west
   inputs, four copies of the ACOUT select and a threshold-swap ECO on the
-  routed database: SIGNOFF PASS in run T10.
-- The clock spine's trunk on M7: the trunk and its feed are routed alone
-  before every other net, and the spine, the strip and `cfg_clk` are
-  trimmed after routing by threshold swaps (runs/segment_clock_spine.rst).
+  routed database: SIGNOFF PASS in runs T10 and T11.
+- The segment: SIGNOFF PASS in run S10. The floorplan now targets
+  60% utilization, since the tile's hold padding grew its cells by 3.3% and
+  58% had overrun the locked outline (run S8). Channel rows end 0.054 µm
+  from the tiles' edges, which mended run S8's two rail shorts; extraction
+  runs in a session of its own, which keeps the router's patches (run S8's
+  9,539 minimum-area markers); and run S8's LVS miss did not recur.
+- The clock spine's trunk on M7, routed alone before every other net, and a
+  post-route balance of the spine at SS and FF together by threshold swaps,
+  followed by the trim of the strip and `cfg_clk` trees.
 - One reference for every port budget (the strip's registers, held within
   5 ps of the tiles'), used by sign-off and the flat timing script alike.
-- Flat timing through the tiles passes in `func`, `shift` and `bypass` at
-  SS and FF on run S8, `bypass` under the chain rule of the specification.
+- Flat timing through the tiles in `func`, `shift` and `bypass` at SS and
+  FF, `bypass` under the chain rule of the specification.
 - Hand-off: `make handoff`, its read-back check `make handoff-check` with
-  damaged views under tests/cases/, and the pin table for the integration
-  notes (`make pin-order`).
-- Both surviving mutants: the tile bench now checks the held stage fields,
-  and an equivalence proof shows the AXI slave's `!req_q` term cannot
-  change an output.
+  damaged views under tests/cases/, and the pin table of the integration
+  notes (`make pin-order`, regenerated from run S10's abstracts).
+- Both former mutant survivors: the tile bench checks the held stage fields,
+  and an equivalence proof shows the AXI slave's `!req_q` term cannot change
+  an output.
 
 Open:
-- The segment's floorplan grew with the tile's cells (run S8: 55,297 µm²
-  against 54,100 µm²). The target utilization is now 60% so that the
-  outline stays within the limit. Run S9 of the current flow (commit
-  f6dad41) gave a 53,474 µm² die at its floorplan and a detailed route
-  with no violations, and was still in its clock trim when this landed, so
-  it has no sign-off yet.
-- The segment's post-route trim and hold ECO saved the database after
-  extracting parasitics in the same session, which drops the router's
-  patches (9,539 minimum-area markers in run S8). Extraction now has a
-  session of its own; not yet run through sign-off.
-- Run S8 also shows 2 shorts of followpin rails to the edge of a tile's
-  obstruction and 156 database shapes missing from the GDS, both at tile
-  edges. Their cause is not yet found; the floorplan change moves every
-  tile edge.
-- The tile clock pins spread 20.7 ps at FF (4.9 ps at SS): the feed runs
-  beside the trunk's south half, and the threshold balance made at SS does
-  not hold at FF. Taking the feed out of the trunk's column is the next fix.
-- `make signoff` from a clean checkout has not been run.
+- The tile clock pins spread 14.7 ps at SS and 15.2 ps at FF against 10 ps.
+  The feed takes the free M7 tracks beside the trunk's south half and
+  pushes that half between the strap pair; wire delay scales from SS to FF
+  unlike a cell's, and a search of every threshold choice of the spine gave
+  nothing better than 14.6 and 15.2 ps. Three routes that moved the feed did
+  not hold it off the trunk's tracks (runs/segment_clock_spine.rst). Every
+  crossing between tiles still meets setup and hold in sign-off and flat.
+- Utilization of all levels is 59.9% against the 58% of the requirements.
+  The floorplan targets 60%, because the tile's hold padding grew its cells
+  3.3% and at 58% the die overran the locked 54,100 µm² (run S8, 55,297
+  µm²); both cannot be met with the present tile, and the locked outline is
+  kept.
+- The release run is listed under Release 1.0.
 
-Noticed and left alone: the placed cell count (273,073) lies 9% above the
+Noticed and left alone: the placed cell count (273,803) lies 9.5% above the
 planned 250,000, because the west-input padding added about 1,060 cells a
-tile; SLICES stays at 28, which the throughput goal requires.
+tile; SLICES stays at 28, which the throughput goal requires. The strip's
+own `clk` registers spread 58.6 ps at SS after its trim (sign-off passes
+them). The post-route trim of the strip's tree takes 30 minutes, because
+the delay chain set at placement added no buffer and the trim starts 26.7
+ps early.
+
+## Release 1.0
+
+The release run is one `make signoff` in a clean checkout into an empty
+build folder, started at commit 7787f40, the flow of runs T11 and S10. While
+its tile was being built its checkout took commits 60cfa94 and 3993d95,
+which change only records and documents, among them runs/signoff.csv (run
+S10's figures, which the record check compares against) and
+signoff/pending; no flow, constraint or RTL file changed after 7787f40.
+It had built the tile (run T12) and passed its sign-off, and was routing
+the segment (run S11) when this landed, so its figures are not yet here.
+
+What release 1.0 holds: the RTL frozen at beb7726 with one change recorded
+in the specification (four copies of the ACOUT select, 2f1347b), both
+levels' flows, constraints and checks, the specification, interface
+specification, design review and integration notes, and the records of
+every run. What stays open: the tile clock pin spread (signoff/pending) and
+the utilization above 58% (Status, Open). With signoff/pending not empty,
+`signoff run --release` is not run.
 
 ## Use
 
