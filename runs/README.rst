@@ -17,32 +17,32 @@ committed).
 
 The runs are listed below in the order they were made.
 
-===  =======  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================
-Run  Level    Stage         WNS ps  TNS ps    Hold ps   Overflow  DRC      Cells         Area µm²   Commit   Record
-===  =======  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================
-T1   tile     placement     -30.4   -1,007    +27.2     not run   not run  16,546 synth  not kept   scratch  tile_vt_mapping
-T2   tile     placement     -48.7   not kept  not kept  not run   not run  LVT and RVT   not kept   scratch  tile_vt_mapping
-T3   tile     placement     -41.3   -1,182.5  +10.1     not run   not run  17,026        not kept   8487526  tile_placement
-S1   segment  placement     +204.8  0         +6.5      not run   not run  1,399 strip   not kept   0f95300  segment_placement
-B1   both     bench         n/a     n/a       n/a       n/a       n/a      n/a           n/a        93ad764  bench_and_mutants
-T4   tile     global route  +0.2    0         +10.1 FF  0         not run  17,899        not kept   308f7e2  tile_clock_tree
-S2   segment  placement     +95.2   0         +6.5      not run   not run  58.0% util    not kept   f337062  segment_placement
-B2   both     bench         n/a     n/a       n/a       n/a       n/a      n/a           n/a        f337062  bench_and_mutants
-T5   tile     sign-off      +7.5    0         +8.9 FF   0         43       17,904        not kept   d01a77e  tile_signoff
-T6   tile     sign-off      +2.0    0         +9.1 FF   0         0        17,901        not kept   2bbabac  tile_signoff
-T7   tile     sign-off      +2.0    0         +9.1 FF   0         0        17,901        not kept   2bbabac  tile_signoff
-T8   tile     sign-off      +1.2    0         +8.3 FF   0         0        17,862        2,136.4    49f4820  tile_signoff
-S3   segment  route         +55.7   0         +9.7 FF   0         179      not written   not kept   f6f967b  segment_route
-S4   segment  sign-off      +50.7   0         +5.1      0         3,270    12,072 own    not kept   b852a8c  segment_route
-S5   segment  sign-off      +29.5   0         -14.2     0         0        11,381 own    952.2      508cfd2  segment_route
-S6   segment  sign-off      +30.3   0         +4.6      0         0        11,464 own    958.3      d9a5b68  segment_route
-B3   both     mutants       n/a     n/a       n/a       n/a       n/a      n/a           n/a        b76ec94  bench_and_mutants
-T9   tile     sign-off      +1.0    0         +9.2 FF   0         0        18,920        2,223.7    scratch  tile_signoff
-T10  tile     sign-off      +5.2    0         +9.2 FF   0         0        18,920        2,209.6    5c113c5  tile_signoff
-S7   segment  hold ECO      n/a     n/a       n/a       0         3,441    not written   not kept   scratch  segment_clock_spine
-S8   segment  sign-off      +71.4   0         +0.4 FF   0         not run  8,193 own     720.4      6b9948e  segment_clock_spine
-S9   segment  route         n/a     n/a       n/a       0         0        not written   not kept   f6dad41  segment_clock_spine
-T11  tile     sign-off      +5.2    0         +9.2 FF   0         0        18,920        2,209.6    1c60d95  tile_signoff
-S10  segment  sign-off      +71.9   0         +5.1 FF   0         0        8,923 own     773.3      7787f40  segment_clock_spine
-S10F segment  trunk route   n/a     n/a       n/a       n/a       194, 7   not written   not kept   scratch  segment_clock_spine
-===  =======  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================
+====  =======  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================
+Run   Level    Stage         WNS ps  TNS ps    Hold ps   Overflow  DRC      Cells         Area µm²   Commit   Record
+====  =======  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================
+T1    tile     placement     -30.4   -1,007    +27.2     not run   not run  16,546 synth  not kept   scratch  tile_vt_mapping
+T2    tile     placement     -48.7   not kept  not kept  not run   not run  LVT and RVT   not kept   scratch  tile_vt_mapping
+T3    tile     placement     -41.3   -1,182.5  +10.1     not run   not run  17,026        not kept   8487526  tile_placement
+S1    segment  placement     +204.8  0         +6.5      not run   not run  1,399 strip   not kept   0f95300  segment_placement
+B1    both     bench         n/a     n/a       n/a       n/a       n/a      n/a           n/a        93ad764  bench_and_mutants
+T4    tile     global route  +0.2    0         +10.1 FF  0         not run  17,899        not kept   308f7e2  tile_clock_tree
+S2    segment  placement     +95.2   0         +6.5      not run   not run  58.0% util    not kept   f337062  segment_placement
+B2    both     bench         n/a     n/a       n/a       n/a       n/a      n/a           n/a        f337062  bench_and_mutants
+T5    tile     sign-off      +7.5    0         +8.9 FF   0         43       17,904        not kept   d01a77e  tile_signoff
+T6    tile     sign-off      +2.0    0         +9.1 FF   0         0        17,901        not kept   2bbabac  tile_signoff
+T7    tile     sign-off      +2.0    0         +9.1 FF   0         0        17,901        not kept   2bbabac  tile_signoff
+T8    tile     sign-off      +1.2    0         +8.3 FF   0         0        17,862        2,136.4    49f4820  tile_signoff
+S3    segment  route         +55.7   0         +9.7 FF   0         179      not written   not kept   f6f967b  segment_route
+S4    segment  sign-off      +50.7   0         +5.1      0         3,270    12,072 own    not kept   b852a8c  segment_route
+S5    segment  sign-off      +29.5   0         -14.2     0         0        11,381 own    952.2      508cfd2  segment_route
+S6    segment  sign-off      +30.3   0         +4.6      0         0        11,464 own    958.3      d9a5b68  segment_route
+B3    both     mutants       n/a     n/a       n/a       n/a       n/a      n/a           n/a        b76ec94  bench_and_mutants
+T9    tile     sign-off      +1.0    0         +9.2 FF   0         0        18,920        2,223.7    scratch  tile_signoff
+T10   tile     sign-off      +5.2    0         +9.2 FF   0         0        18,920        2,209.6    5c113c5  tile_signoff
+S7    segment  hold ECO      n/a     n/a       n/a       0         3,441    not written   not kept   scratch  segment_clock_spine
+S8    segment  sign-off      +71.4   0         +0.4 FF   0         not run  8,193 own     720.4      6b9948e  segment_clock_spine
+S9    segment  route         n/a     n/a       n/a       0         0        not written   not kept   f6dad41  segment_clock_spine
+T11   tile     sign-off      +5.2    0         +9.2 FF   0         0        18,920        2,209.6    1c60d95  tile_signoff
+S10   segment  sign-off      +71.9   0         +5.1 FF   0         0        8,923 own     773.3      7787f40  segment_clock_spine
+S10F  segment  trunk route   n/a     n/a       n/a       n/a       194, 7   not written   not kept   scratch  segment_clock_spine
+====  =======  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================
