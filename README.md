@@ -77,9 +77,11 @@ Closed:
   5 ps of the tiles'), used by sign-off and the flat timing script alike.
 - Flat timing through the tiles in `func`, `shift` and `bypass` at SS and
   FF, `bypass` under the chain rule of the specification.
-- Hand-off: `make handoff`, its read-back check `make handoff-check` with
-  damaged views under tests/cases/, and the pin table of the integration
-  notes (`make pin-order`, regenerated from run S10's abstracts).
+- Hand-off: `make handoff` and its read-back check `make handoff-check`,
+  which pass on the databases of runs T11 and S10 (every view of both
+  levels read back at SS and FF in each mode), with damaged views under
+  tests/cases/, and the pin table of the integration notes (`make
+  pin-order`, regenerated from run S10's abstracts).
 - Both former mutant survivors: the tile bench checks the held stage fields,
   and an equivalence proof shows the AXI slave's `!req_q` term cannot change
   an output.
