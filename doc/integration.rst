@@ -21,47 +21,49 @@ the Interface Specification.
 Every figure in these notes names the run that made it, as listed in the
 table of implementation runs. Tile figures come from run T10, which gave
 SIGNOFF PASS; runs T11 and T12 rebuilt the tile from clean checkouts with
-the same figures. Segment figures come from run S10, the current flow on
-the tile of run T11, whose sign-off passed every check but the record of
-the previous run's figures, since mended. The tile clock pins of run S10
-spread 14.7 ps at SS and 15.2 ps at FF, against the 10 ps of the
-specification, so the block is not fully closed (section 10).
+the same figures. Segment figures come from run S11, the segment of the
+release run (one ``make signoff`` from a clean checkout, on the tile of run
+T12), which gave SIGNOFF PASS and whose routed databases the hand-off views
+are written from, or from run S10, the same flow run step by step, where
+named. The tile clock pins spread 14.7 ps at SS and 15.2 ps at FF in both,
+against the 10 ps of the specification, so the segment is not signed off as
+a whole (section 10).
 
 1.1 Outline
 -----------
 
-The outline of the routed segment of run S10 is listed below. The plan from
+The outline of the routed segment of run S11 is listed below. The plan from
 which it was derived is in the Segment Specification, section 10.1.
 
 ===========================  ==========================================================  ========
 Item                         Value                                                       Run
 ===========================  ==========================================================  ========
-Die                          82.35 x 649.35 µm, 53,474.0 µm²                             S10
-Core                         81.27 x 648.27 µm, 52,684.9 µm², 0.54 µm inside the die     S10
-Aspect of the core           7.98                                                        S10
+Die                          82.35 x 649.35 µm, 53,474.0 µm²                             S11
+Core                         81.27 x 648.27 µm, 52,684.9 µm², 0.54 µm inside the die     S11
+Aspect of the core           7.98                                                        S11
 Tile                         75.816 x 44.28 µm, 3,357.1 µm²                              T10
-Tile placement               14 at a pitch of 45.312 µm, from x = 3.456 µm and           S10
+Tile placement               14 at a pitch of 45.312 µm, from x = 3.456 µm and           S11
                              y = 13.632 µm
-Channels between tiles       1.032 µm, whose rows end 0.054 µm from the tile edges        S10
-Strip region                 81.27 x 11.88 µm at the south end                           S10
-Rows above the top tile      1.62 µm                                                     S10
-Port-buffer columns          2.916 µm on the west side, 2.538 µm on the east side        S10
-Placed cells                 273,803 (14 x 18,920 in the tiles, 8,923 in the             T11, S10
+Channels between tiles       1.032 µm, whose rows end 0.054 µm from the tile edges        S11
+Strip region                 81.27 x 11.88 µm at the south end                           S11
+Rows above the top tile      1.62 µm                                                     S11
+Port-buffer columns          2.916 µm on the west side, 2.538 µm on the east side        S11
+Placed cells                 273,803 (14 x 18,920 in the tiles, 8,923 in the             T11, S11
                              segment's own rows)
-Utilization, all levels      59.9%                                                       S10
-Signal pins                  5,949                                                       S10
+Utilization, all levels      59.9%                                                       S11
+Signal pins                  5,949                                                       S11
 ===========================  ==========================================================  ========
 
 The locked limits hold the die to 54,100 µm² at most. The floorplan sizes
 the core for 60% utilization of all levels: the tile of run T10 carries
 3.4% more cell area than that of run T8, and at 58% the die of run S8 grew
-to 55,297.2 µm². Run S10's die lies 626.0 µm² inside the limit.
+to 55,297.2 µm². Run S11's die lies 626.0 µm² inside the limit.
 
 1.2 Abutment and boundary budgets
 ---------------------------------
 
 Segments stack in the column at a pitch of the die's height, 649.35 µm in
-run S10. Every ``north_a``, ``north_b``, ``north_p`` and ``scan_out`` pin has
+run S11. Every ``north_a``, ``north_b``, ``north_p`` and ``scan_out`` pin has
 its ``south_`` or ``scan_in`` partner at the same x on M5 (104 pairs in the
 pin file of run S10), so the cascades and the ``clk`` scan chains of abutted
 segments meet in line at the shared edge. The strip registers every
@@ -90,8 +92,8 @@ The specification's own figures, 412 ps in and 647 ps out, add up to
 82 ps. Each segment is therefore held to the delays that assume its
 neighbour spends the whole share that the specification leaves the
 neighbour, 117 ps above each figure. The joined path then needs at most
-989 ps, which leaves 152 ps of setup margin across the joint. In run S10
-the ``north_`` outputs kept at least +103.8 ps of setup slack against 764 ps
+989 ps, which leaves 152 ps of setup margin across the joint. In run S11
+the ``north_`` outputs kept at least +103.4 ps of setup slack against 764 ps
 at SS (sign-off, ``g_tile[13].u_tile/north_a[19]``). Both segments count from their own references (section 4), and the
 composition assumes that the two references coincide, so ``clk`` must reach
 abutted segments with equal arrival.
@@ -174,11 +176,11 @@ level is listed below (sign-off IR-drop check).
 Level    Budget  Worst static drop   Place                                   Run
 =======  ======  ==================  ======================================  ===
 tile     1.5%    0.24%, 1.70 mV      VSS, near the tile's west edge          T10
-segment  1.5%    1.38%, 9.69 mV      VSS, port buffers above the top tile    S10
+segment  1.5%    1.44%, 10.1 mV      VSS, port buffers above the top tile    S11
 =======  ======  ==================  ======================================  ===
 
-Together the two levels take 1.62% of the 3%. The segment draws 78.1 mW in
-the workload run, 75.2 mW of it in the tiles (run S10, sign-off power
+Together the two levels take 1.69% of the 3%. The segment draws 78.1 mW in
+the workload run, 75.2 mW of it in the tiles (run S11, sign-off power
 check). The tile of run T10 draws 5.37 mW in its own workload run.
 
 4. Clocks
@@ -212,7 +214,7 @@ targets at SS by swapping the threshold flavour of clock buffers, which
 keeps every footprint and routed wire.
 
 The insertion delay of each clock pin, as the clock tree path of the
-segment's timing views of run S10 gives it for the rising edge, is listed
+segment's timing views of run S11 gives it for the rising edge, is listed
 below. The views are written with no source latency, so the delay of the
 device's clock network up to the pins adds to these figures. The arrivals at
 the registers, which set the reference of the port budgets, are given in
@@ -221,10 +223,10 @@ section 4.2.
 ===========  ======  ========  ========
 Pin          Corner  Minimum   Maximum
 ===========  ======  ========  ========
-``clk``      SS      498.2 ps  577.2 ps
-``clk``      FF      326.4 ps  374.3 ps
-``cfg_clk``  SS      533.1 ps  553.0 ps
-``cfg_clk``  FF      307.4 ps  317.5 ps
+``clk``      SS      498.0 ps  584.7 ps
+``clk``      FF      326.0 ps  375.6 ps
+``cfg_clk``  SS      533.0 ps  551.4 ps
+``cfg_clk``  FF      307.3 ps  317.5 ps
 ===========  ======  ========  ========
 
 4.2 Reference of the port budgets
@@ -236,20 +238,20 @@ specification holds the strip's registers within 5 ps of the mean arrival at
 the tiles' registers, and the tiles' clock pins within 10 ps of each other,
 at SS and FF on extracted parasitics (Segment Specification, sections 5 and
 8.4). Sign-off and the flat timing script count from this one reference. The
-references of run S10 are listed below (``make segment-check-clocks``), with
+references of run S11 are listed below (``make segment-check-clocks``), with
 the register clock pin nearest each that the func constraints of the
 hand-off name as their reference pin. The shift constraints name
-``u_strip.u_bridge.core_ready_reg/CLK`` and
-``u_strip.u_axi_slave.s_axi_awready_reg/CLK``.
+``u_strip.u_bridge.wait_read_q_reg/CLK`` and
+``u_strip.u_axi_slave.req_read_q_reg/CLK``.
 
 ===========  ========  ========  ================================================
 Clock        SS        FF        Reference pin in the hand-off constraints
 ===========  ========  ========  ================================================
-``clk``      532.1 ps  346.6 ps  ``u_strip.u_bridge.north_cfg_strb_reg[3]/CLK``
-``cfg_clk``  546.8 ps  314.5 ps  ``u_strip.u_axi_slave.req_slice_reg[1]/CLK``
+``clk``      532.6 ps  346.6 ps  ``u_strip.u_bridge.north_cfg_slice_reg/CLK``
+``cfg_clk``  546.4 ps  314.2 ps  ``u_strip.u_axi_slave.req_strb_reg[0]/CLK``
 ===========  ========  ========  ================================================
 
-The arrivals at each group of clock sinks in run S10 are listed below, on
+The arrivals at each group of clock sinks in run S11 are listed below, on
 extracted parasitics. Each figure is the mean over the group of the middle
 of the early and late arrival, and the spread is the range of those middles.
 A tile's registers are counted at its clock pin's arrival plus the insertion
@@ -259,11 +261,11 @@ strip's.
 =============================  =====  ========  ========  =========  =========
 Sinks                          Count  Mean SS   Mean FF   Spread SS  Spread FF
 =============================  =====  ========  ========  =========  =========
-Tile clock pins                14     381.5 ps  257.7 ps  14.7 ps    15.2 ps
-Tile registers, by tile        14     534.1 ps  350.1 ps  14.7 ps    15.2 ps
-Strip ``clk`` registers        242    532.1 ps  346.6 ps  58.6 ps    36.3 ps
-Bridge ``clk`` registers       145    538.0 ps  350.3 ps  44.8 ps    25.3 ps
-``cfg_clk`` registers          86     546.8 ps  314.5 ps  5.1 ps     3.7 ps
+Tile clock pins                14     381.4 ps  257.6 ps  14.7 ps    15.2 ps
+Tile registers, by tile        14     534.0 ps  350.0 ps  14.7 ps    15.2 ps
+Strip ``clk`` registers        242    532.6 ps  346.6 ps  65.9 ps    37.9 ps
+Bridge ``clk`` registers       145    538.8 ps  350.3 ps  53.5 ps    27.9 ps
+``cfg_clk`` registers          86     546.4 ps  314.2 ps  4.0 ps     3.7 ps
 =============================  =====  ========  ========  =========  =========
 
 The bounds of the specification are compared with these arrivals below.
@@ -272,8 +274,8 @@ The bounds of the specification are compared with these arrivals below.
 Quantity                                   Bound       SS        FF
 =========================================  ==========  ========  ========
 Spread of the tile clock pins              10 ps       14.7 ps   15.2 ps
-Strip's registers from the tiles'          5 ps        -2.0 ps   -3.5 ps
-``cfg_clk`` registers from the bridge's    58.8 ps     +8.8 ps   -35.8 ps
+Strip's registers from the tiles'          5 ps        -1.4 ps   -3.4 ps
+``cfg_clk`` registers from the bridge's    58.8 ps     +7.6 ps   -36.1 ps
 ``clk`` registers
 =========================================  ==========  ========  ========
 
@@ -281,7 +283,7 @@ The strip therefore stands within 5 ps of the tiles' registers at both
 corners, and every port budget of the segment counts from a reference that
 the tiles share. The tile clock pins spread 14.7 ps at SS and 15.2 ps at
 FF, tiles 8 to 13 earliest, and the clock check fails at both corners
-(section 10). The strip's own ``clk`` registers spread 58.6 ps at SS after
+(section 10). The strip's own ``clk`` registers spread 65.9 ps at SS after
 the strip's trim, which sign-off's clock and hold checks pass.
 
 The fabric's registers that drive the ``west_`` ports and take the ``east_``
@@ -311,11 +313,11 @@ and every crossing between them is an ordinary path of one ``clk`` period
 with no synchronizer (Segment Specification, section 5). Inside the block
 the target of the ``cfg_clk`` registers lies 8 ps after the bridge's ``clk``
 registers at SS, because the delay buffers of the ``cfg_clk`` tree speed up
-more from SS to FF than the spine's long wires. In run S10 they lie +8.8 ps
-from the bridge's ``clk`` registers at SS and -35.8 ps at FF. The tightest
-crossing held by +5.1 ps at FF, from the AXI4-Lite slave's request data into
+more from SS to FF than the spine's long wires. In run S11 they lie +7.6 ps
+from the bridge's ``clk`` registers at SS and -36.1 ps at FF. The tightest
+crossing held by +1.2 ps at FF, from the AXI4-Lite slave's request data into
 the bridge's boundary registers, which is also the segment's worst hold
-path (sign-off). At SS hold keeps +9.5 ps. Skew
+path (sign-off). At SS hold keeps +10.3 ps. Skew
 between the two pins must therefore stay within the 8 ps hold uncertainty.
 In the shift mode the two clocks run at the same 10 ns period with their
 edges aligned.
@@ -324,7 +326,7 @@ edges aligned.
 ===============
 
 The budgets of each port group are listed below in ps, as the hand-off
-constraints of run S10 hold them (Segment Specification, section 8.4). Each
+constraints of run S11 hold them (Segment Specification, section 8.4). Each
 counts from the reference of its clock (section 4.2). Every input is driven
 by ``BUFx2_ASAP7_75t_L``, every output drives 4 fF, and every minimum delay
 is 0 ps. In the shift mode the core and configuration groups keep their
@@ -633,7 +635,7 @@ inherits the misses listed below, each with its figure.
 ========================  ============================================  ======  ==============================================
 Item                      Figure                                        Run     Cause
 ========================  ============================================  ======  ==============================================
-Tile clock pins           14.7 ps apart at SS and 15.2 ps at FF         S10     The feed takes the free M7 tracks beside the
+Tile clock pins           14.7 ps apart at SS and 15.2 ps at FF         S11     The feed takes the free M7 tracks beside the
                           against 10 ps, tiles 8 to 13 earliest.                south half of the trunk and pushes that half
                                                                                 between the strap pair, where the straps
                                                                                 load it. Wire delay scales from SS to FF
@@ -644,7 +646,7 @@ Tile clock pins           14.7 ps apart at SS and 15.2 ps at FF         S10     
                                                                                 meet setup and hold on every crossing
                                                                                 between tiles.
 
-Utilization               59.9% of all levels against the 58% of the    S10     The floorplan targets 60% so that the die
+Utilization               59.9% of all levels against the 58% of the    S11     The floorplan targets 60% so that the die
                           requirements.                                         keeps the locked 54,100 µm² after the tile's
                                                                                 cells grew 3.3% with the west-input padding
                                                                                 (55,297 µm² at 58% in run S8).

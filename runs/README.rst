@@ -45,4 +45,6 @@ S9    segment  route         n/a     n/a       n/a       0         0        not 
 T11   tile     sign-off      +5.2    0         +9.2 FF   0         0        18,920        2,209.6    1c60d95  tile_signoff
 S10   segment  sign-off      +71.9   0         +5.1 FF   0         0        8,923 own     773.3      7787f40  segment_clock_spine
 S10F  segment  trunk route   n/a     n/a       n/a       n/a       194, 7   not written   not kept   scratch  segment_clock_spine
+T12   tile     sign-off      +5.2    0         +9.2 FF   0         0        18,920        2,209.6    7787f40  release_run
+S11   segment  sign-off      +71.9   0         +1.2 FF   0         0        8,920 own     773.0      3993d95  release_run
 ====  =======  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================

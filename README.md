@@ -15,45 +15,44 @@ The routed segment of run S10 is shown at the right: fourteen tiles above
 the strip, with the clock spine and the port buffers in the east column.
 The routed tile is pictured in the specification (doc/specification.rst).
 
-Both levels give **SIGNOFF PASS**: the tile in runs T10 and T11 and the
-segment in run S10, each built from a clean checkout, and every project
-check passes on them but one: the tile clock pins of the segment spread
-14.7 ps at SS and 15.2 ps at FF against the 10 ps of the specification
-(`make segment-check-clocks`). That miss stays open in signoff/pending with
-its cause, so the block is **not fully closed**. The release run, one
-`make signoff` from a clean checkout (runs T12 and S11), was still running
-when this landed; see Release 1.0.
+Both levels give **SIGNOFF PASS** in the release run, one `make signoff`
+from a clean checkout (runs T12 and S11, see Release 1.0), as in runs T11
+and S10 before it. One project check fails: the tile clock pins of the
+segment spread 14.7 ps at SS and 15.2 ps at FF against the 10 ps of the
+specification (`make segment-check-clocks`). That miss stays open in
+signoff/pending with its cause, so **the segment is not signed off as a
+whole**.
 
 ## Targets
 
 Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty
-unless marked, from run T11 (the tile at commit 1c60d95, the same figures
-as run T10) and run S10 (the segment at commit 7787f40), each from a clean
-checkout, with their sign-off and project checks run step by step
-(runs/README.rst).
+unless marked, from the release run (runs T12 and S11, `make signoff` in a
+clean checkout at commit 3993d95, whose flow is that of 7787f40) where the
+last column names them, and otherwise from runs T11 and S10, the same flow
+run step by step from a clean checkout (runs/README.rst).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1,176 ps) | tile +5.2 ps worst setup (sign-off); segment +71.9 ps (sign-off, on the tile's views); flat through the tiles +9.2 ps (`make flat-timing`) | T11, S10 |
+| Core clock | 850 MHz (1,176 ps) | tile +5.2 ps worst setup (sign-off); segment +71.9 ps (sign-off, on the tile's views); flat through the tiles +9.2 ps (`make flat-timing`, run S10) | T12, S11 |
 | Flat timing, every mode | setup and hold met at SS and FF | `func` +9.2 / +9.5 ps at SS, +236.4 / +5.1 ps at FF; `shift` met, worst hold +5.1 ps at FF; `bypass` (chain rule, 4,200 ps) +786.9 ps setup at SS, hold +9.5 / +5.1 ps | S10 |
-| Bypass clock of the tile | 4.2 ns at most | rated 4,200 ps, +57.9 ps (tile sign-off) | T11 |
-| Hold (SS and FF) | 0 ps or more | tile +9.2 ps (FF); segment +5.1 ps (FF) after the threshold ECO | T11, S10 |
-| Tile clock pins | within 10 ps | 14.7 ps at SS, 15.2 ps at FF (`make segment-check-clocks` fails) | S10 |
-| Strip against the tiles' registers | within 5 ps | -2.0 ps at SS, -3.5 ps at FF | S10 |
-| Throughput | 28 MAC a cycle | 28.0 checked MAC a cycle (28 slices, segment bench) | S10 |
-| Die area | 54,100 µm² at most | 53,474 µm² (82.35 x 649.35 µm) | S10 |
-| Placed cells | about 250,000 | 273,803 (14 x 18,920 + 8,923), fillers and taps left out | T11, S10 |
-| Utilization (all levels) | 58% | 59.9%, against a 60% floorplan target that keeps the locked die area (see Open) | S10 |
-| Column aspect | about 8 | 7.98 | S10 |
-| Cascade pins at equal x, register slots | every pair, every slot bit | 556 registers in their slots (`make tile-check-final`) | T11 |
+| Bypass clock of the tile | 4.2 ns at most | rated 4,200 ps, +57.9 ps (tile sign-off) | T12 |
+| Hold (SS and FF) | 0 ps or more | tile +9.2 ps (FF); segment +1.2 ps (FF) after the threshold ECO | T12, S11 |
+| Tile clock pins | within 10 ps | 14.7 ps at SS, 15.2 ps at FF (`make segment-check-clocks` fails) | S11 |
+| Strip against the tiles' registers | within 5 ps | -1.4 ps at SS, -3.4 ps at FF | S11 |
+| Throughput | 28 MAC a cycle | 28.0 checked MAC a cycle (28 slices, segment bench) | S11 |
+| Die area | 54,100 µm² at most | 53,474 µm² (82.35 x 649.35 µm) | S11 |
+| Placed cells | about 250,000 | 273,800 (14 x 18,920 + 8,920), fillers and taps left out | T12, S11 |
+| Utilization (all levels) | 58% | 59.9%, against a 60% floorplan target that keeps the locked die area (see Open; `make segment-check-final`) | S11 |
+| Column aspect | about 8 | 7.98 | S11 |
+| Cascade pins at equal x, register slots | every pair, every slot bit | 556 registers in their slots (`make tile-check-final`) | T12 |
 | SLVT share | 35% at most | tile 0.7%, segment 0.1%, all levels 0.6% (`make vt-share`) | T11, S10 |
-| Static IR drop | 1.5% a level | tile 0.24%; segment 1.38% | T11, S10 |
-| DRC, routing, LVS | no class beyond a stock block's | tile and segment pass (sign-off drc, routing, lvs) | T11, S10 |
-| Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the one survivor proved equivalent, `make axi-idle-proof`) | T11, S10 |
-| Coverage | 90% of lines and branches | tile 100% and 100%; segment 99.7% and 99.5% | T11, S10 |
+| Static IR drop | 1.5% a level | tile 0.24%; segment 1.44% | T12, S11 |
+| DRC, routing, LVS | no class beyond a stock block's | tile and segment pass (sign-off drc, routing, lvs) | T12, S11 |
+| Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the one survivor proved equivalent, `make axi-idle-proof`) | T12, S11 |
+| Coverage | 90% of lines and branches | tile 100% and 100%; segment 99.7% and 99.5% | T12, S11 |
 | Scan shift | every chain | tile 8 chains, 1,085 flops; segment 9 chains, 15,518 flops (`make scan-shift`) | T11, S10 |
 | Four-state reset | no control output unknown | passes (`make reset-x`) | S10 |
-| Sign-off | SIGNOFF PASS at every level | tile PASS, segment PASS | T11, S10 |
+| Sign-off | SIGNOFF PASS at every level | tile PASS, segment PASS | T12, S11 |
 
 ## Status
 
@@ -63,8 +62,8 @@ Closed:
   benches (tb/) with mutants and coverage at both levels in CI.
 - The tile with the bypass mode as a sign-off mode (4,200 ps), padded west
   inputs, four copies of the ACOUT select and a threshold-swap ECO on the
-  routed database: SIGNOFF PASS in runs T10 and T11.
-- The segment: SIGNOFF PASS in run S10. The floorplan now targets
+  routed database: SIGNOFF PASS in runs T10, T11 and T12.
+- The segment: SIGNOFF PASS in runs S10 and S11. The floorplan now targets
   60% utilization, since the tile's hold padding grew its cells by 3.3% and
   58% had overrun the locked outline (run S8). Channel rows end 0.054 µm
   from the tiles' edges, which mended run S8's two rail shorts; extraction
@@ -117,8 +116,10 @@ its tile was being built its checkout took commits 60cfa94 and 3993d95,
 which change only records and documents, among them runs/signoff.csv (run
 S10's figures, which the record check compares against) and
 signoff/pending; no flow, constraint or RTL file changed after 7787f40.
-It had built the tile (run T12) and passed its sign-off, and was routing
-the segment (run S11) when this landed, so its figures are not yet here.
+Its sign-off gave SIGNOFF PASS at both levels (runs T12 and S11,
+runs/release_run.rst). Its project checks were still running when this
+landed; the rows of the targets table that name run S10 come from the same
+checks run on that run.
 
 What release 1.0 holds: the RTL frozen at beb7726 with one change recorded
 in the specification (four copies of the ACOUT select, 2f1347b), both
