@@ -60,4 +60,10 @@ Coverage, lines and branches           99.7% and 99.5%  99.7% and 99.5%
 Project checks
 ==============
 
-CHECKS
+The project checks run after both sign-offs, each on its bad inputs too.
+When this record was written, the tile's final and clock checks, the
+segment's final check and every case of those checks had passed, and the
+segment's clock check had failed on the tile clock pin spread alone (14.7
+ps at SS, 15.2 ps at FF; strip -1.4 and -3.4 ps, ``cfg_clk`` +7.6 and -36.1
+ps). Scan shift, four-state reset, the AXI idle proof, flat timing, the
+SLVT share and the hand-off read-back were still running.

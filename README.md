@@ -100,11 +100,11 @@ Open:
   kept.
 - The release run is listed under Release 1.0.
 
-Noticed and left alone: the placed cell count (273,803) lies 9.5% above the
+Noticed and left alone: the placed cell count (273,800) lies 9.5% above the
 planned 250,000, because the west-input padding added about 1,060 cells a
 tile; SLICES stays at 28, which the throughput goal requires. The strip's
-own `clk` registers spread 58.6 ps at SS after its trim (sign-off passes
-them). The post-route trim of the strip's tree takes 30 minutes, because
+own `clk` registers spread 65.9 ps at SS after its trim in run S11 (sign-off
+passes them). The post-route trim of the strip's tree takes 30 minutes, because
 the delay chain set at placement added no buffer and the trim starts 26.7
 ps early.
 
