@@ -402,7 +402,7 @@ values that a chain passes into a segment in reset are lost there.
 The segment is full scan with ``SDFHx1_ASAP7_75t_L`` flops, which have only
 QN, so every chain inverts at each flop. Chains never mix clocks. The chains
 of the routed segment are listed below (scan shift simulation of the final
-netlist of run S10, 9 chains and 15,518 flops). A chain with an odd number
+netlist of run S11, 9 chains and 15,518 flops). A chain with an odd number
 of flops delivers the complement of what was shifted in.
 
 ================  ================  ===========  =====  ===============
@@ -508,9 +508,9 @@ signed off.
 
 The flat timing script checks the segment in bypass at SS and FF, setup at
 4,200 ps under the rule above and hold with every depth attribute free.
-Flat on the routed segment of run S10 at 4,200 ps, setup under the rule had
-+786.9 ps of slack at SS and +2,058.6 ps at FF, and hold was met everywhere,
-by +9.5 ps at SS and +5.1 ps at FF, west inputs included.
+Flat on the routed segment of run S11 at 4,200 ps, setup under the rule had
++784.7 ps of slack at SS and +2,058.6 ps at FF, and hold was met everywhere,
+by +10.3 ps at SS and +1.2 ps at FF, west inputs included.
 
 The segment's own timing views and sign-off cover the rated configuration
 only. A device timer that sees bypass settings uses the tile's bypass views

@@ -589,9 +589,9 @@ at SS and meets hold with every depth attribute free, by +26.5 ps at SS and
 +9.2 ps at FF, west inputs included. On the routed tile of run T8, repaired
 for a 0 ps minimum west input delay, west inputs had missed hold by up to
 24.3 ps at FF under the -35 ps of section 8.6. Flat on the
-routed segment of run S10 with the tile of run T11, setup under the rule
-has +786.9 ps of slack at SS and +2,058.6 ps at FF, and with every depth
-attribute free hold is met everywhere, by +9.5 ps at SS and +5.1 ps at FF.
+routed segment of run S11 with the tile of run T12, setup under the rule
+has +784.7 ps of slack at SS and +2,058.6 ps at FF, and with every depth
+attribute free hold is met everywhere, by +10.3 ps at SS and +1.2 ps at FF.
 
 The P feedback into the Z and W selects is taken from the P register itself,
 not from the P stage. With PREG = 0 the P stage is the ALU result, and a
