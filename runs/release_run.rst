@@ -60,10 +60,30 @@ Coverage, lines and branches           99.7% and 99.5%  99.7% and 99.5%
 Project checks
 ==============
 
-The project checks run after both sign-offs, each on its bad inputs too.
-When this record was written, the tile's final and clock checks, the
-segment's final check and every case of those checks had passed, and the
-segment's clock check had failed on the tile clock pin spread alone (14.7
-ps at SS, 15.2 ps at FF; strip -1.4 and -3.4 ps, ``cfg_clk`` +7.6 and -36.1
-ps). Scan shift, four-state reset, the AXI idle proof, flat timing, the
-SLVT share and the hand-off read-back were still running.
+The project checks ran after both sign-offs, each on its bad inputs too,
+and every one passed but the segment's clock check, whose cases passed:
+
+===========================  ==================================================
+Check                        Result
+===========================  ==================================================
+Tile final, tile clocks      clean (556 slotted registers, 8 chains)
+Segment final                clean (utilization 59.9%, widest channel 1.212 µm)
+Segment clocks               fails: tile pins 14.7 ps apart at SS and 15.2 ps
+                             at FF; strip -1.4 and -3.4 ps; ``cfg_clk`` +7.6
+                             and -36.1 ps
+Scan shift                   9 chains, 15,518 flops at the segment; 8 chains,
+                             1,085 flops at the tile
+Four-state reset             passes
+AXI idle proof               passes
+Flat timing, func            SS +9.2 ps setup, +10.3 ps hold; FF +236.7 ps
+                             setup, +1.2 ps hold
+Flat timing, shift           SS +2,524.8 ps, +10.3 ps; FF +3,005.8 ps, +1.2 ps
+Flat timing, bypass          SS +784.7 ps, +10.3 ps; FF +2,058.6 ps, +1.2 ps
+SLVT share                   tile 0.7%, segment 0.0%, all levels 0.6%
+Hand-off read-back           passes: every view of both levels at SS and FF in each mode, the layouts and the slot placement script
+Bad inputs                   every case of every check fails as it should (tile and segment floorplan and clocks, scan shift, reset, AXI idle proof, six flat timing cases, SLVT share, five damaged hand-off views)
+===========================  ==================================================
+
+The run ended after 17,552 s (4 hours 53 minutes, with other runs beside it
+for the first three) with ``signoff: failed: segment-check-clocks`` and the
+two SIGNOFF PASS lines.

@@ -27,14 +27,13 @@ whole**.
 
 Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty
 unless marked, from the release run (runs T12 and S11, `make signoff` in a
-clean checkout at commit 3993d95, whose flow is that of 7787f40) where the
-last column names them, and otherwise from runs T11 and S10, the same flow
-run step by step from a clean checkout (runs/README.rst).
+clean checkout at commit 3993d95, whose flow is that of 7787f40;
+runs/README.rst and runs/release_run.rst).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1,176 ps) | tile +5.2 ps worst setup (sign-off); segment +71.9 ps (sign-off, on the tile's views); flat through the tiles +9.2 ps (`make flat-timing`, run S10) | T12, S11 |
-| Flat timing, every mode | setup and hold met at SS and FF | `func` +9.2 / +9.5 ps at SS, +236.4 / +5.1 ps at FF; `shift` met, worst hold +5.1 ps at FF; `bypass` (chain rule, 4,200 ps) +786.9 ps setup at SS, hold +9.5 / +5.1 ps | S10 |
+| Core clock | 850 MHz (1,176 ps) | tile +5.2 ps worst setup (sign-off); segment +71.9 ps (sign-off, on the tile's views); flat through the tiles +9.2 ps (`make flat-timing`) | T12, S11 |
+| Flat timing, every mode | setup and hold met at SS and FF | `func` +9.2 / +10.3 ps at SS, +236.7 / +1.2 ps at FF; `shift` met, worst hold +1.2 ps at FF; `bypass` (chain rule, 4,200 ps) +784.7 ps setup at SS, hold +10.3 / +1.2 ps | S11 |
 | Bypass clock of the tile | 4.2 ns at most | rated 4,200 ps, +57.9 ps (tile sign-off) | T12 |
 | Hold (SS and FF) | 0 ps or more | tile +9.2 ps (FF); segment +1.2 ps (FF) after the threshold ECO | T12, S11 |
 | Tile clock pins | within 10 ps | 14.7 ps at SS, 15.2 ps at FF (`make segment-check-clocks` fails) | S11 |
@@ -45,13 +44,13 @@ run step by step from a clean checkout (runs/README.rst).
 | Utilization (all levels) | 58% | 59.9%, against a 60% floorplan target that keeps the locked die area (see Open; `make segment-check-final`) | S11 |
 | Column aspect | about 8 | 7.98 | S11 |
 | Cascade pins at equal x, register slots | every pair, every slot bit | 556 registers in their slots (`make tile-check-final`) | T12 |
-| SLVT share | 35% at most | tile 0.7%, segment 0.1%, all levels 0.6% (`make vt-share`) | T11, S10 |
+| SLVT share | 35% at most | tile 0.7%, segment 0.0%, all levels 0.6% (`make vt-share`) | T12, S11 |
 | Static IR drop | 1.5% a level | tile 0.24%; segment 1.44% | T12, S11 |
 | DRC, routing, LVS | no class beyond a stock block's | tile and segment pass (sign-off drc, routing, lvs) | T12, S11 |
 | Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the one survivor proved equivalent, `make axi-idle-proof`) | T12, S11 |
 | Coverage | 90% of lines and branches | tile 100% and 100%; segment 99.7% and 99.5% | T12, S11 |
-| Scan shift | every chain | tile 8 chains, 1,085 flops; segment 9 chains, 15,518 flops (`make scan-shift`) | T11, S10 |
-| Four-state reset | no control output unknown | passes (`make reset-x`) | S10 |
+| Scan shift | every chain | tile 8 chains, 1,085 flops; segment 9 chains, 15,518 flops (`make scan-shift`) | T12, S11 |
+| Four-state reset | no control output unknown | passes (`make reset-x`) | S11 |
 | Sign-off | SIGNOFF PASS at every level | tile PASS, segment PASS | T12, S11 |
 
 ## Status
@@ -77,8 +76,9 @@ Closed:
 - Flat timing through the tiles in `func`, `shift` and `bypass` at SS and
   FF, `bypass` under the chain rule of the specification.
 - Hand-off: `make handoff` and its read-back check `make handoff-check`,
-  which pass on the databases of runs T11 and S10 (every view of both
-  levels read back at SS and FF in each mode), with damaged views under
+  which pass on the databases of the release run and of runs T11 and S10
+  (every view of both levels read back at SS and FF in each mode), with
+  damaged views under
   tests/cases/, and the pin table of the integration notes (`make
   pin-order`, regenerated from run S10's abstracts).
 - Both former mutant survivors: the tile bench checks the held stage fields,
@@ -117,9 +117,14 @@ which change only records and documents, among them runs/signoff.csv (run
 S10's figures, which the record check compares against) and
 signoff/pending; no flow, constraint or RTL file changed after 7787f40.
 Its sign-off gave SIGNOFF PASS at both levels (runs T12 and S11,
-runs/release_run.rst). Its project checks were still running when this
-landed; the rows of the targets table that name run S10 come from the same
-checks run on that run.
+runs/release_run.rst), and every project check passed, each on its bad
+inputs too, but `make segment-check-clocks`, which failed on the tile clock
+pin spread alone, so the run ended with that one step failed. The targets
+table above comes from it.
+
+Release 1.0 is the commit that holds this section. It changes no flow,
+constraint, RTL or limits file against 3993d95, at which the release run's
+checkout stood, so the figures above are those of the release commit.
 
 What release 1.0 holds: the RTL frozen at beb7726 with one change recorded
 in the specification (four copies of the ACOUT select, 2f1347b), both
