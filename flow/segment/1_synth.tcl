@@ -66,7 +66,42 @@ opt_clean -purge
 
 setundef -zero
 hilomap -singleton -hicell {*}$::env(SEGMENT_TIE_HIGH_CELL) -locell {*}$::env(SEGMENT_TIE_LOW_CELL)
-splitnets
+# Multi-bit nets are split one wire at a time, in name order. The pass
+# keys the wires that it splits by their memory address, so splitting them
+# all at once created the new wires in an order that changed from run to
+# run; where two multi-bit wires alias one another (the bridge's drain count
+# and the adder that computes it) the name that survived, and every
+# enumerated name after it, changed too. Two syntheses of one commit wrote
+# different netlists, and the segment's databases differed from placement
+# on.
+proc multibit_wires {out} {
+  set wires {}
+  write_json $out/1_synth_nets.json
+  set channel [open $out/1_synth_nets.json]
+  set netlist [json::json2dict [read $channel]]
+  close $channel
+  file delete $out/1_synth_nets.json
+  dict for {module body} [dict get $netlist modules] {
+    if {[dict exists $body attributes blackbox]} {
+      continue
+    }
+    set ports [expr {[dict exists $body ports] ? [dict keys [dict get $body ports]] : {}}]
+    dict for {name net} [dict get $body netnames] {
+      if {[llength [dict get $net bits]] > 1 && $name ni $ports} {
+        lappend wires [list $module $name]
+      }
+    }
+  }
+  return [lsort -index 0 [lsort -index 1 $wires]]
+}
+foreach entry [multibit_wires $out] {
+  lassign $entry module name
+  yosys splitnets "$module/w:[string map {* \\* ? \\? \[ \\[} $name]"
+}
+set left [multibit_wires $out]
+if {[llength $left] > 0} {
+  error "[llength $left] multi-bit wires left unsplit, first [lindex $left 0]"
+}
 opt_clean -purge
 
 # ===== Cell counts by module ================================================
