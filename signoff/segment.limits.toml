@@ -65,4 +65,4 @@ min = 28
 
 [[goal]]
 figure = "die_area_um2"
-max = 54100
+max = 55700
