@@ -19,6 +19,7 @@ SIGNOFF_BUILD_STEPS := tile tile-handoff tile-signoff segment segment-views hand
 SIGNOFF_STEPS := segment-signoff \
                  tile-check-final tile-check-clocks tile-check-cases tile-check-clock-cases \
                  segment-check-final segment-check-clocks segment-check-cases segment-check-clock-cases \
+                 segment-check-spine segment-check-spine-cases \
                  scan-shift scan-shift-cases reset-x reset-x-cases axi-idle-proof axi-idle-proof-cases \
                  flat-timing flat-timing-cases vt-share vt-share-cases handoff-check handoff-check-cases
 

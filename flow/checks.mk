@@ -7,7 +7,8 @@ CHECKS_DIR          ?= build/checks
 # The specification's bound on the SLVT share of each level
 export SLVT_MAX_PCT := 35
 
-.PHONY: vt-share vt-share-cases segment-check-final segment-check-clock-cases
+.PHONY: vt-share vt-share-cases segment-check-final segment-check-clock-cases segment-check-spine \
+        segment-check-spine-cases
 
 # A bad input is a Tcl edit that $(1) applies to a copy of the database
 # $(2). The check $(4) then reads the copy through the variable $(3), and
@@ -54,6 +55,32 @@ segment-check-final: $(SEGMENT_DIR)/6_final.odb
 # The edits apply to a copy of the routed segment, timed at SS with its
 # extracted parasitics; nets that an edit adds have none
 SEGMENT_CLOCKS_RUN  = CHECK_CORNER=SS CHECK_SPEF=$(SEGMENT_DIR)/6_final.spef $(OPENROAD_RUN) scripts/segment_clocks.tcl
-SEGMENT_CLOCK_CASES ?= $(sort $(wildcard tests/cases/segment_clocks_*.tcl))
+SEGMENT_CLOCKS_FF_RUN = CHECK_CORNER=FF CHECK_SPEF=$(SEGMENT_DIR)/6_final.spef $(OPENROAD_RUN) scripts/segment_clocks.tcl
+# Cases named segment_clocks_ff_* are timed at FF, the others at SS
+SEGMENT_CLOCK_FF_CASES ?= $(sort $(wildcard tests/cases/segment_clocks_ff_*.tcl))
+SEGMENT_CLOCK_CASES ?= $(filter-out $(SEGMENT_CLOCK_FF_CASES),$(sort $(wildcard tests/cases/segment_clocks_*.tcl)))
 segment-check-clock-cases: $(SEGMENT_DIR)/6_final.odb $(SEGMENT_DIR)/6_final.spef
 	$(call check_cases,scripts/segment_apply_case.tcl,$<,CHECK_DB,$(SEGMENT_CLOCKS_RUN),$(SEGMENT_CLOCK_CASES))
+	$(call check_cases,scripts/segment_apply_case.tcl,$<,CHECK_DB,$(SEGMENT_CLOCKS_FF_RUN),$(SEGMENT_CLOCK_FF_CASES))
+
+# ----- Segment spine wires ---------------------------------------------------
+
+# The spine's wires as the spine route drew them, against the final DEF after
+# the full route and the ECOs, and the same with a copy whose trunk moved
+SPINE_WIRES_RUN = python3 scripts/spine_wires.py --layer $(SEGMENT_CLOCK_WIRE_LAYER) \
+  --min-um $(SEGMENT_SPINE_MIN_RUN_UM) $(SEGMENT_DIR)/6_trunk_nets.txt $(SEGMENT_DIR)/6_trunk.def
+segment-check-spine: $(SEGMENT_DIR)/6_final.def $(SEGMENT_DIR)/6_trunk.odb
+	$(SPINE_WIRES_RUN) $(SEGMENT_DIR)/6_final.def | tee $(SEGMENT_DIR)/reports/spine_wires.txt
+
+segment-check-spine-cases: $(SEGMENT_DIR)/6_final.def $(SEGMENT_DIR)/6_trunk.odb
+	@mkdir -p $(CHECKS_DIR)/cases; missed=0; \
+	for case in $(sort $(wildcard tests/cases/spine_wires_*.sh)); do \
+	  name=$$(basename $$case .sh); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  CASE_NETS=$(SEGMENT_DIR)/6_trunk_nets.txt CASE_FINAL_DEF=$(SEGMENT_DIR)/6_final.def \
+	    CASE_DEF=$(CHECKS_DIR)/cases/$$name.def bash $$case > $(CHECKS_DIR)/cases/$$name.edit.log 2>&1 || \
+	    { echo "$$name: the edit did not apply"; missed=1; continue; }; \
+	  $(SPINE_WIRES_RUN) $(CHECKS_DIR)/cases/$$name.def > $(CHECKS_DIR)/cases/$$name.log 2>&1 && status=0 || status=$$?; \
+	  line=$$(grep -E '^FAIL: ' $(CHECKS_DIR)/cases/$$name.log | grep -E -m1 -- "$$expect" || true); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "$$name: fails as it should: $${line#FAIL: }"; \
+	  else echo "$$name: NOT caught (exit $$status), see $(CHECKS_DIR)/cases/$$name.log"; missed=1; fi; \
+	done; exit $$missed

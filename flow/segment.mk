@@ -90,15 +90,25 @@ export SEGMENT_SCAN_FLOP_TO   := SDFHx
 
 # ----- Floorplan ------------------------------------------------------------
 
-# The locked outline is the one that 58% gave for the cell area frozen with
-# the RTL. The tile's hold padding added 3.3% to its cells (run T10), and at
-# 58% the die grew to 55,296 µm² (run S8), so the target rises to keep the
-# outline.
-export SEGMENT_UTILIZATION    := 0.60
+# Utilization of every level over the core. The cell area after the tile's
+# hold padding and the ECOs (14 x 2,209.6 + 773.0 = 31,707 um2, runs T12
+# and S11) gives at 58% a core of about 54,670 um2 and a die of about
+# 55,400 um2, inside the locked 55,700.
+export SEGMENT_UTILIZATION    := 0.58
 export SEGMENT_STRIP_MAX_DENSITY := 0.65
+# The strip region's least height: release 1.0's strip (run S11), which held
+# the strip's cells, its trees, its repair and hold buffers and the south
+# ports' buffers. The strip at 0.65 of its synthesized area alone would be
+# 4.05 um tall, and its cells grow by about 60% to routing.
+export SEGMENT_STRIP_LEAST_UM := 12.15
 export SEGMENT_CHANNEL_UM     := 1.0
 export SEGMENT_TOP_ROWS       := 6
+# The west port-buffer column's width, and the east column's least width:
+# the east column takes the area that the target adds first, while the
+# core's aspect stays at or above SEGMENT_MIN_ASPECT
 export SEGMENT_BUFFER_COLUMN_UM := 2.5
+export SEGMENT_EAST_COLUMN_UM := 2.5
+export SEGMENT_MIN_ASPECT     := 7.5
 export SEGMENT_CORE_MARGIN_UM := 0.54
 export SEGMENT_TILE_HALO_UM   := 0
 # Rows of a channel end this far from a tile's south and north edges. The
@@ -130,7 +140,7 @@ export SEGMENT_PORT_BUFFER_CELL := BUFx2_ASAP7_75t_L
 # from the y of the tile pin it meets
 export SEGMENT_ASPECT         := 8.0
 export SEGMENT_ASPECT_TOLERANCE := 0.5
-export SEGMENT_UTILIZATION_TOLERANCE_PCT := 2.0
+export SEGMENT_UTILIZATION_TOLERANCE_PCT := 0.5
 export SEGMENT_MAX_CHANNEL_UM := 10
 export SEGMENT_BUFFER_OFFSET_UM := 2.0
 
@@ -168,6 +178,20 @@ export SEGMENT_DELAY_BUFFER   := BUFx4_ASAP7_75t_L
 # this spread, at SS and FF on extracted parasitics.
 export SEGMENT_STRIP_OFFSET_PS   := 5
 export SEGMENT_TILE_PIN_SPREAD_PS := 10
+# The strip's own clk registers within this skew of each other, at SS and FF
+export SEGMENT_STRIP_SKEW_PS     := 30
+# The insertion delay to the tile clock pins at FF, from the clk port, that
+# the tile's west input padding covers (the specification's timing budgets)
+export SEGMENT_PIN_INSERTION_FF_PS := 250
+# The two halves of the trunk agree in extracted capacitance per micrometre
+# within this share
+export SEGMENT_TRUNK_CAP_TOLERANCE_PCT := 5
+
+# Delay cells left at the strip tree's root at placement, for the trim after
+# routing to swap either way, and the shift from the placement estimate to
+# the routed and extracted arrivals that their count aims at
+export SEGMENT_STRIP_ROOT_CELLS := 2
+export SEGMENT_STRIP_ROUTE_BIAS_PS := 0
 
 # A feed repeater every this many tile pitches, from the strip to the
 # spine's root
@@ -190,6 +214,17 @@ export SEGMENT_ROUTE_ITERATIONS := 10
 # column except this far around its cells
 export SEGMENT_TRUNK_KEEP_OUT_LAYERS := M3 M5
 export SEGMENT_TRUNK_WINDOW_UM := 3
+# The spine's M7 tracks, counted from 0 at the east column's strap pair:
+# the trunk on the second free track east of the pair, with three tracks
+# beyond it kept clear, the feed on the second free track west of the pair,
+# with one clear track on each side. A wire beside a strap keeps the
+# spacing of a wide M7 wire (0.072 um from 0.033 um of width up).
+export SEGMENT_TRUNK_TRACK    := 1
+export SEGMENT_TRUNK_CLEAR_TRACKS := 3
+export SEGMENT_FEED_TRACK     := 1
+export SEGMENT_STRAP_SPACING_UM := 0.072
+# Vertical runs shorter than this are pin connections, not spine wires
+export SEGMENT_SPINE_MIN_RUN_UM := 5
 
 # ----- Clock trim -----------------------------------------------------------
 
@@ -226,8 +261,8 @@ SEGMENT_SYNTH_VARS     := $(SEGMENT_KIT_VARS) SEGMENT_SLICES SEGMENT_SYNTH_COMB_
 SEGMENT_SCAN_VARS      := $(SEGMENT_KIT_VARS) SEGMENT_SCAN_ENABLE_PORT SEGMENT_SCAN_FLOP_FROM \
                           SEGMENT_SCAN_FLOP_TO
 SEGMENT_FLOORPLAN_VARS := $(SEGMENT_KIT_VARS) SEGMENT_TILES SEGMENT_STRIP_INSTANCE \
-                          SEGMENT_UTILIZATION SEGMENT_STRIP_MAX_DENSITY SEGMENT_CHANNEL_UM \
-                          SEGMENT_TOP_ROWS SEGMENT_BUFFER_COLUMN_UM SEGMENT_CORE_MARGIN_UM \
+                          SEGMENT_UTILIZATION SEGMENT_STRIP_MAX_DENSITY SEGMENT_STRIP_LEAST_UM SEGMENT_CHANNEL_UM \
+                          SEGMENT_TOP_ROWS SEGMENT_BUFFER_COLUMN_UM SEGMENT_EAST_COLUMN_UM SEGMENT_MIN_ASPECT SEGMENT_CORE_MARGIN_UM \
                           SEGMENT_TILE_HALO_UM SEGMENT_TILE_ROW_GAP_UM SEGMENT_TILE_LAYERS SEGMENT_TILE_KEEPOUT_INSET_UM \
                           SEGMENT_PLACE_SITE SEGMENT_TAP_CELL \
                           SEGMENT_TAP_DISTANCE_UM SEGMENT_EDGE_PIN_LAYERS SEGMENT_END_PIN_LAYER \
@@ -242,14 +277,18 @@ SEGMENT_CORNER_VARS    := $(SEGMENT_KIT_VARS) SEGMENT_FF_LIBS SEGMENT_TILE_FF_LI
                           SEGMENT_MIN_CLOCK_LAYER SEGMENT_CLOCK_WIRE_LAYER
 SEGMENT_CLOCK_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_SCAN_FLOP_TO SEGMENT_CLOCK_BUFFERS \
                           SEGMENT_CLOCK_ROOT_BUFFER SEGMENT_SPINE_BUFFER SEGMENT_SPINE_LONE_BUFFER SEGMENT_DELAY_BUFFER \
-                          SEGMENT_FEED_PITCHES
+                          SEGMENT_FEED_PITCHES SEGMENT_STRIP_ROOT_CELLS SEGMENT_STRIP_ROUTE_BIAS_PS \
+                          SEGMENT_TRUNK_TRACK SEGMENT_TRUNK_CLEAR_TRACKS SEGMENT_FEED_TRACK SEGMENT_STRAP_SPACING_UM \
+                          SEGMENT_SPINE_MIN_RUN_UM
 SEGMENT_CTS_VARS       := $(SEGMENT_CORNER_VARS) SEGMENT_SCAN_ENABLE_PORT SEGMENT_HOLD_MARGIN_PS \
                           SEGMENT_MAX_BUFFER_PCT
 SEGMENT_GRT_VARS       := $(SEGMENT_CTS_VARS) SEGMENT_ROUTING_ADJUSTMENT SEGMENT_TRUNK_LAYER_BELOW \
                           SEGMENT_TRUNK_BLOCKED_LAYER
+SEGMENT_SPINE_TRACK_VARS := SEGMENT_TRUNK_TRACK SEGMENT_TRUNK_CLEAR_TRACKS SEGMENT_FEED_TRACK \
+                          SEGMENT_STRAP_SPACING_UM SEGMENT_SPINE_MIN_RUN_UM
 SEGMENT_TRUNK_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_TILE_TOP SEGMENT_ROUTE_ITERATIONS SEGMENT_TRUNK_WINDOW_UM \
-                          SEGMENT_TRUNK_KEEP_OUT_LAYERS
-SEGMENT_ROUTE_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_ROUTE_ITERATIONS
+                          SEGMENT_TRUNK_KEEP_OUT_LAYERS $(SEGMENT_SPINE_TRACK_VARS)
+SEGMENT_ROUTE_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_ROUTE_ITERATIONS $(SEGMENT_SPINE_TRACK_VARS)
 SEGMENT_TRIM_VARS      := $(SEGMENT_CLOCK_VARS) SEGMENT_RCX_RULES SEGMENT_TRIM_STEPS \
                           SEGMENT_TRIM_TOLERANCE_PS SEGMENT_TRIM_SPREAD_PS SEGMENT_CONFIG_OFFSET_PS
 SEGMENT_ECO_VARS       := $(SEGMENT_CORNER_VARS) SEGMENT_RCX_RULES SEGMENT_ECO_HOLD_MARGIN_PS \
@@ -306,7 +345,7 @@ $(SEGMENT_DIR)/5_place.odb: $(SEGMENT_DIR)/5_place.stamp
 	$(call segment_run,5_place,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/5_place.tcl)
 
 $(SEGMENT_DIR)/6_clock.stamp: $(SEGMENT_DIR)/5_place.odb segment-stamps
-	$(call segment_stamp,$< flow/segment/6_clock.tcl flow/segment/clocks.tcl $(SEGMENT_SETUP) $(SEGMENT_SDC),$(SEGMENT_CLOCK_VARS))
+	$(call segment_stamp,$< flow/segment/6_clock.tcl flow/segment/clocks.tcl flow/segment/trunk.tcl $(SEGMENT_SETUP) $(SEGMENT_SDC),$(SEGMENT_CLOCK_VARS))
 
 $(SEGMENT_DIR)/6_clock.odb: $(SEGMENT_DIR)/6_clock.stamp
 	$(call segment_run,6_clock,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_clock.tcl)
@@ -329,10 +368,12 @@ $(SEGMENT_DIR)/6_trunk.stamp: $(SEGMENT_DIR)/6_grt.odb segment-stamps
 	$(call segment_stamp,$< flow/segment/6_trunk.tcl flow/segment/trunk.tcl $(SEGMENT_SETUP),$(SEGMENT_TRUNK_VARS))
 
 $(SEGMENT_DIR)/6_trunk.odb: $(SEGMENT_DIR)/6_trunk.stamp
-	$(call segment_run,6_trunk,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trunk.tcl)
+	$(call segment_run,6_trunk_trunk,env TRUNK_PART=trunk openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trunk.tcl)
+	$(call segment_run,6_trunk_feed,env TRUNK_PART=feed openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trunk.tcl)
+	$(call segment_run,6_trunk_branches,env TRUNK_PART=branches openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trunk.tcl)
 
 $(SEGMENT_DIR)/6_route.stamp: $(SEGMENT_DIR)/6_trunk.odb segment-stamps
-	$(call segment_stamp,$< flow/segment/6_route.tcl $(SEGMENT_REPORT) $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_ROUTE_VARS))
+	$(call segment_stamp,$< flow/segment/6_route.tcl flow/segment/trunk.tcl $(SEGMENT_REPORT) $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_ROUTE_VARS))
 
 $(SEGMENT_DIR)/6_route.odb: $(SEGMENT_DIR)/6_route.stamp
 	$(call segment_run,6_route,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_route.tcl)

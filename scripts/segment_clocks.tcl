@@ -4,7 +4,11 @@
 # One corner a session (CHECK_CORNER), as sign-off times it. CHECK_SPEF, where
 # given, holds the extracted parasitics; without it they are estimated.
 source flow/segment/setup.tcl
+source flow/segment/trunk.tcl
 set corner $::env(CHECK_CORNER)
+if {![info exists ::env(CHECK_WORK)]} {
+  set ::env(CHECK_WORK) [file dirname $::env(CHECK_DB)]
+}
 if {$corner ne "SS"} {
   set ::env(SEGMENT_TILE_LIB) $::env(SEGMENT_TILE_${corner}_LIB)
 }
@@ -116,6 +120,109 @@ if {abs($strip_offset) > $::env(SEGMENT_STRIP_OFFSET_PS)} {
   lappend outside [format "strip registers are clocked %+.1f ps from the tiles' registers, more than %s ps" \
     $strip_offset $::env(SEGMENT_STRIP_OFFSET_PS)]
 }
+# The strip's own registers within SEGMENT_STRIP_SKEW_PS of each other: the
+# strip's mean is moved onto the tiles' at the root of its tree, never by
+# skewing its leaves (run S11's trim left them 65.9 ps apart at SS)
+lassign [spread [arrivals [dict get $flops clk]]] - - - - strip_skew
+if {$strip_skew > $::env(SEGMENT_STRIP_SKEW_PS)} {
+  lappend outside [format "strip clk registers are %.1f ps apart, more than %s ps" $strip_skew \
+    $::env(SEGMENT_STRIP_SKEW_PS)]
+}
+
+# The insertion delay to the tile clock pins at FF, from the clk port, at
+# most SEGMENT_PIN_INSERTION_FF_PS: the tile's west input padding covers
+# that much (the specification's timing budgets)
+set pin_insertion [lindex [spread $tiles] 1]
+if {$corner eq "FF" && $pin_insertion > $::env(SEGMENT_PIN_INSERTION_FF_PS)} {
+  lappend outside [format "tile clock pins are reached %.1f ps after the clk port at FF, more than %s ps" \
+    $pin_insertion $::env(SEGMENT_PIN_INSERTION_FF_PS)]
+}
+
+# The trunk's two halves agree in extracted capacitance per micrometre
+# within SEGMENT_TRUNK_CAP_TOLERANCE_PCT, at SS, where the database is
+# extracted again in this session: a wire of another net beside one half
+# alone (run S8's feed) shows here before the balance. The stub from the
+# root's pin to the trunk and each end's connection to its node are left
+# out, SEGMENT_SPINE_MIN_RUN_UM from the root and the ends.
+proc trunk_halves {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set trunk [lindex [dict get [spine_parts $block] trunk] 0]
+  set root_box [[[$trunk getFirstOutput] getInst] getBBox]
+  set root_y [expr {([$root_box yMin] + [$root_box yMax]) / 2.0 / $dbu}]
+  set runs [vertical_runs $trunk [expr {round($::env(SEGMENT_SPINE_MIN_RUN_UM) * $dbu)}]]
+  if {[llength $runs] == 0} {
+    error "[$trunk getName] has no vertical $::env(SEGMENT_CLOCK_WIRE_LAYER) run"
+  }
+  set low [expr {double([tcl::mathfunc::min {*}[lmap run $runs {lindex $run 1}]]) / $dbu}]
+  set high [expr {double([tcl::mathfunc::max {*}[lmap run $runs {lindex $run 2}]]) / $dbu}]
+  set skip $::env(SEGMENT_SPINE_MIN_RUN_UM)
+  set ranges [dict create south [list [expr {$low + $skip}] [expr {$root_y - $skip}]] \
+    north [list [expr {$root_y + $skip}] [expr {$high - $skip}]]]
+
+  extract_parasitics -ext_model_file $::env(SEGMENT_RCX_RULES)
+  set file [file join $::env(CHECK_WORK) trunk.spef]
+  write_spef -coordinates -nets [list [$trunk getName]] $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+
+  # Node coordinates, then each node's ground and coupling capacitance
+  set units 1.0
+  if {[regexp -line {^\*C_UNIT\s+([0-9.]+)\s+(\S+)} $text -> scale unit]} {
+    set units [expr {$scale * [dict get {FF 1.0 PF 1000.0 fF 1.0 pF 1000.0} $unit]}]
+  }
+  set places {}
+  foreach {- node x y} [regexp -all -inline -line {^\*[NI]\s+(\S+)\s.*\*C\s+([-0-9.eE]+)\s+([-0-9.eE]+)} $text] {
+    dict set places $node $y
+  }
+  set section [regexp -inline {\*CAP(.*?)\*RES} $text]
+  if {[llength $section] == 0 || [dict size $places] == 0} {
+    error "$file: no capacitance or no node coordinates for [$trunk getName]"
+  }
+  set caps [dict create south 0.0 north 0.0]
+  foreach line [split [lindex $section 1] "\n"] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] < 3} {
+      continue
+    }
+    set node [lindex $fields 1]
+    set value [lindex $fields end]
+    if {![dict exists $places $node]} {
+      continue
+    }
+    set y [dict get $places $node]
+    dict for {half range} $ranges {
+      lassign $range from to
+      if {$y >= $from && $y <= $to} {
+        dict set caps $half [expr {[dict get $caps $half] + $value * $units}]
+      }
+    }
+  }
+  set result {}
+  dict for {half range} $ranges {
+    lassign $range from to
+    set length [expr {$to - $from}]
+    if {$length <= 0 || [dict get $caps $half] <= 0} {
+      error "trunk's $half half: [format %.1f $length] um, [format %.3f [dict get $caps $half]] fF measured"
+    }
+    dict set result $half [list $length [dict get $caps $half] [expr {[dict get $caps $half] / $length}]]
+  }
+  return $result
+}
+
+set halves {}
+if {$corner eq "SS"} {
+  set halves [trunk_halves]
+  set south [lindex [dict get $halves south] 2]
+  set north [lindex [dict get $halves north] 2]
+  set mismatch [expr {200.0 * abs($south - $north) / ($south + $north)}]
+  if {$mismatch > $::env(SEGMENT_TRUNK_CAP_TOLERANCE_PCT)} {
+    lappend outside [format "trunk halves differ by %.1f%% in capacitance per um (south %.4f, north %.4f fF/um), more than %s%%" \
+      $mismatch $south $north $::env(SEGMENT_TRUNK_CAP_TOLERANCE_PCT)]
+  }
+}
+
 set config_offset [expr {[middle_mean [arrivals [dict get $flops cfg_clk]]] - [middle_mean $bridge]}]
 if {abs($config_offset) > $limit} {
   lappend outside [format "cfg_clk registers are clocked %+.1f ps from the bridge's clk registers, more than %.1f ps" \
@@ -144,7 +251,14 @@ puts [format "%-30s %.1f ps, %.1f ps allowed (%s%% of %.0f ps)" "mean arrival of
   $::env(PORT_ARRIVAL_PCT) $period]
 puts [format "%-30s %.1f ps, %s ps allowed" "tile clock pin spread" $pin_spread $::env(SEGMENT_TILE_PIN_SPREAD_PS)]
 puts [format "%-30s %+.1f ps, %s ps allowed" "strip from tile registers" $strip_offset $::env(SEGMENT_STRIP_OFFSET_PS)]
+puts [format "%-30s %.1f ps, %s ps allowed" "strip clk register skew" $strip_skew $::env(SEGMENT_STRIP_SKEW_PS)]
+puts [format "%-30s %.1f ps%s" "latest tile clock pin" $pin_insertion \
+  [expr {$corner eq "FF" ? ", $::env(SEGMENT_PIN_INSERTION_FF_PS) ps allowed" : ""}]]
 puts [format "%-30s %+.1f ps, %.1f ps allowed" "cfg_clk from bridge clk" $config_offset $limit]
+dict for {half values} $halves {
+  lassign $values length cap per_um
+  puts [format "%-30s %.1f um, %.2f fF, %.4f fF/um" "trunk $half half" $length $cap $per_um]
+}
 foreach line $outside {
   puts "FAIL: $line"
 }

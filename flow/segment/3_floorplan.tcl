@@ -130,7 +130,7 @@ set tile_x [expr {$margin + [round_up $column $site_width]}]
 while {$tile_x % $x_grid != 0} {
   incr tile_x $site_width
 }
-set core_width [round_up [expr {$tile_x - $margin + $tile_width + $column}] $site_width]
+set east_width [round_up [dbu $::env(SEGMENT_EAST_COLUMN_UM)] $site_width]
 
 set channel [dbu $::env(SEGMENT_CHANNEL_UM)]
 set tile_pitch [round_up [expr {$tile_height + $channel}] $y_grid]
@@ -138,15 +138,31 @@ set channel [expr {$tile_pitch - $tile_height}]
 set top_rows [expr {$::env(SEGMENT_TOP_ROWS) * $row_height}]
 set stack_height [expr {[llength $stack] * $tile_pitch + $top_rows}]
 
-# The strip takes what the utilization target leaves, but never packs its
-# own cells above its density limit
+# The area that the utilization target adds to the tiles, the channels and
+# the strip at its least height goes first to the east column, which holds
+# the clock spine and its feed on M7, one site at a time while the core's
+# aspect stays at or above SEGMENT_MIN_ASPECT; the strip takes the rest.
+# The channels keep the least height that the rows allow, since every
+# cascade crosses them in its one cycle.
 set core_area [expr {$cell_area / $::env(SEGMENT_UTILIZATION)}]
-set strip_height [expr {[dbu [expr {$core_area / [microns $core_width]}]] - $stack_height}]
-set strip_least [dbu [expr {($strip_area + $top_area) / $::env(SEGMENT_STRIP_MAX_DENSITY) / [microns $core_width]}]]
-if {$strip_height < $strip_least} {
-  set strip_height $strip_least
+proc outline {east_width} {
+  set core_width [round_up [expr {$::tile_x - $::margin + $::tile_width + $east_width}] $::site_width]
+  set strip_least [expr {max([dbu $::env(SEGMENT_STRIP_LEAST_UM)], [dbu [expr {($::strip_area + $::top_area) / \
+    $::env(SEGMENT_STRIP_MAX_DENSITY) / [microns $core_width]}]])}]
+  set strip_height [expr {max($strip_least, [dbu [expr {$::core_area / [microns $core_width]}]] - $::stack_height)}]
+  set strip_height [round_up $strip_height $::row_height]
+  set core_height [expr {$strip_height + $::stack_height}]
+  return [list $core_width $strip_height $strip_least [expr {double($core_height) / $core_width}]]
 }
-set strip_height [round_up $strip_height $row_height]
+lassign [outline $east_width] core_width strip_height strip_least aspect
+while {1} {
+  set wider [outline [expr {$east_width + $site_width}]]
+  if {[lindex $wider 3] < $::env(SEGMENT_MIN_ASPECT) || $strip_height <= [round_up $strip_least $row_height]} {
+    break
+  }
+  incr east_width $site_width
+  lassign $wider core_width strip_height strip_least aspect
+}
 
 set tile_y [round_up [expr {$margin + $strip_height + $channel}] $y_grid]
 set core_height [round_up [expr {$tile_y - $margin + $stack_height - $channel}] $row_height]
@@ -531,6 +547,7 @@ puts $report [format "%-28s %.2f" "aspect (core)" [expr {double($core_height) / 
 puts $report [format "%-28s %s" "tile" "[microns $tile_width] x [microns $tile_height] um"]
 puts $report [format "%-28s %s" "tile origin x, first y" "[microns $tile_x], [microns $tile_y] um"]
 puts $report [format "%-28s %s" "tile pitch" "[microns $tile_pitch] um"]
+puts $report [format "%-28s %s" "port-buffer columns" "west [microns [expr {$tile_x - $margin}]] um, east [microns [expr {$margin + $core_width - $tile_x - $tile_width}]] um"]
 puts $report [format "%-28s %s" "channel" $channel_text]
 puts $report [format "%-28s %s" "strip region" "[microns $core_width] x [microns $strip_height] um"]
 puts $report [format "%-28s %s" "top rows" "[microns $top_rows] um"]
@@ -540,8 +557,9 @@ puts $report [format "%-28s %.1f" "strip cell area um2" $strip_area]
 puts $report [format "%-28s %.1f" "segment top cell area um2" $top_area]
 puts $report [format "%-28s %.1f (%d ports)" "port buffer area um2" $port_area $ports]
 puts $report [format "%-28s %.1f (%d x %.1f)" "tile cell area um2" $tiles_cell_area [llength $stack] $tile_cell_area]
-puts $report [format "%-28s %.1f" "core area um2" $core_area]
-puts $report [format "%-28s %.1f%%" "utilization, all levels" [expr {100.0 * $cell_area / $core_area}]]
+set drawn_area [expr {[microns $core_width] * [microns $core_height]}]
+puts $report [format "%-28s %.1f (target %.1f)" "core area um2" $drawn_area $core_area]
+puts $report [format "%-28s %.1f%%" "utilization, all levels" [expr {100.0 * $cell_area / $drawn_area}]]
 puts $report [format "%-28s %.1f%%" "strip region density" \
   [expr {100.0 * ($strip_area + $top_area) / ([microns $core_width] * [microns $strip_height])}]]
 close $report

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/trunk.tcl
 
 # Balanced at SS alone, so that every early and late arrival read below is
 # that corner's
@@ -64,16 +65,27 @@ set pitch [expr {[[[lindex $tiles 1] getBBox] yMin] - [[[lindex $tiles 0] getBBo
 # over the cells' outputs. With the cells in the middle (run S4) the south
 # half of the trunk was routed on M5, and tiles 0 to 7 were clocked about
 # 30 ps after tiles 8 to 13.
-proc place_in_column {inst position} {
+# The feed's cells stand under the feed's track, west of the strap pair,
+# so that the feed keeps to the west side of the pair over its whole
+# length and its first cell lies no further from the clk port's buffer
+# than at the east edge
+set tracks [spine_tracks $block]
+proc place_in_column {inst position {centre ""}} {
   set y [expr {round($::first_y + $position * $::pitch)}]
   set row_height [[[$inst getMaster] getSite] getHeight]
   set y [expr {[$::core yMin] + (($y - [$::core yMin]) / $row_height) * $row_height}]
   set width [[$inst getMaster] getWidth]
-  $inst setLocation [expr {[$::core xMax] - $width}] $y
+  if {$centre eq ""} {
+    set x [expr {[$::core xMax] - $width}]
+  } else {
+    set site [[[$inst getMaster] getSite] getWidth]
+    set x [expr {[$::core xMin] + (($centre - $width / 2 - [$::core xMin]) / $site) * $site}]
+  }
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
 
-proc spine_buffer {name position input {master ""}} {
+proc spine_buffer {name position input {master ""} {centre ""}} {
   if {$master eq ""} {
     set master $::spine_master
   }
@@ -82,7 +94,7 @@ proc spine_buffer {name position input {master ""}} {
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
-  place_in_column $inst $position
+  place_in_column $inst $position $centre
   return $output
 }
 
@@ -140,7 +152,8 @@ set spine_input [spine_node $levels $root_channel]
 # From the clk port's buffer to the foot of the column, and north to the
 # spine's root with a repeater every SEGMENT_FEED_PITCHES tile pitches
 
-set feed [spine_buffer clock_feed_strip 0 $clock_root]
+set feed_x [dict get $tracks feed]
+set feed [spine_buffer clock_feed_strip 0 $clock_root "" $feed_x]
 set strip_box [lindex [[$block findRegion strip] getBoundaries] 0]
 set feed_inst [$block findInst clock_feed_strip]
 $feed_inst setLocation [lindex [$feed_inst getLocation] 0] \
@@ -148,7 +161,7 @@ $feed_inst setLocation [lindex [$feed_inst getLocation] 0] \
 set root_position [expr {$root_channel - 0.5}]
 for {set position $::env(SEGMENT_FEED_PITCHES)} {$position < $root_position} \
     {incr position $::env(SEGMENT_FEED_PITCHES)} {
-  set feed [spine_buffer [format "clock_feed_%02d" $position] $position $feed]
+  set feed [spine_buffer [format "clock_feed_%02d" $position] $position $feed "" $feed_x]
 }
 foreach iterm [$spine_input getITerms] {
   $iterm connect $feed
@@ -176,11 +189,12 @@ proc measure {pins} {
 
 # The second buffer gives the step of one more, the count that the step
 # calls for goes in at once, and single buffers then come or go until the
-# arrival lies within half a step of the target
-proc delay_chain {root name pins target} {
+# arrival lies within half a step of the target. At least least_count
+# buffers stay, so that the trim after routing can swap them either way.
+proc delay_chain {root name pins target {least_count 0}} {
   set chain {}
   set arrival [measure $pins]
-  if {$target <= $arrival} {
+  if {$target <= $arrival && $least_count == 0} {
     return [list 0 $arrival]
   }
   lappend chain [add_delay $root $name]
@@ -200,7 +214,7 @@ proc delay_chain {root name pins target} {
   while {abs($target - $arrival) > $step / 2 && [incr tries] <= 20} {
     if {$arrival < $target} {
       lappend chain [add_delay $root $name]
-    } elseif {[llength $chain] > 0} {
+    } elseif {[llength $chain] > $least_count} {
       remove_delay $root [lindex $chain end]
       set chain [lrange $chain 0 end-1]
     } else {
@@ -243,8 +257,17 @@ set tile_pins [lmap inst $tiles {get_pins -of_objects [get_cells [$inst getName]
 set insertion [tile_insertion $::env(SEGMENT_TILE_LIB)]
 set tile_registers [expr {[measure $tile_pins] + ([dict get $insertion min] + [dict get $insertion max]) / 2}]
 
+# The strip's chain aims at the tile registers shifted by the bias from
+# this placement estimate to the routed and extracted arrivals, as a trial
+# route of the spine measured it, and keeps at least
+# SEGMENT_STRIP_ROOT_CELLS cells at the strip tree's root
 set strip_pins [clock_pins clk u_strip.*]
-lassign [delay_chain $strip_root clock_strip_delay $strip_pins $tile_registers] strip_added strip_arrival
+set strip_target [expr {$tile_registers + $::env(SEGMENT_STRIP_ROUTE_BIAS_PS)}]
+lassign [delay_chain $strip_root clock_strip_delay $strip_pins $strip_target $::env(SEGMENT_STRIP_ROOT_CELLS)] \
+  strip_added strip_arrival
+if {$strip_added < $::env(SEGMENT_STRIP_ROOT_CELLS)} {
+  error "$strip_added delay cells at the strip's root, $::env(SEGMENT_STRIP_ROOT_CELLS) at least"
+}
 
 set bridge_pins [clock_pins clk u_strip.u_bridge.*]
 set bridge_arrival [mean_arrival $bridge_pins]
@@ -268,6 +291,7 @@ puts $report [format "%-36s %.1f to %.1f ps (%.1f ps apart)" "tile clock pins" \
   [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 puts $report [format "%-36s %.1f to %.1f ps" "tile insertion delay (view)" [dict get $insertion min] [dict get $insertion max]]
 puts $report [format "%-36s %.1f ps" "tile registers, mean" $tile_registers]
+puts $report [format "%-36s %.1f ps (bias %+.1f ps)" "strip target" $strip_target $::env(SEGMENT_STRIP_ROUTE_BIAS_PS)]
 puts $report [format "%-36s %.1f ps, %d delay buffers" "strip clk registers, mean" $strip_arrival $strip_added]
 puts $report [format "%-36s %.1f ps" "bridge clk registers, mean" $bridge_arrival]
 puts $report [format "%-36s %.1f ps, %d delay buffers" "cfg_clk registers, mean" $config_arrival $config_added]

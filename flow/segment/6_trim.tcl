@@ -47,33 +47,41 @@ proc bridge_registers {} {
 # Every change is a threshold swap, which keeps the cell's footprint and
 # pins, so the routed wires stand and nothing is routed again: resized and
 # added buffers left opens that a full route had to mend, and that route
-# could not pass the kept trunk (run S8's first hold ECO, DRT-0255). Each
-# step takes the one swap, of any clock buffer behind the root, that brings
-# the registers' mean nearest its target.
+# could not pass the kept trunk (run S8's first hold ECO, DRT-0255). The
+# swaps are made at the root of each tree alone, so that every register of
+# the tree moves together: run S11's trim, free to swap any buffer of the
+# strip's tree, left its registers 65.9 ps apart at SS. Each step takes the
+# one swap, of the cells at the root, that brings the registers' mean
+# nearest its target.
 
-# Clock buffers that a root net reaches, through buffers alone
-proc clock_cells {root} {
-  set cells {}
-  set nets [list $root]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      lappend cells $inst
-      lappend nets [[$inst findITerm Y] getNet]
+# The cells at a tree's root: the root net's driver and the chain of
+# buffers that follows it while each net has one load, down to the first
+# buffer whose net fans out
+proc root_cells {root} {
+  set cells [list [[$root getFirstOutput] getInst]]
+  set net $root
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {[llength $loads] != 1} {
+      break
     }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend cells $inst
+    set net [[$inst findITerm Y] getNet]
   }
   return $cells
 }
 
 proc trim {root name pins target_proc report} {
-  set cells [clock_cells $root]
+  set cells [root_cells $root]
+  foreach inst $cells {
+    dict set ::trim_cells [$inst getName] 1
+  }
   set offset [expr {[mean_arrival $pins] - [$target_proc]}]
-  puts $report [format "%-24s start %+7.1f ps, %d clock buffers" $name $offset [llength $cells]]
+  puts $report [format "%-24s start %+7.1f ps, %d cells at the root" $name $offset [llength $cells]]
   for {set step 0} {$step < $::env(SEGMENT_TRIM_STEPS)} {incr step} {
     if {abs($offset) <= $::env(SEGMENT_TRIM_TOLERANCE_PS)} {
       break
@@ -105,6 +113,7 @@ proc trim {root name pins target_proc report} {
   return $offset
 }
 
+set trim_cells {}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -141,7 +150,8 @@ close $report
 puts [read [open $out/reports/6_trim.txt]]
 
 # ===== Check ================================================================
-# Swaps alone: a cell that changed footprint, or came or went, stops the stage
+# Swaps at the roots alone: a cell that changed footprint, or came or
+# went, or a changed cell below a root stops the stage
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -152,6 +162,9 @@ foreach inst [$block getInsts] {
   set new [$inst getMaster]
   if {[$old getWidth] != [$new getWidth]} {
     error "$name changed footprint, [$old getName] to [$new getName]"
+  }
+  if {$old ne $new && ![dict exists $trim_cells $name]} {
+    error "the trim changed $name, below a tree's root"
   }
 }
 if {[dict size $before] != [llength [$block getInsts]]} {

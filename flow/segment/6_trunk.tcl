@@ -1,12 +1,54 @@
 # ---------------------------------------------------------------------------
-# 6_trunk.tcl : detailed route of the clock trunk and its feed
+# 6_trunk.tcl : detailed route of one part of the clock spine
 # ---------------------------------------------------------------------------
+# TRUNK_PART names the part: trunk (from 6_grt.odb), feed, then branches,
+# each from the database of the part before, in a session of its own.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/trunk.tcl
-open_design $out/6_grt.odb
+
+set part $::env(TRUNK_PART)
+set inputs [dict create trunk 6_grt.odb feed 6_trunk_trunk.odb branches 6_trunk_feed.odb]
+open_design $out/[dict get $inputs $part]
 
 set_routing_layers -signal $::env(SEGMENT_MIN_ROUTING_LAYER)-$::env(SEGMENT_MAX_ROUTING_LAYER) \
   -clock $::env(SEGMENT_MIN_CLOCK_LAYER)-$::env(SEGMENT_MAX_ROUTING_LAYER)
-route_trunk [ord::get_db_block] $out/reports/6_trunk_drc.rpt
+set block [ord::get_db_block]
+lassign [route_part $block $part $out/reports/6_trunk_${part}_drc.rpt] nets runs others
+puts "6_trunk: $part routed alone, $nets nets, $runs vertical M7 runs on its tracks, $others guides set aside"
 
+if {$part ne "branches"} {
+  save_design $out/6_trunk_$part.odb
+  return
+}
+
+# The spine's wires as routed, for the comparison with the final layout
+set dbu [$block getDefUnits]
+set tracks [spine_tracks $block]
+set report [open $out/reports/6_trunk.txt w]
+puts $report [format "%-28s %.3f um (%d free tracks east of the strap pair)" "trunk track x" \
+  [expr {double([dict get $tracks trunk]) / $dbu}] [dict get $tracks east_tracks]]
+puts $report [format "%-28s %.3f um (%d free tracks west of the strap pair)" "feed track x" \
+  [expr {double([dict get $tracks feed]) / $dbu}] [dict get $tracks west_tracks]]
+puts $report [format "%-28s %.3f to %.3f um" "strap pair" \
+  [expr {double([dict get $tracks pair_west]) / $dbu}] [expr {double([dict get $tracks pair_east]) / $dbu}]]
+puts $report [format "%-28s %.3f um" "branches from x" [expr {double([dict get $tracks branches]) / $dbu}]]
+puts $report ""
+set min_length [expr {round($::env(SEGMENT_SPINE_MIN_RUN_UM) * $dbu)}]
+dict for {name nets} [spine_parts $block] {
+  foreach net $nets {
+    foreach run [vertical_runs $net $min_length] {
+      lassign $run x low high
+      puts $report [format "%-10s %-32s %s x %8.3f  y %8.3f to %8.3f  %7.3f um" $name [$net getName] \
+        $::env(SEGMENT_CLOCK_WIRE_LAYER) [expr {double($x) / $dbu}] [expr {double($low) / $dbu}] \
+        [expr {double($high) / $dbu}] [expr {double($high - $low) / $dbu}]]
+    }
+  }
+}
+close $report
+puts [read [open $out/reports/6_trunk.txt]]
+set channel [open $out/6_trunk_nets.txt.tmp w]
+puts $channel [join [lmap net [spine_nets $block] {$net getName}] "\n"]
+close $channel
+file rename -force $out/6_trunk_nets.txt.tmp $out/6_trunk_nets.txt
+write_def $out/6_trunk.def
 save_design $out/6_trunk.odb
