@@ -345,7 +345,7 @@ $(SEGMENT_DIR)/5_place.odb: $(SEGMENT_DIR)/5_place.stamp
 	$(call segment_run,5_place,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/5_place.tcl)
 
 $(SEGMENT_DIR)/6_clock.stamp: $(SEGMENT_DIR)/5_place.odb segment-stamps
-	$(call segment_stamp,$< flow/segment/6_clock.tcl flow/segment/clocks.tcl flow/segment/trunk.tcl $(SEGMENT_SETUP) $(SEGMENT_SDC),$(SEGMENT_CLOCK_VARS))
+	$(call segment_stamp,$< flow/segment/6_clock.tcl flow/segment/clocks.tcl flow/segment/tracks.tcl $(SEGMENT_SETUP) $(SEGMENT_SDC),$(SEGMENT_CLOCK_VARS))
 
 $(SEGMENT_DIR)/6_clock.odb: $(SEGMENT_DIR)/6_clock.stamp
 	$(call segment_run,6_clock,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_clock.tcl)
@@ -365,15 +365,16 @@ $(SEGMENT_DIR)/6_grt.odb: $(SEGMENT_DIR)/6_grt.stamp
 	$(call segment_run,6_grt,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_grt.tcl)
 
 $(SEGMENT_DIR)/6_trunk.stamp: $(SEGMENT_DIR)/6_grt.odb segment-stamps
-	$(call segment_stamp,$< flow/segment/6_trunk.tcl flow/segment/trunk.tcl $(SEGMENT_SETUP),$(SEGMENT_TRUNK_VARS))
+	$(call segment_stamp,$< flow/segment/6_trunk.tcl flow/segment/trunk.tcl flow/segment/tracks.tcl $(SEGMENT_SETUP),$(SEGMENT_TRUNK_VARS))
 
 $(SEGMENT_DIR)/6_trunk.odb: $(SEGMENT_DIR)/6_trunk.stamp
-	$(call segment_run,6_trunk_trunk,env TRUNK_PART=trunk openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trunk.tcl)
-	$(call segment_run,6_trunk_feed,env TRUNK_PART=feed openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trunk.tcl)
-	$(call segment_run,6_trunk_branches,env TRUNK_PART=branches openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trunk.tcl)
+	$(call segment_run,6_trunk_trunk,env TRUNK_PART=trunk TRUNK_INPUT=6_grt.odb openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trunk.tcl)
+	$(call segment_run,6_trunk_feed,env TRUNK_PART=feed TRUNK_INPUT=6_trunk_trunk.odb openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trunk.tcl)
+	$(call segment_run,6_trunk_level3,env TRUNK_PART=level3 TRUNK_INPUT=6_trunk_feed.odb openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trunk.tcl)
+	$(call segment_run,6_trunk_level2,env TRUNK_PART=level2 TRUNK_INPUT=6_trunk_level3.odb openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trunk.tcl)
 
 $(SEGMENT_DIR)/6_route.stamp: $(SEGMENT_DIR)/6_trunk.odb segment-stamps
-	$(call segment_stamp,$< flow/segment/6_route.tcl flow/segment/trunk.tcl $(SEGMENT_REPORT) $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_ROUTE_VARS))
+	$(call segment_stamp,$< flow/segment/6_route.tcl flow/segment/trunk.tcl flow/segment/tracks.tcl $(SEGMENT_REPORT) $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_ROUTE_VARS))
 
 $(SEGMENT_DIR)/6_route.odb: $(SEGMENT_DIR)/6_route.stamp
 	$(call segment_run,6_route,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_route.tcl)

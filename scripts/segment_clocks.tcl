@@ -4,6 +4,7 @@
 # One corner a session (CHECK_CORNER), as sign-off times it. CHECK_SPEF, where
 # given, holds the extracted parasitics; without it they are estimated.
 source flow/segment/setup.tcl
+source flow/segment/tracks.tcl
 source flow/segment/trunk.tcl
 set corner $::env(CHECK_CORNER)
 if {![info exists ::env(CHECK_WORK)]} {

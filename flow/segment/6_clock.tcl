@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clocks.tcl
-source [file dirname [info script]]/trunk.tcl
+source [file dirname [info script]]/tracks.tcl
 
 # Balanced at SS alone, so that every early and late arrival read below is
 # that corner's
@@ -191,15 +191,15 @@ proc measure {pins} {
 # calls for goes in at once, and single buffers then come or go until the
 # arrival lies within half a step of the target. At least least_count
 # buffers stay, so that the trim after routing can swap them either way.
-proc delay_chain {root name pins target {least_count 0}} {
+proc delay_chain {root name pins target {least_count 0} {near driver}} {
   set chain {}
   set arrival [measure $pins]
   if {$target <= $arrival && $least_count == 0} {
     return [list 0 $arrival]
   }
-  lappend chain [add_delay $root $name]
+  lappend chain [add_delay $root $name $near]
   set before [measure $pins]
-  lappend chain [add_delay $root $name]
+  lappend chain [add_delay $root $name $near]
   set arrival [measure $pins]
   set step [expr {$arrival - $before}]
   if {$step <= 0} {
@@ -207,13 +207,13 @@ proc delay_chain {root name pins target {least_count 0}} {
   }
   set more [expr {int(round(($target - $arrival) / $step))}]
   for {set index 0} {$index < $more} {incr index} {
-    lappend chain [add_delay $root $name]
+    lappend chain [add_delay $root $name $near]
   }
   set arrival [measure $pins]
   set tries 0
   while {abs($target - $arrival) > $step / 2 && [incr tries] <= 20} {
     if {$arrival < $target} {
-      lappend chain [add_delay $root $name]
+      lappend chain [add_delay $root $name $near]
     } elseif {[llength $chain] > $least_count} {
       remove_delay $root [lindex $chain end]
       set chain [lrange $chain 0 end-1]
@@ -260,10 +260,13 @@ set tile_registers [expr {[measure $tile_pins] + ([dict get $insertion min] + [d
 # The strip's chain aims at the tile registers shifted by the bias from
 # this placement estimate to the routed and extracted arrivals, as a trial
 # route of the spine measured it, and keeps at least
-# SEGMENT_STRIP_ROOT_CELLS cells at the strip tree's root
+# SEGMENT_STRIP_ROOT_CELLS cells at the strip tree's root. Its cells stand
+# beside the tree's root in the strip, so that the tap's strong cell drives
+# the long net down the column and each delay cell a short one: placed at
+# the tap, the first cell drove that net and added 46.6 ps, the second 24.5.
 set strip_pins [clock_pins clk u_strip.*]
 set strip_target [expr {$tile_registers + $::env(SEGMENT_STRIP_ROUTE_BIAS_PS)}]
-lassign [delay_chain $strip_root clock_strip_delay $strip_pins $strip_target $::env(SEGMENT_STRIP_ROOT_CELLS)] \
+lassign [delay_chain $strip_root clock_strip_delay $strip_pins $strip_target $::env(SEGMENT_STRIP_ROOT_CELLS) loads] \
   strip_added strip_arrival
 if {$strip_added < $::env(SEGMENT_STRIP_ROOT_CELLS)} {
   error "$strip_added delay cells at the strip's root, $::env(SEGMENT_STRIP_ROOT_CELLS) at least"

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/tracks.tcl
 source [file dirname [info script]]/trunk.tcl
 open_design $out/6_trunk.odb $::env(SEGMENT_REPAIR_CORNERS)
 set ::clock_tree_built 1

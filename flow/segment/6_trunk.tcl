@@ -1,14 +1,15 @@
 # ---------------------------------------------------------------------------
 # 6_trunk.tcl : detailed route of one part of the clock spine
 # ---------------------------------------------------------------------------
-# TRUNK_PART names the part: trunk (from 6_grt.odb), feed, then branches,
-# each from the database of the part before, in a session of its own.
+# TRUNK_PART names the part (trunk, feed, level3, level2) and TRUNK_INPUT
+# the database of the part before; each part runs in a session of its own,
+# and the last writes 6_trunk.odb.
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/tracks.tcl
 source [file dirname [info script]]/trunk.tcl
 
 set part $::env(TRUNK_PART)
-set inputs [dict create trunk 6_grt.odb feed 6_trunk_trunk.odb branches 6_trunk_feed.odb]
-open_design $out/[dict get $inputs $part]
+open_design $out/$::env(TRUNK_INPUT)
 
 set_routing_layers -signal $::env(SEGMENT_MIN_ROUTING_LAYER)-$::env(SEGMENT_MAX_ROUTING_LAYER) \
   -clock $::env(SEGMENT_MIN_CLOCK_LAYER)-$::env(SEGMENT_MAX_ROUTING_LAYER)
@@ -16,9 +17,9 @@ set block [ord::get_db_block]
 lassign [route_part $block $part $out/reports/6_trunk_${part}_drc.rpt] nets runs others
 puts "6_trunk: $part routed alone, $nets nets, $runs vertical M7 runs on its tracks, $others guides set aside"
 
-if {$part ne "branches"} {
+if {$part ne [lindex [dict keys [spine_parts $block]] end]} {
   save_design $out/6_trunk_$part.odb
-  return
+  exit
 }
 
 # The spine's wires as routed, for the comparison with the final layout
@@ -31,7 +32,9 @@ puts $report [format "%-28s %.3f um (%d free tracks west of the strap pair)" "fe
   [expr {double([dict get $tracks feed]) / $dbu}] [dict get $tracks west_tracks]]
 puts $report [format "%-28s %.3f to %.3f um" "strap pair" \
   [expr {double([dict get $tracks pair_west]) / $dbu}] [expr {double([dict get $tracks pair_east]) / $dbu}]]
-puts $report [format "%-28s %.3f um" "branches from x" [expr {double([dict get $tracks branches]) / $dbu}]]
+foreach x [dict get $tracks levels] level [lrange [dict keys [spine_parts $block]] 2 end] {
+  puts $report [format "%-28s %.3f um" "$level track x" [expr {double($x) / $dbu}]]
+}
 puts $report ""
 set min_length [expr {round($::env(SEGMENT_SPINE_MIN_RUN_UM) * $dbu)}]
 dict for {name nets} [spine_parts $block] {

@@ -57,10 +57,19 @@ proc tile_insertion {lib} {
   return $delays
 }
 
-# Puts a buffer between a root net and its loads, beside the root's driver
-proc add_delay {root name} {
+# Puts a buffer between a root net and its loads, beside the root's driver,
+# or beside its first load where near is "loads"
+proc add_delay {root name {near driver}} {
   set master [[$::block getDataBase] findMaster $::env(SEGMENT_DELAY_BUFFER)]
   set box [[[$root getFirstOutput] getInst] getBBox]
+  if {$near eq "loads"} {
+    foreach iterm [$root getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        break
+      }
+    }
+  }
   set index 0
   while {[$::block findInst [format "%s_%02d" $name $index]] ne "NULL"} {
     incr index

@@ -1,44 +1,55 @@
 # ---------------------------------------------------------------------------
-# trunk.tcl : the clock spine's tracks, its routes ahead of the rest, and
-#             the holding of its wires through the full route
+# trunk.tcl : the clock spine routed ahead of the rest, and its wires held
+#             through the full route (with tracks.tcl)
 # ---------------------------------------------------------------------------
 #
 # The spine's trunk (the root node's net, whose two halves run north and
-# south to the nodes above tiles 4 and 12) and its feed (from the clk port's
-# buffer to the root) lie on M7 tracks that the flow chooses: the trunk on
-# the east side of the east column's strap pair, the feed on its west side,
-# so that the strap pair stands between them over their whole length. Each
-# is routed in a session of its own in which M7 is kept out of the whole die
-# but for its own track, so that its vertical wire can lie nowhere else; the
-# spine's lower nodes are routed next, on the tracks east of a clear band
-# beside the trunk. From then on each routed spine net is held as special
-# wiring, which the detailed router neither moves nor routes again, and is
-# restored as the net's own wiring after the router has ended.
+# south to the root's children), its feed (from the clk port's buffer to
+# the root) and the nets of each lower level of nodes lie on M7 tracks that
+# the flow chooses (tracks.tcl): the trunk and the levels east of the east
+# column's strap pair, the feed west of it, so that the strap pair stands
+# between the feed and the trunk over their whole length. Each part is
+# routed in a session of its own, in which M7 is kept out of the whole die
+# but for the part's own track, so that its vertical wires can lie nowhere
+# else, and M3 and M5 are kept out of the column but around the part's own
+# cells. From then on each routed spine net is held as special wiring,
+# which the detailed router neither moves nor routes again, and is restored
+# as the net's own wiring after the router has ended.
 #
 # The spine's last nodes drive the tile pins along the channels and are
 # routed with the rest: kept from a route of their own, they left the
 # router no path across the tiles in run S7's hold ECO.
 
 # Nets of the spine by part: the root node's net (trunk), the feed from the
-# clk port's buffer to the root (feed), and the nets between the spine's
-# lower nodes (branches)
+# clk port's buffer to the root (feed), and the nets of each lower level of
+# nodes (level3, level2), down to the last nodes, whose nets drive the tile
+# pins and are routed with the rest. A node's level follows from its
+# channel number: level 1 + the number of its trailing zero bits.
+proc node_level {inst} {
+  if {![regexp {^clock_spine_(\d+)$} [$inst getName] -> channel]} {
+    return 0
+  }
+  set channel [scan $channel %d]
+  set level 1
+  while {$channel > 0 && $channel % 2 == 0} {
+    set channel [expr {$channel / 2}]
+    incr level
+  }
+  return $level
+}
+
 proc spine_parts {block} {
-  set parts [dict create trunk {} feed {} branches {}]
+  set parts [dict create trunk {} feed {}]
   set root [root_node $block]
+  set root_level [node_level $root]
+  for {set level [expr {$root_level - 1}]} {$level >= 2} {incr level -1} {
+    dict set parts level$level {}
+  }
   foreach inst [$block getInsts] {
     if {![regexp {^clock_(spine|feed)_} [$inst getName]]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
-    set drives_tile 0
-    foreach iterm [$output getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq $::env(SEGMENT_TILE_TOP)} {
-        set drives_tile 1
-      }
-    }
-    if {$drives_tile} {
-      continue
-    }
     if {[$inst getName] eq [$root getName]} {
       dict lappend parts trunk $output
     } elseif {[string match clock_feed_* [$inst getName]]} {
@@ -46,12 +57,12 @@ proc spine_parts {block} {
       if {[$inst getName] eq "clock_feed_strip"} {
         dict lappend parts feed [[$inst findITerm A] getNet]
       }
-    } else {
-      dict lappend parts branches $output
+    } elseif {[node_level $inst] >= 2} {
+      dict lappend parts level[node_level $inst] $output
     }
   }
-  foreach part {trunk feed branches} {
-    if {[llength [dict get $parts $part]] == 0} {
+  dict for {part nets} $parts {
+    if {[llength $nets] == 0} {
       error "the clock spine has no $part nets"
     }
   }
@@ -64,13 +75,10 @@ proc spine_nets {block} {
 
 # The root node is the spine cell that the feed's last repeater drives
 proc root_node {block} {
-  set feed_cells {}
   foreach inst [$block getInsts] {
-    if {[string match clock_feed_* [$inst getName]]} {
-      lappend feed_cells $inst
+    if {![string match clock_feed_* [$inst getName]]} {
+      continue
     }
-  }
-  foreach inst $feed_cells {
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {[string match clock_spine_* [[$iterm getInst] getName]]} {
         return [$iterm getInst]
@@ -78,91 +86,6 @@ proc root_node {block} {
     }
   }
   error "no spine node is driven by the feed"
-}
-
-# ===== Tracks ===============================================================
-
-# The M7 tracks of the east column and the chosen ones: the trunk on the
-# SEGMENT_TRUNK_TRACK-th free track east of the strap pair (counting from
-# 0 at the strap), with SEGMENT_TRUNK_CLEAR_TRACKS empty tracks east of
-# it; the feed on the SEGMENT_FEED_TRACK-th free track west of the pair,
-# with one empty track on each side. Returns a dict of x values in
-# database units and the band boxes kept clear of other wires.
-proc spine_tracks {block} {
-  set tech [[$block getDataBase] getTech]
-  set dbu [$block getDefUnits]
-  set layer [$tech findLayer $::env(SEGMENT_CLOCK_WIRE_LAYER)]
-  set half [expr {[$layer getWidth] / 2}]
-  set spacing [expr {round($::env(SEGMENT_STRAP_SPACING_UM) * $dbu)}]
-  set die [$block getDieArea]
-  set core [$block getCoreArea]
-
-  set tile_right [$core xMin]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(SEGMENT_TILE_TOP)} {
-      set tile_right [expr {max($tile_right, [[$inst getBBox] xMax])}]
-    }
-  }
-
-  # The strap pair over the east column
-  set pair_west {}
-  set pair_east {}
-  foreach name {VDD VSS} {
-    foreach swire [[$block findNet $name] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [$box getTechLayer] ne $layer} {
-          continue
-        }
-        if {[$box xMin] >= $tile_right && [$box xMax] <= [$core xMax] && [$box dy] > [$box dx]} {
-          set pair_west [expr {$pair_west eq "" ? [$box xMin] : min($pair_west, [$box xMin])}]
-          set pair_east [expr {$pair_east eq "" ? [$box xMax] : max($pair_east, [$box xMax])}]
-        }
-      }
-    }
-  }
-  if {$pair_west eq ""} {
-    error "no M7 strap over the east column"
-  }
-
-  set grid [$block findTrackGrid $layer]
-  set east {}
-  set west {}
-  foreach x [$grid getGridX] {
-    if {$x - $half >= $pair_east + $spacing && $x + $half <= [$core xMax]} {
-      lappend east $x
-    } elseif {$x + $half <= $pair_west - $spacing && $x - $half >= $tile_right} {
-      lappend west $x
-    }
-  }
-  set west [lreverse $west]
-  set trunk_index $::env(SEGMENT_TRUNK_TRACK)
-  set clear $::env(SEGMENT_TRUNK_CLEAR_TRACKS)
-  set feed_index $::env(SEGMENT_FEED_TRACK)
-  if {[llength $east] < $trunk_index + $clear + 3} {
-    error "[llength $east] M7 tracks east of the strap pair, too few for the trunk and the branches"
-  }
-  if {[llength $west] < $feed_index + 2} {
-    error "[llength $west] M7 tracks west of the strap pair, too few for the feed"
-  }
-  set trunk_x [lindex $east $trunk_index]
-  set feed_x [lindex $west $feed_index]
-  set pitch [expr {[lindex $east 1] - [lindex $east 0]}]
-  # First track of the branches, east of the clear band
-  set branch_x [lindex $east [expr {$trunk_index + $clear + 1}]]
-
-  # Bands kept clear: from the strap to the trunk and SEGMENT_TRUNK_CLEAR_TRACKS
-  # beyond it, and one track on each side of the feed, each band ending
-  # half a track short of the chosen wire's neighbours
-  set edge [expr {$pitch / 2}]
-  set bands [list \
-    [list [expr {$pair_east}] [expr {$trunk_x - $half - ($pitch - 2 * $half)}]] \
-    [list [expr {$trunk_x + $half + ($pitch - 2 * $half)}] [expr {$branch_x - $edge}]] \
-    [list [expr {$feed_x - $pitch - $edge}] [expr {$feed_x - $half - ($pitch - 2 * $half)}]] \
-    [list [expr {$feed_x + $half + ($pitch - 2 * $half)}] [expr {$pair_west}]]]
-  return [dict create trunk $trunk_x feed $feed_x branches $branch_x pitch $pitch half $half \
-    bands $bands tile_right $tile_right pair_west $pair_west pair_east $pair_east \
-    die_bottom [$die yMin] die_top [$die yMax] die_left [$die xMin] die_right [$die xMax] \
-    east_tracks [llength $east] west_tracks [llength $west]]
 }
 
 # ===== Keep-outs ============================================================
@@ -186,26 +109,26 @@ proc m7_open_only {block tracks x_low x_high} {
   return [lsearch -all -inline -not $result {}]
 }
 
-# The open range around one chosen track: the wire and its spacing
+# The open range around one chosen track: the wire and its spacing from a
+# keep-out, which leaves the tracks beside it no room for a wire
 proc track_range {tracks x} {
-  set pitch [dict get $tracks pitch]
-  set half [dict get $tracks half]
-  set gap [expr {$pitch - 2 * $half}]
-  return [list [expr {$x - $half - $gap}] [expr {$x + $half + $gap}]]
+  set clearance [dict get $tracks clearance]
+  return [list [expr {$x - $clearance}] [expr {$x + $clearance}]]
 }
 
 # M3 and M5 in the east column out to the die's edge, but for windows
-# around the spine's cells. The detailed router picks a wire's layer for
-# length and vias alone, and in runs S4 to S6 it took M5 for the trunk's
-# south half against its M7 guides, which clocked tiles 4 to 7 up to 63 ps
-# after tiles 8 to 13.
-proc column_keep_outs {block tracks} {
+# around the cells of the nets being routed. The detailed router picks a
+# wire's layer for length and vias alone, and in runs S4 to S6 it took M5
+# for the trunk's south half against its M7 guides, which clocked tiles 4
+# to 7 up to 63 ps after tiles 8 to 13; with windows around every spine
+# cell, the trunk left M7 for M5 in the windows of the feed's cells.
+proc column_keep_outs {block tracks nets} {
   set dbu [$block getDefUnits]
   set margin [expr {round($::env(SEGMENT_TRUNK_WINDOW_UM) * $dbu)}]
   set windows {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^clock_(spine|feed|strip_tap)} [$inst getName]]} {
-      set box [$inst getBBox]
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
       lappend windows [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
     }
   }
@@ -278,6 +201,9 @@ proc hold_nets {block nets} {
     }
     $wire detach
     $net setSpecial
+    # A routed net's guides are not needed again; a special net's guides
+    # stop the router (DRT-0218)
+    $net clearGuides
     lappend held [list $net $wire]
   }
   return $held
@@ -326,15 +252,18 @@ proc vertical_runs {net min_length} {
 # ===== Routes ===============================================================
 
 # Routes the nets of one spine part alone: the other nets' guides are set
-# aside, which the router reads as nothing to route, the spine nets routed
-# before are held, and M7 is open only where the part may run. Each part
-# runs in a session of its own: in one session the router still saw keep-
-# outs removed after an earlier route, and run S7 ended with 3,441
-# violations in them.
+# aside, which the router reads as nothing to route, the spine parts routed
+# before are held, and M7 is open only on the part's track. Each part runs
+# in a session of its own: in one session the router still saw keep-outs
+# removed after an earlier route, and run S7 ended with 3,441 violations in
+# them. Returns the part's nets, vertical runs and the guides set aside.
 proc route_part {block part report} {
   set parts [spine_parts $block]
   set tracks [spine_tracks $block]
-  set order {trunk feed branches}
+  set order [dict keys $parts]
+  if {$part ni $order} {
+    error "no spine part $part, the parts are $order"
+  }
   set earlier [lrange $order 0 [expr {[lsearch $order $part] - 1}]]
   set routing [dict get $parts $part]
   set held_nets [concat {*}[lmap name $earlier {dict get $parts $name}]]
@@ -353,13 +282,8 @@ proc route_part {block part report} {
   }
   set held [hold_nets $block $held_nets]
 
-  switch $part {
-    trunk    { set open [track_range $tracks [dict get $tracks trunk]] }
-    feed     { set open [track_range $tracks [dict get $tracks feed]] }
-    branches { set open [list [expr {[dict get $tracks branches] - [dict get $tracks pitch] / 2}] \
-                 [dict get $tracks die_right]] }
-  }
-  set keep_outs [concat [m7_open_only $block $tracks {*}$open] [column_keep_outs $block $tracks]]
+  set open [track_range $tracks [part_track $tracks $part]]
+  set keep_outs [concat [m7_open_only $block $tracks {*}$open] [column_keep_outs $block $tracks $routing]]
 
   detailed_route -output_drc $report -verbose 1 -droute_end_iter $::env(SEGMENT_ROUTE_ITERATIONS)
 
@@ -376,22 +300,24 @@ proc route_part {block part report} {
     $guide setIsJumper $jumper
   }
 
-  # Every vertical M7 run of the part lies on its track, or east of the
-  # clear band for the branches
+  # Every vertical M7 run of the part lies on its track, and every net of
+  # the part driven by a spine or feed cell has one
   set min_length [expr {round($::env(SEGMENT_SPINE_MIN_RUN_UM) * [$block getDefUnits])}]
   set runs 0
+  lassign $open low high
   foreach net $routing {
-    foreach run [vertical_runs $net $min_length] {
+    set net_runs [vertical_runs $net $min_length]
+    foreach run $net_runs {
       lassign $run x
-      lassign $open low high
       if {$x < $low || $x > $high} {
-        error "[$net getName]: an M7 run at x [expr {double($x) / [$block getDefUnits]}] um lies off the $part's tracks"
+        error "[$net getName]: an M7 run at x [expr {double($x) / [$block getDefUnits]}] um lies off the $part's track"
       }
-      incr runs
     }
-  }
-  if {$part ne "branches" && $runs == 0} {
-    error "the $part has no vertical M7 run"
+    set driver [[$net getFirstOutput] getInst]
+    if {[llength $net_runs] == 0 && [string match clock_* [$driver getName]]} {
+      error "[$net getName] has no vertical M7 run"
+    }
+    incr runs [llength $net_runs]
   }
   return [list [llength $routing] $runs [llength $saved]]
 }

@@ -4,6 +4,7 @@
 # Run S8's layout: a wire of another net on the next M7 track beside the
 # trunk's south half over its whole length, and none beside the north half.
 # expect: trunk halves differ by [0-9.]+% in capacitance per um
+source flow/segment/tracks.tcl
 source flow/segment/trunk.tcl
 set tracks [spine_tracks $block]
 set trunk [lindex [dict get [spine_parts $block] trunk] 0]
