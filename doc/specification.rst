@@ -293,36 +293,66 @@ The ``clk`` tree is rooted at the south pin. A feed with a repeater every
 two tile pitches carries it up the east column to the root of a balanced
 binary spine of ``BUFx12f_ASAP7_75t_L`` cells in the same column. Each
 last-level node drives the clock pins of two tiles, at the middle of their
-south edges, along the channels beside them. The spine's trunk runs on M7.
-The detailed router picks a layer for length and vias alone and put half
-of the trunk on M5 in runs S4 to S6, so the spine and its feed are routed
-before every other net, with M3 and M5 kept out of the east column except
-around their cells. Inside a tile, the tile's own tree serves 1,077 flops
-behind 32 clock gates (run T3).
+south edges, along the channels beside them. Inside a tile, the tile's own
+tree serves 1,077 flops behind 32 clock gates (run T3).
+
+The spine's wires lie on M7 tracks that the flow chooses, in the east
+column, whose M7 strap pair separates the feed from the trunk:
+
+- The trunk, the root node's net, runs from the root's children above
+  tiles 3 and 11 to the root between tiles 7 and 8, so its two halves are
+  equally long. It lies on the second free track east of the strap pair,
+  with one clear track between it and the strap and three clear tracks
+  east of it, so both halves have the same neighbours over their whole
+  length: the strap at one side, empty tracks at the other.
+- Each lower level of nodes has a track of its own further east, with one
+  clear track between two levels.
+- The feed runs on the second free track west of the strap pair, with its
+  repeaters below it, so the strap pair stands between the feed and the
+  trunk over their whole length. The feed's first cell stands at the top of
+  the strip, no further from the ``clk`` port's buffer than at the column's
+  east edge.
+
+Each part (trunk, feed, each level) is routed before every other net, in a
+session of its own in which M7 is kept out of the whole die but for the
+part's own track, and M3 and M5 out of the column but around the part's
+own cells. The router therefore lays each vertical run on its track and
+reaches the pins over M1 to M6; the stage checks that every vertical M7
+run of the part lies on its track. From then on the routed spine is held
+as special wiring, which the detailed router neither moves nor routes
+again, through the full route, with the clear bands kept out of the other
+nets' reach, and its own wiring is restored in a session of its own. The
+final DEF is compared with the spine route's, wire by wire (``make
+segment-check-spine``). The detailed router picks a layer for length and
+vias alone: in runs S4 to S6 it put half of the trunk on M5, and in run S10
+the feed's wires took the tracks beside the south half alone, which left
+the tile clock pins 15 ps apart.
 
 The strip's ``clk`` tree hangs from the input of the spine node above tiles
-0 to 3, behind a chain of delay buffers that puts the strip's registers at
-the mean arrival of the tiles' registers, that is the arrival
-at the tile pins plus the insertion delay of the tile's timing view. The
-strip's registers set the reference from which every port budget counts
-(section 8.4), so the two groups must agree. The ``cfg_clk`` tree drives
-only the strip's ``cfg_clk`` registers, behind its own delay chain, and
-follows the arrival of ``clk`` at the bridge's registers, so that both sides
-of the bridge see nearly aligned edges. Its target lies 8 ps after the
-bridge's ``clk`` registers at SS, because its tree of delay buffers speeds
-up more from SS to FF than the spine's long wires, and set level at SS its
-crossings into the bridge missed hold at FF by 2.0 ps (run S8). Both chains
-are set on placement estimates. After routing, on extracted parasitics,
-the spine is balanced at SS and FF together, each swap judged by the
-worse corner's spread, and then both trees are trimmed onto their targets
-at SS, all by swapping the threshold flavour of clock buffers, which keeps
-every footprint and routed wire. Threshold swaps cannot close the spread at
-both corners: the south half of the trunk runs beside the feed and partly
-between the strap pair, and its wire delay scales from SS to FF unlike a
-cell's, so about 15 ps remain at each corner (run S10), a known miss
-listed in the Integration Notes (section 10). Hold is then repaired at SS
-and FF, in the same way on the data cells of each failing path, because
-any change of the ``clk`` tree moves the bridge's crossings.
+0 to 3, behind a chain of delay cells beside the strip tree's root that
+puts the strip's registers at the mean arrival of the tiles' registers,
+that is the arrival at the tile pins plus the insertion delay of the tile's
+timing view. The strip's registers set the reference from which every port
+budget counts (section 8.4), so the two groups must agree. The chain keeps
+at least two cells and aims at the tiles' registers shifted by the bias
+from the placement estimate to the routed and extracted arrivals, measured
+on a trial route of the spine (``SEGMENT_STRIP_ROUTE_BIAS_PS``). The
+``cfg_clk`` tree drives only the strip's ``cfg_clk`` registers, behind its
+own delay chain, and follows the arrival of ``clk`` at the bridge's
+registers, so that both sides of the bridge see nearly aligned edges. Its
+target lies 8 ps after the bridge's ``clk`` registers at SS, because its
+tree of delay buffers speeds up more from SS to FF than the spine's long
+wires, and set level at SS its crossings into the bridge missed hold at FF
+by 2.0 ps (run S8). After routing, on extracted parasitics, the spine is
+balanced at SS and FF together, each swap judged by the worse corner's
+spread, and then both trees are trimmed onto their targets at SS, all by
+swapping the threshold flavour of clock cells, which keeps every footprint
+and routed wire. The trim swaps only the cells at the root of each tree,
+from the tap or port buffer down to the first cell that fans out, so that
+every register of the tree moves together, and fails if a cell below the
+root changed. Hold is then repaired at SS and FF, in the same way on the
+data cells of each failing path, because any change of the ``clk`` tree
+moves the bridge's crossings.
 
 A project script measures the trees at SS and FF on extracted parasitics
 and holds them to the bounds listed below.
@@ -342,6 +372,17 @@ Any tile's registers from the strip's mean             58.8 ps     5% of the per
 ``cfg_clk`` registers from the bridge's ``clk``        58.8 ps     5% of the period. The crossings keep one
 registers                                                          ``clk`` period for setup and are repaired for
                                                                    hold after the last clock change.
+
+Skew of the strip's own ``clk`` registers              30 ps       The strip's mean is moved onto the tiles' at
+                                                                   the root of its tree, never by skewing its
+                                                                   leaves; run S11's trim left 65.9 ps at SS.
+
+Insertion delay to the tile clock pins at FF           250 ps      The tile's -35 ps west input padding covers
+                                                                   that much (section 8.6).
+
+Capacitance per µm of the trunk's two halves           5%          Both halves lie at one x with the same
+                                                                   neighbours; a wire of another net beside one
+                                                                   half alone (run S8) shows here.
 =====================================================  ==========  ==============================================
 
 In shift mode every clock runs at 10 ns.
@@ -751,10 +792,11 @@ mode of the tile, so that the tile's own hold repair pads them. A west
 input leaves its port buffer at the segment's reference, the strip's
 registers, while the tile's registers are clocked through the spine. Sign-off
 derates the reference's clock early and the capture clock late by 5% over
-the whole spine, whose insertion up to the tile pins was about 245 ps at FF
-in run S6, and no reconvergence credit applies to a port's reference. That
-opens 24.5 ps. The strip may lie 5 ps early (section 5) and a tile's pin 5
-ps late within the 10 ps spread, which gives 34.5 ps, rounded up to 35 ps.
+the whole spine, and no reconvergence credit applies to a port's
+reference. The segment clock script holds the insertion up to the tile pins
+to 250 ps at FF (section 5; about 245 ps in run S6, 257.6 ps in run S11),
+which opens 25 ps. The strip may lie 5 ps early (section 5) and a tile's
+pin 5 ps late within the 10 ps spread, which gives 35 ps.
 The repair binds at FF. The same padding gives about 1.6 times the delay
 at SS, where the spine's 365 ps add 36.5 ps of derate. The west inputs keep
 about 300 ps of setup slack inside the tile (section 8.3), which pays for
@@ -892,6 +934,37 @@ segment's core area, measured by a project script.
 The outlines above are the plan. The floorplan script derives the outline
 at the chosen SLICES from the measured cell areas, so the strip's region
 shrinks with its cells (section 9.1).
+
+The outline at 28 slices follows from the cell area of every level once the
+tile's hold padding and the ECOs are in: 14 x 2,209.6 + 773.0 = 31,707 µm²
+(runs T12 and S11). At 58% that is a core of about 54,670 µm², and with the
+0.54 µm core margin a die of about 55,400 µm², inside the 55,700 µm² that
+the segment's limits allow. Against release 1.0's outline (82.35 x 649.35
+µm at 60%), the added area of about 1,900 µm² goes where the design uses
+it:
+
+- The east port-buffer column takes it first, one site at a time, while
+  the core's aspect stays at or above 7.5. It holds the clock spine's feed
+  west of its strap pair and the trunk and the spine's lower levels east
+  of it (section 5), on M7 tracks of their own, so its extra tracks serve
+  the clock.
+- The strip takes what is left, but keeps at least release 1.0's height,
+  12.15 µm (45 rows), which held its cells, trees, repair and hold buffers
+  and the south ports' buffers. Its synthesized cells alone would fit
+  4.05 µm at the strip's density limit, and they grow by about 60% up to
+  routing.
+- The channels keep the least height that the rows allow (1.032 µm),
+  because every cascade crosses them in its one cycle.
+- The west column keeps 2.5 µm; it holds the west ports' buffers, 1.7 a
+  row beside each tile.
+
+The floorplan script measures the cell area at synthesis (the tiles from
+their timing view, the segment's own cells and one buffer a port) and
+sizes the core for 58% of it. In run S12 the east column came to 5.292 µm,
+2.8 µm (44 M7 tracks) wider than in release 1.0, at an aspect of 7.72, and
+the strip needed no more than its least height: the die is 85.104 x
+649.35 µm, 55,262 µm². The floorplan check holds the utilization of every
+level to 58% within 0.5 percentage points.
 
 10.2 Placement
 --------------

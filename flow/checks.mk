@@ -84,3 +84,12 @@ segment-check-spine-cases: $(SEGMENT_DIR)/6_final.def $(SEGMENT_DIR)/6_trunk.odb
 	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "$$name: fails as it should: $${line#FAIL: }"; \
 	  else echo "$$name: NOT caught (exit $$status), see $(CHECKS_DIR)/cases/$$name.log"; missed=1; fi; \
 	done; exit $$missed
+
+# ----- Segment repeatability -------------------------------------------------
+
+# The stage databases of this build against those of a second build of the
+# same commit at the same thread count (REPEAT_DIR, a segment build folder)
+.PHONY: segment-compare-runs
+segment-compare-runs:
+	@test -n "$(REPEAT_DIR)" || { echo "FAIL: REPEAT_DIR names no second build"; exit 1; }
+	scripts/compare_runs.sh $(SEGMENT_DIR) $(REPEAT_DIR)

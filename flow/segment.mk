@@ -372,12 +372,14 @@ $(SEGMENT_DIR)/6_trunk.odb: $(SEGMENT_DIR)/6_trunk.stamp
 	$(call segment_run,6_trunk_feed,env TRUNK_PART=feed TRUNK_INPUT=6_trunk_trunk.odb openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trunk.tcl)
 	$(call segment_run,6_trunk_level3,env TRUNK_PART=level3 TRUNK_INPUT=6_trunk_feed.odb openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trunk.tcl)
 	$(call segment_run,6_trunk_level2,env TRUNK_PART=level2 TRUNK_INPUT=6_trunk_level3.odb openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trunk.tcl)
+	$(call segment_run,6_trunk_report,env TRUNK_PART=report TRUNK_INPUT=6_trunk_level2.odb openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_trunk.tcl)
 
 $(SEGMENT_DIR)/6_route.stamp: $(SEGMENT_DIR)/6_trunk.odb segment-stamps
-	$(call segment_stamp,$< flow/segment/6_route.tcl flow/segment/trunk.tcl flow/segment/tracks.tcl $(SEGMENT_REPORT) $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_ROUTE_VARS))
+	$(call segment_stamp,$< flow/segment/6_route.tcl flow/segment/6_release.tcl flow/segment/trunk.tcl flow/segment/tracks.tcl $(SEGMENT_REPORT) $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_ROUTE_VARS))
 
 $(SEGMENT_DIR)/6_route.odb: $(SEGMENT_DIR)/6_route.stamp
 	$(call segment_run,6_route,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_route.tcl)
+	$(call segment_run,6_release,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_release.tcl)
 
 $(SEGMENT_DIR)/6_trim.stamp: $(SEGMENT_DIR)/6_route.odb segment-stamps
 	$(call segment_stamp,$< flow/segment/6_extract.tcl flow/segment/6_spine.tcl flow/segment/6_trim.tcl flow/segment/clocks.tcl $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_TRIM_VARS))

@@ -20,7 +20,7 @@ set_routing_layers -signal $::env(SEGMENT_MIN_ROUTING_LAYER)-$::env(SEGMENT_MAX_
 # so that both halves of the trunk have the same neighbours
 set block [ord::get_db_block]
 set tracks [spine_tracks $block]
-set held [hold_nets $block [spine_nets $block]]
+hold_nets $block [spine_nets $block]
 set keep_outs [band_keep_outs $block $tracks]
 
 # The router's last iterations gain little here (171 violations after 6,
@@ -31,10 +31,10 @@ detailed_route -output_drc $out/reports/6_route_drc.rpt -verbose 1 \
 foreach keep_out $keep_outs {
   odb::dbObstruction_destroy $keep_out
 }
-release_nets $held
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing unless
 # the rules change
 check_antennas -report_file $out/reports/6_route_antennas.txt
 
-save_design $out/6_route.odb
+# The spine stays held here; 6_release.tcl restores it in a session of its own
+save_design $out/6_route_held.odb

@@ -1,26 +1,34 @@
 # ---------------------------------------------------------------------------
 # 6_trunk.tcl : detailed route of one part of the clock spine
 # ---------------------------------------------------------------------------
-# TRUNK_PART names the part (trunk, feed, level3, level2) and TRUNK_INPUT
-# the database of the part before; each part runs in a session of its own,
-# and the last writes 6_trunk.odb.
+# TRUNK_PART names the part (trunk, feed, level3, level2, then report) and
+# TRUNK_INPUT the database of the part before; each part runs in a session
+# of its own, and the report writes 6_trunk.odb.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/tracks.tcl
 source [file dirname [info script]]/trunk.tcl
 
 set part $::env(TRUNK_PART)
 open_design $out/$::env(TRUNK_INPUT)
-
-set_routing_layers -signal $::env(SEGMENT_MIN_ROUTING_LAYER)-$::env(SEGMENT_MAX_ROUTING_LAYER) \
-  -clock $::env(SEGMENT_MIN_CLOCK_LAYER)-$::env(SEGMENT_MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
-lassign [route_part $block $part $out/reports/6_trunk_${part}_drc.rpt] nets runs others
-puts "6_trunk: $part routed alone, $nets nets, $runs vertical M7 runs on its tracks, $others guides set aside"
 
-if {$part ne [lindex [dict keys [spine_parts $block]] end]} {
+# Each part routes and saves alone. The table of the spine's wires, the
+# DEF and the net list come from a session of their own (TRUNK_PART=report),
+# which reads the last part's database fresh: written in the session of the
+# last part's route, after its held nets had been restored, they left the
+# heap corrupt at exit (run S12).
+if {$part ne "report"} {
+  set_routing_layers -signal $::env(SEGMENT_MIN_ROUTING_LAYER)-$::env(SEGMENT_MAX_ROUTING_LAYER) \
+    -clock $::env(SEGMENT_MIN_CLOCK_LAYER)-$::env(SEGMENT_MAX_ROUTING_LAYER)
+  lassign [route_part $block $part $out/reports/6_trunk_${part}_drc.rpt] nets runs others
+  puts "6_trunk: $part routed alone, $nets nets, $runs vertical M7 runs on its tracks, $others guides set aside"
   save_design $out/6_trunk_$part.odb
   exit
 }
+
+# The parts routed before the last are held in the last part's database
+set released [release_held $block]
+puts "6_trunk: $released spine nets released"
 
 # The spine's wires as routed, for the comparison with the final layout
 set dbu [$block getDefUnits]

@@ -161,63 +161,138 @@ proc band_keep_outs {block tracks} {
 
 # ===== Holding routed nets ==================================================
 
-# A routed net becomes special, its wiring copied into special wires that
-# the detailed router treats as fixed metal of that net; the net's own wire
-# is detached meanwhile and attached again by release_nets, so the wiring
-# comes back exactly as it was routed. The wire type FIXED and dont_touch
-# do not stop the router from moving a net.
+# A routed net is held: its wire is detached and kept in the database (its
+# id in the net's property spine_held_wire), its guides are dropped, so the
+# detailed router finds nothing to route for it, and a copy of its shapes
+# stands in a special net of its own without terminals (spine_hold_NAME),
+# which the router treats as fixed metal. The copy leaves out the M1 to M2
+# vias at the net's pins, which would short the copy to the pins. Release
+# destroys the copy and attaches the wire again, so the wiring comes back
+# exactly as it was routed. Special wiring on the spine's own nets, which
+# have cell terminals, left the heap corrupt after the router had run, and
+# a wire left attached to a special net was destroyed by the router (run
+# S12). The wire type FIXED and dont_touch do not stop the router from
+# moving a net. Nets held already are left as they are.
+proc wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via [$via getName] {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list wire [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return [lsort -unique $shapes]
+}
+
+proc swire_shapes {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lappend shapes [list via [$via getName] {*}[$box getViaXY]]
+      } else {
+        lappend shapes [list wire [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort -unique $shapes]
+}
+
+proc find_via {block name} {
+  set via [[[$block getDataBase] getTech] findVia $name]
+  if {$via eq "NULL"} {
+    set via [$block findVia $name]
+  }
+  return $via
+}
+
+# The shapes that the copy holds: all but the vias down to M1
+proc held_shapes {block shapes} {
+  return [lmap shape $shapes {
+    expr {[lindex $shape 0] eq "via" &&
+          [[[find_via $block [lindex $shape 1]] getBottomLayer] getName] eq "M1" ? [continue] : $shape}
+  }]
+}
+
 proc hold_nets {block nets} {
-  set held {}
+  set tech [[$block getDataBase] getTech]
+  set count 0
   foreach net $nets {
+    if {[odb::dbIntProperty_find $net spine_held_wire] ne "NULL"} {
+      continue
+    }
     set wire [$net getWire]
     if {$wire eq "NULL"} {
       error "[$net getName] is not routed and cannot be held"
     }
-    set swire [odb::dbSWire_create $net ROUTED]
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $iterator begin $wire
-    set shapes 0
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          lassign [$shape getViaXY] x y
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-            [$shape xMax] [$shape yMax] NONE
-        }
-        incr shapes
-      }
-    }
-    if {$shapes == 0} {
+    set shapes [held_shapes $block [wire_shapes $wire]]
+    if {[llength $shapes] == 0} {
       error "[$net getName] has no shapes to hold"
     }
+    set copy [odb::dbNet_create $block spine_hold_[$net getName]]
+    $copy setSpecial
+    set swire [odb::dbSWire_create $copy ROUTED]
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - name x y
+        odb::dbSBox_create $swire [find_via $block $name] $x $y NONE
+      } else {
+        lassign $shape - layer x_low y_low x_high y_high
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x_low $y_low $x_high $y_high NONE
+      }
+    }
+    odb::dbIntProperty_create $net spine_held_wire [$wire getId]
     $wire detach
-    $net setSpecial
-    # A routed net's guides are not needed again; a special net's guides
-    # stop the router (DRT-0218)
     $net clearGuides
-    lappend held [list $net $wire]
+    incr count
   }
-  return $held
+  return $count
 }
 
-proc release_nets {held} {
-  foreach entry $held {
-    lassign $entry net wire
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
+# Every held net of the block gets its wire back, whose shapes must be those
+# of its copy; returns the number of nets released
+proc release_held {block} {
+  set count 0
+  foreach net [$block getNets] {
+    set property [odb::dbIntProperty_find $net spine_held_wire]
+    if {$property eq "NULL"} {
+      continue
     }
-    $net clearSpecial
+    set copy [$block findNet spine_hold_[$net getName]]
+    if {$copy eq "NULL"} {
+      error "[$net getName] is held without a copy"
+    }
+    set copies [swire_shapes $copy]
+    odb::dbNet_destroy $copy
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_getWire $block [$property getValue]]
     $wire attach $net
+    odb::dbProperty_destroy $property
+    if {[held_shapes $block [wire_shapes $wire]] ne $copies} {
+      error "[$net getName]: its wire does not match the copy that was held"
+    }
+    incr count
   }
+  return $count
 }
 
 # ===== Spine wire table =====================================================
@@ -253,7 +328,8 @@ proc vertical_runs {net min_length} {
 
 # Routes the nets of one spine part alone: the other nets' guides are set
 # aside, which the router reads as nothing to route, the spine parts routed
-# before are held, and M7 is open only on the part's track. Each part runs
+# before are held (and stay held in the saved database, until release_held
+# in a session of its own), and M7 is open only on the part's track. Each part runs
 # in a session of its own: in one session the router still saw keep-outs
 # removed after an earlier route, and run S7 ended with 3,441 violations in
 # them. Returns the part's nets, vertical runs and the guides set aside.
@@ -268,9 +344,10 @@ proc route_part {block part report} {
   set routing [dict get $parts $part]
   set held_nets [concat {*}[lmap name $earlier {dict get $parts $name}]]
 
+  hold_nets $block $held_nets
   set saved {}
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || $net in $routing} {
+    if {[$net getSigType] in {POWER GROUND} || $net in $routing || [$net isSpecial]} {
       continue
     }
     foreach guide [$net getGuides] {
@@ -280,7 +357,6 @@ proc route_part {block part report} {
     }
     $net clearGuides
   }
-  set held [hold_nets $block $held_nets]
 
   set open [track_range $tracks [part_track $tracks $part]]
   set keep_outs [concat [m7_open_only $block $tracks {*}$open] [column_keep_outs $block $tracks $routing]]
@@ -290,7 +366,6 @@ proc route_part {block part report} {
   foreach keep_out $keep_outs {
     odb::dbObstruction_destroy $keep_out
   }
-  release_nets $held
   foreach entry $saved {
     lassign $entry net layer via_layer x_low y_low x_high y_high congested to_term jumper
     set box [odb::Rect]
