@@ -188,10 +188,14 @@ export SEGMENT_PIN_INSERTION_FF_PS := 250
 export SEGMENT_TRUNK_CAP_TOLERANCE_PCT := 5
 
 # Delay cells left at the strip tree's root at placement, for the trim after
-# routing to swap either way, and the shift from the placement estimate to
-# the routed and extracted arrivals that their count aims at
+# routing to swap either way, their cell, and the shift of the strip's
+# offset from the tiles' registers from the placement estimate to the
+# routed and extracted arrivals, which the chain aims against. A trial
+# route of the spine on its own tracks (run S12) measured the shift: +25.3
+# ps placed, +25.0 ps routed and extracted, before the trim.
 export SEGMENT_STRIP_ROOT_CELLS := 2
-export SEGMENT_STRIP_ROUTE_BIAS_PS := 0
+export SEGMENT_STRIP_DELAY_CELL := BUFx6f_ASAP7_75t_L
+export SEGMENT_STRIP_ROUTE_BIAS_PS := -0.3
 
 # A feed repeater every this many tile pitches, from the strip to the
 # spine's root
@@ -277,7 +281,7 @@ SEGMENT_CORNER_VARS    := $(SEGMENT_KIT_VARS) SEGMENT_FF_LIBS SEGMENT_TILE_FF_LI
                           SEGMENT_MIN_CLOCK_LAYER SEGMENT_CLOCK_WIRE_LAYER
 SEGMENT_CLOCK_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_SCAN_FLOP_TO SEGMENT_CLOCK_BUFFERS \
                           SEGMENT_CLOCK_ROOT_BUFFER SEGMENT_SPINE_BUFFER SEGMENT_SPINE_LONE_BUFFER SEGMENT_DELAY_BUFFER \
-                          SEGMENT_FEED_PITCHES SEGMENT_STRIP_ROOT_CELLS SEGMENT_STRIP_ROUTE_BIAS_PS \
+                          SEGMENT_FEED_PITCHES SEGMENT_STRIP_ROOT_CELLS SEGMENT_STRIP_DELAY_CELL SEGMENT_STRIP_ROUTE_BIAS_PS \
                           SEGMENT_TRUNK_TRACK SEGMENT_TRUNK_CLEAR_TRACKS SEGMENT_FEED_TRACK SEGMENT_STRAP_SPACING_UM \
                           SEGMENT_SPINE_MIN_RUN_UM
 SEGMENT_CTS_VARS       := $(SEGMENT_CORNER_VARS) SEGMENT_SCAN_ENABLE_PORT SEGMENT_HOLD_MARGIN_PS \
@@ -382,7 +386,7 @@ $(SEGMENT_DIR)/6_route.odb: $(SEGMENT_DIR)/6_route.stamp
 	$(call segment_run,6_release,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_release.tcl)
 
 $(SEGMENT_DIR)/6_trim.stamp: $(SEGMENT_DIR)/6_route.odb segment-stamps
-	$(call segment_stamp,$< flow/segment/6_extract.tcl flow/segment/6_spine.tcl flow/segment/6_trim.tcl flow/segment/clocks.tcl $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_TRIM_VARS))
+	$(call segment_stamp,$< flow/segment/6_extract.tcl flow/segment/6_spine.tcl flow/segment/spine_search.py flow/segment/6_trim.tcl flow/segment/clocks.tcl $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_TRIM_VARS))
 
 $(SEGMENT_DIR)/6_trim.odb: $(SEGMENT_DIR)/6_trim.stamp
 	$(call segment_run,6_extract,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_extract.tcl)

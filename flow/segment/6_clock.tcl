@@ -191,15 +191,15 @@ proc measure {pins} {
 # calls for goes in at once, and single buffers then come or go until the
 # arrival lies within half a step of the target. At least least_count
 # buffers stay, so that the trim after routing can swap them either way.
-proc delay_chain {root name pins target {least_count 0} {near driver}} {
+proc delay_chain {root name pins target {least_count 0} {near driver} {cell ""}} {
   set chain {}
   set arrival [measure $pins]
   if {$target <= $arrival && $least_count == 0} {
     return [list 0 $arrival]
   }
-  lappend chain [add_delay $root $name $near]
+  lappend chain [add_delay $root $name $near $cell]
   set before [measure $pins]
-  lappend chain [add_delay $root $name $near]
+  lappend chain [add_delay $root $name $near $cell]
   set arrival [measure $pins]
   set step [expr {$arrival - $before}]
   if {$step <= 0} {
@@ -207,13 +207,13 @@ proc delay_chain {root name pins target {least_count 0} {near driver}} {
   }
   set more [expr {int(round(($target - $arrival) / $step))}]
   for {set index 0} {$index < $more} {incr index} {
-    lappend chain [add_delay $root $name $near]
+    lappend chain [add_delay $root $name $near $cell]
   }
   set arrival [measure $pins]
   set tries 0
   while {abs($target - $arrival) > $step / 2 && [incr tries] <= 20} {
     if {$arrival < $target} {
-      lappend chain [add_delay $root $name $near]
+      lappend chain [add_delay $root $name $near $cell]
     } elseif {[llength $chain] > $least_count} {
       remove_delay $root [lindex $chain end]
       set chain [lrange $chain 0 end-1]
@@ -264,10 +264,13 @@ set tile_registers [expr {[measure $tile_pins] + ([dict get $insertion min] + [d
 # beside the tree's root in the strip, so that the tap's strong cell drives
 # the long net down the column and each delay cell a short one: placed at
 # the tap, the first cell drove that net and added 46.6 ps, the second 24.5.
+# A BUFx6f adds about 15 ps there, half a BUFx4's 27.5 ps, so that the two
+# cells that stay fit the 30 ps by which the strip's tree alone comes early
+# (run S12's placement estimate).
 set strip_pins [clock_pins clk u_strip.*]
-set strip_target [expr {$tile_registers + $::env(SEGMENT_STRIP_ROUTE_BIAS_PS)}]
-lassign [delay_chain $strip_root clock_strip_delay $strip_pins $strip_target $::env(SEGMENT_STRIP_ROOT_CELLS) loads] \
-  strip_added strip_arrival
+set strip_target [expr {$tile_registers - $::env(SEGMENT_STRIP_ROUTE_BIAS_PS)}]
+lassign [delay_chain $strip_root clock_strip_delay $strip_pins $strip_target $::env(SEGMENT_STRIP_ROOT_CELLS) loads \
+  $::env(SEGMENT_STRIP_DELAY_CELL)] strip_added strip_arrival
 if {$strip_added < $::env(SEGMENT_STRIP_ROOT_CELLS)} {
   error "$strip_added delay cells at the strip's root, $::env(SEGMENT_STRIP_ROOT_CELLS) at least"
 }
@@ -294,7 +297,7 @@ puts $report [format "%-36s %.1f to %.1f ps (%.1f ps apart)" "tile clock pins" \
   [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 puts $report [format "%-36s %.1f to %.1f ps" "tile insertion delay (view)" [dict get $insertion min] [dict get $insertion max]]
 puts $report [format "%-36s %.1f ps" "tile registers, mean" $tile_registers]
-puts $report [format "%-36s %.1f ps (bias %+.1f ps)" "strip target" $strip_target $::env(SEGMENT_STRIP_ROUTE_BIAS_PS)]
+puts $report [format "%-36s %.1f ps (route shift %+.1f ps)" "strip target" $strip_target $::env(SEGMENT_STRIP_ROUTE_BIAS_PS)]
 puts $report [format "%-36s %.1f ps, %d delay buffers" "strip clk registers, mean" $strip_arrival $strip_added]
 puts $report [format "%-36s %.1f ps" "bridge clk registers, mean" $bridge_arrival]
 puts $report [format "%-36s %.1f ps, %d delay buffers" "cfg_clk registers, mean" $config_arrival $config_added]

@@ -98,6 +98,75 @@ puts $report "Tile clock pin spread at SS and FF on extracted parasitics, arriva
 set spreads [spreads]
 set current [cost $spreads]
 puts $report [format "%-24s %s" "start" [format_spreads $spreads]]
+
+# A single swap at a time stopped 0.3 ps short at FF in run S12, so the
+# whole choice is searched first: each cell's swap alone is timed, the
+# changes are taken as additive, and spine_search.py tries every
+# combination of thresholds (3^14 at 14 tiles). The choice is then timed
+# again and refined one swap at a time below.
+proc arrivals {} {
+  set result {}
+  foreach corner $::env(SEGMENT_REPAIR_CORNERS) {
+    dict set result $corner [lmap pin $::tile_pins {middle $pin $corner}]
+  }
+  return $result
+}
+proc corners_json {values} {
+  set parts {}
+  dict for {corner list} $values {
+    lappend parts [format {"%s": [%s]} $corner [join [lmap x $list {format %.4f $x}] ,]]
+  }
+  return "\{[join $parts ,]\}"
+}
+set base [arrivals]
+set deltas {}
+foreach inst $spine_cells {
+  set original [$inst getMaster]
+  set options {}
+  foreach master [flavours $original] {
+    $inst swapMaster $master
+    set now [arrivals]
+    set change {}
+    foreach corner $::env(SEGMENT_REPAIR_CORNERS) {
+      dict set change $corner [lmap x [dict get $now $corner] y [dict get $base $corner] {expr {$x - $y}}]
+    }
+    lappend options [format {"%s": %s} [$master getName] [corners_json $change]]
+  }
+  $inst swapMaster $original
+  lappend deltas [format {"%s": {%s}} [$inst getName] [join $options ,]]
+}
+set model_file $out/reports/6_spine_model.json
+set channel [open $model_file w]
+puts $channel [format {{"base": %s, "deltas": {%s}}} [corners_json $base] [join $deltas ,]]
+close $channel
+set choice [exec python3 [file dirname [info script]]/spine_search.py $model_file]
+foreach line [split [string trim $choice] "\n"] {
+  if {[lindex $line 0] eq "spread"} {
+    puts $report [format "%-24s %s (model)" "searched choice" [lrange $line 1 end]]
+    continue
+  }
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "spine_search.py: $line names no spine cell or master"
+  }
+  puts $report [format "  %-22s %s to %s" $name [[$inst getMaster] getName] $master_name]
+  $inst swapMaster $master
+}
+set searched [spreads]
+if {[better [cost $searched] $current]} {
+  set spreads $searched
+  set current [cost $spreads]
+  puts $report [format "%-24s %s" "searched choice, timed" [format_spreads $spreads]]
+} else {
+  # The model's choice timed worse than the start: back to the start
+  foreach inst $spine_cells {
+    $inst swapMaster [$db findMaster [dict get $before [$inst getName]]]
+  }
+  set spreads [spreads]
+  puts $report [format "%-24s %s, not taken" "searched choice, timed" [format_spreads $searched]]
+}
 for {set step 0} {$step < $::env(SEGMENT_TRIM_STEPS) && [lindex $current 0] > $::env(SEGMENT_TRIM_SPREAD_PS)} {incr step} {
   set best {}
   set best_cost $current

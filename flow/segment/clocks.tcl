@@ -57,10 +57,14 @@ proc tile_insertion {lib} {
   return $delays
 }
 
-# Puts a buffer between a root net and its loads, beside the root's driver,
-# or beside its first load where near is "loads"
-proc add_delay {root name {near driver}} {
-  set master [[$::block getDataBase] findMaster $::env(SEGMENT_DELAY_BUFFER)]
+# Puts a buffer (SEGMENT_DELAY_BUFFER, or cell) between a root net and its
+# loads, beside the root's driver, or beside its first load where near is
+# "loads"
+proc add_delay {root name {near driver} {cell ""}} {
+  if {$cell eq ""} {
+    set cell $::env(SEGMENT_DELAY_BUFFER)
+  }
+  set master [[$::block getDataBase] findMaster $cell]
   set box [[[$root getFirstOutput] getInst] getBBox]
   if {$near eq "loads"} {
     foreach iterm [$root getITerms] {
