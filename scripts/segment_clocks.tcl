@@ -142,24 +142,29 @@ if {$corner eq "FF" && $pin_insertion > $::env(SEGMENT_PIN_INSERTION_FF_PS)} {
 # The trunk's two halves agree in extracted capacitance per micrometre
 # within SEGMENT_TRUNK_CAP_TOLERANCE_PCT, at SS, where the database is
 # extracted again in this session: a wire of another net beside one half
-# alone (run S8's feed) shows here before the balance. The stub from the
-# root's pin to the trunk and each end's connection to its node are left
-# out, SEGMENT_SPINE_MIN_RUN_UM from the root and the ends.
+# alone (run S8's feed) shows here before the balance. Each half is its
+# vertical M7 run on the trunk's track, north or south of the root's pin;
+# its capacitance, ground and coupling, is that of the extracted nodes on
+# the track at its side, and the short stubs at its ends add the same to
+# both halves.
 proc trunk_halves {} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set trunk [lindex [dict get [spine_parts $block] trunk] 0]
+  set x_track [expr {double([dict get [spine_tracks $block] trunk]) / $dbu}]
   set root_box [[[$trunk getFirstOutput] getInst] getBBox]
   set root_y [expr {([$root_box yMin] + [$root_box yMax]) / 2.0 / $dbu}]
-  set runs [vertical_runs $trunk [expr {round($::env(SEGMENT_SPINE_MIN_RUN_UM) * $dbu)}]]
-  if {[llength $runs] == 0} {
-    error "[$trunk getName] has no vertical $::env(SEGMENT_CLOCK_WIRE_LAYER) run"
+  set lengths [dict create south 0.0 north 0.0]
+  foreach run [vertical_runs $trunk [expr {round($::env(SEGMENT_SPINE_MIN_RUN_UM) * $dbu)}]] {
+    lassign $run x low high
+    if {abs(double($x) / $dbu - $x_track) > 0.001} {
+      continue
+    }
+    set half [expr {$high / double($dbu) <= $root_y ? "south" : ($low / double($dbu) >= $root_y ? "north" : "")}]
+    if {$half ne ""} {
+      dict set lengths $half [expr {[dict get $lengths $half] + double($high - $low) / $dbu}]
+    }
   }
-  set low [expr {double([tcl::mathfunc::min {*}[lmap run $runs {lindex $run 1}]]) / $dbu}]
-  set high [expr {double([tcl::mathfunc::max {*}[lmap run $runs {lindex $run 2}]]) / $dbu}]
-  set skip $::env(SEGMENT_SPINE_MIN_RUN_UM)
-  set ranges [dict create south [list [expr {$low + $skip}] [expr {$root_y - $skip}]] \
-    north [list [expr {$root_y + $skip}] [expr {$high - $skip}]]]
 
   extract_parasitics -ext_model_file $::env(SEGMENT_RCX_RULES)
   set file [file join $::env(CHECK_WORK) trunk.spef]
@@ -168,42 +173,37 @@ proc trunk_halves {} {
   set text [read $channel]
   close $channel
 
-  # Node coordinates, then each node's ground and coupling capacitance
+  # Nodes on the track, by half, then their ground and coupling capacitance
   set units 1.0
   if {[regexp -line {^\*C_UNIT\s+([0-9.]+)\s+(\S+)} $text -> scale unit]} {
-    set units [expr {$scale * [dict get {FF 1.0 PF 1000.0 fF 1.0 pF 1000.0} $unit]}]
+    set units [expr {$scale * [dict get {FF 1.0 PF 1000.0} [string toupper $unit]]}]
   }
-  set places {}
+  set sides {}
   foreach {- node x y} [regexp -all -inline -line {^\*[NI]\s+(\S+)\s.*\*C\s+([-0-9.eE]+)\s+([-0-9.eE]+)} $text] {
-    dict set places $node $y
+    if {abs($x - $x_track) <= 0.001} {
+      dict set sides $node [expr {$y < $root_y ? "south" : "north"}]
+    }
   }
-  set section [regexp -inline {\*CAP(.*?)\*RES} $text]
-  if {[llength $section] == 0 || [dict size $places] == 0} {
-    error "$file: no capacitance or no node coordinates for [$trunk getName]"
+  if {![regexp {\*CAP(.*?)\*RES} $text -> section] || [dict size $sides] == 0} {
+    error "$file: no capacitance or no node on the trunk's track for [$trunk getName]"
   }
   set caps [dict create south 0.0 north 0.0]
-  foreach line [split [lindex $section 1] "\n"] {
+  foreach line [split $section "\n"] {
     set fields [regexp -all -inline {\S+} $line]
     if {[llength $fields] < 3} {
       continue
     }
-    set node [lindex $fields 1]
     set value [lindex $fields end]
-    if {![dict exists $places $node]} {
-      continue
-    }
-    set y [dict get $places $node]
-    dict for {half range} $ranges {
-      lassign $range from to
-      if {$y >= $from && $y <= $to} {
+    foreach node [lrange $fields 1 end-1] {
+      if {[dict exists $sides $node]} {
+        set half [dict get $sides $node]
         dict set caps $half [expr {[dict get $caps $half] + $value * $units}]
       }
     }
   }
   set result {}
-  dict for {half range} $ranges {
-    lassign $range from to
-    set length [expr {$to - $from}]
+  foreach half {south north} {
+    set length [dict get $lengths $half]
     if {$length <= 0 || [dict get $caps $half] <= 0} {
       error "trunk's $half half: [format %.1f $length] um, [format %.3f [dict get $caps $half]] fF measured"
     }

@@ -6,10 +6,11 @@ Usage: spine_wires.py NETS BEFORE_DEF AFTER_DEF [--layer M7] [--min-um 5]
 NETS lists the spine's net names, one a line, as the spine route wrote them.
 Every vertical wire segment of those nets on the layer, at least --min-um
 long, is listed from each DEF with its layer, x, y range and length, and
-the two lists must be equal: the spine's wires are drawn ahead of the full
+the two lists must be equal: the spine's wires are routed ahead of the full
 route and held through it, so the detailed router and the ECOs must leave
-them as they were. Exits 1 with a FAIL line for every difference, and for a
-net that is missing or has no such wire.
+them as they were. Exits 1 with a FAIL line for every difference, for a
+net missing from either DEF, and where the spine has no such wire at all
+(the clk port's net into the feed runs in the strip and has none).
 """
 
 import argparse
@@ -109,10 +110,8 @@ def main():
         tables.append((units, rows))
 
     (units, before), (_, after) = tables
-    before_nets = {row[0] for row in before}
-    for name in names:
-        if name not in before_nets:
-            failures.append(f"{args.before}: {name} has no {args.layer} run of {args.min_um} um or more")
+    if not before:
+        failures.append(f"{args.before}: the spine has no {args.layer} run of {args.min_um} um or more")
 
     print(f"{'net':34} {'layer':5} {'x um':>9} {'y from':>9} {'y to':>9} {'length um':>10}  after")
     after_set = set(after)
