@@ -1,17 +1,17 @@
 name,figure,value
 segment,bench_macs_per_cycle,28
-segment,cell_area_um2,773.25
-segment,core_area_um2,52684.9
-segment,die_area_um2,53474
+segment,cell_area_um2,720.981
+segment,core_area_um2,54470.2
+segment,die_area_um2,55262.3
 segment,excepted_endpoints,0
 segment,exceptions,2
-segment,hold_slack_ns,0.005141
+segment,hold_slack_ns,0.005585
 segment,period_ns,1.176
-segment,power_mw,78.1241
-segment,setup_slack_ns,0.071897
+segment,power_mw,78.0718
+segment,setup_slack_ns,4.3e-05
 segment,synth_cells,1364
 segment,timed_endpoints,19264
-segment,wire_length_um,35832
+segment,wire_length_um,42181.6
 tile,cell_area_um2,2209.6
 tile,core_area_um2,3228.6
 tile,die_area_um2,3357.13
