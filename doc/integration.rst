@@ -32,32 +32,38 @@ a whole (section 10).
 1.1 Outline
 -----------
 
-The outline of the routed segment of run S11 is listed below. The plan from
-which it was derived is in the Segment Specification, section 10.1.
+The outline of the routed segment of run S13 is listed below. The plan from
+which it was derived, and the derivation of the outline at 58%, are in the
+Segment Specification, section 10.1.
 
 ===========================  ==========================================================  ========
 Item                         Value                                                       Run
 ===========================  ==========================================================  ========
-Die                          82.35 x 649.35 µm, 53,474.0 µm²                             S11
-Core                         81.27 x 648.27 µm, 52,684.9 µm², 0.54 µm inside the die     S11
-Aspect of the core           7.98                                                        S11
-Tile                         75.816 x 44.28 µm, 3,357.1 µm²                              T10
-Tile placement               14 at a pitch of 45.312 µm, from x = 3.456 µm and           S11
-                             y = 13.632 µm
-Channels between tiles       1.032 µm, whose rows end 0.054 µm from the tile edges        S11
-Strip region                 81.27 x 11.88 µm at the south end                           S11
-Rows above the top tile      1.62 µm                                                     S11
-Port-buffer columns          2.916 µm on the west side, 2.538 µm on the east side        S11
-Placed cells                 273,803 (14 x 18,920 in the tiles, 8,923 in the             T11, S11
+Die                          85.104 x 649.35 µm, 55,262.3 µm²                            S13
+Core                         84.024 x 648.27 µm, 54,470.2 µm², 0.54 µm inside the die    S13
+Aspect of the core           7.72                                                        S13
+Tile                         75.816 x 44.28 µm, 3,357.1 µm²                              T13
+Tile placement               14 at a pitch of 45.312 µm, from x = 3.456 µm and           S13
+                             y = 13.824 µm
+Channels between tiles       1.032 µm, whose rows end 0.054 µm from the tile edges        S13
+Strip region                 84.024 x 12.15 µm at the south end                          S13
+Rows above the top tile      1.62 µm                                                     S13
+Port-buffer columns          2.916 µm on the west side, 5.292 µm on the east side        S13
+Placed cells                 273,082 (14 x 18,920 in the tiles, 8,202 in the             T13, S13
                              segment's own rows)
-Utilization, all levels      59.9%                                                       S11
-Signal pins                  5,949                                                       S11
+Utilization, all levels      58.1%                                                       S13
+Signal pins                  5,949                                                       S13
 ===========================  ==========================================================  ========
 
-The locked limits hold the die to 54,100 µm² at most. The floorplan sizes
-the core for 60% utilization of all levels: the tile of run T10 carries
-3.4% more cell area than that of run T8, and at 58% the die of run S8 grew
-to 55,297.2 µm². Run S11's die lies 626.0 µm² inside the limit.
+The locked limits hold the die to 55,700 µm² at most. The floorplan sizes
+the core for 58% utilization of all levels from the cell area at
+synthesis; the east column takes the added area first, down to an aspect of
+7.5, and the strip keeps its least height of 12.15 µm, one row more than
+release 1.0's 11.88 µm. The final utilization of all levels is 58.1%, and
+the die lies 437.7 µm² inside the limit. The east column holds the port
+buffers of the ``east_`` ports, the clock spine's cells and, on M7, the
+feed west of its strap pair and the trunk and the spine's lower levels east
+of it.
 
 1.2 Abutment and boundary budgets
 ---------------------------------
@@ -203,30 +209,40 @@ Clock        Period              Registers
 In the shift mode both clocks run at 10 ns.
 
 ``clk`` climbs the east column from its south pin through a feed of
-repeaters to a balanced spine of clock buffers, whose trunk runs on M7 and
-whose last nodes each drive the clock pins of two tiles (Segment
-Specification, section 5). The strip's ``clk`` tree hangs from the spine
-behind a chain of delay buffers that puts the strip's registers at the
-mean arrival of the tiles' registers. The ``cfg_clk`` tree has its own delay
-chain and follows the bridge's ``clk`` registers. After routing, the spine
-is balanced at SS and FF together and both trees are trimmed onto their
-targets at SS by swapping the threshold flavour of clock buffers, which
-keeps every footprint and routed wire.
+repeaters to a balanced spine of clock buffers, whose last nodes each drive
+the clock pins of two tiles (Segment Specification, section 5). The spine's
+trunk, its lower levels and the feed lie on M7 tracks of their own, the
+feed west of the east column's strap pair and the trunk east of it. The
+strip's ``clk`` tree hangs from the spine behind two delay cells that put
+the strip's registers at the mean arrival of the tiles' registers. The
+``cfg_clk`` tree has its own delay chain and follows the bridge's ``clk``
+registers. After routing, the spine is balanced at SS and FF together and
+both trees are trimmed onto their targets at SS by swapping the threshold
+flavour of the cells at each tree's root, which keeps every footprint and
+routed wire.
 
-The insertion delay of each clock pin, as the clock tree path of the
-segment's timing views of run S11 gives it for the rising edge, is listed
-below. The views are written with no source latency, so the delay of the
-device's clock network up to the pins adds to these figures. The arrivals at
-the registers, which set the reference of the port budgets, are given in
-section 4.2.
+The segment's timing views give each clock pin an insertion range, the
+clock tree path of the rising edge, listed below for run S13. OpenROAD's
+timing-model writer takes that range over every clock sink of the segment,
+the tiles' clock pins (a tile is a cell of the view, with an insertion of
+its own in the tile's view) and the strip's registers alike, without the
+5% OCV derate. At SS the range runs from the earliest tile clock pin to the
+latest strip register, and so reaches past the tile pins into the strip's
+registers, which lie a tile's insertion delay later; run S11's 498 to 585
+ps at SS was the same kind of range. At FF the writer's minimum comes from
+the strip's earliest register and its maximum from the latest tile clock
+pin, so the minimum lies above the maximum. Neither figure is the arrival
+at the registers behind a port; those are given in section 4.2, and the
+views are written with no source latency, so the delay of the device's
+clock network up to the pins adds to every figure.
 
 ===========  ======  ========  ========
 Pin          Corner  Minimum   Maximum
 ===========  ======  ========  ========
-``clk``      SS      498.0 ps  584.7 ps
-``clk``      FF      326.0 ps  375.6 ps
-``cfg_clk``  SS      533.0 ps  551.4 ps
-``cfg_clk``  FF      307.3 ps  317.5 ps
+``clk``      SS      320.9 ps  511.3 ps
+``clk``      FF      294.1 ps  226.8 ps
+``cfg_clk``  SS      484.0 ps  502.3 ps
+``cfg_clk``  FF      303.2 ps  313.4 ps
 ===========  ======  ========  ========
 
 4.2 Reference of the port budgets
@@ -237,54 +253,62 @@ arrival at the segment's own registers, which are the strip's. The
 specification holds the strip's registers within 5 ps of the mean arrival at
 the tiles' registers, and the tiles' clock pins within 10 ps of each other,
 at SS and FF on extracted parasitics (Segment Specification, sections 5 and
-8.4). Sign-off and the flat timing script count from this one reference. The
-references of run S11 are listed below (``make segment-check-clocks``), with
-the register clock pin nearest each that the func constraints of the
-hand-off name as their reference pin. The shift constraints name
-``u_strip.u_bridge.wait_read_q_reg/CLK`` and
-``u_strip.u_axi_slave.req_read_q_reg/CLK``.
-
-===========  ========  ========  ================================================
-Clock        SS        FF        Reference pin in the hand-off constraints
-===========  ========  ========  ================================================
-``clk``      532.6 ps  346.6 ps  ``u_strip.u_bridge.north_cfg_slice_reg/CLK``
-``cfg_clk``  546.4 ps  314.2 ps  ``u_strip.u_axi_slave.req_strb_reg[0]/CLK``
-===========  ========  ========  ================================================
-
-The arrivals at each group of clock sinks in run S11 are listed below, on
-extracted parasitics. Each figure is the mean over the group of the middle
-of the early and late arrival, and the spread is the range of those middles.
-A tile's registers are counted at its clock pin's arrival plus the insertion
-delay of the tile's timing view. The bridge's registers are part of the
-strip's.
+8.4). Sign-off and the flat timing script count from this one reference.
+The arrivals of run S13 are listed below (``make segment-check-clocks``),
+on extracted parasitics. Each figure is the mean over the group of the
+middle of the early and late arrival, and the spread is the range of those
+middles. A tile's registers are counted at its clock pin's arrival plus the
+insertion delay of the tile's timing view (135.6 to 169.5 ps at SS, 81.9
+to 103.0 ps at FF). The bridge's registers are part of the strip's.
 
 =============================  =====  ========  ========  =========  =========
 Sinks                          Count  Mean SS   Mean FF   Spread SS  Spread FF
 =============================  =====  ========  ========  =========  =========
-Tile clock pins                14     381.4 ps  257.6 ps  14.7 ps    15.2 ps
-Tile registers, by tile        14     534.0 ps  350.0 ps  14.7 ps    15.2 ps
-Strip ``clk`` registers        242    532.6 ps  346.6 ps  65.9 ps    37.9 ps
-Bridge ``clk`` registers       145    538.8 ps  350.3 ps  53.5 ps    27.9 ps
-``cfg_clk`` registers          86     546.4 ps  314.2 ps  4.0 ps     3.7 ps
+Tile clock pins                14     335.4 ps  220.9 ps  7.6 ps     7.9 ps
+Tile registers, by tile        14     488.0 ps  313.4 ps  7.6 ps     7.9 ps
+Strip ``clk`` registers        242    487.4 ps  308.8 ps  28.9 ps    24.4 ps
+Bridge ``clk`` registers       145    488.5 ps  310.5 ps  28.7 ps    23.2 ps
+``cfg_clk`` registers          86     496.3 ps  309.5 ps  4.9 ps     3.8 ps
 =============================  =====  ========  ========  =========  =========
+
+The func constraints of the hand-off name, as the reference pin of each
+clock, the register clock pin nearest its mean:
+``u_strip.u_bridge.chain_q_reg[9]/CLK`` for ``clk`` and
+``u_strip.u_axi_slave.s_axi_rdata_reg[14]/CLK`` for ``cfg_clk``. The shift
+constraints name ``u_strip.u_bridge.boundary_free_reg[2]/CLK`` and
+``u_strip.u_axi_slave.req_read_q_reg/CLK``.
+
+The insertion delay that applies to each port group follows from these
+arrivals: the registers behind a port group are clocked as listed below
+(the middle of early and late arrival, from the ``clk`` and ``cfg_clk``
+pins, run S13).
+
+=============================================  ===============================  ===================  ===================
+Port group                                     Registers behind it              SS                   FF
+=============================================  ===============================  ===================  ===================
+``west_``, ``east_`` (each tile's)             that tile's registers            484 to 491 ps        309 to 318 ps
+``north_`` (cascades out, top tile)            tile 13's registers              about 490 ps         about 310 ps
+``south_a``, ``south_b``, ``south_p`` (in)     the strip's boundary registers   487 ps (strip mean)  309 ps (strip mean)
+Strip control, debug and scan ports            the strip's ``clk`` registers    487 ps (mean)        309 ps (mean)
+AXI4-Lite ports                                the ``cfg_clk`` registers        496 ps (mean)        310 ps (mean)
+=============================================  ===============================  ===================  ===================
 
 The bounds of the specification are compared with these arrivals below.
 
 =========================================  ==========  ========  ========
 Quantity                                   Bound       SS        FF
 =========================================  ==========  ========  ========
-Spread of the tile clock pins              10 ps       14.7 ps   15.2 ps
-Strip's registers from the tiles'          5 ps        -1.4 ps   -3.4 ps
-``cfg_clk`` registers from the bridge's    58.8 ps     +7.6 ps   -36.1 ps
+Spread of the tile clock pins              10 ps       7.6 ps    7.9 ps
+Strip's registers from the tiles'          5 ps        -0.6 ps   -4.6 ps
+Skew of the strip's own ``clk`` registers  30 ps       28.9 ps   24.4 ps
+Latest tile clock pin at FF                250 ps                240.1 ps
+``cfg_clk`` registers from the bridge's    58.8 ps     +7.7 ps   -1.0 ps
 ``clk`` registers
 =========================================  ==========  ========  ========
 
 The strip therefore stands within 5 ps of the tiles' registers at both
 corners, and every port budget of the segment counts from a reference that
-the tiles share. The tile clock pins spread 14.7 ps at SS and 15.2 ps at
-FF, tiles 8 to 13 earliest, and the clock check fails at both corners
-(section 10). The strip's own ``clk`` registers spread 65.9 ps at SS after
-the strip's trim, which sign-off's clock and hold checks pass.
+the tiles share.
 
 The fabric's registers that drive the ``west_`` ports and take the ``east_``
 ports must be clocked at the ``clk`` reference, that is at the arrival of
@@ -298,9 +322,10 @@ Inside the block, each tile's own constraints take its ``west_`` pins with a
 minimum input delay of -35 ps in every mode, and the tile's hold repair pads
 them for that (Segment Specification, section 8.6). A west input leaves its
 port buffer at the reference, while the tile's registers are clocked through
-the spine. The 5% derate of the spine's insertion delay, with the strip 5 ps
-early and a tile pin 5 ps late within the bounds above, opens about 35 ps.
-The padding is the tile's own and asks nothing of the device.
+the spine. The 5% derate of the spine's insertion delay, at most 250 ps to
+the tile pins at FF, with the strip 5 ps early and a tile pin 5 ps late
+within the bounds above, opens 35 ps. The padding is the tile's own and
+asks nothing of the device.
 
 4.3 Phase of ``cfg_clk``
 ------------------------

@@ -948,9 +948,9 @@ it:
   west of its strap pair and the trunk and the spine's lower levels east
   of it (section 5), on M7 tracks of their own, so its extra tracks serve
   the clock.
-- The strip takes what is left, but keeps at least release 1.0's height,
-  12.15 µm (45 rows), which held its cells, trees, repair and hold buffers
-  and the south ports' buffers. Its synthesized cells alone would fit
+- The strip takes what is left, but keeps at least 12.15 µm (45 rows), one
+  row more than release 1.0's 11.88 µm, which held its cells, trees,
+  repair and hold buffers and the south ports' buffers. Its synthesized cells alone would fit
   4.05 µm at the strip's density limit, and they grow by about 60% up to
   routing.
 - The channels keep the least height that the rows allow (1.032 µm),
@@ -960,7 +960,7 @@ it:
 
 The floorplan script measures the cell area at synthesis (the tiles from
 their timing view, the segment's own cells and one buffer a port) and
-sizes the core for 58% of it. In run S12 the east column came to 5.292 µm,
+sizes the core for 58% of it. In runs S12 and S13 the east column came to 5.292 µm,
 2.8 µm (44 M7 tracks) wider than in release 1.0, at an aspect of 7.72, and
 the strip needed no more than its least height: the die is 85.104 x
 649.35 µm, 55,262 µm². The floorplan check holds the utilization of every
