@@ -47,4 +47,7 @@ S10   segment  sign-off      +71.9   0         +5.1 FF   0         0        8,92
 S10F  segment  trunk route   n/a     n/a       n/a       n/a       194, 7   not written   not kept   scratch  segment_clock_spine
 T12   tile     sign-off      +5.2    0         +9.2 FF   0         0        18,920        2,209.6    7787f40  release_run
 S11   segment  sign-off      +71.9   0         +1.2 FF   0         0        8,920 own     773.0      3993d95  release_run
+T13   tile     sign-off      +5.2    0         +9.2 FF   0         0        18,920        2,209.6    692489a  segment_spine_tracks
+S12   segment  hold ECO      +13.4   0         +5.1 FF   0         0        not written   not kept   cf225c5  segment_spine_tracks
+S13   segment  sign-off      +0.04   0         +5.6 FF   0         0        8,202 own     721.0      1b7abc5  segment_spine_tracks
 ====  =======  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================

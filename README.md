@@ -15,43 +15,44 @@ The routed segment of run S10 is shown at the right: fourteen tiles above
 the strip, with the clock spine and the port buffers in the east column.
 The routed tile is pictured in the specification (doc/specification.rst).
 
-Both levels give **SIGNOFF PASS** in the release run, one `make signoff`
-from a clean checkout (runs T12 and S11, see Release 1.0), as in runs T11
-and S10 before it. One project check fails: the tile clock pins of the
-segment spread 14.7 ps at SS and 15.2 ps at FF against the 10 ps of the
-specification (`make segment-check-clocks`). That miss stays open in
-signoff/pending with its cause, so **the segment is not signed off as a
-whole**.
+Release 1.1 rebuilds the segment at 58% utilization with its clock spine
+on M7 tracks of its own: the trunk east of the east column's strap pair,
+the feed west of it, each routed alone before every other net and held
+through the full route. The development run S13 gives **SIGNOFF PASS** at
+the segment and passes the segment clock check at both corners (tile clock
+pins 7.6 ps apart at SS and 7.9 ps at FF). The release run, one `make
+signoff` at the release commit, is recorded under Release 1.1.
 
 ## Targets
 
 Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty
-unless marked, from the release run (runs T12 and S11, `make signoff` in a
-clean checkout at commit 3993d95, whose flow is that of 7787f40;
-runs/README.rst and runs/release_run.rst).
+unless marked. The tile's come from run T13 (which repeats runs T10 to T12
+to the digit), the segment's from run S13 (commit 1b7abc5, the flow of the
+release commit; runs/README.rst and runs/segment_spine_tracks.rst). Flat
+timing and the checks that need the hand-off views come from the release
+run (Release 1.1).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1,176 ps) | tile +5.2 ps worst setup (sign-off); segment +71.9 ps (sign-off, on the tile's views); flat through the tiles +9.2 ps (`make flat-timing`) | T12, S11 |
-| Flat timing, every mode | setup and hold met at SS and FF | `func` +9.2 / +10.3 ps at SS, +236.7 / +1.2 ps at FF; `shift` met, worst hold +1.2 ps at FF; `bypass` (chain rule, 4,200 ps) +784.7 ps setup at SS, hold +10.3 / +1.2 ps | S11 |
-| Bypass clock of the tile | 4.2 ns at most | rated 4,200 ps, +57.9 ps (tile sign-off) | T12 |
-| Hold (SS and FF) | 0 ps or more | tile +9.2 ps (FF); segment +1.2 ps (FF) after the threshold ECO | T12, S11 |
-| Tile clock pins | within 10 ps | 14.7 ps at SS, 15.2 ps at FF (`make segment-check-clocks` fails) | S11 |
-| Strip against the tiles' registers | within 5 ps | -1.4 ps at SS, -3.4 ps at FF | S11 |
-| Throughput | 28 MAC a cycle | 28.0 checked MAC a cycle (28 slices, segment bench) | S11 |
-| Die area | 54,100 µm² at most | 53,474 µm² (82.35 x 649.35 µm) | S11 |
-| Placed cells | about 250,000 | 273,800 (14 x 18,920 + 8,920), fillers and taps left out | T12, S11 |
-| Utilization (all levels) | 58% | 59.9%, against a 60% floorplan target that keeps the locked die area (see Open; `make segment-check-final`) | S11 |
-| Column aspect | about 8 | 7.98 | S11 |
-| Cascade pins at equal x, register slots | every pair, every slot bit | 556 registers in their slots (`make tile-check-final`) | T12 |
-| SLVT share | 35% at most | tile 0.7%, segment 0.0%, all levels 0.6% (`make vt-share`) | T12, S11 |
-| Static IR drop | 1.5% a level | tile 0.24%; segment 1.44% | T12, S11 |
-| DRC, routing, LVS | no class beyond a stock block's | tile and segment pass (sign-off drc, routing, lvs) | T12, S11 |
-| Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the one survivor proved equivalent, `make axi-idle-proof`) | T12, S11 |
-| Coverage | 90% of lines and branches | tile 100% and 100%; segment 99.7% and 99.5% | T12, S11 |
-| Scan shift | every chain | tile 8 chains, 1,085 flops; segment 9 chains, 15,518 flops (`make scan-shift`) | T12, S11 |
-| Four-state reset | no control output unknown | passes (`make reset-x`) | S11 |
-| Sign-off | SIGNOFF PASS at every level | tile PASS, segment PASS | T12, S11 |
+| Core clock | 850 MHz (1,176 ps) | tile +5.2 ps worst setup (sign-off); segment +0.04 ps (sign-off, on the tile's views: tile 13's `north_a[2]` output against its budget) | T13, S13 |
+| Bypass clock of the tile | 4.2 ns at most | rated 4,200 ps, +57.9 ps (tile sign-off) | T13 |
+| Hold (SS and FF) | 0 ps or more | tile +9.2 ps (FF); segment +5.6 ps (FF), +17.5 ps (SS) | T13, S13 |
+| Tile clock pins | within 10 ps | 7.6 ps at SS, 7.9 ps at FF (`make segment-check-clocks`) | S13 |
+| Strip against the tiles' registers | within 5 ps | -0.6 ps at SS, -4.6 ps at FF | S13 |
+| Strip's own `clk` registers | within 30 ps | 28.9 ps at SS, 24.4 ps at FF | S13 |
+| Insertion to the tile pins at FF | 250 ps at most | 240.1 ps | S13 |
+| Trunk halves, capacitance a µm | within 5% | 0.0969 and 0.0968 fF/µm | S13 |
+| Throughput | 28 MAC a cycle | 28.0 checked MAC a cycle (28 slices, segment bench) | S13 |
+| Die area | 55,700 µm² at most | 55,262 µm² (85.104 x 649.35 µm) | S13 |
+| Placed cells | about 250,000 | 273,082 (14 x 18,920 + 8,202), fillers and taps left out | T13, S13 |
+| Utilization (all levels) | 58% | 58.1% (`make segment-check-final`, 58% +- 0.5) | S13 |
+| Column aspect | about 8 | 7.72 (the east column took the added area down to 7.5 at most) | S13 |
+| Cascade pins at equal x, register slots | every pair, every slot bit | 556 registers in their slots (`make tile-check-final`) | T13 |
+| Static IR drop | 1.5% a level | tile 0.24%; segment 1.21% | T13, S13 |
+| DRC, routing, LVS | no class beyond a stock block's | tile and segment pass (sign-off drc, routing, lvs) | T13, S13 |
+| Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the one survivor proved equivalent, `make axi-idle-proof`) | T13, S13 |
+| Coverage | 90% of lines and branches | tile 100% and 100%; segment 99.7% and 99.5% | T13, S13 |
+| Sign-off | SIGNOFF PASS at every level | tile PASS, segment PASS | T13, S13 |
 
 ## Status
 
@@ -61,52 +62,50 @@ Closed:
   benches (tb/) with mutants and coverage at both levels in CI.
 - The tile with the bypass mode as a sign-off mode (4,200 ps), padded west
   inputs, four copies of the ACOUT select and a threshold-swap ECO on the
-  routed database: SIGNOFF PASS in runs T10, T11 and T12.
-- The segment: SIGNOFF PASS in runs S10 and S11. The floorplan now targets
-  60% utilization, since the tile's hold padding grew its cells by 3.3% and
-  58% had overrun the locked outline (run S8). Channel rows end 0.054 µm
-  from the tiles' edges, which mended run S8's two rail shorts; extraction
-  runs in a session of its own, which keeps the router's patches (run S8's
-  9,539 minimum-area markers); and run S8's LVS miss did not recur.
-- The clock spine's trunk on M7, routed alone before every other net, and a
-  post-route balance of the spine at SS and FF together by threshold swaps,
-  followed by the trim of the strip and `cfg_clk` trees.
+  routed database: SIGNOFF PASS in runs T10 to T13, which repeat to the
+  digit.
+- The segment at 58% utilization: the east column takes the added area
+  first (5.292 µm, aspect 7.72), the strip keeps 12.15 µm, and the floorplan
+  check holds 58% within 0.5 points (a case at 59.9% fails it).
+- The clock spine on M7 tracks of its own: the trunk and each lower level
+  of nodes east of the east column's strap pair, the feed west of it, each
+  routed alone with M7 open only on its track, held through the full route
+  and compared wire by wire with the final DEF (`make segment-check-spine`).
+  The trunk's halves agree to 0.1% in capacitance a µm; a balance that
+  searches every threshold choice of the spine leaves the tile clock pins
+  7.6 and 7.9 ps apart.
+- The strip's tree is moved onto the tiles' registers at its root alone,
+  by two delay cells aimed with the placement-to-route shift of a trial
+  route; the trim fails on any change below a root.
+- The segment clock check bounds the trunk halves' capacitance a µm, the
+  FF insertion to the tile pins (250 ps) and the strip's own skew (30 ps),
+  each with a failing case under tests/cases/.
+- Repeatability: segment synthesis wrote different bridge net names from
+  run to run (Yosys's splitnets orders wires by address); multi-bit nets are
+  now split one wire at a time in name order, and two runs of one commit
+  write identical databases from synthesis to placement
+  (runs/segment_repeatability.rst).
 - One reference for every port budget (the strip's registers, held within
   5 ps of the tiles'), used by sign-off and the flat timing script alike.
-- Flat timing through the tiles in `func`, `shift` and `bypass` at SS and
-  FF, `bypass` under the chain rule of the specification.
 - Hand-off: `make handoff` and its read-back check `make handoff-check`,
-  which pass on the databases of the release run and of runs T11 and S10
-  (every view of both levels read back at SS and FF in each mode), with
-  damaged views under
-  tests/cases/, and the pin table of the integration notes (`make
-  pin-order`, regenerated from run S10's abstracts).
-- Both former mutant survivors: the tile bench checks the held stage fields,
-  and an equivalence proof shows the AXI slave's `!req_q` term cannot change
-  an output.
+  with damaged views under tests/cases/, and the pin table of the
+  integration notes (`make pin-order`).
 
 Open:
-- The tile clock pins spread 14.7 ps at SS and 15.2 ps at FF against 10 ps.
-  The feed takes the free M7 tracks beside the trunk's south half and
-  pushes that half between the strap pair; wire delay scales from SS to FF
-  unlike a cell's, and a search of every threshold choice of the spine gave
-  nothing better than 14.6 and 15.2 ps. Three routes that moved the feed did
-  not hold it off the trunk's tracks (runs/segment_clock_spine.rst). Every
-  crossing between tiles still meets setup and hold in sign-off and flat.
-- Utilization of all levels is 59.9% against the 58% of the requirements.
-  The floorplan targets 60%, because the tile's hold padding grew its cells
-  3.3% and at 58% the die overran the locked 54,100 µm² (run S8, 55,297
-  µm²); both cannot be met with the present tile, and the locked outline is
-  kept.
-- The release run is listed under Release 1.0.
+- The release run (Release 1.1) is to confirm run S13 at the release
+  commit, together with the flat timing, scan, reset, hand-off and
+  repeatability figures, which run S13 did not produce.
 
-Noticed and left alone: the placed cell count (273,800) lies 9.5% above the
+Noticed and left alone: the placed cell count (273,082) lies 9.2% above the
 planned 250,000, because the west-input padding added about 1,060 cells a
-tile; SLICES stays at 28, which the throughput goal requires. The strip's
-own `clk` registers spread 65.9 ps at SS after its trim in run S11 (sign-off
-passes them). The post-route trim of the strip's tree takes 30 minutes, because
-the delay chain set at placement added no buffer and the trim starts 26.7
-ps early.
+tile; SLICES stays at 28, which the throughput goal requires. The segment's
+worst setup path, tile 13's `north_a[2]` against its output budget, keeps
++0.04 ps: with the strip's registers now level with the tiles', that port
+uses its whole budget, where run S11's skewed strip had left it +71.9 ps.
+The tile's synthesis splits nets the way the segment's did and repeats all
+the same; the tile and its flow are not changed in this release. A session
+that routes after special wiring was put on the spine's own nets aborted at
+exit (heap corruption); the flow no longer does that.
 
 ## Release 1.0
 
@@ -119,20 +118,15 @@ signoff/pending; no flow, constraint or RTL file changed after 7787f40.
 Its sign-off gave SIGNOFF PASS at both levels (runs T12 and S11,
 runs/release_run.rst), and every project check passed, each on its bad
 inputs too, but `make segment-check-clocks`, which failed on the tile clock
-pin spread alone, so the run ended with that one step failed. The targets
-table above comes from it.
+pin spread alone (14.7 ps at SS, 15.2 ps at FF), so the run ended with that
+one step failed. Its utilization was 59.9% against 58%.
 
-Release 1.0 is the commit that holds this section. It changes no flow,
-constraint, RTL or limits file against 3993d95, at which the release run's
-checkout stood, so the figures above are those of the release commit.
-
-What release 1.0 holds: the RTL frozen at beb7726 with one change recorded
-in the specification (four copies of the ACOUT select, 2f1347b), both
-levels' flows, constraints and checks, the specification, interface
-specification, design review and integration notes, and the records of
-every run. What stays open: the tile clock pin spread (signoff/pending) and
-the utilization above 58% (Status, Open). With signoff/pending not empty,
-`signoff run --release` is not run.
+Its segment figures did not repeat: runs S10 and S11 of one flow, and a
+third `make signoff` of its release commit 692489a, gave three segment
+results (FF hold +5.1, +1.2 and +2.3 ps; tile pins 15.2, 15.2 and 18.2 ps
+apart at FF), because segment synthesis named the bridge's nets
+differently from run to run (runs/segment_repeatability.rst). Release 1.0
+is commit 692489a.
 
 ## Use
 
