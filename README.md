@@ -155,7 +155,9 @@ hours. The main targets are listed below.
 | `make handoff`, `make handoff-check` | The hand-off folder of both levels, and its read-back in fresh sessions |
 | `make tile-signoff`, `make segment-signoff` | The whole sign-off run of a level |
 | `make tile-check-final`, `make segment-check-final` | Register slots, chains, pins and layers of the routed tile; utilization, aspect, channels and port buffers of the routed segment |
-| `make tile-check-clocks`, `make segment-check-clocks` | Insertion delay and skew at SS and FF; at the segment also the tile pin spread, the strip's offset and `cfg_clk` |
+| `make tile-check-clocks`, `make segment-check-clocks` | Insertion delay and skew at SS and FF; at the segment also the tile pin spread, the strip's offset and own skew, `cfg_clk`, the FF insertion to the tile pins and the trunk halves' capacitance a µm |
+| `make segment-check-spine` | The clock spine's M7 wires as routed ahead of the rest, against the final DEF |
+| `make segment-compare-runs REPEAT_DIR=DIR` | The segment's stage databases against those of a second build of the same commit |
 | `make scan-shift` | A shift through every chain of both final netlists in Icarus |
 | `make reset-x` | The four-state reset check |
 | `make flat-timing` | Flat timing of the segment through its tiles, every mode at SS and FF |
