@@ -64,6 +64,44 @@ repeated to the digit.
 Whole flow
 ==========
 
-The release run's segment (run S14) and a second build of the same commit
-in another clean checkout (run S15), side by side at 8 threads, are compared
-stage by stage below.
+The release run's segment (run S14, in a clean checkout at commit 92582c3)
+and a second build of the same commit in another clean checkout (run S15,
+``make segment``), side by side at 8 threads, wrote the same database at
+every stage, from synthesis through the spine's routes, the held full
+route, the balance, the trims and the hold ECO to the final database, DEF
+and SPEF (``scripts/compare_runs.sh``; a SPEF's ``*DATE`` line, the time it
+was written, is left out, and so is the GDS, whose header holds the time):
+
+.. code-block:: text
+
+   stage                segment          segment          result
+   1_synth.v            d7d212fb464339d5 d7d212fb464339d5 same
+   2_scan.odb           2cc0a06709a542cd 2cc0a06709a542cd same
+   3_floorplan.odb      af08ed01c976baac af08ed01c976baac same
+   4_pdn.odb            ed3708928f746dff ed3708928f746dff same
+   5_place.odb          eb430494ad2c3bc6 eb430494ad2c3bc6 same
+   6_clock.odb          a9b5fc1616252d4b a9b5fc1616252d4b same
+   6_cts.odb            6ecf1696f5d6d9bd 6ecf1696f5d6d9bd same
+   6_grt.odb            e541e6a7bcf99f65 e541e6a7bcf99f65 same
+   6_trunk_trunk.odb    912d98702d17ca69 912d98702d17ca69 same
+   6_trunk_feed.odb     e201aeed227b0bfc e201aeed227b0bfc same
+   6_trunk_level3.odb   f4a4077cc984ec8a f4a4077cc984ec8a same
+   6_trunk_level2.odb   cfa7edc93cd0cd80 cfa7edc93cd0cd80 same
+   6_trunk.odb          0c5fa55f569f518c 0c5fa55f569f518c same
+   6_trunk.def          ebef0ab4476de1c5 ebef0ab4476de1c5 same
+   6_route_held.odb     5c6d4b223fd29ac9 5c6d4b223fd29ac9 same
+   6_route.odb          42eab14481867ea6 42eab14481867ea6 same
+   6_route.spef         adca0074cc7abeb4 adca0074cc7abeb4 same
+   6_spine.odb          4d5f65aa70e88302 4d5f65aa70e88302 same
+   6_trim.odb           9af947bb74aeaa85 9af947bb74aeaa85 same
+   6_eco.odb            9af947bb74aeaa85 9af947bb74aeaa85 same
+   6_final.odb          b35454474425a449 b35454474425a449 same
+   6_final.def          6008d30b97b2daa1 6008d30b97b2daa1 same
+   6_final.spef         e65ac7e00f50780e e65ac7e00f50780e same
+
+Run S13, built stage by stage in the development checkout on the same flow
+(commit 1b7abc5, whose flow files are those of 92582c3), gave the same
+databases at every stage too. The comparison fails as it should on a build
+folder whose final DEF differs in one coordinate (``FAIL: 6_final.def
+differs between the two runs``) and on one that lacks the stages after
+placement.
