@@ -344,8 +344,11 @@ target lies 8 ps after the bridge's ``clk`` registers at SS, because its
 tree of delay buffers speeds up more from SS to FF than the spine's long
 wires, and set level at SS its crossings into the bridge missed hold at FF
 by 2.0 ps (run S8). After routing, on extracted parasitics, the spine is
-balanced at SS and FF together, each swap judged by the worse corner's
-spread, and then both trees are trimmed onto their targets at SS, all by
+balanced at SS and FF together: every threshold choice of its cells is
+searched on a model that adds the change of each cell's swap, the choice
+whose worse corner spreads least is timed again, and single swaps refine
+it, each judged by the worse corner's spread. Then both trees are trimmed
+onto their targets at SS, all by
 swapping the threshold flavour of clock cells, which keeps every footprint
 and routed wire. The trim swaps only the cells at the root of each tree,
 from the tap or port buffer down to the first cell that fans out, so that
