@@ -11,7 +11,7 @@ registers that take the cascades in at the segment boundary.
 
 <img src="doc/images/segment.png" height="420" align="right">
 
-The routed segment of run S10 is shown at the right: fourteen tiles above
+The routed segment of runs S13 and S14 is shown at the right: fourteen tiles above
 the strip, with the clock spine and the port buffers in the east column.
 The routed tile is pictured in the specification (doc/specification.rst).
 
