@@ -20,14 +20,12 @@ the Interface Specification.
 
 Every figure in these notes names the run that made it, as listed in the
 table of implementation runs. Tile figures come from run T10, which gave
-SIGNOFF PASS; runs T11 and T12 rebuilt the tile from clean checkouts with
-the same figures. Segment figures come from run S11, the segment of the
-release run (one ``make signoff`` from a clean checkout, on the tile of run
-T12), which gave SIGNOFF PASS and whose routed databases the hand-off views
-are written from, or from run S10, the same flow run step by step, where
-named. The tile clock pins spread 14.7 ps at SS and 15.2 ps at FF in both,
-against the 10 ps of the specification, so the segment is not signed off as
-a whole (section 10).
+SIGNOFF PASS; runs T11 to T13 rebuilt the tile from clean checkouts with
+the same figures, and the release 1.1 run signed off the tile of run T13
+again. Segment figures come from run S13, which gave SIGNOFF PASS, and the
+release run's segment (run S14) wrote the same databases at every stage,
+so its hand-off views are those of run S13; figures that only the release
+run's checks give (flat timing, scan) name run S14.
 
 1.1 Outline
 -----------
@@ -98,9 +96,11 @@ The specification's own figures, 412 ps in and 647 ps out, add up to
 82 ps. Each segment is therefore held to the delays that assume its
 neighbour spends the whole share that the specification leaves the
 neighbour, 117 ps above each figure. The joined path then needs at most
-989 ps, which leaves 152 ps of setup margin across the joint. In run S11
-the ``north_`` outputs kept at least +103.4 ps of setup slack against 764 ps
-at SS (sign-off, ``g_tile[13].u_tile/north_a[19]``). Both segments count from their own references (section 4), and the
+989 ps, which leaves 152 ps of setup margin across the joint. In run S13
+the ``north_`` outputs meet their 764 ps at SS with +0.04 ps of setup slack
+(sign-off, ``g_tile[13].u_tile/north_a[2]``): the strip's registers, from
+which the budget counts, stand level with the tiles' registers, where run
+S11's skewed strip had left that port +71.9 ps. Both segments count from their own references (section 4), and the
 composition assumes that the two references coincide, so ``clk`` must reach
 abutted segments with equal arrival.
 
@@ -143,15 +143,15 @@ The pin order of both levels, generated from their abstracts by
 =========
 
 The segment has one supply, VDD and VSS. Its supply pins are its M7 straps,
-which run north over the whole height of the die, 649.35 µm in run S10, and
+which run north over the whole height of the die, 649.35 µm in run S13, and
 are pins along their length. They are listed below from the abstract of run
-S10.
+S13.
 
 ====  ======  =========  ==========  ====================================
 Net   Straps  Width      Pitch       x of the westmost strap's west edge
 ====  ======  =========  ==========  ====================================
-VSS   8       0.544 µm   11.2 µm     1.054 µm
-VDD   8       0.544 µm   11.2 µm     1.854 µm
+VSS   8       0.544 µm   11.392 µm   1.054 µm
+VDD   8       0.544 µm   11.392 µm   1.854 µm
 ====  ======  =========  ==========  ====================================
 
 Each VDD strap lies 0.256 µm east of its VSS partner. The outermost pairs
@@ -170,7 +170,9 @@ straps at a pitch of 5.4 µm (tile grid settings). The strip, the channels
 and the port-buffer columns have M1 rails doubled on M2, joined to the M7
 straps by via stacks.
 Signals are routed on M2 to M6 in the tile (run T10) and on M2 to M7 in the
-segment (run S10).
+segment (run S13). In the east column, M7 east of the strap pair holds the
+clock spine's trunk and lower levels on tracks of their own, and the feed
+lies west of the pair.
 
 The static IR-drop budget is 3% of the supply on each rail, shared 1.5% to
 the tile and 1.5% to the segment, because the drops of the two levels add
@@ -182,11 +184,11 @@ level is listed below (sign-off IR-drop check).
 Level    Budget  Worst static drop   Place                                   Run
 =======  ======  ==================  ======================================  ===
 tile     1.5%    0.24%, 1.70 mV      VSS, near the tile's west edge          T10
-segment  1.5%    1.44%, 10.1 mV      VSS, port buffers above the top tile    S11
+segment  1.5%    1.21%, 8.5 mV       VSS, port buffers above the top tile    S13
 =======  ======  ==================  ======================================  ===
 
-Together the two levels take 1.69% of the 3%. The segment draws 78.1 mW in
-the workload run, 75.2 mW of it in the tiles (run S11, sign-off power
+Together the two levels take 1.45% of the 3%. The segment draws 78.1 mW in
+the workload run, 75.2 mW of it in the tiles (run S13, sign-off power
 check). The tile of run T10 draws 5.37 mW in its own workload run.
 
 4. Clocks
@@ -338,11 +340,13 @@ and every crossing between them is an ordinary path of one ``clk`` period
 with no synchronizer (Segment Specification, section 5). Inside the block
 the target of the ``cfg_clk`` registers lies 8 ps after the bridge's ``clk``
 registers at SS, because the delay buffers of the ``cfg_clk`` tree speed up
-more from SS to FF than the spine's long wires. In run S11 they lie +7.6 ps
-from the bridge's ``clk`` registers at SS and -36.1 ps at FF. The tightest
-crossing held by +1.2 ps at FF, from the AXI4-Lite slave's request data into
-the bridge's boundary registers, which is also the segment's worst hold
-path (sign-off). At SS hold keeps +10.3 ps. Skew
+more from SS to FF than the spine's long wires. The balance is redone after
+the spine's balance, on extracted parasitics, and checked at SS and FF. In
+run S13 they lie +7.7 ps from the bridge's ``clk`` registers at SS and -1.0
+ps at FF. The tightest crossing holds by +5.6 ps at FF, from the bridge's
+read data (``ack_data_reg[23]``) into the AXI4-Lite slave's
+``s_axi_rdata_reg[23]``, which is also the segment's worst hold path
+(sign-off). At SS hold keeps +17.5 ps. Skew
 between the two pins must therefore stay within the 8 ps hold uncertainty.
 In the shift mode the two clocks run at the same 10 ns period with their
 edges aligned.
