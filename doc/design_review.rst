@@ -207,55 +207,55 @@ R3-5   medium    passed   The strip's ``clk`` tree hangs      After any change t
                           +4.6 ps in run S6.
 
 
-R4-1   high      partial  With the trunk's halves on one      The flow chooses the spine's M7     Run S13: the trunk's halves lie on
-                          layer at one spacing to the         tracks: the trunk east of the       one track over 178.0 and 179.0 µm,
-                          straps and the feed merely on       east column's strap pair, the feed  0.0969 and 0.0968 fF/µm (0.1%
-                          other tracks, the feed can lie on   west of it. Each part is routed     apart); tile clock pins 7.6 ps
-                          the next M7 track beside the        alone on its own track, held as     apart at SS and 7.9 ps at FF (make
-                          whole south half, run S8's layout   special wiring through the full     segment-check-clocks); the final
-                          (tiles 0 to 7 came 33 ps late at    route with clear bands beside the   DEF holds the 19 spine wires as
-                          SS). The excess is wire delay and   trunk, and restored. The segment    routed (make segment-check-spine).
-                          scales from SS to FF unlike a       clock script compares the halves'   Cases: a wire beside the south
-                          threshold swap (run S10: 40.4 and   capacitance per µm (5%).            half, the spine moved one track.
-                          34.3 ps, and no swap choice better                                      The release run is to repeat it.
-                          than 14.6 and 15.2 ps).
+R4-1   high      passed   With the trunk's halves on one      The flow chooses the spine's M7     Runs S13 and S14 (release 1.1):
+                          layer at one spacing to the straps  tracks: the trunk east of the east  the trunk's halves lie on one
+                          and the feed merely on other        column's strap pair, the feed west  track over 178.0 and 179.0 µm,
+                          tracks, the feed can lie on the     of it. Each part is routed alone    0.0969 and 0.0968 fF/µm; tile
+                          next M7 track beside the whole      on its own track, held as special   clock pins 7.6 ps apart at SS and
+                          south half, run S8's layout (tiles  wiring through the full route with  7.9 ps at FF (make segment-check-
+                          0 to 7 came 33 ps late at SS). The  clear bands beside the trunk, and   clocks); the final DEF holds the
+                          excess is wire delay and scales     restored. The segment clock script  19 spine wires as routed (make
+                          from SS to FF unlike a threshold    compares the halves' capacitance    segment-check-spine). Cases: a
+                          swap (run S10: 40.4 and 34.3 ps,    per µm (5%).                        wire beside the south half, the
+                          and no swap choice better than                                          spine moved one track.
+                          14.6 and 15.2 ps).
 
-R4-2   medium    partial  Root delay alone could not bring    Two delay cells (BUFx6f) stay at    Run S13: the trim started at -0.6
-                          the strip within 5 ps: the          the strip tree's root, beside it    ps and swapped nothing; the strip
-                          placement chain added no buffer in  in the strip, aimed with the shift  lies -0.6 ps (SS) and -4.6 ps (FF)
-                          runs S10 and S11, the trim started  from placement to route measured    from the tiles' registers, its own
-                          27 ps early and skewed the strip's  on run S12's trial route (-0.3      registers 28.9 ps (SS) and 24.4 ps
-                          leaves (65.9 ps among its           ps). The trim swaps only the cells  (FF) apart, bound 30 ps. Case: one
-                          registers at SS).                   at a tree's root and fails on any   register behind four buffers. The
-                                                              other change; the clock script      release run is to repeat it.
+R4-2   medium    passed   Root delay alone could not bring    Two delay cells (BUFx6f) stay at    Runs S13 and S14: the trim started
+                          the strip within 5 ps: the          the strip tree's root, beside it    at -0.6 ps and swapped nothing;
+                          placement chain added no buffer in  in the strip, aimed with the shift  the strip lies -0.6 ps (SS) and
+                          runs S10 and S11, the trim started  from placement to route measured    -4.6 ps (FF) from the tiles'
+                          27 ps early and skewed the strip's  on run S12's trial route (-0.3      registers, its own registers 28.9
+                          leaves (65.9 ps among its           ps). The trim swaps only the cells  ps (SS) and 24.4 ps (FF) apart,
+                          registers at SS).                   at a tree's root and fails on any   bound 30 ps. Case: one register
+                                                              other change; the clock script      behind four buffers.
                                                               bounds the strip's own skew.
 
-R4-3   medium    partial  The feed's delay is not common to   The feed stays on M7; the segment   Run S13: latest tile clock pin
-                          every budget: a feed moved to M5    clock script bounds the FF          240.1 ps at FF (S11: 257.6 ps);
-                          adds about 29 ps, the -35 ps west   insertion to the tile pins at 250   cfg_clk +7.7 ps (SS) and -1.0 ps
-                          padding then falls about 2 ps       ps, and the cfg_clk balance is      (FF) from the bridge's clk
-                          short with the tile frozen, and     redone after the spine at SS and    registers. Case: ten buffers
-                          the bridge's clk moves about 29 ps  checked at SS and FF.               ahead of the feed, timed at FF.
-                          against cfg_clk, whose FF offset                                        Flat hold at FF and the release
-                          grows to about -48 ps against a                                         run are to repeat it.
+R4-3   medium    passed   The feed's delay is not common to   The feed stays on M7; the segment   Runs S13 and S14: latest tile
+                          every budget: a feed moved to M5    clock script bounds the FF          clock pin 240.1 ps at FF (S11:
+                          adds about 29 ps, the -35 ps west   insertion to the tile pins at 250   257.6 ps); cfg_clk +7.7 ps (SS)
+                          padding then falls about 2 ps       ps, and the cfg_clk balance is      and -1.0 ps (FF) from the bridge's
+                          short with the tile frozen, and     redone after the spine and checked  clk registers; flat hold +5.6 ps
+                          the bridge's clk moves about 29 ps  at SS and FF.                       at FF (run S14). Case: ten buffers
+                          against cfg_clk, whose FF offset                                        ahead of the feed, timed at FF.
+                          grows to about -48 ps against a
                           crossing held by +1.2 ps.
 
-R4-4   low       partial  The floorplan script put all the    The east column has a width of its  Run S13: east column 5.292 µm
-                          added area into the strip: at 58%   own and takes the added area first  (2.8 µm wider), aspect 7.72, strip
-                          the strip grows from about 12.2 to  while the aspect stays at or above  12.15 µm, die 55,262 µm²,
-                          36.7 µm while the east column       7.5; the strip keeps release 1.0's  utilization 58.1% of all levels
-                          keeps its 40 M7 tracks, and the     height and takes the rest; the      (make segment-check-final). Case:
-                          net from the clk port's buffer to   feed's first cell stands under the  the core cut to 59.9%. The release
-                          the feed's first cell grows by      feed's track at the strip's top.    run is to repeat it.
+R4-4   low       passed   The floorplan script put all the    The east column has a width of its  Runs S13 and S14: east column
+                          added area into the strip: at 58%   own and takes the added area first  5.292 µm (2.8 µm wider), aspect
+                          the strip grows from about 12.2 to  while the aspect stays at or above  7.72, strip 12.15 µm, die 55,262
+                          36.7 µm while the east column       7.5; the strip keeps 12.15 µm and   µm², utilization 58.1% of all
+                          keeps its 40 M7 tracks, and the     takes the rest; the feed's first    levels (make segment-check-final).
+                          net from the clk port's buffer to   cell stands under the feed's track  Case: the core cut to 59.9%.
+                          the feed's first cell grows by      at the strip's top.
                           about 24 µm.
 
-R4-5   medium    partial  Two runs of one commit gave three   Yosys's splitnets keyed the wires   Three syntheses of one commit gave
-                          segment results (runs S10, S11 and  it split by their memory address,   one netlist; two runs of commit
-                          a third make signoff of 692489a:    so the bridge's net names changed   701a90a wrote identical databases
-                          FF hold +5.1, +1.2 and +2.3 ps;     from run to run. Multi-bit nets     from synthesis to placement (make
-                          tile pins 15.2 and 18.2 ps at FF).  are now split one wire at a time,   segment-compare-runs). The release
-                                                              in name order.                      run and a second build of its
-                                                                                                  commit are to show the whole flow.
+R4-5   medium    passed   Two runs of one commit gave three   Yosys's splitnets keyed the wires   Runs S14 and S15, two clean
+                          segment results (runs S10, S11 and  it split by their memory address,   checkouts of commit 92582c3 side
+                          a third make signoff of 692489a:    so the bridge's net names changed   by side, wrote the same database
+                          FF hold +5.1, +1.2 and +2.3 ps;     from run to run. Multi-bit nets     at every stage from synthesis to
+                          tile pins 15.2 and 18.2 ps at FF).  are now split one wire at a time,   the final DEF and SPEF (make
+                                                              in name order.                      segment-compare-runs), and so did
+                                                                                                  run S13.
 
 =====  ========  =======  ==================================  ==================================  ==================================
 

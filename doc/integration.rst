@@ -13,7 +13,7 @@ antpitta-dsp Integration Notes
 in ASAP7 at 850 MHz and placed in the fabric's DSP column as a hard block. It
 holds 28 slices as fourteen identical two-slice tiles (``dsp_tile``) stacked
 north of a control strip, and completes 28 multiply-accumulates a cycle
-(segment bench, run S10). The routing switch boxes abut its west and east
+(segment bench, runs S10 and S14). The routing switch boxes abut its west and east
 sides, and the segments below and above abut its south and north edges. Its
 function, ports and registers are given in the Segment Specification and
 the Interface Specification.
@@ -67,9 +67,9 @@ of it.
 ---------------------------------
 
 Segments stack in the column at a pitch of the die's height, 649.35 µm in
-run S11. Every ``north_a``, ``north_b``, ``north_p`` and ``scan_out`` pin has
+run S14. Every ``north_a``, ``north_b``, ``north_p`` and ``scan_out`` pin has
 its ``south_`` or ``scan_in`` partner at the same x on M5 (104 pairs in the
-pin file of run S10), so the cascades and the ``clk`` scan chains of abutted
+pin file of run S14), so the cascades and the ``clk`` scan chains of abutted
 segments meet in line at the shared edge. The strip registers every
 ``south_`` input once before slice 0 (Segment Specification, section 4.4).
 The path across the joint therefore runs from a register of the top slice
@@ -108,7 +108,7 @@ abutted segments with equal arrival.
 =======
 
 The pins of the segment are grouped by interface on the four edges, as
-listed below from the pin file of run S10. Supply pins are given in section 3.
+listed below from the pin file of runs S13 and S14. Supply pins are given in section 3.
 
 =====  ========================  =====  ==============================================================
 Edge   Layers                    Pins   Groups
@@ -355,7 +355,7 @@ edges aligned.
 ===============
 
 The budgets of each port group are listed below in ps, as the hand-off
-constraints of run S11 hold them (Segment Specification, section 8.4). Each
+constraints of run S14 hold them (Segment Specification, section 8.4). Each
 counts from the reference of its clock (section 4.2). Every input is driven
 by ``BUFx2_ASAP7_75t_L``, every output drives 4 fF, and every minimum delay
 is 0 ps. In the shift mode the core and configuration groups keep their
@@ -431,7 +431,7 @@ values that a chain passes into a segment in reset are lost there.
 The segment is full scan with ``SDFHx1_ASAP7_75t_L`` flops, which have only
 QN, so every chain inverts at each flop. Chains never mix clocks. The chains
 of the routed segment are listed below (scan shift simulation of the final
-netlist of run S11, 9 chains and 15,518 flops). A chain with an odd number
+netlist of run S14, 9 chains and 15,518 flops). A chain with an odd number
 of flops delivers the complement of what was shifted in.
 
 ================  ================  ===========  =====  ===============
@@ -537,9 +537,9 @@ signed off.
 
 The flat timing script checks the segment in bypass at SS and FF, setup at
 4,200 ps under the rule above and hold with every depth attribute free.
-Flat on the routed segment of run S11 at 4,200 ps, setup under the rule had
-+784.7 ps of slack at SS and +2,058.6 ps at FF, and hold was met everywhere,
-by +10.3 ps at SS and +1.2 ps at FF, west inputs included.
+Flat on the routed segment of run S14 at 4,200 ps, setup under the rule had
++791.9 ps of slack at SS and +2,059.0 ps at FF, and hold was met everywhere,
+by +17.5 ps at SS and +5.6 ps at FF, west inputs included.
 
 The segment's own timing views and sign-off cover the rated configuration
 only. A device timer that sees bypass settings uses the tile's bypass views
@@ -655,28 +655,28 @@ bdetect  1     71.766 µm  21.870 µm
 10. Known misses
 ================
 
-The tile gives SIGNOFF PASS in runs T10 to T12, and the segment in run S10
-and in run S11 of the release run (README, Release 1.0). Every project check
-passes but the segment's clock check, and the hand-off views are written
-from the routed databases of the release run. A device built on them
-inherits the misses listed below, each with its figure.
+The tile gives SIGNOFF PASS in runs T10 to T13, and the segment in run S13
+and in run S14 of the release 1.1 run (README, Release 1.1). Every project
+check passes but flat timing, and the hand-off views are written from the
+routed databases of run S14. A device built on them inherits the miss
+listed below, with its figure.
 
 ========================  ============================================  ======  ==============================================
 Item                      Figure                                        Run     Cause
 ========================  ============================================  ======  ==============================================
-Tile clock pins           14.7 ps apart at SS and 15.2 ps at FF         S11     The feed takes the free M7 tracks beside the
-                          against 10 ps, tiles 8 to 13 earliest.                south half of the trunk and pushes that half
-                                                                                between the strap pair, where the straps
-                                                                                load it. Wire delay scales from SS to FF
-                                                                                unlike a cell's, so no threshold choice of
-                                                                                the spine's cells meets 10 ps at both
-                                                                                corners (a search of every choice gave 14.6
-                                                                                and 15.2 ps). Sign-off and flat timing still
-                                                                                meet setup and hold on every crossing
-                                                                                between tiles.
-
-Utilization               59.9% of all levels against the 58% of the    S11     The floorplan targets 60% so that the die
-                          requirements.                                         keeps the locked 54,100 µm² after the tile's
-                                                                                cells grew 3.3% with the west-input padding
-                                                                                (55,297 µm² at 58% in run S8).
+``north_a[2]`` output,    Setup -3.6 ps at SS in ``func``, flat         S14     Through the tile's netlist, tile 13's path
+flat timing               through the tiles (one endpoint); +0.04 ps            from its clock pin to its ``north_a[2]`` pin
+                          in sign-off on the tile's views; +152.6 ps            takes 411.5 ps (a register behind the
+                          at FF.                                                attribute clock gate, late-derated), where the
+                                                                                tile's timing view gives 399.9 ps. The port's
+                                                                                764 ps budget counts from the strip's
+                                                                                registers, which now stand level with the
+                                                                                tiles'; release 1.0's skewed strip had left
+                                                                                that port +71.9 ps. A neighbour that spends
+                                                                                its whole share of the joined path has 3.6 ps
+                                                                                less than the budget promises at SS.
 ========================  ============================================  ======  ==============================================
+
+Release 1.0's two misses are closed: the tile clock pins spread 7.6 ps at
+SS and 7.9 ps at FF (10 ps allowed; 14.7 and 15.2 ps in release 1.0), and
+utilization of all levels is 58.1% (59.9% in release 1.0).

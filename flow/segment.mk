@@ -96,10 +96,11 @@ export SEGMENT_SCAN_FLOP_TO   := SDFHx
 # 55,400 um2, inside the locked 55,700.
 export SEGMENT_UTILIZATION    := 0.58
 export SEGMENT_STRIP_MAX_DENSITY := 0.65
-# The strip region's least height: release 1.0's strip (run S11), which held
-# the strip's cells, its trees, its repair and hold buffers and the south
-# ports' buffers. The strip at 0.65 of its synthesized area alone would be
-# 4.05 um tall, and its cells grow by about 60% to routing.
+# The strip region's least height, 45 rows: one row more than release 1.0's
+# strip (11.88 um, run S11), which held the strip's cells, its trees, its
+# repair and hold buffers and the south ports' buffers. The strip at 0.65 of
+# its synthesized area alone would be 4.05 um tall, and its cells grow by
+# about 60% to routing.
 export SEGMENT_STRIP_LEAST_UM := 12.15
 export SEGMENT_CHANNEL_UM     := 1.0
 export SEGMENT_TOP_ROWS       := 6

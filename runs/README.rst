@@ -50,5 +50,6 @@ S11   segment  sign-off      +71.9   0         +1.2 FF   0         0        8,92
 T13   tile     sign-off      +5.2    0         +9.2 FF   0         0        18,920        2,209.6    692489a  segment_spine_tracks
 S12   segment  hold ECO      +13.4   0         +5.1 FF   0         0        not written   not kept   cf225c5  segment_spine_tracks
 S13   segment  sign-off      +0.04   0         +5.6 FF   0         0        8,202 own     721.0      1b7abc5  segment_spine_tracks
+S14   segment  sign-off      +0.04   0         +5.6 FF   0         0        8,202 own     721.0      92582c3  release_run_1_1
 S15   segment  GDS           n/a     n/a       n/a       0         0        not written   not kept   92582c3  segment_repeatability
 ====  =======  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================
