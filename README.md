@@ -87,9 +87,10 @@ Closed:
   each with a failing case under tests/cases/.
 - Repeatability: segment synthesis wrote different bridge net names from
   run to run (Yosys's splitnets orders wires by address); multi-bit nets are
-  now split one wire at a time in name order, and two runs of one commit
-  write identical databases from synthesis to placement
-  (runs/segment_repeatability.rst).
+  now split one wire at a time in name order, and two clean checkouts of
+  the release commit wrote the same segment database at every stage, from
+  synthesis to the final DEF and SPEF (runs S14 and S15,
+  runs/segment_repeatability.rst).
 - One reference for every port budget (the strip's registers, held within
   5 ps of the tiles'), used by sign-off and the flat timing script alike.
 - Hand-off: `make handoff` and its read-back check `make handoff-check`,
@@ -112,10 +113,17 @@ Open:
 
 Noticed and left alone: the placed cell count (273,082) lies 9.2% above the
 planned 250,000, because the west-input padding added about 1,060 cells a
-tile; SLICES stays at 28, which the throughput goal requires. The tile's synthesis splits nets the way the segment's did and repeats all
-the same; the tile and its flow are not changed in this release. A session
-that routes after special wiring was put on the spine's own nets aborted at
-exit (heap corruption); the flow no longer does that.
+tile; SLICES stays at 28, which the throughput goal requires. The tile's
+synthesis splits nets the way the segment's did and repeats all the same;
+the tile and its flow are not changed in this release. A session that
+routed after special wiring was put on the spine's own nets aborted at exit
+(heap corruption); the flow no longer does that. The strip's own registers
+spread 28.9 ps at SS against the 30 ps bound, which is the spread of its
+clock tree as built; the `cfg_clk` tree's placement chain came 66 ps late
+after routing and its root trim brought it to -0.3 ps. The segment's
+timing view gives `clk` an insertion range whose minimum lies above its
+maximum at FF (integration notes, section 4.1), as OpenROAD's timing-model
+writer takes them.
 
 ## Release 1.1
 
