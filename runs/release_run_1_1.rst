@@ -96,3 +96,10 @@ attribute clock gate, late-derated), where the tile's timing view gives
 399.9 ps; sign-off, on the views, leaves +0.04 ps, and flat timing -3.6 ps.
 The flat script's crossings all meet setup: the tightest is the P cascade
 from tile 7 into tile 8, +16.1 ps.
+
+A scratch check of the fix direction, after the run: in a copy of run S14's
+flat netlist the ``north_a[2]`` port buffer (``output5810``) was swapped
+from ``BUFx2_ASAP7_75t_L`` to ``BUFx2_ASAP7_75t_SL`` (same footprint, the
+parasitics kept), and flat timing in ``func`` at SS passed with +1.2 ps,
+the next ``north_`` output becoming the worst. The flow was not changed and
+no release run was made with it.

@@ -109,7 +109,9 @@ Open:
   setup flat (the P cascade by +16.1 ps). Not fixed: the segment's port
   paths need setup margin on the views for the views' optimism, for
   example faster port buffers on the `north_` outputs by the ECO's
-  threshold swaps, and that needs another release run.
+  threshold swaps, and that needs another release run. In a scratch copy
+  of run S14's flat netlist, `north_a[2]`'s port buffer swapped to SLVT
+  gave +1.2 ps (runs/release_run_1_1.rst).
 
 Noticed and left alone: the placed cell count (273,082) lies 9.2% above the
 planned 250,000, because the west-input padding added about 1,060 cells a
