@@ -11,8 +11,9 @@ registers that take the cascades in at the segment boundary.
 
 <img src="doc/images/segment.png" height="420" align="right">
 
-The routed segment of runs S13 and S14 is shown at the right: fourteen tiles above
-the strip, with the clock spine and the port buffers in the east column.
+The routed segment of runs S13 and S14 is shown at the right: fourteen
+tiles above the strip, with the clock spine and the port buffers in the
+east column.
 The routed tile is pictured in the specification (doc/specification.rst).
 
 Release 1.1 rebuilds the segment at 58% utilization with its clock spine
@@ -157,10 +158,12 @@ stays in signoff/pending, so signoff/pending is not empty and `signoff run
 the hand-off views come from this run (the hand-off views from the
 databases of run S14, which equal run S13's).
 
-Commits after 92582c3 change only documents and records, and one comment
-in flow/segment.mk (the strip's least height, which the comment had given
-as release 1.0's height; it is one row more). No setting, flow script,
-constraint, RTL or limits file differs.
+Commits after 92582c3 change documents and records, signoff/pending,
+scripts/compare_runs.sh (the comparison of two builds, which `make signoff`
+does not call: every stage of the spine's routes, SPEF without its date
+line) and one comment in flow/segment.mk (the strip's least height, which
+the comment had given as release 1.0's height; it is one row more). No
+setting, flow script, constraint, RTL or limits file differs.
 
 ## Release 1.0
 
