@@ -130,6 +130,69 @@ for {set round 0} {$round < $::env(SEGMENT_ECO_ROUNDS)} {incr round} {
     $round $endpoint $slack [llength $swapped] $after]
 }
 
+# ===== Output port setup margin ============================================
+# Setup at the segment's output ports is judged here and in sign-off on the
+# tiles' timing views, which flat timing through the tiles' netlists found
+# optimistic: in run S14 tile 13's path from its clock pin to its
+# north_a[2] pin took 411.5 ps flat against the view's 399.9 ps, and the
+# port missed its budget by 3.6 ps flat while the views gave +0.04 ps. The
+# port buffer of each output whose setup slack at SS lies below
+# SEGMENT_ECO_PORT_MARGIN_PS takes the faster threshold, as long as hold
+# keeps its margin and gets no worse.
+
+proc faster_twin {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem tag]} {
+    return NULL
+  }
+  set faster $stem[expr {$tag eq "R" ? "L" : "SL"}]
+  set twin [$::db findMaster $faster]
+  if {$twin eq "NULL" || [llength [get_lib_cells -quiet */$faster]] < [llength [sta::scenes]]} {
+    return NULL
+  }
+  return $twin
+}
+
+puts $report "\nOutput port setup margin, $::env(SEGMENT_ECO_PORT_MARGIN_PS) ps\n"
+set hold_floor [expr {min([worst_slack min], $::env(SEGMENT_ECO_HOLD_MARGIN_PS))}]
+set port_swaps 0
+# The ports and their slack are read before any swap: a swap leaves the
+# path objects of an earlier search stale
+set short {}
+foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 1000 \
+    -endpoint_path_count 1 -sort_by_slack] {
+  set slack [get_property $path slack]
+  if {$slack >= $::env(SEGMENT_ECO_PORT_MARGIN_PS)} {
+    break
+  }
+  lappend short [list [get_full_name [get_property $path endpoint]] $slack]
+}
+foreach entry $short {
+  lassign $entry port slack
+  set net [[$block findBTerm $port] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set original [$buffer getMaster]
+  set twin [faster_twin $original]
+  if {$twin eq "NULL"} {
+    puts $report [format "  %-20s %6.1f ps, %s has no faster twin" $port $slack [$buffer getName]]
+    continue
+  }
+  $buffer swapMaster $twin
+  set now [get_property [lindex [find_timing_paths -path_delay max -to [get_ports $port]] 0] slack]
+  if {[worst_slack min] < $hold_floor} {
+    $buffer swapMaster $original
+    puts $report [format "  %-20s %6.1f ps, %s left (hold)" $port $slack [$buffer getName]]
+    continue
+  }
+  incr port_swaps
+  puts $report [format "  %-20s %6.1f ps to %6.1f ps, %s %s to %s" $port $slack $now [$buffer getName] \
+    [$original getName] [$twin getName]]
+}
+puts $report [format "%d port buffers faster" $port_swaps]
+
 # Anything but a swap within one footprint stops the stage
 set changed 0
 foreach inst [$block getInsts] {
