@@ -9,6 +9,9 @@ Release 1.1 run (tile T13, segment S14)
 Run
 ===
 
+The run started at 02:45:51 and ended at 04:44:54 (7,143 s) with ``signoff:
+failed: flat-timing`` and the two SIGNOFF PASS lines.
+
 ``make signoff`` ran in a fresh clone of the repository at commit 92582c3,
 at 8 threads. The tile and its flow do not change in this release and its
 runs repeat to the digit (runs T10 to T13), so the clone's build folder
@@ -87,6 +90,9 @@ Flat timing, func            fails at SS: setup -3.6 ps at ``north_a[2]``
 Flat timing, shift           SS +2,641.8 ps, +17.5 ps; FF +3,118.2 ps,
                              +5.6 ps
 Flat timing, bypass          SS +791.9 ps, +17.5 ps; FF +2,059.0 ps, +5.6 ps
+SLVT share                   tile 0.7%, segment 0.3%, all levels 0.6%
+Hand-off read-back           passes: every view of both levels at SS and FF
+                             in each mode, the layouts and the slot script
 Bad inputs                   every case of every check fails as it should
 ===========================  ==================================================
 

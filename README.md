@@ -53,6 +53,7 @@ same segment databases as S14 at every stage.
 | Placed cells | about 250,000 | 273,082 (14 x 18,920 + 8,202), fillers and taps left out | T13, S14 |
 | Utilization (all levels) | 58% | 58.1% (`make segment-check-final`, 58% +- 0.5) | S14 |
 | Column aspect | about 8 | 7.72 (the east column took the added area down to 7.5 at most) | S14 |
+| SLVT share | 35% at most | tile 0.7%, segment 0.3%, all levels 0.6% (`make vt-share`) | T13, S14 |
 | Cascade pins at equal x, register slots | every pair, every slot bit | 556 registers in their slots (`make tile-check-final`) | T13 |
 | Static IR drop | 1.5% a level | tile 0.24%; segment 1.21% | T13, S14 |
 | DRC, routing, LVS | no class beyond a stock block's | tile and segment pass (sign-off drc, routing, lvs) | T13, S14 |
