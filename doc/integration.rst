@@ -21,11 +21,14 @@ the Interface Specification.
 Every figure in these notes names the run that made it, as listed in the
 table of implementation runs. Tile figures come from run T10, which gave
 SIGNOFF PASS; runs T11 to T13 rebuilt the tile from clean checkouts with
-the same figures, and the release 1.1 run signed off the tile of run T13
-again. Segment figures come from run S13, which gave SIGNOFF PASS, and the
-release run's segment (run S14) wrote the same databases at every stage,
-so its hand-off views are those of run S13; figures that only the release
-run's checks give (flat timing, scan) name run S14.
+the same figures, and both release 1.1 runs signed off the tile of run T13
+again. Segment figures come from run S13, which gave SIGNOFF PASS; the
+first release 1.1 run's segment (run S14) wrote the same databases at
+every stage, and the second's (run S16, the release) the same up to the
+hold ECO, whose output port margin then gave three port buffers a faster
+threshold. The hand-off views are written from run S16's databases, and
+figures that only the release runs' checks give (flat timing, scan) name
+runs S14 and S16.
 
 1.1 Outline
 -----------
@@ -96,11 +99,13 @@ The specification's own figures, 412 ps in and 647 ps out, add up to
 82 ps. Each segment is therefore held to the delays that assume its
 neighbour spends the whole share that the specification leaves the
 neighbour, 117 ps above each figure. The joined path then needs at most
-989 ps, which leaves 152 ps of setup margin across the joint. In run S13
-the ``north_`` outputs meet their 764 ps at SS with +0.04 ps of setup slack
-(sign-off, ``g_tile[13].u_tile/north_a[2]``): the strip's registers, from
-which the budget counts, stand level with the tiles' registers, where run
-S11's skewed strip had left that port +71.9 ps. Both segments count from their own references (section 4), and the
+989 ps, which leaves 152 ps of setup margin across the joint. In run S16
+the ``north_`` outputs meet their 764 ps at SS with +12.2 ps of setup slack
+on the tiles' views (sign-off) and +8.1 ps flat through the tiles' netlists
+(``make flat-timing``). The strip's registers, from which the budget
+counts, stand level with the tiles' registers, so the flow's ECO gives the
+port buffers of the tightest ``north_`` outputs a faster threshold for the
+views' optimism (run S14: -3.6 ps flat where the views gave +0.04 ps). Both segments count from their own references (section 4), and the
 composition assumes that the two references coincide, so ``clk`` must reach
 abutted segments with equal arrival.
 
@@ -655,28 +660,16 @@ bdetect  1     71.766 µm  21.870 µm
 10. Known misses
 ================
 
-The tile gives SIGNOFF PASS in runs T10 to T13, and the segment in run S13
-and in run S14 of the release 1.1 run (README, Release 1.1). Every project
-check passes but flat timing, and the hand-off views are written from the
-routed databases of run S14. A device built on them inherits the miss
-listed below, with its figure.
-
-========================  ============================================  ======  ==============================================
-Item                      Figure                                        Run     Cause
-========================  ============================================  ======  ==============================================
-``north_a[2]`` output,    Setup -3.6 ps at SS in ``func``, flat         S14     Through the tile's netlist, tile 13's path
-flat timing               through the tiles (one endpoint); +0.04 ps            from its clock pin to its ``north_a[2]`` pin
-                          in sign-off on the tile's views; +152.6 ps            takes 411.5 ps (a register behind the
-                          at FF.                                                attribute clock gate, late-derated), where the
-                                                                                tile's timing view gives 399.9 ps. The port's
-                                                                                764 ps budget counts from the strip's
-                                                                                registers, which now stand level with the
-                                                                                tiles'; release 1.0's skewed strip had left
-                                                                                that port +71.9 ps. A neighbour that spends
-                                                                                its whole share of the joined path has 3.6 ps
-                                                                                less than the budget promises at SS.
-========================  ============================================  ======  ==============================================
+The tile gives SIGNOFF PASS in runs T10 to T13, and the segment in runs
+S13, S14 and S16; run S16 is the segment of the release 1.1 run (README,
+Release 1.1), from whose routed databases the hand-off views are written.
+Every project check passes in that run, each on its bad inputs too, and
+``signoff run --release`` gives SIGNOFF PASS at both levels. No miss is
+known.
 
 Release 1.0's two misses are closed: the tile clock pins spread 7.6 ps at
 SS and 7.9 ps at FF (10 ps allowed; 14.7 and 15.2 ps in release 1.0), and
-utilization of all levels is 58.1% (59.9% in release 1.0).
+utilization of all levels is 58.1% (59.9% in release 1.0). The first
+release 1.1 run (run S14, commit 92582c3) missed flat setup at
+``north_a[2]`` by 3.6 ps; the ECO's port margin closed it (+8.1 ps in run
+S16).

@@ -355,7 +355,10 @@ from the tap or port buffer down to the first cell that fans out, so that
 every register of the tree moves together, and fails if a cell below the
 root changed. Hold is then repaired at SS and FF, in the same way on the
 data cells of each failing path, because any change of the ``clk`` tree
-moves the bridge's crossings.
+moves the bridge's crossings. Last, each output port whose setup slack at
+SS on the tiles' timing views lies below 12 ps takes a faster threshold on
+its port buffer, because flat timing through the tiles' netlists found the
+views 11.6 ps optimistic on tile 13's ``north_a[2]`` path (run S14).
 
 A project script measures the trees at SS and FF on extracted parasitics
 and holds them to the bounds listed below.

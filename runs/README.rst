@@ -52,4 +52,5 @@ S12   segment  hold ECO      +13.4   0         +5.1 FF   0         0        not 
 S13   segment  sign-off      +0.04   0         +5.6 FF   0         0        8,202 own     721.0      1b7abc5  segment_spine_tracks
 S14   segment  sign-off      +0.04   0         +5.6 FF   0         0        8,202 own     721.0      92582c3  release_run_1_1
 S15   segment  GDS           n/a     n/a       n/a       0         0        not written   not kept   92582c3  segment_repeatability
+S16   segment  sign-off      +12.2   0         +5.6 FF   0         0        8,202 own     721.0      aeea921  release_run_1_1
 ====  =======  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================

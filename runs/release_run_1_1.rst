@@ -2,9 +2,9 @@
 .. release_run_1_1.rst : the release 1.1 run, one make signoff at commit 92582c3
 .. ---------------------------------------------------------------------------
 
-=========================================
-Release 1.1 run (tile T13, segment S14)
-=========================================
+=================================================
+Release 1.1 runs (tile T13, segments S14 and S16)
+=================================================
 
 Run
 ===
@@ -109,3 +109,22 @@ from ``BUFx2_ASAP7_75t_L`` to ``BUFx2_ASAP7_75t_SL`` (same footprint, the
 parasitics kept), and flat timing in ``func`` at SS passed with +1.2 ps,
 the next ``north_`` output becoming the worst. The flow was not changed and
 no release run was made with it.
+
+Second run (segment S16, commit aeea921)
+========================================
+
+The segment's ECO gained one step: each output port with less than 12 ps
+of setup slack at SS on the tiles' views gets a faster threshold on its
+port buffer, as long as hold keeps its margin. On run S14's databases it
+swapped three buffers to SLVT: ``north_a[2]`` 0.0 to 12.2 ps,
+``north_a[26]`` 4.9 to 17.1 ps, ``north_a[21]`` 11.0 to 23.5 ps; worst hold
+stayed +5.6 ps.
+
+``make signoff`` ran in a fresh clone at commit aeea921 at 8 threads. Its
+build folder started with the tile of run T13 and the segment build of run
+S14: every stage of the segment up to the trims repeats byte for byte (runs
+S14 and S15), and the flow's stamps, which hold the content of each stage's
+inputs and settings, redid every stage from the ECO on, and the views, the
+hand-off folder and every sign-off and check after them. The run started at 04:39:25 and ended at 06:11:22 (5,517 s) with ``signoff: no step failed`` and SIGNOFF PASS at both levels.
+
+SIGNOFF PASS at both levels: the tile with 27 checks, the segment with 30, the record check included (setup +12.2 ps at SS on the views, hold +5.6 ps at FF, the other figures those of run S14). Every project check passed, each on its bad inputs too: the tile's final and clock checks; the segment's final check (58.1%), clock check (as run S14), spine wires (19 unchanged); scan shift (9 chains, 15,518 flops); the four-state reset check; the AXI idle proof; flat timing in every mode, func +8.1 ps setup and +17.5 ps hold at SS, +154.6 and +5.6 ps at FF, shift and bypass as in run S14; SLVT share tile 0.7%, segment 0.3%, all levels 0.6%; the hand-off read-back. With signoff/pending empty, ``signoff run --release`` on this run's builds gave SIGNOFF PASS at both levels (tile 27 checks, segment 30). A first --release run of the segment errored in power, ir and levels, because its folder lacked the tile's sign-off report (``build/signoff_tile/report.json``), and passed when run again with it.
