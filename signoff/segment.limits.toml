@@ -66,3 +66,10 @@ min = 28
 [[goal]]
 figure = "die_area_um2"
 max = 55700
+
+[power]
+mode = "func"
+corner = "TT"
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

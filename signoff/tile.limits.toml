@@ -27,3 +27,10 @@ top_layer = "M6"
 
 [limits]
 ir_drop_pct = 1.5
+
+[power]
+mode = "func"
+corner = "TT"
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
