@@ -20,6 +20,7 @@ include ci.mk
 include $(wildcard verify.mk)
 include signoff.mk
 include flow/checks.mk
+include flow/power.mk
 include flow/flat.mk
 include flow/handoff.mk
 
