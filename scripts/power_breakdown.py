@@ -785,6 +785,19 @@ def main():
     if remainder[0]:
         lines.append(f"note: {remainder[0]} instances fit no group, {remainder[4] * 1e3:.4f} mW in the remainder")
 
+    # Placement buffers by the unit they drive
+    placed = defaultdict(lambda: [0, 0.0])
+    for name, cell_type, internal, switching, leakage, total in rows:
+        if classifier.classify(name, cell_type) != "placement buffers":
+            continue
+        prefix = classifier.driven_prefix(name)
+        unit = classifier.classify(f"{prefix}._unnamed_", "BUFx2_ASAP7_75t_L") if prefix else "remainder"
+        # A net name alone cannot tell the ALU's parts apart
+        if unit == "ALU mode decode and carry kills":
+            unit = "ALU outside its adder"
+        placed[unit][0] += 1
+        placed[unit][1] += total
+
     # Banks
     bank_rows = banks(netlist, classifier.roots, activity, power)
     hold = defaultdict(lambda: [0, 0.0])
@@ -807,14 +820,14 @@ def main():
     for line in lines:
         print(line)
 
-    write(arguments, folder, level, report, order, groups, by_slice, bank_rows, hold, lines)
+    write(arguments, folder, level, report, order, groups, by_slice, bank_rows, hold, placed, lines)
     if status:
         sys.exit(status)
     print(f"power_breakdown: {len(rows)} instances in {sum(1 for entry in groups.values() if entry[0])} groups, "
           f"written to {arguments.out}")
 
 
-def write(arguments, folder, level, report, order, groups, by_slice, bank_rows, hold, lines):
+def write(arguments, folder, level, report, order, groups, by_slice, bank_rows, hold, placed, lines):
     figures = report["figures"]
     level_mw = figures["power_mw"]
     run = f" ({arguments.run})" if arguments.run else ""
@@ -843,29 +856,36 @@ def write(arguments, folder, level, report, order, groups, by_slice, bank_rows, 
     out.append("")
 
     # Groups
+    own_mw = sum(entry[4] for entry in groups.values()) * 1e3
     out.append(f"Every instance of the {level}'s own is counted in exactly one group below. Shares are of the "
-               f"level's total of {level_mw:.4f} mW" + (", the tiles included." if level == "segment" else "."))
+               f"level's total of {level_mw:.4f} mW" + (", the tiles included, and of its own cells' "
+                                                         f"{own_mw:.4f} mW." if level == "segment" else "."))
     out.append("")
     group_rows = []
     for group in order:
         count, internal, switching, leakage, total = groups[group]
         if group == "tiles (macro power)":
             group_rows.append([group, f"{count}", "", "", "", f"{figures['macro_power_mw']:.4f}",
-                               f"{figures['macro_power_mw'] / level_mw * 100:.1f}"])
+                               f"{figures['macro_power_mw'] / level_mw * 100:.1f}", ""])
             continue
         if count == 0 and group == "remainder":
             continue
         group_rows.append([group, f"{count:,}", milliwatts(internal), milliwatts(switching),
-                           milliwatts(leakage), milliwatts(total), f"{total * 1e3 / level_mw * 100:.1f}"])
+                           milliwatts(leakage), milliwatts(total), f"{total * 1e3 / level_mw * 100:.1f}",
+                           f"{total * 1e3 / own_mw * 100:.1f}"])
     own = sum(entry[4] for group, entry in groups.items())
     group_rows.append(["sum of groups", f"{sum(entry[0] for entry in groups.values()):,}",
                        milliwatts(sum(entry[1] for entry in groups.values())),
                        milliwatts(sum(entry[2] for entry in groups.values())),
                        milliwatts(sum(entry[3] for entry in groups.values())),
                        f"{own * 1e3 + figures['macro_power_mw']:.4f}",
-                       f"{(own * 1e3 + figures['macro_power_mw']) / level_mw * 100:.1f}"])
-    out.append(table(["Group", "Cells", "Internal mW", "Switching mW", "Leakage mW", "Total mW", "Share %"],
-                     group_rows, "lrrrrrr"))
+                       f"{(own * 1e3 + figures['macro_power_mw']) / level_mw * 100:.1f}", ""])
+    headers = ["Group", "Cells", "Internal mW", "Switching mW", "Leakage mW", "Total mW", "Share %"]
+    if level == "segment":
+        headers.append("Share of own %")
+    else:
+        group_rows = [row[:-1] for row in group_rows]
+    out.append(table(headers, group_rows, "lrrrrrrr"[:len(headers)]))
     out.append("")
 
     if level == "tile" and by_slice:
@@ -885,6 +905,15 @@ def write(arguments, folder, level, report, order, groups, by_slice, bank_rows, 
                  for key, (count, total) in sorted(hold.items(), key=lambda item: -item[1][1])]
     out.append(table(["Cone behind the buffer", "Buffers", "Total mW", "Share %"], hold_rows, "lrrr"))
     out.append("")
+
+    # Placement buffers
+    if placed:
+        out.append("The placement buffers are listed below by the group of the cells that they drive.")
+        out.append("")
+        placed_rows = [[unit, f"{count:,}", f"{total * 1e3:.4f}", f"{total * 1e3 / level_mw * 100:.2f}"]
+                       for unit, (count, total) in sorted(placed.items(), key=lambda item: -item[1][1])]
+        out.append(table(["Driven group", "Buffers", "Total mW", "Share %"], placed_rows, "lrrr"))
+        out.append("")
 
     # Banks
     out.append("Each register bank is the set of flops behind one clock gate, or behind the clock port with "
