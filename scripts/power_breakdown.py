@@ -358,7 +358,7 @@ TILE_ORDER = [
 SEGMENT_ORDER = [
     "tiles (macro power)", "AXI slave", "bridge", "debug chain end", "boundary bank A",
     "boundary bank B", "boundary bank P", "strip reset stage", "clock spine", "strip clk tree",
-    "cfg_clk tree", "clock gates", "hold buffers, south_ inputs", "hold buffers, AXI4-Lite inputs",
+    "cfg_clk tree", "clock gates", "hold buffers, south cascade inputs", "hold buffers, AXI4-Lite inputs",
     "other hold buffers",
     "input port buffers", "output port buffers", "placement buffers", "tie cells",
     "taps, fillers and end caps", "remainder",
@@ -494,7 +494,7 @@ class Classifier:
             if self.level == "tile":
                 return "west-input hold padding" if "west" in sources else "other hold buffers"
             if "south" in sources:
-                return "hold buffers, south_ inputs"
+                return "hold buffers, south cascade inputs"
             if "s_axi" in sources:
                 return "hold buffers, AXI4-Lite inputs"
             return "other hold buffers"
@@ -802,7 +802,7 @@ def main():
     bank_rows = banks(netlist, classifier.roots, activity, power)
     hold = defaultdict(lambda: [0, 0.0])
     for name, sources in classifier.hold_sources.items():
-        ports = ", ".join(f"{source}_" for source in sorted(sources) if source != "register")
+        ports = ", ".join(f"``{source}_``" for source in sorted(sources) if source != "register")
         if not ports:
             key = "registers"
         elif "register" in sources:
@@ -857,7 +857,7 @@ def write(arguments, folder, level, report, order, groups, by_slice, bank_rows, 
 
     # Groups
     own_mw = sum(entry[4] for entry in groups.values()) * 1e3
-    out.append(f"Every instance of the {level}'s own is counted in exactly one group below. Shares are of the "
+    out.append(f"Every instance of the {level}'s own is counted in one group below. Shares are of the "
                f"level's total of {level_mw:.4f} mW" + (", the tiles included, and of its own cells' "
                                                          f"{own_mw:.4f} mW." if level == "segment" else "."))
     out.append("")
