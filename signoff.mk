@@ -21,7 +21,8 @@ SIGNOFF_STEPS := segment-signoff \
                  segment-check-final segment-check-clocks segment-check-cases segment-check-clock-cases \
                  segment-check-spine segment-check-spine-cases \
                  scan-shift scan-shift-cases reset-x reset-x-cases axi-idle-proof axi-idle-proof-cases \
-                 flat-timing flat-timing-cases vt-share vt-share-cases handoff-check handoff-check-cases
+                 flat-timing flat-timing-cases vt-share vt-share-cases handoff-check handoff-check-cases \
+                 power-breakdown power-breakdown-cases
 
 .PHONY: signoff
 signoff:
