@@ -46,7 +46,8 @@
       "+test=debug",
       "+test=reset",
       "+test=bus +seed=5",
-      "+test=reset +seed=9"
+      "+test=reset +seed=9",
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

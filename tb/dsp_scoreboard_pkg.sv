@@ -412,6 +412,14 @@ package dsp_scoreboard_pkg;
     return w;
   endfunction
 
+  function automatic logic [29:0] nonzero30();
+    logic [29:0] value;
+    value = 30'($urandom());
+    value[26] = 1'b0;
+    value[$urandom_range(20)] = 1'b1;
+    return value;
+  endfunction
+
   // Every bank enabled, no reset
   function automatic west_t west_run(logic [29:0] a, logic [17:0] b, logic [47:0] c, logic [26:0] d,
                                      logic [5:0] opmode, logic [2:0] alumode, logic [1:0] inmode);
@@ -426,6 +434,54 @@ package dsp_scoreboard_pkg;
     w.inmode = inmode;
     {w.cea1, w.cea2, w.ceb, w.cec, w.ced, w.cead, w.cem, w.cep, w.cectrl} = '1;
     return w;
+  endfunction
+
+  // =========================================================================
+  // Sustained workload
+  // =========================================================================
+
+  localparam int WORKLOAD_TAPS     = 16;
+  localparam int WORKLOAD_FILL     = 3 * WORKLOAD_TAPS + 8;
+  localparam int WORKLOAD_WINDOW   = 1200;
+  localparam int WORKLOAD_RECONFIG = 256;
+  localparam int WORKLOAD_LANES    = 400;
+  localparam int CLEAR_INTERVAL    = 16;
+
+  // Lane configuration writes, one a slice from slice 0, by the cycle of
+  // their address handshake counted from the start of the reconfiguration
+  localparam int LANE_WRITE_FIRST   = 4;
+  localparam int LANE_WRITE_SPACING = 8;
+
+  localparam logic [13:0] CONFIG_FIR_FIRST = CONFIG_RESET | 14'h0400;
+  localparam logic [13:0] CONFIG_FIR       = CONFIG_RESET | 14'h0500;
+  localparam logic [13:0] CONFIG_LANE      = CONFIG_RESET | 14'h1000;
+
+  // Tap coefficients come from an integer hash of the tap index rather
+  // than $urandom, so both benches and every gate-level start use one set
+  function automatic logic [17:0] fir_coefficient(int tap);
+    logic [31:0] x;
+    x = 32'(tap) * 32'h9E37_79B9 + 32'h2545_F491;
+    x = (x ^ (x >> 16)) * 32'h7FEB_352D;
+    x = (x ^ (x >> 15)) * 32'h846C_A68B;
+    x = x ^ (x >> 16);
+    return x[17:0];
+  endfunction
+
+  function automatic west_t west_fir(logic [17:0] coefficient);
+    return west_run(30'($urandom()), coefficient, random48(), 27'($urandom()), 6'b001101, 3'b000, 2'b00);
+  endfunction
+
+  // A clear restarts the sum from the product (Z = 0)
+  function automatic west_t west_accumulate(logic clear);
+    return west_run(nonzero30(), 18'($urandom()) | 18'd1, random48(), 27'($urandom()),
+                    clear ? 6'b000001 : 6'b001001, 3'b000, 2'b00);
+  endfunction
+
+  function automatic west_t west_lane();
+    logic [1:0] wsel;
+    wsel = $urandom_range(1) ? 2'b01 : 2'b00;
+    return west_run(30'($urandom()), 18'($urandom()), random48(), 27'($urandom()),
+                    {wsel, 2'b01, 2'b10}, {2'b00, 1'($urandom())}, 2'b00);
   endfunction
 
   // Vector line layout of the model's replay files (bits 246:0)

@@ -369,14 +369,6 @@ module segment_tb;
   // West and south stimulus
   // =========================================================================
 
-  function automatic logic [29:0] nonzero30();
-    logic [29:0] value;
-    value = 30'($urandom());
-    value[26] = 1'b0;
-    value[$urandom_range(20)] = 1'b1;
-    return value;
-  endfunction
-
   function automatic west_t stimulus(int i);
     west_t w;
     if (flush_slice[i]) begin
@@ -389,20 +381,13 @@ module segment_tb;
         w = west_random(ce_percent, rst_percent, f_preg(model_attr[i]));
       end
       ST_FIR: begin
-        w = west_run(30'($urandom()), coefficient[i], random48(), 27'($urandom()),
-                     6'b001101, 3'b000, 2'b00);
+        w = west_fir(coefficient[i]);
       end
       ST_ACC: begin
-        logic clear;
-        clear = ((cycle + i) % clear_interval) == 0;
-        w = west_run(nonzero30(), 18'($urandom()) | 18'd1, random48(), 27'($urandom()),
-                     clear ? 6'b000001 : 6'b001001, 3'b000, 2'b00);
+        w = west_accumulate(((cycle + i) % clear_interval) == 0);
       end
       ST_LANE: begin
-        logic [1:0] wsel;
-        wsel = $urandom_range(1) ? 2'b01 : 2'b00;
-        w = west_run(30'($urandom()), 18'($urandom()), random48(), 27'($urandom()),
-                     {wsel, 2'b01, 2'b10}, {2'b00, 1'($urandom())}, 2'b00);
+        w = west_lane();
       end
       ST_CASCADE: begin
         w = west_run(30'($urandom()), 18'($urandom()), random48(), 27'($urandom()),
@@ -616,7 +601,6 @@ module segment_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     watchdog_limit = 200000;
-    void'($value$plusargs("watchdog=%d", watchdog_limit));
     clk = 1'b0;
     cfg_clk = 1'b0;
     fork
@@ -1075,49 +1059,77 @@ module segment_tb;
   // =========================================================================
 
   task automatic test_workload();
-    localparam int FIR_TAPS = 16;
-    int window;
-    window = 1200;
-    void'($value$plusargs("window=%d", window));
+    int     ids [SLICES];
+    longint reconfig_start;
+    longint write_cycle;
 
     quiesce();
-    for (int i = 0; i < FIR_TAPS; i++) begin
-      write_config(i, CONFIG_RESET | 14'h0400 | ((i > 0) ? 14'h0100 : 14'h0000));
-      coefficient[i] = 18'($urandom());
+    for (int i = 0; i < WORKLOAD_TAPS; i++) begin
+      write_config(i, (i > 0) ? CONFIG_FIR : CONFIG_FIR_FIRST);
+      coefficient[i] = fir_coefficient(i);
     end
     commit();
 
     // FIR taps on slices 0..15, clearable accumulators above
     for (int i = 0; i < SLICES; i++) begin
-      mode[i] = (i < FIR_TAPS) ? ST_FIR : ST_ACC;
+      mode[i] = (i < WORKLOAD_TAPS) ? ST_FIR : ST_ACC;
     end
-    clear_interval = 16;
+    clear_interval = CLEAR_INTERVAL;
     south_random = 1'b1;
-    fir_taps = FIR_TAPS;
-    wait_cycles(3 * FIR_TAPS + 8);
+    fir_taps = WORKLOAD_TAPS;
+    wait_cycles(WORKLOAD_FILL);
     fir_check = 1'b1;
 
+    // Counted window
+    $display("FIGURE workload_start_ns %0.3f", $realtime / 1000.0);
     counting = 1'b1;
     macs_checked = 0;
     window_cycles = 0;
-    wait_cycles(window);
+    wait_cycles(WORKLOAD_WINDOW);
     counting = 1'b0;
     fir_check = 1'b0;
     $display("FIGURE macs_per_cycle %0.2f", real'(macs_checked) / real'(window_cycles));
     $display("workload: %0d multiply-accumulates checked in %0d cycles, %0d FIR outputs checked",
              macs_checked, window_cycles, fir_checked);
-    if (window_cycles != window || fir_checked == 0) begin
+    if (window_cycles != WORKLOAD_WINDOW || fir_checked == 0) begin
       fail("counted window incomplete");
     end
 
-    // Four-lane add, checked but not counted
-    quiesce();
+    // Reconfiguration, slices idle and checked, writes back to back
+    set_mode_all(ST_IDLE);
+    south_random = 1'b0;
+    reconfig_start = cycle;
+    eager = 1'b1;
     for (int i = 0; i < SLICES; i++) begin
-      write_config(i, CONFIG_RESET | 14'h1000);
+      ids[i] = axi_submit(1'b1, slice_addr(i, 0), {18'd0, CONFIG_LANE}, 4'hF);
+      shadow_attr[i] = attr_write(shadow_attr[i], 0, {18'd0, CONFIG_LANE}, 4'hF);
     end
-    commit();
+    wait_cycles(WORKLOAD_RECONFIG);
+    eager = 1'b0;
+
+    // Every write answered, on the schedule that the tile testbench
+    // replays, and landed inside the phase
+    for (int i = 0; i < SLICES; i++) begin
+      write_cycle = txn_accept_cycle[ids[i]] - reconfig_start;
+      if (!txn_done[ids[i]] || txn_resp[ids[i]] !== OKAY) begin
+        fail($sformatf("lane configuration write %0d not answered OKAY within %0d cycles", i, WORKLOAD_RECONFIG));
+      end else if (write_cycle != LANE_WRITE_FIRST + LANE_WRITE_SPACING * i) begin
+        fail($sformatf("lane configuration write %0d accepted in cycle %0d of the reconfiguration, expected %0d",
+                       i, write_cycle, LANE_WRITE_FIRST + LANE_WRITE_SPACING * i));
+      end else if (write_cycle + 3 + i / 2 >= WORKLOAD_RECONFIG) begin
+        fail($sformatf("lane configuration write %0d lands after the reconfiguration", i));
+      end
+    end
+    $display("workload: last lane configuration write lands in cycle %0d of %0d", write_cycle + 3 + TOP / 2,
+             WORKLOAD_RECONFIG);
+    for (int i = 0; i < SLICES; i++) begin
+      model_attr[i] = shadow_attr[i];
+    end
+
+    // Four-lane add, checked but not counted
     set_mode_all(ST_LANE);
-    wait_cycles(400);
+    wait_cycles(WORKLOAD_LANES);
+    $display("FIGURE workload_end_ns %0.3f", $realtime / 1000.0);
   endtask
 
   // =========================================================================
@@ -2090,10 +2102,11 @@ module segment_tb;
       mac_loaded[i] = 1'b0;
     end
 
+    // The workload run takes no plusarg but its name and the clock period
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
-    if ($value$plusargs("seed=%d", seed)) begin
+    if (test_name != "workload" && $value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
 

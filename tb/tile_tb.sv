@@ -56,7 +56,6 @@ module tile_tb;
 
   initial begin
     watchdog_limit = 100000;
-    void'($value$plusargs("watchdog=%d", watchdog_limit));
     wait (cycle >= watchdog_limit);
     $display("BENCH FAIL watchdog expired at cycle %0d in test %s", cycle, test_name);
     $finish;
@@ -226,7 +225,10 @@ module tile_tb;
     ST_RANDOM,
     ST_CASCADE,
     ST_COUNT,
-    ST_REPLAY
+    ST_REPLAY,
+    ST_FIR,
+    ST_ACC,
+    ST_LANE
   } stim_e;
 
   stim_e    mode [2];
@@ -251,6 +253,31 @@ module tile_tb;
   int           replay_index;
   logic         replay_active;
   longint       replay_checked;
+
+  // Workload: tap coefficient and segment slice index of each slot
+  logic [17:0]  slot_coefficient [2];
+  int           slot_index [2];
+  logic         bus_hold;
+  logic         counting;
+  logic         mac_loaded [2];
+  longint       macs_checked;
+
+  // Model of the segment's slices below the tile in the workload: FIR taps
+  // 0 to 15 and one slice that runs as accumulator or lane add
+  localparam int BELOW = WORKLOAD_TAPS + 1;
+  localparam int BELOW_TOP = WORKLOAD_TAPS;
+
+  state_t       below_state [BELOW];
+  attr_t        below_attr [BELOW];
+  west_t        below_west [BELOW];
+  comb_t        below_comb [BELOW];
+  stim_e        below_mode;
+  int           below_index;
+  int           below_source;
+  logic         below_on;
+  logic [29:0]  boundary_a;
+  logic [17:0]  boundary_b;
+  logic [47:0]  boundary_p;
 
   function automatic logic acts(command_t command);
     return command.valid && (command.broadcast || command.hops == 4'd0);
@@ -310,7 +337,13 @@ module tile_tb;
 
     // Slices; a write takes effect from the next cycle
     for (int i = 0; i < 2; i++) begin
+      mac_loaded[i] = !tile_reset && is_mac(model_state[i], west_now[i]) && comb_now[i].defined;
       model_state[i] = slice_next(model_state[i], comb_now[i], west_now[i], tile_reset);
+    end
+    if (below_on) begin
+      for (int j = 0; j < BELOW; j++) begin
+        below_state[j] = slice_next(below_state[j], below_comb[j], below_west[j], 1'b0);
+      end
     end
     if (act && stage.op == OP_WRITE && stage.word < 3'd5) begin
       model_attr[stage.slice] = attr_write(model_attr[stage.slice], int'(stage.word), stage.data, stage.strb);
@@ -374,12 +407,43 @@ module tile_tb;
       ST_REPLAY: begin
         w = (i == 0) ? west_from_vector(replay_line) : west_idle();
       end
+      ST_FIR: begin
+        w = west_fir(slot_coefficient[i]);
+      end
+      ST_ACC: begin
+        w = west_accumulate(((cycle + slot_index[i]) % CLEAR_INTERVAL) == 0);
+      end
+      ST_LANE: begin
+        w = west_lane();
+      end
       default: begin
         w = west_idle();
       end
     endcase
     return w;
   endfunction
+
+  // Slices below the tile, their outputs registered in the rated setting
+  task automatic below_cycle();
+    boundary_a = 30'($urandom());
+    boundary_b = 18'($urandom());
+    boundary_p = random48();
+    for (int j = 0; j < BELOW; j++) begin
+      case (j < WORKLOAD_TAPS ? (below_mode == ST_IDLE ? ST_IDLE : ST_FIR) : below_mode)
+        ST_FIR:  below_west[j] = west_fir(fir_coefficient(j));
+        ST_ACC:  below_west[j] = west_accumulate(((cycle + below_index) % CLEAR_INTERVAL) == 0);
+        ST_LANE: below_west[j] = west_lane();
+        default: below_west[j] = west_idle();
+      endcase
+      if (j == 0) begin
+        below_comb[j] = slice_eval(below_state[j], below_attr[j], below_west[j],
+                                   boundary_a, boundary_b, boundary_p, 1'b1);
+      end else begin
+        below_comb[j] = slice_eval(below_state[j], below_attr[j], below_west[j],
+                                   below_comb[j-1].acout, below_comb[j-1].bcout, below_comb[j-1].ps, 1'b1);
+      end
+    end
+  endtask
 
   // Random command; one that acts here is kept well-formed
   function automatic command_t random_command();
@@ -451,13 +515,27 @@ module tile_tb;
       south_a = 30'($urandom());
       south_b = 18'($urandom());
       south_p = random48();
+    end else if (below_on) begin
+      below_cycle();
+      if (below_source < 0) begin
+        south_a = boundary_a;
+        south_b = boundary_b;
+        south_p = boundary_p;
+      end else begin
+        south_a = below_comb[below_source].acout;
+        south_b = below_comb[below_source].bcout;
+        south_p = below_comb[below_source].ps;
+      end
     end
 
-    // Configuration bus
+    // Configuration bus; a held bus keeps the last command's fields
     if (command_queue.size() > 0) begin
       command = command_queue.pop_front();
     end else if (bus_random && $urandom_range(99) < bus_percent) begin
       command = legalize(random_command());
+    end else if (bus_hold) begin
+      command = south_cfg;
+      command.valid = 1'b0;
     end else begin
       command = command_t'({$urandom(), $urandom()});
       command.valid = 1'b0;
@@ -494,6 +572,8 @@ module tile_tb;
         fail($sformatf("slice %0d east_p %h detect %b bdetect %b, expected %h %b %b", i,
                        east_p[48*i +: 48], east_pattern_detect[i], east_pattern_bdetect[i],
                        comb_now[i].ps, comb_now[i].detect, comb_now[i].bdetect));
+      end else if (counting && mac_loaded[i] && f_preg(model_attr[i])) begin
+        macs_checked++;
       end
     end
     if (north_a !== comb_now[1].acout || north_b !== comb_now[1].bcout) begin
@@ -835,6 +915,145 @@ module tile_tb;
   endtask
 
   // =========================================================================
+  // Test: workload
+  // =========================================================================
+
+  localparam int PARTS = 14;
+  localparam int FIR_PARTS = WORKLOAD_TAPS / 2;
+  localparam int MIDDLE_TILE = PARTS / 2;
+
+  // Part of the counted window that a slot runs in window cycle n
+  function automatic int part_at(int n);
+    int part;
+    part = 0;
+    for (int k = 1; k < PARTS; k++) begin
+      if (n >= k * WORKLOAD_WINDOW / PARTS) part = k;
+    end
+    return part;
+  endfunction
+
+  function automatic logic [13:0] part_config(int part, int slot);
+    if (part == 0 && slot == 0) return CONFIG_FIR_FIRST;
+    if (part < FIR_PARTS) return CONFIG_FIR;
+    return CONFIG_RESET;
+  endfunction
+
+  // Slot stimulus and the slices below it for one part
+  task automatic enter_part(input int slot, input int part);
+    if (part < FIR_PARTS) begin
+      mode[slot] = ST_FIR;
+      slot_coefficient[slot] = fir_coefficient(2 * part + slot);
+    end else begin
+      mode[slot] = ST_ACC;
+      slot_index[slot] = 2 * part + slot;
+    end
+    if (slot == 0) begin
+      below_source = (part == 0) ? -1 : (part <= FIR_PARTS) ? 2 * part - 1 : BELOW_TOP;
+      below_index = 2 * part - 1;
+    end
+  endtask
+
+  // Lane write of slice s as the middle tile's south pins show it: valid
+  // with its remaining hops from this tile up, with valid cleared from the
+  // tile below that took it, and not at all from lower tiles
+  function automatic logic middle_tile_sees(int s, output command_t command);
+    command = make_command(OP_WRITE, 1'b0, 4'd0, 1'(s % 2), 3'd0, 4'hF, {18'd0, CONFIG_LANE});
+    if (s / 2 >= MIDDLE_TILE) begin
+      command.hops = 4'(s / 2 - MIDDLE_TILE);
+      return 1'b1;
+    end
+    command.valid = 1'b0;
+    return (s / 2 == MIDDLE_TILE - 1);
+  endfunction
+
+  task automatic test_workload();
+    int       part [2];
+    int       next;
+    longint   window_start;
+    command_t command;
+
+    // Tap of tile position 0, both slots
+    for (int i = 0; i < 2; i++) begin
+      bus_write(1'(i), 0, {18'd0, part_config(0, i)});
+    end
+    bus_flush();
+    bus_hold = 1'b1;
+
+    // Taps below the tile run from the start of the fill
+    for (int j = 0; j < BELOW; j++) begin
+      below_state[j] = '0;
+      below_attr[j] = attr_reset();
+      below_attr[j].config_word = (j == 0) ? CONFIG_FIR_FIRST : (j < WORKLOAD_TAPS) ? CONFIG_FIR : CONFIG_RESET;
+    end
+    below_mode = ST_ACC;
+    below_on = 1'b1;
+    enter_part(0, 0);
+    enter_part(1, 0);
+    wait_cycles(WORKLOAD_FILL);
+
+    // Counted window in fourteen parts. Slot 1 changes part one cycle
+    // after slot 0, because the bus lands one attribute word an edge, and
+    // each word lands at the edge that starts its slot's part.
+    $display("FIGURE workload_start_ns %0.3f", $realtime / 1000.0);
+    window_start = cycle;
+    counting = 1'b1;
+    macs_checked = 0;
+    part = '{0, 0};
+    for (int n = 0; n < WORKLOAD_WINDOW; n++) begin
+      for (int i = 0; i < 2; i++) begin
+        next = part_at(n - i);
+        if (next != part[i]) begin
+          part[i] = next;
+          enter_part(i, next);
+        end
+        next = part_at(n + 2 - i);
+        if (n + 2 - i < WORKLOAD_WINDOW && part_config(next, i) != part_config(part_at(n + 1 - i), i)) begin
+          bus_write(1'(i), 0, {18'd0, part_config(next, i)});
+        end
+      end
+      tick();
+    end
+    counting = 1'b0;
+    $display("workload: %0d multiply-accumulates checked in %0d cycles", macs_checked, cycle - window_start);
+    if (macs_checked != 2 * WORKLOAD_WINDOW) begin
+      fail($sformatf("%0d multiply-accumulates checked in the counted window, expected %0d",
+                     macs_checked, 2 * WORKLOAD_WINDOW));
+    end
+
+    // Reconfiguration: slices idle, the segment's lane writes as the
+    // middle tile sees them, one tile-hop later per tile from the strip
+    mode[0] = ST_IDLE;
+    mode[1] = ST_IDLE;
+    below_mode = ST_IDLE;
+    below_attr[BELOW_TOP].config_word = CONFIG_LANE;
+    for (int r = 0; r < WORKLOAD_RECONFIG; r++) begin
+      for (int s = 0; s < 2 * PARTS; s++) begin
+        if (r == LANE_WRITE_FIRST + LANE_WRITE_SPACING * s + 1 + MIDDLE_TILE && middle_tile_sees(s, command)) begin
+          command_queue.push_back(command);
+        end
+      end
+      tick();
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (model_attr[i].config_word !== CONFIG_LANE) begin
+        fail($sformatf("slot %0d has word 0 %h after the reconfiguration, expected %h",
+                       i, model_attr[i].config_word, CONFIG_LANE));
+      end
+    end
+
+    // Four-lane add, with the slice below it
+    mode[0] = ST_LANE;
+    mode[1] = ST_LANE;
+    below_mode = ST_LANE;
+    below_source = BELOW_TOP;
+    wait_cycles(WORKLOAD_LANES);
+    $display("FIGURE workload_end_ns %0.3f", $realtime / 1000.0);
+    below_on = 1'b0;
+    mode[0] = ST_IDLE;
+    mode[1] = ST_IDLE;
+  endtask
+
+  // =========================================================================
   // Main
   // =========================================================================
 
@@ -873,6 +1092,13 @@ module tile_tb;
     rst_percent = 3;
     replay_active = 1'b0;
     replay_checked = 0;
+    bus_hold = 1'b0;
+    counting = 1'b0;
+    macs_checked = 0;
+    below_on = 1'b0;
+    below_mode = ST_IDLE;
+    below_source = -1;
+    below_index = 0;
     checked_outputs = 0;
     commands_acted = 0;
     debug_loads = 0;
@@ -882,12 +1108,16 @@ module tile_tb;
       debug_model[i] = '0;
       west_now[i] = west_idle();
       mode[i] = ST_IDLE;
+      mac_loaded[i] = 1'b0;
+      slot_coefficient[i] = '0;
+      slot_index[i] = 0;
     end
 
+    // The workload run takes no plusarg but its name and the clock period
     test_name = "datapath";
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
-    if ($value$plusargs("seed=%d", seed)) begin
+    if (test_name != "workload" && $value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
 
@@ -903,6 +1133,7 @@ module tile_tb;
       "bus":      test_bus();
       "debug":    test_debug();
       "reset":    test_reset();
+      "workload": test_workload();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     bus_flush();
