@@ -1075,19 +1075,24 @@ A Python reference model is bit-exact for a slice, a tile and the segment,
 including the cascades, attributes, strip registers and debug chain. The
 tile has its own testbench for gate simulation and mutants at its level, and
 the segment testbench is the main one. Both check every output against the
-model and are written from this specification and the Interface
-Specification, not from the RTL. The runs of the segment testbench are listed
-below.
+model in every cycle and are written from this specification and the
+Interface Specification, not from the RTL.
+
+13.1 Segment testbench
+----------------------
+
+The runs of the segment testbench are listed below.
 
 ==========  ==============================================================
 Run         Content
 ==========  ==============================================================
-workload    Every slice busy. In the counted phase every slice runs a tap
-            of the cascaded FIR chain or a clearable accumulator, and the
-            run prints ``FIGURE macs_per_cycle``, the multiply-accumulates
-            checked in that steady window divided by its cycles. The goal
-            is at least 24. The four-lane add runs in a phase of its own,
-            checked but not counted, because it multiplies nothing.
+workload    The sustained workload of section 13.3. Every slice runs a tap
+            of the cascaded FIR chain or a clearable accumulator in the
+            counted window, and the run prints ``FIGURE macs_per_cycle``,
+            the multiply-accumulates checked in that window divided by its
+            cycles. The goal is at least 28, one a slice a cycle. The
+            four-lane add follows in a phase of its own, checked but not
+            counted, because it multiplies nothing.
 
 attributes  Every attribute setting, bypass settings and lanes included.
 
@@ -1106,6 +1111,123 @@ boundary    A chain stalled and cleared across the boundary in the tied
 resets      Each reset alone in mid-traffic, with a read and a write in
             flight, and an access in the first cycle after it ends.
 ==========  ==============================================================
+
+13.2 Tile testbench
+-------------------
+
+The tile testbench drives the tile's own ports, including the configuration
+bus with any hop count and the cascade inputs. Its runs are listed below.
+
+==================  ======================================================
+Run                 Content
+==================  ======================================================
+datapath            The model's vector cases replayed on slot 0, then 24
+                    rounds of random attributes, operands, enables and
+                    resets on both slots.
+
+cascade             Both slots on the A, B and P cascades from random
+                    south inputs, over the AREG, ACOUT_SEL, BREG and
+                    PREG settings, with every enable high and with
+                    random stalls and resets.
+
+bus                 Every hop count with each operation, broadcast or
+                    not, reads of every word including the unmapped
+                    ones, then random bus traffic beside random datapath
+                    traffic.
+
+debug               Captures with every delay count and shifts, broadcast
+                    or addressed, while both slots count.
+
+reset               Tile resets of one to four cycles in mid-traffic, with
+                    random bus traffic.
+
+bus, seed 5         As bus, with another draw.
+
+reset, seed 9       As reset, with another draw.
+
+workload            The average tile of the segment's workload run
+                    (sections 13.3 and 13.4).
+==================  ======================================================
+
+13.3 Workload window
+--------------------
+
+Power is signed off at both levels over the window of the workload run, from
+the printed figure ``workload_start_ns`` to ``workload_end_ns``, in
+simulation time. The window holds the three phases below, with the same
+cycle counts in both testbenches. Configuration before the window and the
+pipeline fill (56 cycles) are outside it.
+
+================  ======  ==================================================
+Phase             Cycles  Content
+================  ======  ==================================================
+Counted window    1,200   Slices 0 to 15 (tiles 0 to 7) run the taps of a
+                          16-tap cascaded FIR chain and slices 16 to 27
+                          (tiles 8 to 13) clearable accumulators, cleared
+                          one cycle in 16. ``workload_start_ns`` is printed
+                          at its first cycle.
+
+Reconfiguration   256     Every slice idle while word 0 of every slice is
+                          written for four lanes, one AXI4-Lite write a
+                          slice from slice 0.
+
+Lane add          400     Every slice adds or subtracts A:B, C and C or 0
+                          in four 12-bit lanes. ``workload_end_ns`` is
+                          printed at the end of its last cycle.
+================  ======  ==================================================
+
+The 28 writes of the reconfiguration are accepted every 8 cycles from cycle
+4 of the phase, and the last lands in tile 13 in cycle 236. The phase keeps
+20 cycles of margin, and the segment run fails if a write is not answered
+OKAY, leaves that schedule or lands after the phase. The workload run reads
+no plusarg but the clock period, and its watchdog is a fixed cycle count.
+Tap k uses a fixed 18-bit coefficient, a hash of k in the testbenches'
+shared scoreboard package, and not a draw of ``$urandom``, which gate-level
+runs reseed. The 16 coefficients have 2.2 zero Booth digits a tap, against
+2.25 for random values.
+
+13.4 Average tile
+-----------------
+
+The segment's power in the window is the sum of the power of its fourteen
+tiles and of its own cells (the strip, the clock spine and the port
+buffers). Energy adds over time. One tile that spends a fourteenth of the
+window in the role of each tile position therefore draws the mean tile
+power, and fourteen times its figure is the tiles' sum. Sign-off counts
+each tile in the segment at the power of the tile testbench's workload run.
+
+That run cuts the counted window into fourteen parts of 85 or 86 cycles,
+part k starting at cycle floor(1,200k/14). In parts 0 to 7 the tile's
+slots are the taps of tile position k with that position's coefficients,
+and in parts 8 to 13 they are accumulators with the clear phase of slices
+2k and 2k+1. The cascade inputs come from a model of the slices below
+position k, driven with the same stimulus. Position 0 sees the boundary
+values, and position k the A, B and P cascades of slice 2k-1.
+
+Only A_INPUT and ACOUT_SEL change between parts, and both may change while
+a slice computes (Interface Specification, section 3). Each change is one
+bus write that lands at the edge starting its slot's part, and both slots
+stay busy in every cycle of the window. Because the bus lands one word an
+edge, slot 1 changes part one cycle after slot 0. The run fails unless both
+slots load a checked multiply-accumulate in every cycle of the window.
+
+In the reconfiguration the tile sees the segment's 28 writes as tile 7 sees
+them. Fourteen arrive valid with their remaining hop counts, and two of
+these land in the tile. The two that tile 6 takes arrive with valid
+cleared, and the rest do not reach the tile. The lane add runs both slots
+as in the segment, with the cascade inputs of one lane slice below.
+
+The model leaves out the following:
+
+* the values and timing of the segment's own cascade inputs, which the
+  model replaces with its own operand draw,
+* the three part-change writes in the window, which the segment does not
+  have, and the few cycles after each part change in which products of the
+  previous coefficients leave the pipeline,
+* the hop counts of the other tiles, which see from 28 valid writes (tile
+  0) down to 2 (tile 13), 15 on average against the 14 modelled,
+* the strip's boundary registers, whose values reach position 0 straight
+  from the model.
 
 The project's own scripts cover the rest: the scan shift simulation through
 every chain, a four-state simulation in which no output is unknown after
