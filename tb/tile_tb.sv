@@ -953,9 +953,9 @@ module tile_tb;
     end
   endtask
 
-  // Lane write of slice s as the middle tile's south pins show it: valid
-  // with its remaining hops from this tile up, with valid cleared from the
-  // tile below that took it, and not at all from lower tiles
+  // Lane write of slice s at the middle tile's south pins. Writes for this
+  // tile and those above arrive valid, those that the tile below takes
+  // arrive with valid cleared, and lower ones never arrive.
   function automatic logic middle_tile_sees(int s, output command_t command);
     command = make_command(OP_WRITE, 1'b0, 4'd0, 1'(s % 2), 3'd0, 4'hF, {18'd0, CONFIG_LANE});
     if (s / 2 >= MIDDLE_TILE) begin
@@ -1020,8 +1020,8 @@ module tile_tb;
                      macs_checked, 2 * WORKLOAD_WINDOW));
     end
 
-    // Reconfiguration: slices idle, the segment's lane writes as the
-    // middle tile sees them, one tile-hop later per tile from the strip
+    // Reconfiguration: slices idle, the segment's lane writes at the
+    // middle tile, which sees each one cycle a tile after the strip sends it
     mode[0] = ST_IDLE;
     mode[1] = ST_IDLE;
     below_mode = ST_IDLE;
