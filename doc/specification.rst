@@ -1078,6 +1078,12 @@ the segment testbench is the main one. Both check every output against the
 model in every cycle and are written from this specification and the
 Interface Specification, not from the RTL.
 
+The project's own scripts cover the rest: the scan shift simulation through
+every chain, a four-state simulation in which no output is unknown after
+reset, flat timing across the tile edges, utilization, skew and insertion
+delay, the SLVT share, the register slots, and the CI floorplan and scan
+check.
+
 13.1 Segment testbench
 ----------------------
 
@@ -1228,12 +1234,6 @@ The model leaves out the following:
   0) down to 2 (tile 13), 15 on average against the 14 modelled,
 * the strip's boundary registers, whose values reach position 0 straight
   from the model.
-
-The project's own scripts cover the rest: the scan shift simulation through
-every chain, a four-state simulation in which no output is unknown after
-reset, flat timing across the tile edges, utilization, skew and insertion
-delay, the SLVT share, the register slots, and the CI floorplan and scan
-check.
 
 14. RTL freeze
 ==============
