@@ -7,7 +7,7 @@ segment,excepted_endpoints,0
 segment,exceptions,2
 segment,hold_slack_ns,0.005585
 segment,period_ns,1.176
-segment,power_mw,78.0718
+segment,power_mw,91.255
 segment,setup_slack_ns,4.3e-05
 segment,synth_cells,1364
 segment,timed_endpoints,19264
@@ -19,7 +19,7 @@ tile,excepted_endpoints,0
 tile,exceptions,18
 tile,hold_slack_ns,0.009206
 tile,period_ns,1.176
-tile,power_mw,5.37355
+tile,power_mw,6.29573
 tile,setup_slack_ns,0.005156
 tile,synth_cells,16580
 tile,timed_endpoints,8639
