@@ -19,7 +19,8 @@ here=$(dirname "$0")
 
 sums() {
   if [[ -d $1 ]]; then
-    "$here/stage_checksums.sh" "$level" "$1"
+    # a missing stage prints "missing" and exits 1, which the loop reports
+    "$here/stage_checksums.sh" "$level" "$1" || [[ $? -eq 1 ]]
   elif [[ -f $1 ]]; then
     grep -v '^#' "$1"
   else
