@@ -16,7 +16,8 @@ review, rows R2-1 to R2-4 from a second reading of the fixed architecture,
 rows R3-1 to R3-5 from a review of the changes made after the first full
 pass through sign-off, and rows R4-1 to R4-5 from a review of the changes
 after release 1.0 (R4-1 to R4-4) and from two runs of one commit that
-differed (R4-5).
+differed (R4-5). Rows R5-1 to R5-5 come from a review of the plan to
+measure power on the sustained workload, made after release 1.1.
 The status is passed where every covering test or run has passed, partial
 where some of them have run and the rest have not, and open where the fix
 itself is not yet complete. The segment testbench runs (boundary, resets,
@@ -257,6 +258,55 @@ R4-5   medium    passed   Two runs of one commit gave three   Yosys's splitnets 
                                                               in name order.                      segment-compare-runs), and so did
                                                                                                   run S13.
 
+R5-1   high      passed   With a goal and the bench locked    Both limits files lock the power    signoff lock passes with the
+                          but the power settings left to the  settings: mode func, corner TT,     locked settings, and a copy of the
+                          project, its configuration could    the run test=workload and the       tile configuration with the corner
+                          name the SS corner (dynamic power   window from the figure              set to SS was refused by signoff
+                          about 14% lower), the bypass mode   workload_start_ns to                validate. Runs T15 and S18: power
+                          (clock at 4.2 ns), a window over    workload_end_ns. The segment's      at TT in func over the window,
+                          an idle phase, or a typed macro     configuration sets no macro power,  each tile at its own run's 6.296
+                          power for the tile; each meets a    so each tile counts at its own      mW.
+                          10% recovery goal with no change    run's power.
+                          of the design.
+
+R5-2   high      passed   Whole-run averages with different   Power is measured over a window     Both workload runs print a window
+                          idle shares: the segment run idles  from the start of the counted       of 1,856 cycles (2,182.656 ns).
+                          about 18% of its cycles in reset,   window to the end of the lane add,  Runs T15 and S18: tile 6.296 mW
+                          AXI writes and commits, a tile run  with the same phase lengths in      and 0.24%, segment 91.26 mW and
+                          about 2%, so fourteen tile figures  both testbenches (1,200, 256 and    1.37% against 1.5%; no grid change
+                          overstate the tiles by about 15%    400 cycles). IR drop is judged at   was needed.
+                          against the segment run, and the    that power, and the grid would be
+                          segment's worst IR node could       strengthened at the cause of any
+                          reach about 1.47% at sustained      excess.
+                          current.
+
+R5-3   medium    partial  Locking the bench alone does not    The workload tasks read no plusarg  Workload runs of both benches,
+                          fix its activity: the shared        but the clock period: the window    which print the same window from
+                          scoreboard package drives the       plusarg is gone, the watchdogs are  the package's constants. The lock
+                          enables of both benches, and a      fixed, and the phase lengths and    of tb/ is not yet in force, so
+                          plusarg +window=200 on the          tap coefficients are constants of   signoff lock cannot cover it yet.
+                          segment's workload run still        the shared package. The lock takes
+                          prints 28.00 while the busy share   tb/ with the package and the
+                          falls to 64%.                       vectors in the next step.
+
+R5-4   medium    passed   The datapath run is not a high-     The power breakdown record          Power breakdown record: slice 0's
+                          activity reference: about 63% of    describes the datapath run as what  clocks ran 79% and slice 1's 29%
+                          its 4,353 cycles replay vectors     it is and keeps its figures as the  of the datapath run. The window
+                          with slice 1's enables low, for     former basis. IR drop is judged at  gives 6.296 mW a tile, 17% above
+                          about 55% enable duty over both     the window's power.                 the datapath run's 5.37 mW (runs
+                          slices, so 78.1 mW understated                                          T15 and S18).
+                          rather than bounded the segment's
+                          power.
+
+R5-5   low       passed   The tile's FIR share rested on one  The tile's counted window plays     Tile workload run, passing on the
+                          coefficient pair: a radix-4 Booth   the eight FIR tile positions'       RTL and both netlists: 14 parts of
+                          digit is zero for one random        coefficient pairs, a fourteenth of  85 or 86 cycles and 2,400 checked
+                          triplet in four, so one pair        the window each, then six           multiply-accumulates in the
+                          leaves 4.5 ± 1.8 partial-product    accumulator parts. The              window. The 16 coefficients have
+                          rows static, about ±14% of the      coefficients are a hash of the tap  2.2 zero Booth digits a tap,
+                          multiplier's switching, where the   index in the shared package, so     against 2.25 for random values.
+                          segment's 16 taps average 4.5 ±     both benches and every gate-level
+                          0.65 a tile.                        start use the same 16 values.
 =====  ========  =======  ==================================  ==================================  ==================================
 
 The first review also raised the strip estimate to 24 µm, recomputed the tile
