@@ -1,5 +1,7 @@
 name,figure,value
 segment,bench_macs_per_cycle,28
+segment,bench_workload_end_ns,2522.52
+segment,bench_workload_start_ns,339.864
 segment,cell_area_um2,720.981
 segment,core_area_um2,54470.2
 segment,die_area_um2,55262.3
@@ -12,6 +14,8 @@ segment,setup_slack_ns,4.3e-05
 segment,synth_cells,1364
 segment,timed_endpoints,19264
 segment,wire_length_um,42181.6
+tile,bench_workload_end_ns,2261.01
+tile,bench_workload_start_ns,78.351
 tile,cell_area_um2,2209.6
 tile,core_area_um2,3228.6
 tile,die_area_um2,3357.13
