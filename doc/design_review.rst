@@ -262,7 +262,7 @@ R5-1   high      passed   With a goal and the bench locked    Both limits files 
                           but the power settings left to the  settings: mode func, corner TT,     locked settings, and a copy of the
                           project, its configuration could    the run test=workload and the       tile configuration with the corner
                           name the SS corner (dynamic power   window from the figure              set to SS was refused by signoff
-                          about 14% lower), the bypass mode   workload_start_ns to                validate. Runs T15 and S18: power
+                          about 14% lower), the bypass mode   workload_start_ns to                validate. Runs T16 and S18: power
                           (clock at 4.2 ns), a window over    workload_end_ns. The segment's      at TT in func over the window,
                           an idle phase, or a typed macro     configuration sets no macro power,  each tile at its own run's 6.296
                           power for the tile; each meets a    so each tile counts at its own      mW.
@@ -271,7 +271,7 @@ R5-1   high      passed   With a goal and the bench locked    Both limits files 
 
 R5-2   high      passed   Whole-run averages with different   Power is measured over a window     Both workload runs print a window
                           idle shares: the segment run idles  from the start of the counted       of 1,856 cycles (2,182.656 ns).
-                          about 18% of its cycles in reset,   window to the end of the lane add,  Runs T15 and S18: tile 6.296 mW
+                          about 18% of its cycles in reset,   window to the end of the lane add,  Runs T16 and S18: tile 6.296 mW
                           AXI writes and commits, a tile run  with the same phase lengths in      and 0.24%, segment 91.26 mW and
                           about 2%, so fourteen tile figures  both testbenches (1,200, 256 and    1.37% against 1.5%; no grid change
                           overstate the tiles by about 15%    400 cycles). IR drop is judged at   was needed.
@@ -294,7 +294,7 @@ R5-4   medium    passed   The datapath run is not a high-     The power breakdow
                           its 4,353 cycles replay vectors     it is and keeps its figures as the  of the datapath run. The window
                           with slice 1's enables low, for     former basis. IR drop is judged at  gives 6.296 mW a tile, 17% above
                           about 55% enable duty over both     the window's power.                 the datapath run's 5.37 mW (runs
-                          slices, so 78.1 mW understated                                          T15 and S18).
+                          slices, so 78.1 mW understated                                          T16 and S18).
                           rather than bounded the segment's
                           power.
 

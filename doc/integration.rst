@@ -28,7 +28,11 @@ every stage, and the second's (run S16, the release) the same up to the
 hold ECO, whose output port margin then gave three port buffers a faster
 threshold. The hand-off views are written from run S16's databases, and
 figures that only the release runs' checks give (flat timing, scan) name
-runs S14 and S16.
+runs S14 and S16. The release 1.1.1 run (runs T16 and S18) rebuilt both
+levels from an empty build folder and wrote the same databases as runs T13
+and S16 at every stage, so every figure of theirs holds for it. Its power
+and IR-drop figures are measured over the workload window and are the ones
+given in section 3.
 
 1.1 Outline
 -----------
@@ -182,19 +186,38 @@ lies west of the pair.
 The static IR-drop budget is 3% of the supply on each rail, shared 1.5% to
 the tile and 1.5% to the segment, because the drops of the two levels add
 (Segment Specification, section 11). Each level is analysed with its supply
-held at the points where the level above joins it. The worst drop of each
-level is listed below (sign-off IR-drop check).
+held at the points where the level above joins it, at the power of the
+workload window below. The worst drop of each level is listed below
+(sign-off IR-drop check).
 
 =======  ======  ==================  ======================================  ===
 Level    Budget  Worst static drop   Place                                   Run
 =======  ======  ==================  ======================================  ===
-tile     1.5%    0.24%, 1.70 mV      VSS, near the tile's west edge          T10
-segment  1.5%    1.21%, 8.5 mV       VSS, port buffers above the top tile    S13
+tile     1.5%    0.24%, 1.66 mV      VDD, slice 1's D bank clock root        T16
+segment  1.5%    1.37%, 9.61 mV      VSS, port buffers above the top tile    S18
 =======  ======  ==================  ======================================  ===
 
-Together the two levels take 1.45% of the 3%. The segment draws 78.1 mW in
-the workload run, 75.2 mW of it in the tiles (run S13, sign-off power
-check). The tile of run T10 draws 5.37 mW in its own workload run.
+Together the two levels take 1.61% of the 3%. The segment's worst node lies
+in the port-buffer rows above the top tile, whose rails are fed from the
+port-buffer columns' straps and carry no tile current, so that drop follows
+the segment's own cells and not the tiles.
+
+Power is measured at TT in the ``func`` mode over the window of the workload
+run, from the start of its counted window to the end of its lane add
+(Segment Specification, section 13.3). The figures are listed below.
+
+=======================  ========  ====================================================  ===
+Part                     Power     Basis                                                 Run
+=======================  ========  ====================================================  ===
+Tile                     6.296 mW  The tile testbench's workload run, the average tile   T16
+Segment                  91.26 mW  Fourteen tiles at 6.296 mW and the segment's own      S18
+                                   cells
+Segment's own cells      3.11 mW   Strip, clock spine and port buffers                   S18
+=======================  ========  ====================================================  ===
+
+Release 1.1 gave 78.1 mW and 5.37 mW a tile. Those figures came from the
+tile testbench's ``datapath`` run over its whole length, which keeps slice 1
+idle for most of it, and not from the sustained workload.
 
 4. Clocks
 =========

@@ -53,4 +53,10 @@ S13   segment  sign-off      +0.04   0         +5.6 FF   0         0        8,20
 S14   segment  sign-off      +0.04   0         +5.6 FF   0         0        8,202 own     721.0      92582c3  release_run_1_1
 S15   segment  GDS           n/a     n/a       n/a       0         0        not written   not kept   92582c3  segment_repeatability
 S16   segment  sign-off      +12.2   0         +5.6 FF   0         0        8,202 own     721.0      aeea921  release_run_1_1
+B4    both     bench         n/a     n/a       n/a       n/a       n/a      n/a           n/a        3a227a6  release_run_1_1_1
+T14   tile     GDS           n/a     n/a       n/a       0         not run  18,920        not kept   079f75c  release_run_1_1_1
+S17   segment  GDS           n/a     n/a       n/a       0         not run  not written   not kept   079f75c  release_run_1_1_1
+T15   tile     sign-off      +5.2    0         +9.2 FF   0         0        18,920        2,209.6    0a80cf8  release_run_1_1_1
+T16   tile     sign-off      +5.2    0         +9.2 FF   0         0        18,920        2,209.6    1f00f8b  release_run_1_1_1
+S18   segment  sign-off      +12.2   0         +5.6 FF   0         0        8,202 own     721.0      1f00f8b  release_run_1_1_1
 ====  =======  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================

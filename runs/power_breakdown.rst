@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------------------
 
 =======================================================
-Power breakdown of release 1.1.1 (runs T15 and S18)
+Power breakdown of release 1.1.1 (runs T16 and S18)
 =======================================================
 
 1. Measurement
@@ -29,7 +29,7 @@ file, a line that it cannot read or an instance that the netlist lacks also
 fails it. ``make power-breakdown-cases`` runs five bad inputs under
 tests/cases, and each must fail with its expected line.
 
-The tables are those of the release run's sign-off folders, runs T15 (tile)
+The tables are those of the release run's sign-off folders, runs T16 (tile)
 and S18 (segment). The same figures, to every digit, came from the sign-off
 power check on the databases of runs T13 and S16 before the release run.
 Nothing of the design was changed. The savings in section 7 are estimates
@@ -64,7 +64,7 @@ datapath, not a sustained workload, and the window's tile figure lies 17%
 above it. The segment's own cells were averaged over its whole workload run
 (2,546.0 ns), reset and configuration included.
 
-3. Tile (run T15)
+3. Tile (run T16)
 =================
 
 .. include:: ../doc/generated/power_breakdown_tile.rst
@@ -117,7 +117,7 @@ the logic cone behind it is traced through the final netlist to the nearest
 flops and ports. The stage selects (``a1_stage`` and the like) count as
 their registers, because the depth attributes are held in the rated
 configuration. A hold buffer with a ``west_`` port in its cone is padding.
-Run T15 gives 1,256 such buffers, all ``BUFx2_ASAP7_75t_R``, at 979 points
+Run T16 gives 1,256 such buffers, all ``BUFx2_ASAP7_75t_R``, at 979 points
 (779 single buffers, 123 pairs and 77 chains of three) on the paths from
 the 302 west pins. Of these, 784 see west ports alone, and the rest also see
 the south cascade or the tile's reset register through the A and B input

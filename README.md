@@ -16,50 +16,54 @@ tiles above the strip, with the clock spine and the port buffers in the
 east column.
 The routed tile is pictured in the specification (doc/specification.rst).
 
-Release 1.1 rebuilds the segment at 58% utilization with its clock spine
-on M7 tracks of its own: the trunk east of the east column's strap pair,
-the feed west of it, each routed alone before every other net and held
-through the full route. In the release run, one `make signoff` at commit
-aeea921 (runs T13 and S16, see Release 1.1), both levels give **SIGNOFF
-PASS**, every project check passes with its bad inputs, among them the
-segment clock check at both corners (tile clock pins 7.6 ps apart at SS and
-7.9 ps at FF) and flat timing in every mode, signoff/pending is empty, and
-`signoff run --release` gives **SIGNOFF PASS** at both levels. Two clean
-builds of one commit wrote the same segment databases at every stage.
+Release 1.1.1 measures power on the sustained workload. Both testbenches
+run one window, from the start of the counted FIR and accumulator window to
+the end of the four-lane add, with the same phase lengths, and the tile
+testbench gains a workload run that plays the segment's average tile.
+Sign-off takes power at TT in `func` over that window at both levels. The
+design does not change. In the release run, one `make signoff` from an
+empty build folder at commit 1f00f8b (runs T16 and S18, see Release 1.1.1),
+both levels give **SIGNOFF PASS**, every project check passes with its bad
+inputs, and both levels wrote the same databases as release 1.1's runs T13
+and S16 at every stage. The segment draws 91.26 mW over the window (14
+tiles at 6.296 mW), and its static IR drop is 1.37% against 1.5%.
 
 ## Targets
 
 Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty
-unless marked, from the release 1.1 run (runs T13 and S16, `make signoff`
-at commit aeea921; runs/release_run_1_1.rst). Runs S13, S14 and S15 wrote
-the same segment databases as S16 up to the hold ECO, after which S16's
-ECO gave three port buffers a faster threshold.
+unless marked, from the release 1.1.1 run (runs T16 and S18, `make signoff`
+at commit 1f00f8b from an empty build folder; runs/release_run_1_1_1.rst).
+Its databases equal those of release 1.1's runs T13 and S16 at every stage,
+so its timing, area and layout figures are theirs. Power and IR drop are
+measured over the workload window.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1,176 ps) | tile +5.2 ps worst setup (sign-off); segment +12.2 ps (sign-off, on the tile's views); flat through the tiles +8.1 ps (`make flat-timing`) | T13, S16 |
-| Bypass clock of the tile | 4.2 ns at most | rated 4,200 ps, +57.9 ps (tile sign-off) | T13 |
-| Flat timing, every mode | setup and hold met at SS and FF | `func` +8.1 / +17.5 ps at SS (setup / hold), +154.6 / +5.6 ps at FF; `shift` +2,641.8 / +17.5 ps at SS, +3,118.2 / +5.6 ps at FF; `bypass` (chain rule, 4,200 ps) +791.9 / +17.5 ps at SS, +2,059.0 / +5.6 ps at FF | S16 |
-| Hold (SS and FF) | 0 ps or more | tile +9.2 ps (FF); segment +5.6 ps (FF), +17.5 ps (SS) | T13, S16 |
-| Tile clock pins | within 10 ps | 7.6 ps at SS, 7.9 ps at FF (`make segment-check-clocks`) | S16 |
-| Strip against the tiles' registers | within 5 ps | -0.6 ps at SS, -4.6 ps at FF | S16 |
-| Strip's own `clk` registers | within 30 ps | 28.9 ps at SS, 24.4 ps at FF | S16 |
-| Insertion to the tile pins at FF | 250 ps at most | 240.1 ps | S16 |
-| Trunk halves, capacitance a µm | within 5% | 0.0969 and 0.0968 fF/µm | S16 |
-| Throughput | 28 MAC a cycle | 28.0 checked MAC a cycle (28 slices, segment bench) | S16 |
-| Scan shift | every chain | segment 9 chains, 15,518 flops (`make scan-shift`) | S16 |
-| Four-state reset | no control output unknown | passes (`make reset-x`) | S16 |
-| Die area | 55,700 µm² at most | 55,262 µm² (85.104 x 649.35 µm) | S16 |
-| Placed cells | about 250,000 | 273,082 (14 x 18,920 + 8,202), fillers and taps left out | T13, S16 |
-| Utilization (all levels) | 58% | 58.1% (`make segment-check-final`, 58% +- 0.5) | S16 |
-| Column aspect | about 8 | 7.72 (the east column took the added area down to 7.5 at most) | S16 |
-| SLVT share | 35% at most | tile 0.7%, segment 0.3%, all levels 0.6% (`make vt-share`) | T13, S16 |
-| Cascade pins at equal x, register slots | every pair, every slot bit | 556 registers in their slots (`make tile-check-final`) | T13 |
-| Static IR drop | 1.5% a level | tile 0.24%; segment 1.21% | T13, S16 |
-| DRC, routing, LVS | no class beyond a stock block's | tile and segment pass (sign-off drc, routing, lvs) | T13, S16 |
-| Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the one survivor proved equivalent, `make axi-idle-proof`) | T13, S16 |
-| Coverage | 90% of lines and branches | tile 100% and 100%; segment 99.7% and 99.5% | T13, S16 |
-| Sign-off | SIGNOFF PASS at every level | tile PASS, segment PASS | T13, S16 |
+| Core clock | 850 MHz (1,176 ps) | tile +5.2 ps worst setup (sign-off); segment +12.2 ps (sign-off, on the tile's views); flat through the tiles +8.1 ps (`make flat-timing`) | T16, S18 |
+| Bypass clock of the tile | 4.2 ns at most | rated 4,200 ps, +57.9 ps (tile sign-off) | T16 |
+| Flat timing, every mode | setup and hold met at SS and FF | `func` +8.1 / +17.5 ps at SS (setup / hold), +154.6 / +5.6 ps at FF; `shift` +2,641.8 / +17.5 ps at SS, +3,118.2 / +5.6 ps at FF; `bypass` (chain rule, 4,200 ps) +791.9 / +17.5 ps at SS, +2,059.0 / +5.6 ps at FF | S18 |
+| Hold (SS and FF) | 0 ps or more | tile +9.2 ps (FF); segment +5.6 ps (FF), +17.5 ps (SS) | T16, S18 |
+| Tile clock pins | within 10 ps | 7.6 ps at SS, 7.9 ps at FF (`make segment-check-clocks`) | S18 |
+| Strip against the tiles' registers | within 5 ps | -0.6 ps at SS, -4.6 ps at FF | S18 |
+| Strip's own `clk` registers | within 30 ps | 28.9 ps at SS, 24.4 ps at FF | S18 |
+| Insertion to the tile pins at FF | 250 ps at most | 240.1 ps | S18 |
+| Trunk halves, capacitance a µm | within 5% | 0.0969 and 0.0968 fF/µm | S18 |
+| Throughput | 28 MAC a cycle | 28.0 checked MAC a cycle (28 slices, segment bench) | S18 |
+| Scan shift | every chain | segment 9 chains, 15,518 flops (`make scan-shift`) | S18 |
+| Four-state reset | no control output unknown | passes (`make reset-x`) | S18 |
+| Die area | 55,700 µm² at most | 55,262 µm² (85.104 x 649.35 µm) | S18 |
+| Placed cells | about 250,000 | 273,082 (14 x 18,920 + 8,202), fillers and taps left out | T16, S18 |
+| Utilization (all levels) | 58% | 58.1% (`make segment-check-final`, 58% +- 0.5) | S18 |
+| Column aspect | about 8 | 7.72 (the east column took the added area down to 7.5 at most) | S18 |
+| SLVT share | 35% at most | tile 0.7%, segment 0.3%, all levels 0.6% (`make vt-share`) | T16, S18 |
+| Cascade pins at equal x, register slots | every pair, every slot bit | 556 registers in their slots (`make tile-check-final`) | T16 |
+| Power, tile (TT, `func`, workload window) | no bound in this release | 6.296 mW over 2,182.7 ns (1,856 cycles) | T16 |
+| Power, segment (TT, `func`, workload window) | no bound in this release | 91.26 mW, of it 88.14 mW in 14 tiles at 6.296 mW and 3.11 mW in its own cells | S18 |
+| Static IR drop (at the window's power) | 1.5% a level | tile 0.24%; segment 1.37% | T16, S18 |
+| DRC, routing, LVS | no class beyond a stock block's | tile and segment pass (sign-off drc, routing, lvs) | T16, S18 |
+| Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the one survivor proved equivalent, `make axi-idle-proof`) | T16, S18 |
+| Coverage | 90% of lines and branches | tile 100% and 100%; segment 99.7% and 99.5% | T16, S18 |
+| Sign-off | SIGNOFF PASS at every level | tile PASS, segment PASS | T16, S18 |
 
 ## Status
 
@@ -105,8 +109,23 @@ Closed:
   segment's ECO now gives the port buffer of each output with less than
   12 ps of setup slack on the views a faster threshold (three `north_a`
   buffers).
+- Power on the sustained workload: both testbenches' workload runs print
+  the window (`workload_start_ns`, `workload_end_ns`) over 1,200 counted
+  cycles, a 256-cycle reconfiguration and a 400-cycle lane add, read no
+  plusarg but the clock period, and take the tap coefficients from one
+  hash in the shared scoreboard package. The tile testbench's workload run
+  plays the segment's average tile in fourteen parts. Sign-off power and IR
+  drop come from that window at both levels.
+- Power breakdown of both levels by unit, cell role and register bank
+  (`make power-breakdown`, five bad inputs), with the recovery candidates
+  estimated from it (runs/power_breakdown.rst).
+- Stage checksums of both levels (`make stage-checksums`,
+  `make compare-checksums`), recorded from the release 1.1.1 run under
+  runs/checksums/ for the next comparison.
 
-Open: nothing of the requirements.
+Open: nothing of the requirements. The testbench is not yet locked, so the
+design review's row R5-3 stays partial until the lock takes tb/ and the
+vectors.
 
 Noticed and left alone: the placed cell count (273,082) lies 9.2% above the
 planned 250,000, because the west-input padding added about 1,060 cells a
@@ -120,7 +139,38 @@ clock tree as built; the `cfg_clk` tree's placement chain came 66 ps late
 after routing and its root trim brought it to -0.3 ps. The segment's
 timing view gives `clk` an insertion range whose minimum lies above its
 maximum at FF (integration notes, section 4.1), as OpenROAD's timing-model
-writer takes them.
+writer takes them. The segment's worst IR node (1.37%) lies in the port-buffer
+rows above the top tile, whose rails carry no tile current, so that drop
+follows the segment's own cells (3.11 mW) and not the tiles'; a power run
+that counted every tile at 0 mW gave the same figure.
+
+## Release 1.1.1
+
+Release 1.1.1 is commit 1f00f8b, and its run is one `make signoff` in a
+fresh clone of that commit into an empty build folder at 8 threads, with no
+stage copied in from an earlier build (runs T16 and S18,
+runs/release_run_1_1_1.rst). Both levels wrote the same databases as runs
+T13 and S16 at every stage, from synthesis to the final DEF, SPEF and
+views, and every sign-off figure but power and IR drop equals theirs. The
+stage checksums are recorded in runs/checksums/ (`make compare-checksums`).
+
+What changed: both testbenches' workload runs print the window
+`workload_start_ns` to `workload_end_ns` (1,200 counted cycles, 256 cycles
+of reconfiguration, 400 cycles of lane add) and read no plusarg but the
+clock period; the tile testbench gains the workload run of the average
+tile; the limits lock the power settings (`func`, TT, the workload run and
+its window); runs/signoff.csv holds the window's figures; and `make
+signoff` adds the power breakdown. Sign-off power is 6.296 mW a tile and
+91.26 mW for the segment over the window (release 1.1: 5.37 and 78.1 mW
+from the tile's `datapath` run), and the static IR drop 0.24% and 1.37%
+(release 1.1: 0.24% and 1.21%), so the grid did not change. What did not
+change: the RTL, the constraints, the flow and the tile and segment
+databases.
+
+A first release run at commit 0a80cf8 (run T15) built the tile from empty
+to the same databases and stopped at the tile's sign-off, whose record
+check found the two window figures missing from runs/signoff.csv; commit
+1f00f8b adds them and nothing else.
 
 ## Release 1.1
 
@@ -202,8 +252,8 @@ setup, floorplan and scan checks and `signoff run --early`, and
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and views,
 runs `signoff run` on the tile and then on the segment, builds the hand-off
-views, and runs every project check with its bad inputs. It takes several
-hours. The main targets are listed below.
+views, and runs every project check with its bad inputs. It takes some
+hours (6,688 s for the release 1.1.1 run at 8 threads). The main targets are listed below.
 
 | Target | What it does |
 |---|---|
@@ -222,6 +272,8 @@ hours. The main targets are listed below.
 | `make axi-idle-proof` | The equivalence proof of the AXI slave's idle term |
 | `make pin-order` | The pin table of the integration notes (doc/generated/) |
 | `make pictures` | The layout pictures |
+| `make power-breakdown` | Sign-off power of both levels by unit, cell role and register bank (doc/generated/) |
+| `make stage-checksums`, `make compare-checksums` | The stage databases' checksums of both levels, and a build against the recorded ones (runs/checksums/) |
 
 Each project check has a target `NAME-cases` that runs it on its bad inputs
 under tests/cases/ and passes only if every one fails as expected.
