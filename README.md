@@ -125,7 +125,9 @@ Closed:
 
 Open: nothing of the requirements. The testbench is not yet locked, so the
 design review's row R5-3 stays partial until the lock takes tb/ and the
-vectors.
+vectors. `signoff run --record` and `--release` were not run on the
+release 1.1.1 run's builds at the time of this commit (runs/release_run_1_1_1.rst,
+section 5).
 
 Noticed and left alone: the placed cell count (273,082) lies 9.2% above the
 planned 250,000, because the west-input padding added about 1,060 cells a
