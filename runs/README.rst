@@ -59,4 +59,6 @@ S17   segment  GDS           n/a     n/a       n/a       0         not run  not 
 T15   tile     sign-off      +5.2    0         +9.2 FF   0         0        18,920        2,209.6    0a80cf8  release_run_1_1_1
 T16   tile     sign-off      +5.2    0         +9.2 FF   0         0        18,920        2,209.6    1f00f8b  release_run_1_1_1
 S18   segment  sign-off      +12.2   0         +5.6 FF   0         0        8,202 own     721.0      1f00f8b  release_run_1_1_1
+T17   tile     sign-off      +5.2    0         +9.2 FF   0         0        18,920        2,209.6    c02abfe  release_run_1_1_1
+S19   segment  sign-off      +12.2   0         +5.6 FF   0         0        8,202 own     721.0      c02abfe  release_run_1_1_1
 ====  =======  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================

@@ -143,8 +143,60 @@ read-back and the power breakdown with its five bad inputs.
 5. Record and release verdicts
 ==============================
 
-``signoff run --record`` and ``signoff run --release`` at both levels on
-this run's builds were not run in this release's time. runs/signoff.csv
-holds the window's power and testbench figures, written by ``--only``
-record runs on the databases of runs T13 and S16, which this run
-reproduced, and its record check passed against them at both levels.
+The build folders of runs T16 and S18 were lost when the machine was
+replaced, before ``signoff run --record`` and ``--release`` had been run on
+them and recorded. The record and release verdicts therefore come from a
+second release run of the same design on the replaced machine (runs T17
+and S19):
+
+- ``make signoff`` in a fresh clone at commit c02abfe, into an empty build
+  folder, at 8 threads. Commit c02abfe differs from 1f00f8b only in
+  documents and records (README, integration notes, design review, runs/
+  and the generated power breakdown pages); no RTL, testbench,
+  constraint, flow, limits or setting file differs. It started at 18:24
+  and ended at 22:10 (13,566 s, about twice run T16's time, because the
+  record and release runs below shared the machine with it from the tile's
+  sign-off on) with ``signoff: no step failed`` and SIGNOFF PASS at both
+  levels (tile 27 checks, segment 30).
+- ``make compare-checksums`` on its build: all 21 tile and 27 segment
+  entries equal runs/checksums/, from synthesis to the final DEF, SPEF and
+  views. Runs T17 and S19 are thus a third from-empty rebuild with the
+  same databases as runs T13, S16, T16 and S18, now on another machine.
+  Run T16's and S18's sign-off reports went with that machine, so the
+  comparison is with what was recorded of them: the figures of runs/signoff.csv
+  that came from those runs' databases (all but the segment's setup slack,
+  which was run S13's) and every
+  figure that sections 3 and 4 and the README quote (power, its parts,
+  IR drop and its node, slack, mutants, coverage, window, clock pins and
+  flat timing in every mode and corner) are equal to every digit given.
+  Every project check passed, each on its bad inputs. The power breakdown pages it regenerated
+  differ from the committed ones only in the run named in their first
+  line (the make call named no run).
+- The record and release runs ran from a second clone of commit c02abfe
+  whose ``build`` folder points at the run's, so nothing was written into
+  the running clone, each with its own ``--out`` and 4 threads:
+
+  ========================================  ==================================
+  Command                                   Verdict
+  ========================================  ==================================
+  ``signoff run signoff/tile.toml           SIGNOFF PASS, 26 checks passed;
+  --record``                                record N/A (14 figures written,
+                                            the tile rows of runs/signoff.csv
+                                            unchanged)
+  ``signoff run signoff/segment.toml        SIGNOFF PASS, 29 checks passed;
+  --record``                                record N/A (15 figures written;
+                                            one row changed: setup slack from
+                                            run S13's 0.043 ps to 12.249 ps)
+  ``signoff run signoff/tile.toml           SIGNOFF PASS, 27 checks passed,
+  --release``                               record included
+  ``signoff run signoff/segment.toml        SIGNOFF PASS, 30 checks passed,
+  --release``                               record included
+  ========================================  ==================================
+
+  signoff/pending was empty for both release runs. The segment's runs read
+  the tile's sign-off report of run T17 (``build/signoff_tile``).
+
+runs/signoff.csv now holds runs T17's and S19's figures at both levels. The
+mutant check's one segment survivor is the AXI slave's ``!req_q`` idle
+term, whose equivalence proof is ``make axi-idle-proof`` (passed in this
+run).

@@ -10,7 +10,7 @@ segment,exceptions,2
 segment,hold_slack_ns,0.005585
 segment,period_ns,1.176
 segment,power_mw,91.255
-segment,setup_slack_ns,4.3e-05
+segment,setup_slack_ns,0.012249
 segment,synth_cells,1364
 segment,timed_endpoints,19264
 segment,wire_length_um,42181.6

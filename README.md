@@ -35,7 +35,10 @@ unless marked, from the release 1.1.1 run (runs T16 and S18, `make signoff`
 at commit 1f00f8b from an empty build folder; runs/release_run_1_1_1.rst).
 Its databases equal those of release 1.1's runs T13 and S16 at every stage,
 so its timing, area and layout figures are theirs. Power and IR drop are
-measured over the workload window.
+measured over the workload window. Runs T17 and S19, the same design built
+again from empty on a replaced machine at commit c02abfe, wrote the same
+databases and gave the same figures; runs/signoff.csv and the release
+verdicts come from them.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -63,7 +66,7 @@ measured over the workload window.
 | DRC, routing, LVS | no class beyond a stock block's | tile and segment pass (sign-off drc, routing, lvs) | T16, S18 |
 | Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the one survivor proved equivalent, `make axi-idle-proof`) | T16, S18 |
 | Coverage | 90% of lines and branches | tile 100% and 100%; segment 99.7% and 99.5% | T16, S18 |
-| Sign-off | SIGNOFF PASS at every level | tile PASS, segment PASS | T16, S18 |
+| Sign-off | SIGNOFF PASS at every level | tile PASS, segment PASS; `signoff run --release` PASS at both levels on the same design rebuilt from empty (runs T17 and S19) | T16, S18, T17, S19 |
 
 ## Status
 
@@ -122,12 +125,14 @@ Closed:
 - Stage checksums of both levels (`make stage-checksums`,
   `make compare-checksums`), recorded from the release 1.1.1 run under
   runs/checksums/ for the next comparison.
+- Record and release of 1.1.1: a second from-empty `make signoff` of the
+  same design on a replaced machine (runs T17 and S19) matched every stage
+  checksum; `signoff run --record` renewed runs/signoff.csv from it and
+  `signoff run --release` gave SIGNOFF PASS at both levels.
 
 Open: nothing of the requirements. The testbench is not yet locked, so the
 design review's row R5-3 stays partial until the lock takes tb/ and the
-vectors. `signoff run --record` and `--release` were not run on the
-release 1.1.1 run's builds at the time of this commit (runs/release_run_1_1_1.rst,
-section 5).
+vectors.
 
 Noticed and left alone: the placed cell count (273,082) lies 9.2% above the
 planned 250,000, because the west-input padding added about 1,060 cells a
@@ -168,6 +173,20 @@ from the tile's `datapath` run), and the static IR drop 0.24% and 1.37%
 (release 1.1: 0.24% and 1.21%), so the grid did not change. What did not
 change: the RTL, the constraints, the flow and the tile and segment
 databases.
+
+The build folders of runs T16 and S18 were lost with the machine before
+`signoff run --record` and `--release` had been run on them, so the same
+design was built once more from empty on the replaced machine: one `make
+signoff` in a fresh clone of commit c02abfe, which differs from 1f00f8b only
+in documents and records (runs T17 and S19). It wrote the databases of
+runs/checksums/ at every stage of both levels (`make compare-checksums`),
+gave SIGNOFF PASS at both levels with the figures above, and passed every
+project check. On its builds, `signoff run --record` gave SIGNOFF PASS at
+both levels and renewed runs/signoff.csv (its tile rows came out unchanged;
+the segment's setup slack, still run S13's +0.04 ps, became +12.2 ps), and
+with signoff/pending empty `signoff run --release` gave SIGNOFF PASS on the
+tile (27 checks) and on the segment (30 checks) (runs/release_run_1_1_1.rst,
+section 5).
 
 A first release run at commit 0a80cf8 (run T15) built the tile from empty
 to the same databases and stopped at the tile's sign-off, whose record
