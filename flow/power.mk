@@ -56,3 +56,20 @@ power-breakdown-cases:
 	done; \
 	if [ -z "$(strip $(POWER_CASES))" ]; then echo "no bad inputs found"; missed=1; fi; \
 	exit $$missed
+
+# ----- Estimate of a stage --------------------------------------------------
+# Workload power of a tile stage's database with a sign-off run's activity,
+# to judge a flow change at placement or global route
+
+ESTIMATE_STAGE    ?= 6_grt
+ESTIMATE_ACTIVITY ?= $(POWER_TILE_SIGNOFF)/activity/activity.tcl
+ESTIMATE_SPEF     ?=
+
+.PHONY: tile-power-estimate
+tile-power-estimate:
+	@test -f $(ESTIMATE_ACTIVITY) || { echo "no activity file $(ESTIMATE_ACTIVITY)"; exit 1; }
+	@mkdir -p $(T)/reports
+	ESTIMATE_DB=$(T)/$(ESTIMATE_STAGE).odb ESTIMATE_SPEF=$(ESTIMATE_SPEF) ESTIMATE_ACTIVITY=$(ESTIMATE_ACTIVITY) \
+	  ESTIMATE_OUT=$(T)/reports/$(ESTIMATE_STAGE)_power.txt \
+	  $(OPENROAD_RUN) flow/tile/power_estimate.tcl > $(T)/logs/$(ESTIMATE_STAGE)_power.log 2>&1
+	@cat $(T)/reports/$(ESTIMATE_STAGE)_power.txt

@@ -67,6 +67,10 @@ min = 28
 figure = "die_area_um2"
 max = 55700
 
+[[goal]]
+figure = "power_mw"
+max = 82.2
+
 [power]
 mode = "func"
 corner = "TT"

@@ -28,6 +28,10 @@ top_layer = "M6"
 [limits]
 ir_drop_pct = 1.5
 
+[[goal]]
+figure = "power_mw"
+max = 5.67
+
 [power]
 mode = "func"
 corner = "TT"
