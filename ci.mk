@@ -39,7 +39,7 @@ ci-segment-early: $(SEGMENT_DIR)/1_synth.v
 
 # ----- Everything -----------------------------------------------------------
 
-ci: ci-model ci-function-tile ci-function-segment ci-coverage-tile ci-coverage-segment tile-ci \
+ci: ci-model ci-function-tile ci-function-segment ci-coverage-tile ci-coverage-segment tile-ci rtl-equiv rtl-equiv-cases \
     ci-segment-early
 
 # ----- Layout pictures ------------------------------------------------------

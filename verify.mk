@@ -7,12 +7,14 @@ SCAN_TILE_NETLIST   ?= $(TILE_DIR)/views/dsp_tile.v
 SCAN_SEGMENT_DB     ?= $(SEGMENT_DIR)/6_final.odb
 RESET_TILE_NETLIST  ?= $(TILE_DIR)/1_synth.v
 
-SCAN_CASES     := tests/cases/scan_shift_broken.py tests/cases/scan_shift_inverted.py
-RESET_CASES    := tests/cases/reset_x_error_q.patch
-AXI_IDLE_CASES := tests/cases/axi_idle_proof_bvalid.sed
+SCAN_CASES      := tests/cases/scan_shift_broken.py tests/cases/scan_shift_inverted.py
+RESET_CASES     := tests/cases/reset_x_error_q.patch
+AXI_IDLE_CASES  := tests/cases/axi_idle_proof_bvalid.sed
+RTL_EQUIV_CASES := tests/cases/power_equiv_d_bank_hold.sed
 
 .PHONY: scan-shift scan-shift-tile scan-shift-segment scan-shift-cases \
-        reset-x reset-x-segment reset-x-tile reset-x-cases axi-idle-proof axi-idle-proof-cases
+        reset-x reset-x-segment reset-x-tile reset-x-cases axi-idle-proof axi-idle-proof-cases \
+        rtl-equiv rtl-equiv-cases
 
 # A bad input passes when its check fails on a line that matches the case's
 # expect line
@@ -98,6 +100,27 @@ axi-idle-proof-cases:
 	  out=$(VERIFY_DIR)/axi_idle_cases/$$name; \
 	  expect=$$(sed -n -E 's@^# expect: @@p' $$case); \
 	  check="scripts/axi_idle_proof.sh $$out $$case"; \
+	  $(CASE_VERDICT); \
+	done; \
+	exit $$status
+
+# ----- Power changes against release 1.1.1 ----------------------------------
+
+# The narrowed CTRL gate enable and the logic unit's operand gates keep
+# every register's next state and every output of the tile and the slice as
+# in release 1.1.1, whose RTL is copied under tests/cases/rtl_release_1_1_1
+# by scripts/release_rtl.sh.
+rtl-equiv:
+	scripts/power_equiv.sh $(VERIFY_DIR)/rtl_equiv
+
+rtl-equiv-cases:
+	@mkdir -p $(VERIFY_DIR)/rtl_equiv_cases
+	@status=0; \
+	for case in $(RTL_EQUIV_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  out=$(VERIFY_DIR)/rtl_equiv_cases/$$name; \
+	  expect=$$(sed -n -E 's@^# expect: @@p' $$case); \
+	  check="scripts/power_equiv.sh $$out $$case"; \
 	  $(CASE_VERDICT); \
 	done; \
 	exit $$status

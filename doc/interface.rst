@@ -387,6 +387,19 @@ The detect flags have the latency of the operands that form R. ACOUT shows
 is 0, and two edges after when it is 1. A clock enable or a reset acts on its
 bank at the next edge.
 
+2.9 Power reductions
+--------------------
+
+Release 1.2 lowers the slice's power in two places that are not visible at
+the ports or in any register. The CTRL clock gate opens only when the bank's
+content would change, that is when RSTCTRL or the tile reset is asserted
+while CTRL is nonzero, or when CECTRL is high and ``west_inmode``,
+``west_alumode`` and ``west_opmode`` differ from CTRL. The logic unit's
+operands are gated with alumode[2] held in CTRL. The bank rules of section
+2.1 are unchanged, and every register's content and every output equal those
+of release 1.1.1 in every cycle, which ``make rtl-equiv`` proves for the tile
+and the slice.
+
 3. Attributes
 =============
 

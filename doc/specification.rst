@@ -153,9 +153,10 @@ Every register bank has its own clock gate, an ``ICGx1_ASAP7_75t_L`` behind
 the ``clock_gate`` wrapper. The gated banks are A1, A2, B, C, D, AD, M, P
 with its flags, CTRL, each attribute word, the debug register and, in the
 strip, each boundary bank. A gate is enabled by its bank's clock enable, its
-bank's reset or the tile reset, and ``scan_en`` is its test enable. Behind
-the gate the bank is a plain register that loads its reset value or its
-input.
+bank's reset or the tile reset, and ``scan_en`` is its test enable. The CTRL
+gate is narrower and opens only when the bank's content would change
+(section 14). Behind the gate the bank is a plain register that loads its
+reset value or its input.
 
 3. Tile
 =======
@@ -1254,3 +1255,17 @@ Commit   Change and reason
          register through a fanout of 30 into ``north_a``. The function is
          unchanged. Word 0 still reads the original register.
 =======  ==================================================================
+
+Release 1.2 changes the slice in two places to lower the power of the
+sustained workload, for the reasons given in the Power breakdown of release
+1.1.1 (sections 7.3 and 7.4). The CTRL clock gate opens only when a reset
+meets a nonzero bank, or when CECTRL is high and the inmode, alumode and
+opmode at the pins differ from the bank, because the modes stay fixed for
+long runs. The logic unit's operands are gated with the logic mode bit held
+in CTRL, so that the unit can stay still while the sum is selected. The
+pre-adder is unchanged, because release 1.1.1 already gates its D operand
+with the inmode held in CTRL. Every register's next content and every output
+of the tile and the slice are those of release 1.1.1 (commit 1f00f8b), with
+``scan_en`` free. ``make rtl-equiv`` proves this against a copy of that RTL,
+and ``make rtl-equiv-cases`` shows the proof failing on a D bank that is
+clocked only while the inmode at the pins uses D.

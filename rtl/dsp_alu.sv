@@ -25,6 +25,7 @@ module dsp_alu (
   logic        subtract;
   logic [47:0] x_operand;
   logic [47:0] x_bitwise;
+  logic [47:0] z_bitwise;
   logic [47:0] y_operand;
   logic [47:0] z_operand;
   logic [47:0] w_operand;
@@ -107,14 +108,18 @@ module dsp_alu (
   // Bitwise operations
   // The product exists only as two carry-save vectors, so X = M reads as
   // zero here rather than as one of the vectors.
-  assign x_bitwise = ab & {48{x_is_ab}};
+  // Both operands are gated with the logic mode, so that the logic unit
+  // stays still while the sum is selected. The Z gate adds one input to
+  // each Z net and none to the compressor or the result select.
+  assign x_bitwise = ab & {48{x_is_ab & logic_operation}};
+  assign z_bitwise = z_operand & {48{logic_operation}};
 
   always_comb begin
     case (alumode[1:0])
-      2'b00:   bitwise = x_bitwise & z_operand;
-      2'b01:   bitwise = x_bitwise | z_operand;
-      2'b10:   bitwise = x_bitwise ^ z_operand;
-      default: bitwise = ~(x_bitwise ^ z_operand);
+      2'b00:   bitwise = x_bitwise & z_bitwise;
+      2'b01:   bitwise = x_bitwise | z_bitwise;
+      2'b10:   bitwise = x_bitwise ^ z_bitwise;
+      default: bitwise = ~(x_bitwise ^ z_bitwise);
     endcase
   end
 

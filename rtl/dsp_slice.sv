@@ -77,6 +77,7 @@ module dsp_slice (
   logic ad_clk;
   logic m_clk;
   logic p_clk;
+  logic ctrl_enable;
 
   assign clear_a = rsta | tile_rst;
   assign clear_b = rstb | tile_rst;
@@ -124,7 +125,7 @@ module dsp_slice (
 
   clock_gate u_gate_ctrl (
     .clk        (clk),
-    .enable     (cectrl | clear_ctrl),
+    .enable     (ctrl_enable),
     .test_enable(scan_en),
     .gated_clk  (ctrl_clk)
   );
@@ -161,6 +162,7 @@ module dsp_slice (
   logic [17:0] b_q;
   logic [47:0] c_q;
   logic [26:0] d_q;
+  logic [10:0] ctrl_pins;
   logic [10:0] ctrl_q;
   logic [29:0] a1_stage;
   logic [29:0] a2_stage;
@@ -203,8 +205,14 @@ module dsp_slice (
   assign d_stage = dreg ? d_q : d;
 
   // Mode register
+  // CTRL is clocked only when a clear or a load would change its content,
+  // since the modes stay fixed for long runs. The compare lies on the west
+  // path to the gate enable.
+  assign ctrl_pins = {inmode, alumode, opmode};
+  assign ctrl_enable = clear_ctrl & (ctrl_q != '0) | cectrl & (ctrl_pins != ctrl_q);
+
   always_ff @(posedge ctrl_clk) begin
-    ctrl_q <= clear_ctrl ? '0 : {inmode, alumode, opmode};
+    ctrl_q <= clear_ctrl ? '0 : ctrl_pins;
   end
 
   // Cascades out
