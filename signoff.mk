@@ -18,9 +18,11 @@ SIGNOFF_BUILD_STEPS := tile tile-handoff tile-signoff segment segment-views hand
 
 SIGNOFF_STEPS := segment-signoff \
                  tile-check-final tile-check-clocks tile-check-cases tile-check-clock-cases \
+                 tile-check-delay-cells tile-check-delay-cells-cases \
                  segment-check-final segment-check-clocks segment-check-cases segment-check-clock-cases \
                  segment-check-spine segment-check-spine-cases \
                  scan-shift scan-shift-cases reset-x reset-x-cases axi-idle-proof axi-idle-proof-cases \
+                 rtl-equiv rtl-equiv-cases \
                  flat-timing flat-timing-cases vt-share vt-share-cases handoff-check handoff-check-cases \
                  power-breakdown power-breakdown-cases
 

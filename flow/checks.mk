@@ -128,3 +128,18 @@ compare-checksums-cases: $(TILE_DIR)/6_final.odb
 	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "$$name: fails as it should: $${line#FAIL: }"; \
 	  else echo "$$name: NOT caught (exit $$status), see $(CHECKS_DIR)/cases/$$name.log"; missed=1; fi; \
 	done; exit $$missed
+
+# ----- Hold delay cells ------------------------------------------------------
+
+# No delay cell of the routed tile on a path to an output port or a clock
+# gate enable, or on an input port's own net
+DELAY_CELLS_DB      ?= $(TILE_DIR)/6_final.odb
+DELAY_CELLS_RUN      = $(OPENROAD_RUN) scripts/check_delay_cells.tcl
+.PHONY: tile-check-delay-cells tile-check-delay-cells-cases
+tile-check-delay-cells: $(DELAY_CELLS_DB)
+	CHECK_DB=$< $(DELAY_CELLS_RUN)
+
+# The edits apply to a copy of the routed tile
+DELAY_CELLS_CASES   ?= $(sort $(wildcard tests/cases/delay_cells_*.tcl))
+tile-check-delay-cells-cases: $(DELAY_CELLS_DB)
+	$(call check_cases,scripts/apply_case.tcl,$<,CHECK_DB,$(DELAY_CELLS_RUN),$(DELAY_CELLS_CASES))

@@ -73,3 +73,17 @@ tile-power-estimate:
 	  ESTIMATE_OUT=$(T)/reports/$(ESTIMATE_STAGE)_power.txt \
 	  $(OPENROAD_RUN) flow/tile/power_estimate.tcl > $(T)/logs/$(ESTIMATE_STAGE)_power.log 2>&1
 	@cat $(T)/reports/$(ESTIMATE_STAGE)_power.txt
+
+# ----- Slack of a stage in every mode ---------------------------------------
+
+TIMING_MODES := func bypass shift
+
+.PHONY: tile-mode-timing
+tile-mode-timing:
+	@mkdir -p $(T)/reports $(T)/logs
+	@for mode in $(TIMING_MODES); do \
+	  MODE=$$mode MODE_DB=$(T)/$(ESTIMATE_STAGE).odb MODE_SPEF=$(ESTIMATE_SPEF) \
+	    MODE_OUT=$(T)/reports/$(ESTIMATE_STAGE)_$$mode.txt \
+	    $(OPENROAD_RUN) flow/tile/mode_timing.tcl > $(T)/logs/$(ESTIMATE_STAGE)_$$mode.log 2>&1 & \
+	done; wait
+	@cat $(foreach mode,$(TIMING_MODES),$(T)/reports/$(ESTIMATE_STAGE)_$(mode).txt)

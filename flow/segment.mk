@@ -167,8 +167,10 @@ export SEGMENT_MAX_ROUTING_LAYER := M7
 # the spine's trunk runs
 export SEGMENT_CLOCK_WIRE_LAYER := M7
 export SEGMENT_MIN_CLOCK_LAYER := M6
-export SEGMENT_CLOCK_BUFFERS  := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export SEGMENT_CLOCK_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+# The strip's tree takes the tile's buffers: at its leaf loads of about
+# 6 fF a BUFx6f is as fast as a BUFx12f at half its energy a transition
+export SEGMENT_CLOCK_BUFFERS  := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export SEGMENT_CLOCK_ROOT_BUFFER := BUFx6f_ASAP7_75t_L
 export SEGMENT_SPINE_BUFFER   := BUFx12f_ASAP7_75t_L
 export SEGMENT_SPINE_LONE_BUFFER := BUFx6f_ASAP7_75t_L
 export SEGMENT_DELAY_BUFFER   := BUFx4_ASAP7_75t_L

@@ -84,9 +84,11 @@ export SCAN_FLOP_TO           := SDFHx
 
 # ----- Floorplan ------------------------------------------------------------
 
-# Outline from the scan netlist's cell area; the width gives the segment
-# column (TILES tiles, the strip, channels and port-buffer columns) its aspect
+# Outline from the cell area of release 1.1's scan netlist, where the outline,
+# slots and pins were frozen; the width gives the segment column (TILES
+# tiles, the strip, channels and port-buffer columns) its aspect
 export TILE_UTILIZATION       := 0.63
+export TILE_OUTLINE_CELL_AREA_UM2 := 2026.5
 export COLUMN_ASPECT          := 8.0
 export TILES                  := 14
 export STRIP_AREA_RATIO       := 0.5
@@ -131,10 +133,22 @@ export SCAN_BAND_ROWS         := 4
 # ----- Clock tree -----------------------------------------------------------
 
 export CLOCK_WIRE_LAYER       := M5
-export CLOCK_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CLOCK_ROOT_BUFFER      := BUFx12f_ASAP7_75t_L
+# At the leaf loads of about 6 fF a BUFx4f is as fast as a BUFx12f at a
+# third of its energy a transition. The builder's dummy loads are left out.
+export CLOCK_BUFFERS          := BUFx4f_ASAP7_75t_L
+export CLOCK_ROOT_BUFFER      := BUFx4f_ASAP7_75t_L
+export CLOCK_LEAF_BUFFER      := BUFx4f_ASAP7_75t_L
+export CLOCK_DUMMY_LOADS      := 0
 export MIN_CLOCK_LAYER        := M4
 export HOLD_MARGIN_PS         := 10
+
+# Hold delay cells with their delays in ps at FF and SS (kit Liberty, RVT,
+# 0.72 fF load, 10 ps slew), and the setup slack that each must leave
+export HOLD_DELAY_CELLS       := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+                                 HB4xp67_ASAP7_75t_R
+export HOLD_DELAY_TABLE       := HB1xp67_ASAP7_75t_R 14.8 28.3 HB2xp67_ASAP7_75t_R 21.7 42.2 \
+                                 HB3xp67_ASAP7_75t_R 29.4 57.8 HB4xp67_ASAP7_75t_R 37.8 74.8
+export HOLD_DELAY_SETUP_RESERVE_PS := 60
 export BYPASS_SETUP_MARGIN_PS := 30
 
 # Setup margin that the threshold swaps on the routed tile aim for

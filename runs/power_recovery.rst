@@ -70,3 +70,62 @@ figures (CTRL bank clock 0.041 mW and flops 0.021 mW, logic unit 0.029 mW,
 pre-adder 0.116 mW, of which about a third follows the D side). Candidate 5a
 assumes a third of the spine's and strip tree's 0.49 mW, and 5b a fifth of
 the port buffers' 2.24 mW.
+
+3. Judging runs at global route
+===============================
+
+Each candidate was first built on the placed tile of release 1.1.1 (the
+databases of run T17 up to scan stitching) and taken through the clock tree
+and global route at 4 threads. Power was estimated with ``make
+tile-power-estimate``, which applies run T16's sign-off activity by net name
+to the stage's database at TT with global-route parasitics and lets the
+activity propagate onto the nets that a candidate adds. On run T17's routed
+tile with its extracted parasitics the same script gives 6.2957 mW, equal to
+sign-off, and on its global-route database 6.4076 mW, so the estimates at
+global route stand about 1.8% above the routed figure. Slack comes from
+``make tile-mode-timing`` (a fresh session in each mode at SS and FF with
+global-route parasitics), which reads run T17's global route at +0.4 ps in
+``func``, +31.3 ps in ``bypass`` and +325.3 ps on the gate enable paths. The
+runs used the release RTL.
+
+The runs are listed below in the order they were made. Every run held hold
+at FF within 10.0 to 10.4 ps, the hold repair's margin, in every mode.
+
+=====  ==============================================  ==========  ========  ==========  ==========  ============  =========================
+Run    Change on top of release 1.1.1                  Estimate    Saving    ``func``    ``bypass``  Gate enables  Cells added for hold
+=====  ==============================================  ==========  ========  ==========  ==========  ============  =========================
+T17    none (release 1.1.1's global route)             6.408 mW    0         +0.4 ps     +31.3 ps    +325.3 ps     1,643 ``BUFx2``
+T18    delay cells on data pins, one pass              6.171 mW    0.237     -1.2 ps     +56.4 ps    +326.3 ps     458 delay, 500 ``BUFx2``
+T19    clock tree on ``BUFx6f``                        6.098 mW    0.309     -1.7 ps     +30.0 ps    +326.0 ps     1,592 ``BUFx2``
+T20    T18 in two passes, and T19                      5.876 mW    0.531     -2.6 ps     +70.1 ps    +325.4 ps     547 delay, 371 ``BUFx2``
+T21    T20 without the tree's dummy loads              5.859 mW    0.549     -2.6 ps     +67.9 ps    +325.4 ps     543 delay, 364 ``BUFx2``
+T22    T20 with recovery sizing                        5.862 mW    0.546     -2.6 ps     +70.6 ps    +81.1 ps      547 delay, 371 ``BUFx2``
+T23    T21 with delay cells on scan inputs too         5.825 mW    0.583     -2.5 ps     +69.6 ps    +326.7 ps     719 delay, 174 ``BUFx2``
+T24    T23 on ``BUFx4f`` alone, with recovery sizing   5.743 mW    0.665     -4.0 ps     +69.4 ps    +73.0 ps      776 delay, 191 ``BUFx2``
+=====  ==============================================  ==========  ========  ==========  ==========  ============  =========================
+
+The delay cells (T18) took the buffers off the west input pins, where the
+hold repair had put up to three ``BUFx2`` ahead of each input buffer and so
+ahead of every branch of the pin, ``bypass`` chains included. With one cell
+on each short register branch the ``bypass`` slack rose by 25 ps, and by
+39 ps once a second pass padded what the first left short (T20). The cells
+that the first pass chose were ``HB1xp67`` where a branch was short by less
+than 15 ps and ``HB4xp67`` for the rest. The scan inputs were short of hold
+as well between neighbouring flops, and padding them with delay cells (T23)
+left 174 buffers to the hold repair against 1,643 in release 1.1.1.
+
+The clock tree builder takes its root buffer for the sink clusters whatever
+the sink buffer is set to, so ``BUFx6f`` as root and ``BUFx4f`` in the list
+gave 157 ``BUFx6f`` (T19), and the tree came down to ``BUFx4f`` only when the
+root was ``BUFx4f`` too (T24). Its insertion skew rose from 54.6 ps to
+66.4 ps at placement, which the post-route checks must hold. Sink cluster
+sizes of 30 and 50 with diameters of 20 and 30 µm gave the same tree as the
+defaults and were not kept.
+
+Recovery sizing (T22) resized 1,260 cells for 0.014 mW and took 244 ps from
+the gate enable paths of the attribute banks, which the CTRL compare needs.
+It costs more than it saves, so it was dropped. The estimate of 0.06 mW
+assumed that the placement buffers on the Booth tree could be downsized,
+but those lie on the ``bypass`` chain with less than 100 ps of slack, which
+the run left alone, and most of the buffers' power is the switching of the
+loads they drive, which downsizing does not change.

@@ -24,7 +24,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
 }
-set core_area [expr {$cell_area / $::env(TILE_UTILIZATION)}]
+
+# The outline, slots and pins are frozen at release 1.1's, so the outline
+# comes from that scan netlist's cell area, not from today's
+set core_area [expr {$::env(TILE_OUTLINE_CELL_AREA_UM2) / $::env(TILE_UTILIZATION)}]
 
 # The segment column stacks TILES tiles and the strip, with a channel under
 # each tile and a port-buffer column on either side. Its height over width is

@@ -16,8 +16,13 @@ set_dont_use $::env(REPAIR_DONT_USE)
 # The platform estimates clock wires at 51 ohm/um; the tree runs on M5
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
+set options {}
+if {!$::env(CLOCK_DUMMY_LOADS)} {
+  lappend options -dont_use_dummy_load
+}
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_buffer $::env(CLOCK_LEAF_BUFFER) \
+  -repair_clock_nets {*}$options
 set_propagated_clock [all_clocks]
 
 detailed_placement

@@ -2,8 +2,83 @@
 # repair.tcl : timing repair in every mode, after the clock tree
 # ---------------------------------------------------------------------------
 
+# ===== Hold delay cells =====================================================
+# A register data or scan input pin short of hold gets one delay cell on its
+# own branch, shared by the pins of its net that are short too, before the
+# hold repair pads what is still short with buffers. The cell never drives the branch
+# of a bypass chain or a clock gate enable, which need no hold delay, and it
+# replaces a chain of buffers at a third of their energy a transition.
+
+proc pad_hold_branches {} {
+  set cells $::env(HOLD_DELAY_CELLS)
+  if {[llength $cells] == 0} {
+    return
+  }
+  set margin $::env(HOLD_MARGIN_PS)
+  set reserve $::env(HOLD_DELAY_SETUP_RESERVE_PS)
+
+  # Pins short of hold, by net
+  set short {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction==input"] {
+    if {[get_property $pin lib_pin_name] ni {D SI}} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack eq "INF" || $slack >= $margin} {
+      continue
+    }
+    dict lappend short [get_full_name [get_nets -of_objects $pin]] [list $pin [expr {$margin - $slack}]]
+  }
+
+  unset_dont_use $cells
+  set count 0
+  set skipped 0
+  foreach net [lsort [dict keys $short]] {
+    set loads {}
+    set need 0
+    set setup 1e9
+    set x 0
+    set y 0
+    foreach entry [dict get $short $net] {
+      lassign $entry pin pin_need
+      lappend loads $pin
+      set need [expr {max($need, $pin_need)}]
+      set setup [expr {min($setup, [get_property $pin slack_max])}]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+
+    # Smallest cell that covers the need at FF, within the setup reserve
+    set chosen ""
+    foreach {cell delay_ff delay_ss} $::env(HOLD_DELAY_TABLE) {
+      if {$setup - $delay_ss < $reserve} {
+        break
+      }
+      set chosen $cell
+      if {$delay_ff >= $need} {
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      incr skipped
+      continue
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr {double($x) / [llength $loads] / $dbu}] [expr {double($y) / [llength $loads] / $dbu}]]
+    insert_buffer -buffer_cell $chosen -net [get_nets $net] -load_pins $loads \
+      -location $location -buffer_name delay_$count -net_name delay_net_$count
+    incr count
+  }
+  set_dont_use $cells
+  puts "Hold delay cells inserted: $count, nets left for lack of setup slack: $skipped"
+}
+
 proc repair_modes {} {
   repair_design
+  repair_timing -setup -repair_tns 100
+  pad_hold_branches
+  pad_hold_branches
   repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
 
   # Hold in the shift and bypass modes. scan_en is held here but free in
