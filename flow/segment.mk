@@ -106,9 +106,12 @@ export SEGMENT_CHANNEL_UM     := 1.0
 export SEGMENT_TOP_ROWS       := 6
 # The west port-buffer column's width, and the east column's least width:
 # the east column takes the area that the target adds first, while the
-# core's aspect stays at or above SEGMENT_MIN_ASPECT
+# core's aspect stays at or above SEGMENT_MIN_ASPECT. The spine needs 3.0 um
+# of it: four M7 tracks west of the strap pair for the feed and twelve east
+# of it for the trunk, its clear tracks and the branches (2.5 um left one
+# track for the feed).
 export SEGMENT_BUFFER_COLUMN_UM := 2.5
-export SEGMENT_EAST_COLUMN_UM := 2.5
+export SEGMENT_EAST_COLUMN_UM := 3.0
 export SEGMENT_MIN_ASPECT     := 7.5
 export SEGMENT_CORE_MARGIN_UM := 0.54
 export SEGMENT_TILE_HALO_UM   := 0

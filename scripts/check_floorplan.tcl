@@ -313,14 +313,15 @@ proc only_driver {net} {
   return [expr {[llength $drivers] == 1 ? [lindex $drivers 0] : ""}]
 }
 
-# SI pins on a net and behind the buffers that hold repair puts on it, and
-# the nets reached through those buffers
+# SI pins on a net and behind the buffers and delay cells that the hold
+# padding puts on it, and the nets reached through them
 proc buffered_nets {net} {
   set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match HB* $master])} {
         set out_net [[$inst findITerm Y] getNet]
         if {$out_net ne "NULL" && $out_net ni $nets} {
           lappend nets $out_net

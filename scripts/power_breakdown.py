@@ -488,7 +488,7 @@ class Classifier:
         return self.segment_role(name, cell_type)
 
     def buffer_role(self, name):
-        if re.match(r"hold\d+$", name):
+        if re.match(r"(hold|delay_)\d+$", name):
             self.hold_role(name)
             sources = self.hold_sources[name]
             if self.level == "tile":
@@ -897,7 +897,7 @@ def write(arguments, folder, level, report, order, groups, by_slice, bank_rows, 
         out.append("")
 
     # Hold buffers
-    out.append("Hold buffers are told apart by the ports and registers in the logic cone behind each one, "
+    out.append("Hold buffers and delay cells are told apart by the ports and registers in the logic cone behind each one, "
                "traced through the final netlist to the nearest flop. The stage selects count as their "
                "registers, since the depth attributes are held in the rated configuration.")
     out.append("")
