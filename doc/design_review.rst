@@ -17,7 +17,8 @@ rows R3-1 to R3-5 from a review of the changes made after the first full
 pass through sign-off, and rows R4-1 to R4-5 from a review of the changes
 after release 1.0 (R4-1 to R4-4) and from two runs of one commit that
 differed (R4-5). Rows R5-1 to R5-5 come from a review of the plan to
-measure power on the sustained workload, made after release 1.1.
+measure power on the sustained workload, made after release 1.1, and rows
+D-1 to D-5 from a review of the power recovery plan for release 1.2.
 The status is passed where every covering test or run has passed, partial
 where some of them have run and the rest have not, and open where the fix
 itself is not yet complete. The segment testbench runs (boundary, resets,
@@ -280,14 +281,14 @@ R5-2   high      passed   Whole-run averages with different   Power is measured 
                           reach about 1.47% at sustained      excess.
                           current.
 
-R5-3   medium    partial  Locking the bench alone does not    The workload tasks read no plusarg  Workload runs of both benches,
+R5-3   medium    passed   Locking the bench alone does not    The workload tasks read no plusarg  Workload runs of both benches,
                           fix its activity: the shared        but the clock period: the window    which print the same window from
                           scoreboard package drives the       plusarg is gone, the watchdogs are  the package's constants. The lock
-                          enables of both benches, and a      fixed, and the phase lengths and    of tb/ is not yet in force, so
-                          plusarg +window=200 on the          tap coefficients are constants of   signoff lock cannot cover it yet.
-                          segment's workload run still        the shared package. The lock takes
+                          enables of both benches, and a      fixed, and the phase lengths and    now holds tb/ with the package and
+                          plusarg +window=200 on the          tap coefficients are constants of   tests/cases/vectors, and signoff
+                          segment's workload run still        the shared package. The lock takes  lock passes on all 55 locked files.
                           prints 28.00 while the busy share   tb/ with the package and the
-                          falls to 64%.                       vectors in the next step.
+                          falls to 64%.                       vectors.
 
 R5-4   medium    passed   The datapath run is not a high-     The power breakdown record          Power breakdown record: slice 0's
                           activity reference: about 63% of    describes the datapath run as what  clocks ran 79% and slice 1's 29%
@@ -307,6 +308,41 @@ R5-5   low       passed   The tile's FIR share rested on one  The tile's counted
                           multiplier's switching, where the   index in the shared package, so     against 2.25 for random values.
                           segment's 16 taps average 4.5 ±     both benches and every gate-level
                           0.65 a tile.                        start use the same 16 values.
+
+D-1    high      passed   The ``bypass`` mode (+57.9 ps, run  No delay cell on an input pin's     ``make tile-check-delay-cells`` on
+                          T16) was left out of every slack    net, a branch to a gate enable or   run T25 (851 delay cells, none on
+                          check: a delay cell ahead of each   a chain to an output port; each     such a path) with two bad inputs;
+                          west pin, a gate on the pre-        candidate timed in ``bypass`` at    tile sign-off in ``bypass`` at SS
+                          adder's D side and recovery sizing  SS and FF at global route           and FF (run T25) and ``make
+                          judged in ``func`` alone could      (runs T18 to T24); recovery         flat-timing``'s ``bypass`` chains
+                          each spend the whole margin.        sizing dropped.                     (run S20).
+
+D-2    medium    passed   The west paths to the clock gate    No delay cell on a gate enable      Gate enable slack at global route
+                          enables (about 300 ps) are spent    branch; the CTRL compare timed on   in runs T17 to T24 and T25
+                          by four changes: a delay cell on a  its west path after the flow        (+280.4 ps with the compare);
+                          clock enable pin, the CTRL          changes; recovery sizing dropped    tile sign-off setup at SS (run
+                          compare, an earlier gate clock and  for the 244 ps it took (run T22).   T25).
+                          recovery sizing.
+
+D-3    medium    passed   The estimates did not reach the     Every candidate estimated before    The recovery record's table of
+                          goals: 0.59 mW a tile against       the first run, the segment's own    estimates and measured savings;
+                          0.626 mW, and nothing for the       groups included, until the sums     tile sign-off at 5.516 mW (run
+                          segment's own cells.                covered both goals (0.68 and        T25).
+                                                              0.35 mW).
+
+D-4    medium    passed   A mutant that makes the CTRL        Such a survivor is shown            ``make rtl-equiv`` proves the four
+                          compare always true, or an          equivalent to release 1.1.1 by the  restoring mutants (compare true,
+                          isolation select always pass,       same script and listed; the bench   nonzero test true, either operand
+                          restores the released RTL and no    and the draw stay as locked.        gate passing) equal; the drawn
+                          stimulus can kill it.                                                   mutants of both levels caught every
+                                                                                                  power-logic mutant.
+
+D-5    low       passed   The CTRL enable as first worded     The bank is clocked when its reset  ``make rtl-equiv`` against release
+                          left out the reset: with RSTCTRL    is asserted and it holds a nonzero  1.1.1 (1,085 register and 334
+                          high and the pins equal to a        value, or when CECTRL is high and   output bits of the tile), and its
+                          nonzero bank the released slice     the pins differ from its content.   bad input, the rejected D bank
+                          clears CTRL and the narrowed bank                                       hold, which it fails.
+                          keeps its modes.
 =====  ========  =======  ==================================  ==================================  ==================================
 
 The first review also raised the strip estimate to 24 µm, recomputed the tile

@@ -39,7 +39,10 @@ given in section 3.
 
 The outline of the routed segment of run S13 is listed below. The plan from
 which it was derived, and the derivation of the outline at 58%, are in the
-Segment Specification, section 10.1.
+Segment Specification, section 10.1. Release 1.2 narrows the east column to
+3.0 µm, which gives a die of 82.836 x 649.35 µm (53,790 µm², run S20); the
+table and the hand-off views stay release 1.1.1's until release 1.2's
+release run writes them.
 
 ===========================  ==========================================================  ========
 Item                         Value                                                       Run
@@ -193,11 +196,13 @@ workload window below. The worst drop of each level is listed below
 =======  ======  ==================  ======================================  ===
 Level    Budget  Worst static drop   Place                                   Run
 =======  ======  ==================  ======================================  ===
-tile     1.5%    0.24%, 1.66 mV      VDD, slice 1's D bank clock root        T16
-segment  1.5%    1.37%, 9.61 mV      VSS, port buffers above the top tile    S18
+tile     1.5%    0.20%, 1.40 mV      VSS                                     T25
+segment  1.5%    1.48%, 10.36 mV     VSS, port buffers above the top tile    S20
 =======  ======  ==================  ======================================  ===
 
-Together the two levels take 1.61% of the 3%. The segment's worst node lies
+Together the two levels take 1.68% of the 3%. The segment's drop rose from
+1.37% in release 1.1.1 (run S18) while its own cells' power fell, after its
+die narrowed by 2.27 µm (not examined further). The segment's worst node lies
 in the port-buffer rows above the top tile, whose rails are fed from the
 port-buffer columns' straps and carry no tile current, so that drop follows
 the segment's own cells and not the tiles.
@@ -209,15 +214,37 @@ run, from the start of its counted window to the end of its lane add
 =======================  ========  ====================================================  ===
 Part                     Power     Basis                                                 Run
 =======================  ========  ====================================================  ===
-Tile                     6.296 mW  The tile testbench's workload run, the average tile   T16
-Segment                  91.26 mW  Fourteen tiles at 6.296 mW and the segment's own      S18
+Tile                     5.516 mW  The tile testbench's workload run, the average tile   T25
+Segment                  80.14 mW  Fourteen tiles at 5.516 mW and the segment's own      S20
                                    cells
-Segment's own cells      3.11 mW   Strip, clock spine and port buffers                   S18
+Segment's own cells      2.91 mW   Strip, clock spine and port buffers                   S20
 =======================  ========  ====================================================  ===
 
-Release 1.1 gave 78.1 mW and 5.37 mW a tile. Those figures came from the
+Release 1.1.1 gave 91.26 mW and 6.296 mW a tile on the same window (runs
+T16 and S18), and release 1.2's changes (Segment Specification, section 14)
+took about 12% from each. The figures above come from the first full build
+of those changes and not yet from the release run. Release 1.1 gave 78.1 mW
+and 5.37 mW a tile. Those figures came from the
 tile testbench's ``datapath`` run over its whole length, which keeps slice 1
 idle for most of it, and not from the sustained workload.
+
+A bitstream can save more power with no change of the design. The workload
+keeps every clock enable high and the pattern detector's reset mask, as a
+bitstream may, and the savings below are estimates from the power breakdown
+of release 1.1.1 (run T16), for both slices of a tile.
+
+====================================================  ==============  ===============
+Setting                                               A tile          A segment
+====================================================  ==============  ===============
+CEC low in slices that use no C operand               about 0.24 mW   about 3.4 mW
+CED low in slices that use no D operand               about 0.13 mW   about 1.9 mW
+An all-ones pattern mask where detection is unused    about 0.10 mW   about 1.4 mW
+====================================================  ==============  ===============
+
+The C and D figures are each bank's flops and its share of the clock tree,
+which stop with the gate. The pre-adder already ignores D while the inmode
+takes none. With every mask bit set the detector's compare no longer reaches
+its reduction tree, which then stops, while its input stage still follows P.
 
 4. Clocks
 =========

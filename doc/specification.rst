@@ -169,7 +169,7 @@ arrives on the bus, as the hop count of an access and the delay count of a
 capture. The tile's ports and behaviour are given in the Interface
 Specification, section 8.
 
-The routed tile is shown below, fillers and taps left out: slice 0 in blue,
+The routed tile of run T25 is shown below, fillers and taps left out: slice 0 in blue,
 slice 1 in green, the bit-ordered slot registers in red, the attributes in
 orange and the clock cells in black.
 
@@ -295,7 +295,10 @@ two tile pitches carries it up the east column to the root of a balanced
 binary spine of ``BUFx12f_ASAP7_75t_L`` cells in the same column. Each
 last-level node drives the clock pins of two tiles, at the middle of their
 south edges, along the channels beside them. Inside a tile, the tile's own
-tree serves 1,077 flops behind 32 clock gates (run T3).
+tree serves 1,077 flops behind 32 clock gates (run T3). Since release 1.2
+the tile's tree and the strip's leaves use ``BUFx4f`` and ``BUFx6f`` cells
+in place of ``BUFx12f``. At leaf loads of about 6 fF they are about as fast
+at a third to a half of the energy a transition.
 
 The spine's wires lie on M7 tracks that the flow chooses, in the east
 column, whose M7 strap pair separates the feed from the trunk:
@@ -808,6 +811,14 @@ The repair binds at FF. The same padding gives about 1.6 times the delay
 at SS, where the spine's 365 ps add 36.5 ps of derate. The west inputs keep
 about 300 ps of setup slack inside the tile (section 8.3), which pays for
 the padding.
+
+Since release 1.2 the padding is made of delay cells (``HB1xp67`` to
+``HB4xp67``), one on each register data or scan input branch that is short
+of hold, shared by the short pins of one net. The cells never sit on an
+input pin's own net, on a branch to a clock gate enable or on a chain to an
+output port, so the ``bypass`` chains and the gate enables carry none
+(``make tile-check-delay-cells``). The hold repair then pads with buffers
+only what the delay cells leave short.
 
 9. Size and area
 ================

@@ -90,10 +90,12 @@ export SEGMENT_SCAN_FLOP_TO   := SDFHx
 
 # ----- Floorplan ------------------------------------------------------------
 
-# Utilization of every level over the core. The cell area after the tile's
-# hold padding and the ECOs (14 x 2,209.6 + 773.0 = 31,707 um2, runs T12
-# and S11) gives at 58% a core of about 54,670 um2 and a die of about
-# 55,400 um2, inside the locked 55,700.
+# Utilization of every level over the core. The cell area of release 1.1.1
+# (14 x 2,209.6 + 773.0 = 31,707 um2, runs T12 and S11) gave at 58% a core
+# of about 54,670 um2 and a die of about 55,400 um2, inside the locked
+# 55,700. Release 1.2's tiles (14 x 2,109.0 + 710.1 um2, runs T25 and S20)
+# would need a core of about 52,130 um2, which the east column's floor
+# does not reach (run S20: 57.1%).
 export SEGMENT_UTILIZATION    := 0.58
 export SEGMENT_STRIP_MAX_DENSITY := 0.65
 # The strip region's least height, 45 rows: one row more than release 1.0's

@@ -61,4 +61,14 @@ T16   tile     sign-off      +5.2    0         +9.2 FF   0         0        18,9
 S18   segment  sign-off      +12.2   0         +5.6 FF   0         0        8,202 own     721.0      1f00f8b  release_run_1_1_1
 T17   tile     sign-off      +5.2    0         +9.2 FF   0         0        18,920        2,209.6    c02abfe  release_run_1_1_1
 S19   segment  sign-off      +12.2   0         +5.6 FF   0         0        8,202 own     721.0      c02abfe  release_run_1_1_1
+T18   tile     global route  +0.1    0         +10.1 FF  0         not run  18,717        2,179.4    scratch  power_recovery
+T19   tile     global route  -0.2    -0.2      +10.0 FF  0         not run  19,353        2,200.5    scratch  power_recovery
+T20   tile     global route  +0.3    0         +10.1 FF  0         not run  18,679        2,154.9    scratch  power_recovery
+T21   tile     global route  -1.5    -2.8      +10.1 FF  0         not run  18,616        2,150.1    scratch  power_recovery
+T22   tile     global route  +0.4    0         +10.1 FF  0         not run  18,679        2,154.0    scratch  power_recovery
+T23   tile     global route  +0.9    0         +10.0 FF  0         not run  18,602        2,146.9    scratch  power_recovery
+T24   tile     global route  0.0     0         +10.3 FF  0         not run  18,678        2,147.0    scratch  power_recovery
+T25   tile     sign-off      +5.1    0         +6.2 FF   0         0        17,892        2,109.0    513c066  power_recovery
+S20   segment  sign-off      +20.0   0         +7.8 FF   0         0        8,169 own     710.1      bee42d4  power_recovery
+T26   tile     sign-off      +6.8    0         +8.3 FF   0         not run  18,402 route  not kept   scratch  power_recovery
 ====  =======  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================

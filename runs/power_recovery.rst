@@ -129,3 +129,74 @@ assumed that the placement buffers on the Booth tree could be downsized,
 but those lie on the ``bypass`` chain with less than 100 ps of slack, which
 the run left alone, and most of the buffers' power is the switching of the
 loads they drive, which downsizing does not change.
+
+4. Full runs
+============
+
+The kept changes went into one build from synthesis at 8 threads: the delay
+cells in two passes on data and scan inputs, the tile's clock tree on
+``BUFx4f`` alone without dummy loads, the CTRL bank clocked only on a change
+and the logic unit's operand gates, the tile outline held at release 1.1's,
+and the strip's ``clk`` tree on ``BUFx4f`` and ``BUFx6f`` (runs T25 and S20,
+commits 513c066 and bee42d4). The tile was signed off first, and its
+``signoff run --record`` gave SIGNOFF PASS with 26 checks passing. The
+segment's sign-off passed every check but the power goal's pending row,
+which no longer failed, and the record, which still held release 1.1.1's
+figures (run S20). Its record run is given in section 6. The project checks
+ran on the same databases.
+
+The tile's power groups are compared below with release 1.1.1's, from the
+breakdown of both sign-off runs (make power-breakdown). Only the groups that
+moved by more than 0.005 mW are listed.
+
+=============================================  ===========  ===========  ========
+Group                                          T16, mW      T25, mW      Change
+=============================================  ===========  ===========  ========
+Clock tree buffers                             0.7618       0.4016       -0.3602
+West-input hold padding, with delay cells      0.3560       0.0789       -0.2771
+Slice input and stage selects, clears          0.7006       0.6479       -0.0527
+Placement buffers                              0.5098       0.4878       -0.0220
+Registers CTRL                                 0.0210       0.0060       -0.0150
+Input port buffers                             0.1371       0.1243       -0.0128
+Clock gates                                    0.0384       0.0285       -0.0099
+Booth multiplier with its 4:2 tree             1.4201       1.4101       -0.0100
+Registers A1 and A2                            0.2087       0.1913       -0.0174
+Other hold buffers and delay cells             0.0179       0.0120       -0.0059
+ALU compressor and operand selects             0.5182       0.5320       +0.0138
+ALU result select                              0.1757       0.1689       -0.0068
+Tile                                           6.2957       5.5160       -0.7797
+=============================================  ===========  ===========  ========
+
+Each candidate's measured saving is set against its estimate below. The
+groups do not separate the candidates exactly. The CTRL bank's clock runs
+through its gate and its share of the tree (0.0409 mW in T16, 0.0051 mW in
+T25), so that share is counted with candidate 4a and taken out of candidate
+2. The logic unit's figure is run T26's total against run T25's. The remaining
+0.11 mW is spread over the stage selects, the A1 and A2 registers, the
+placement and input port buffers and the Booth tree, which both the padding
+leaving the input pins and the new synthesis of the slice touch, and is not
+given to one candidate.
+
+=============================================  ===========  ============  ============  ===================================  ======
+Candidate                                      Estimate     Tile          Segment       Slack at sign-off (T25, S20)         Kept
+=============================================  ===========  ============  ============  ===================================  ======
+1. Hold delay cells                            0.22 mW      0.28 mW       3.9 mW        ``bypass`` +130.6 ps (+57.9 in T16)  yes
+2. Clock tree on ``BUFx4f``                    0.28 mW      0.33 mW       4.7 mW        ``func`` +5.1 ps, FF hold +6.2 ps    yes
+3. Recovery sizing                             0.06 mW      0.014 mW      0.2 mW        gate enables -244 ps (T22)           no
+4a. CTRL bank on a change                      0.05 mW      0.05 mW       0.7 mW        gate enables +280.4 ps at global     yes
+                                                                                        route (T25)
+4b. Logic unit operand gates                   0.03 mW      0.001 mW      0.01 mW       accumulate loop +135.4 ps            yes
+4c. Pre-adder D side                           0.04 mW      none          none          release 1.1.1 already gates D        no
+5a. Strip ``clk`` tree sizes                   0.15 mW      n/a           0.09 mW       strip skew 28.7 ps of 30 at SS       yes
+5b. Port buffer sizes                          0.20 mW      n/a           not built                                          no
+=============================================  ===========  ============  ============  ===================================  ======
+
+The logic unit's gates took 0.002 mW from the logic unit itself, while the
+ALU's compressor and selects, which synthesis rebuilt around them, came out
+0.014 mW higher, so the four ALU groups together rose by 0.011 mW. A tile
+built from the same commit without the gates (run T26, the release 1.1.1
+``dsp_alu.sv``, sign-off power and slack only) drew 5.517 mW with 18,402
+cells, against 5.516 mW and 18,374 cells with them, and its accumulate loop
+kept +133.7 ps against +135.4 ps. The synthesis moves the rest of the tile by
+about as much as the gates save, so their measured saving is 0.001 mW. They
+cost no power, area or loop slack, and stay. 

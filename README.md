@@ -11,62 +11,61 @@ registers that take the cascades in at the segment boundary.
 
 <img src="doc/images/segment.png" height="420" align="right">
 
-The routed segment of runs S13 and S14 is shown at the right: fourteen
+The routed segment of run S20 is shown at the right: fourteen
 tiles above the strip, with the clock spine and the port buffers in the
 east column.
 The routed tile is pictured in the specification (doc/specification.rst).
 
-Release 1.1.1 measures power on the sustained workload. Both testbenches
-run one window, from the start of the counted FIR and accumulator window to
-the end of the four-lane add, with the same phase lengths, and the tile
-testbench gains a workload run that plays the segment's average tile.
-Sign-off takes power at TT in `func` over that window at both levels. The
-design does not change. In the release run, one `make signoff` from an
-empty build folder at commit 1f00f8b (runs T16 and S18, see Release 1.1.1),
-both levels give **SIGNOFF PASS**, every project check passes with its bad
-inputs, and both levels wrote the same databases as release 1.1's runs T13
-and S16 at every stage. The segment draws 91.26 mW over the window (14
-tiles at 6.296 mW), and its static IR drop is 1.37% against 1.5%.
+Release 1.2 is under way: it lowers the power of the sustained workload
+by about 10% at both levels with the same locked testbench. The tile's hold
+padding is now made of delay cells on the register branches instead of
+buffer chains on the west input pins, its clock tree runs on `BUFx4f`, the
+CTRL bank is clocked only when its content would change, and the strip's
+`clk` tree uses smaller buffers. In the first full build of these changes
+(runs T25 and S20) the tile draws 5.516 mW against its goal of 5.67 mW and
+the segment 80.14 mW against 82.2 mW (release 1.1.1: 6.296 and 91.26 mW),
+both levels signing off but for the segment's utilization over all levels,
+57.1% against 58% +- 0.5. The release run itself has not been made (see
+Release 1.2).
 
 ## Targets
 
 Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty
-unless marked, from the release 1.1.1 run (runs T16 and S18, `make signoff`
-at commit 1f00f8b from an empty build folder; runs/release_run_1_1_1.rst).
-Its databases equal those of release 1.1's runs T13 and S16 at every stage,
-so its timing, area and layout figures are theirs. Power and IR drop are
-measured over the workload window. Runs T17 and S19, the same design built
-again from empty on a replaced machine at commit c02abfe, wrote the same
-databases and gave the same figures; runs/signoff.csv and the release
-verdicts come from them.
+unless marked, from the first full build of release 1.2's changes (runs T25
+and S20, commit bee42d4, runs/power_recovery.rst), which is not the release
+run. Power and IR drop are measured over the workload window at TT.
+Release 1.1.1's figures (runs T16 and S18) are given in brackets where they
+changed.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1,176 ps) | tile +5.2 ps worst setup (sign-off); segment +12.2 ps (sign-off, on the tile's views); flat through the tiles +8.1 ps (`make flat-timing`) | T16, S18 |
-| Bypass clock of the tile | 4.2 ns at most | rated 4,200 ps, +57.9 ps (tile sign-off) | T16 |
-| Flat timing, every mode | setup and hold met at SS and FF | `func` +8.1 / +17.5 ps at SS (setup / hold), +154.6 / +5.6 ps at FF; `shift` +2,641.8 / +17.5 ps at SS, +3,118.2 / +5.6 ps at FF; `bypass` (chain rule, 4,200 ps) +791.9 / +17.5 ps at SS, +2,059.0 / +5.6 ps at FF | S18 |
-| Hold (SS and FF) | 0 ps or more | tile +9.2 ps (FF); segment +5.6 ps (FF), +17.5 ps (SS) | T16, S18 |
-| Tile clock pins | within 10 ps | 7.6 ps at SS, 7.9 ps at FF (`make segment-check-clocks`) | S18 |
-| Strip against the tiles' registers | within 5 ps | -0.6 ps at SS, -4.6 ps at FF | S18 |
-| Strip's own `clk` registers | within 30 ps | 28.9 ps at SS, 24.4 ps at FF | S18 |
-| Insertion to the tile pins at FF | 250 ps at most | 240.1 ps | S18 |
-| Trunk halves, capacitance a µm | within 5% | 0.0969 and 0.0968 fF/µm | S18 |
-| Throughput | 28 MAC a cycle | 28.0 checked MAC a cycle (28 slices, segment bench) | S18 |
-| Scan shift | every chain | segment 9 chains, 15,518 flops (`make scan-shift`) | S18 |
-| Four-state reset | no control output unknown | passes (`make reset-x`) | S18 |
-| Die area | 55,700 µm² at most | 55,262 µm² (85.104 x 649.35 µm) | S18 |
-| Placed cells | about 250,000 | 273,082 (14 x 18,920 + 8,202), fillers and taps left out | T16, S18 |
-| Utilization (all levels) | 58% | 58.1% (`make segment-check-final`, 58% +- 0.5) | S18 |
-| Column aspect | about 8 | 7.72 (the east column took the added area down to 7.5 at most) | S18 |
-| SLVT share | 35% at most | tile 0.7%, segment 0.3%, all levels 0.6% (`make vt-share`) | T16, S18 |
-| Cascade pins at equal x, register slots | every pair, every slot bit | 556 registers in their slots (`make tile-check-final`) | T16 |
-| Power, tile (TT, `func`, workload window) | no bound in this release | 6.296 mW over 2,182.7 ns (1,856 cycles) | T16 |
-| Power, segment (TT, `func`, workload window) | no bound in this release | 91.26 mW, of it 88.14 mW in 14 tiles at 6.296 mW and 3.11 mW in its own cells | S18 |
-| Static IR drop (at the window's power) | 1.5% a level | tile 0.24%; segment 1.37% | T16, S18 |
-| DRC, routing, LVS | no class beyond a stock block's | tile and segment pass (sign-off drc, routing, lvs) | T16, S18 |
-| Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the one survivor proved equivalent, `make axi-idle-proof`) | T16, S18 |
-| Coverage | 90% of lines and branches | tile 100% and 100%; segment 99.7% and 99.5% | T16, S18 |
-| Sign-off | SIGNOFF PASS at every level | tile PASS, segment PASS; `signoff run --release` PASS at both levels on the same design rebuilt from empty (runs T17 and S19) | T16, S18, T17, S19 |
+| Core clock | 850 MHz (1,176 ps) | tile +5.1 ps worst setup (sign-off); segment +20.0 ps (sign-off, on the tile's views); flat through the tiles +13.0 ps (`make flat-timing`) | T25, S20 |
+| Bypass clock of the tile | 4.2 ns at most | rated 4,200 ps, +130.6 ps (tile sign-off) [+57.9 ps] | T25 |
+| Flat timing, every mode | setup and hold met at SS and FF | `func` +13.0 / +21.4 ps at SS (setup / hold), +180.1 / +6.2 ps at FF; `shift` +2,469.4 / +21.4 ps at SS, +2,945.0 / +6.2 ps at FF; `bypass` (chain rule, 4,200 ps) +845.8 / +21.4 ps at SS, +2,078.1 / +6.2 ps at FF | S20 |
+| Hold (SS and FF) | 0 ps or more | tile +6.2 ps (FF) [+9.2]; segment +7.8 ps (FF) [+5.6] | T25, S20 |
+| Tile clock pins | within 10 ps | 5.8 ps at SS, 6.2 ps at FF (`make segment-check-clocks`) | S20 |
+| Strip against the tiles' registers | within 5 ps | -1.4 ps at SS, +0.0 ps at FF | S20 |
+| Strip's own `clk` registers | within 30 ps | 28.7 ps at SS, 20.6 ps at FF | S20 |
+| Insertion to the tile pins at FF | 250 ps at most | 241.6 ps | S20 |
+| Trunk halves, capacitance a µm | within 5% | 0.0969 and 0.0974 fF/µm | S20 |
+| Throughput | 28 MAC a cycle | 28 checked MAC a cycle (28 slices, segment bench) | S20 |
+| Scan shift | every chain | segment 9 chains, 15,518 flops (`make scan-shift`) | S20 |
+| Four-state reset | no control output unknown | passes (`make reset-x`) | S20 |
+| Die area | 55,700 µm² at most | 53,790 µm² (82.836 x 649.35 µm) [55,262] | S20 |
+| Placed cells | about 250,000 | 258,657 (14 x 17,892 + 8,169), fillers and taps left out [273,082] | T25, S20 |
+| Utilization (all levels) | 58% +- 0.5 | **57.1%, missed** (`make segment-check-final`; in signoff/pending) [58.1%] | S20 |
+| Column aspect | about 8 | 7.93 [7.72] | S20 |
+| SLVT share | 35% at most | tile 0.4%, segment 0.3%, all levels 0.4% (`make vt-share`) | T25, S20 |
+| Cascade pins at equal x, register slots | every pair, every slot bit | 556 registers in their slots (`make tile-check-final`) | T25 |
+| Hold delay cells | none on a `bypass` chain, gate enable or input pin's net | 851 delay cells, none (`make tile-check-delay-cells`) | T25 |
+| RTL against release 1.1.1 | every register and output equal | proved (`make rtl-equiv`) | |
+| Power, tile (TT, `func`, workload window) | 5.67 mW at most | 5.516 mW [6.296] | T25 |
+| Power, segment (TT, `func`, workload window) | 82.2 mW at most | 80.14 mW, of it 77.22 mW in 14 tiles at 5.516 mW and 2.91 mW in its own cells [91.26] | S20 |
+| Static IR drop (at the window's power) | 1.5% a level | tile 0.20% [0.24%]; segment 1.48% [1.37%] | T25, S20 |
+| DRC, routing, LVS | no class beyond a stock block's | tile and segment pass (sign-off drc, routing, lvs) | T25, S20 |
+| Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the one survivor, the AXI idle term, proved equivalent by `make axi-idle-proof`) | T25, S20 |
+| Coverage | 90% of lines and branches | tile 100% and 100%; segment 99.7% and 99.5% | T25, S20 |
+| Sign-off | SIGNOFF PASS at every level | tile PASS (its `--record` run); segment PASS (its `--record` run); release verdicts not run for 1.2 | T25, S20 |
 
 ## Status
 
@@ -78,9 +77,10 @@ Closed:
   inputs, four copies of the ACOUT select and a threshold-swap ECO on the
   routed database: SIGNOFF PASS in runs T10 to T13, which repeat to the
   digit.
-- The segment at 58% utilization: the east column takes the added area
-  first (5.292 µm, aspect 7.72), the strip keeps 12.15 µm, and the floorplan
-  check holds 58% within 0.5 points (a case at 59.9% fails it).
+- The segment at 58% utilization in release 1.1.1: the east column takes
+  the added area first (5.292 µm, aspect 7.72), the strip keeps 12.15 µm,
+  and the floorplan check holds 58% within 0.5 points (a case at 59.9%
+  fails it). Release 1.2's smaller tiles leave it at 57.1% (open, below).
 - The clock spine on M7 tracks of its own: the trunk and each lower level
   of nodes east of the east column's strap pair, the feed west of it, each
   routed alone with M7 open only on its track, held through the full route
@@ -129,16 +129,34 @@ Closed:
   same design on a replaced machine (runs T17 and S19) matched every stage
   checksum; `signoff run --record` renewed runs/signoff.csv from it and
   `signoff run --release` gave SIGNOFF PASS at both levels.
+- Power recovery for release 1.2 (runs/power_recovery.rst): estimates of
+  every candidate before the first run, judging runs at global route in
+  every mode (runs T17 to T24, `make tile-power-estimate` and `make
+  tile-mode-timing`), then one full build (runs T25 and S20): tile 5.516 mW
+  against 5.67 mW, segment 80.14 mW against 82.2 mW, both signed off by
+  `signoff run --record`, which renewed runs/signoff.csv. The testbench and
+  the vectors are now locked, which closes the design review's row R5-3,
+  and rows D-1 to D-5 cover the recovery plan's faults.
+- `make rtl-equiv`: the RTL's power changes proved equal to release 1.1.1's
+  at every register and output, failing on the rejected D bank hold; in CI.
+- `make tile-check-delay-cells`: no hold delay cell on a `bypass` chain, a
+  clock gate enable or an input pin's own net, with two bad inputs.
 
-Open: nothing of the requirements. The testbench is not yet locked, so the
-design review's row R5-3 stays partial until the lock takes tb/ and the
-vectors.
+Open:
+- The segment's utilization over all levels is 57.1% against 58% +- 0.5
+  (signoff/pending). The tiles lost 100 µm² of cells each with their
+  outline frozen, and the east column cannot narrow below the 3.0 µm that
+  the clock spine's M7 tracks need.
+- Release 1.2 itself: the release run from an empty build folder, a second
+  build matching its stage checksums, `signoff run --release`, and the
+  hand-off views and breakdown tables from it.
 
-Noticed and left alone: the placed cell count (273,082) lies 9.2% above the
-planned 250,000, because the west-input padding added about 1,060 cells a
-tile; SLICES stays at 28, which the throughput goal requires. The tile's
-synthesis splits nets the way the segment's did and repeats all the same;
-the tile and its flow are not changed in this release. A session that
+Noticed and left alone: the placed cell count (258,657 in run S20, 273,082
+in release 1.1.1) lies 3.5% above the planned 250,000; SLICES stays at 28,
+which the throughput goal requires. The segment's static IR drop rose from
+1.37% to 1.48% in run S20 at the same port-buffer rows above the top tile,
+while its own cells' power fell, after the die narrowed by 2.27 µm; not
+examined. A session that
 routed after special wiring was put on the spine's own nets aborted at exit
 (heap corruption); the flow no longer does that. The strip's own registers
 spread 28.9 ps at SS against the 30 ps bound, which is the spread of its
@@ -146,10 +164,54 @@ clock tree as built; the `cfg_clk` tree's placement chain came 66 ps late
 after routing and its root trim brought it to -0.3 ps. The segment's
 timing view gives `clk` an insertion range whose minimum lies above its
 maximum at FF (integration notes, section 4.1), as OpenROAD's timing-model
-writer takes them. The segment's worst IR node (1.37%) lies in the port-buffer
+writer takes them. In release 1.1.1 the segment's worst IR node (1.37%) lay in the port-buffer
 rows above the top tile, whose rails carry no tile current, so that drop
-follows the segment's own cells (3.11 mW) and not the tiles'; a power run
+followed the segment's own cells (3.11 mW) and not the tiles'; a power run
 that counted every tile at 0 mW gave the same figure.
+
+## Release 1.2
+
+Release 1.2 recovers power on the locked workload. Its goals are at most
+5.67 mW a tile and 82.2 mW for the segment, every other target held. The
+changes kept so far, each with its saving measured on the tile's sign-off
+(run T25 against run T16, runs/power_recovery.rst), are listed below.
+
+| Change | Kind | Tile | Segment |
+|---|---|---|---|
+| Hold delay cells (`HB1xp67` to `HB4xp67`) on the short register data and scan input branches, in place of buffer chains ahead of the west input buffers | flow | 0.28 mW | 3.9 mW |
+| Tile clock tree on `BUFx4f` without dummy loads (was `BUFx12f`) | flow | 0.33 mW | 4.7 mW |
+| CTRL bank clocked only when a clear or a load would change it | RTL | 0.05 mW | 0.7 mW |
+| Logic unit operands gated by the logic mode | RTL | 0.001 mW | 0.01 mW |
+| Strip `clk` tree on `BUFx4f` and `BUFx6f` | flow | | 0.09 mW, and 0.02 mW in the `cfg_clk` tree |
+
+The tile fell from 6.296 to 5.516 mW (12.4%) and the segment from 91.26 to
+80.14 mW (12.2%), its own cells from 3.11 to 2.91 mW. The `bypass` mode's
+slack rose from +57.9 to +130.6 ps, because the hold buffers no longer sit
+on the west pins ahead of every branch. Recovery sizing cost 244 ps of the
+gate enable paths for 0.014 mW and was dropped. The logic unit's operand
+gates (RTL) save 0.001 mW: a tile built without them (run T26) drew
+5.517 mW against run T25's 5.516 mW, with as many cells within 0.2%, so they
+stay. The pre-adder needed no change, since release 1.1.1 already gates
+its D operand. Smaller segment port buffers were not built.
+
+Every register's next state and every output of the tile and the slice
+equal release 1.1.1's (`make rtl-equiv`, with the rejected D bank hold as
+its failing case). The tile's outline, slots and pins are those of release
+1.1. The segment's die shrank to 53,790 µm² (82.836 x 649.35 µm) with its
+east column at 3.0 µm, the least that the clock spine's M7 tracks need, and
+its utilization over all levels fell to 57.1%, outside the 58% +- 0.5 that
+the floorplan check holds. That miss stands in signoff/pending: the tiles
+lost 100 µm² of cells each while their outline stayed.
+
+Not done yet: the release run (one `make signoff` from an empty build
+folder in a fresh clone, a second build matching its stage checksums,
+`signoff run --record` and `--release` on it), and the hand-off views and
+breakdown tables from it. Runs T25 and S20 were made in one build folder
+that started from synthesis, with the project checks run side by side on
+its databases, not by one `make signoff`.
+
+Release 1.1.1 stays buildable from its own commit: `git checkout 1f00f8b`
+in a fresh clone and `make signoff` with an empty build folder.
 
 ## Release 1.1.1
 
@@ -291,6 +353,9 @@ hours (6,688 s for the release 1.1.1 run at 8 threads). The main targets are lis
 | `make flat-timing` | Flat timing of the segment through its tiles, every mode at SS and FF |
 | `make vt-share` | The SLVT share of each level and of the whole |
 | `make axi-idle-proof` | The equivalence proof of the AXI slave's idle term |
+| `make rtl-equiv` | The proof that every register and output of the tile and the slice equal release 1.1.1's RTL |
+| `make tile-check-delay-cells` | No hold delay cell of the routed tile on a chain to an output port, a clock gate enable or an input pin's net |
+| `make tile-power-estimate`, `make tile-mode-timing` | Workload power of a tile stage with a sign-off run's activity, and its slack in every mode at SS and FF (`ESTIMATE_STAGE`, default `6_grt`), for judging a flow change |
 | `make pin-order` | The pin table of the integration notes (doc/generated/) |
 | `make pictures` | The layout pictures |
 | `make power-breakdown` | Sign-off power of both levels by unit, cell role and register bank (doc/generated/) |
