@@ -170,9 +170,9 @@ Tile                                           6.2957       5.5160       -0.7797
 Each candidate's measured saving is set against its estimate below. The
 groups do not separate the candidates exactly. The CTRL bank's clock runs
 through its gate and its share of the tree (0.0409 mW in T16, 0.0051 mW in
-T25), so that share is counted with candidate 4a and taken out of candidate
-2. The logic unit's figure is run T26's total against run T25's. The remaining
-0.11 mW is spread over the stage selects, the A1 and A2 registers, the
+T25), so that share is counted with candidate 4a and taken out of the
+clock tree's. The logic unit's figure is run T26's total against run T25's.
+The remaining 0.11 mW is spread over the stage selects, the A1 and A2 registers, the
 placement and input port buffers and the Booth tree, which both the padding
 leaving the input pins and the new synthesis of the slice touch, and is not
 given to one candidate.
@@ -199,4 +199,105 @@ built from the same commit without the gates (run T26, the release 1.1.1
 cells, against 5.516 mW and 18,374 cells with them, and its accumulate loop
 kept +133.7 ps against +135.4 ps. The synthesis moves the rest of the tile by
 about as much as the gates save, so their measured saving is 0.001 mW. They
-cost no power, area or loop slack, and stay. 
+cost no power, area or loop slack, and stay.
+
+The pre-adder's D side was already gated by the inmode held in CTRL in
+release 1.1.1, and merging the D stage select into that gate left the
+toggles behind the D bank as they were while adding 59 cells a slice, so it
+was not kept. The segment's port buffers (candidate 5b) were not built: the
+tiles alone reach the segment's goal, and another buffer cell would change
+the floorplan script and the budgets of every west and east pin.
+
+5. Levels against release 1.1.1
+===============================
+
+The levels of runs T25 and S20 are set against release 1.1.1's runs T16 and
+S18 below, all from sign-off but the utilization, which comes from the
+segment's floorplan check.
+
+=============================  ================  ================
+Figure                         Release 1.1.1     Runs T25 and S20
+=============================  ================  ================
+Tile power                     6.296 mW          5.516 mW
+Segment power                  91.26 mW          80.14 mW
+Segment's own cells            3.11 mW           2.91 mW
+Tile ``func`` setup at SS      +5.2 ps           +5.1 ps
+Tile ``bypass`` setup at SS    +57.9 ps          +130.6 ps
+Tile hold at FF                +9.2 ps           +6.2 ps
+Segment setup at SS            +12.2 ps          +20.0 ps
+Segment hold at FF             +5.6 ps           +7.8 ps
+Flat ``func`` setup at SS      +8.1 ps           +13.0 ps
+Tile static IR drop            0.24%             0.20%
+Segment static IR drop         1.37%             1.48%
+Tile cell area                 2,209.6 µm²       2,109.0 µm²
+Tile placed cells              18,920            17,892
+Segment die                    55,262 µm²        53,790 µm²
+Utilization, all levels        58.1%             57.1%
+=============================  ================  ================
+
+The segment's IR drop rose while its own cells' power fell, at the same
+output port buffer rows above the top tile, after the die narrowed by
+2.27 µm. It stays under 1.5% and was not examined further.
+
+6. Sign-off of the full runs
+============================
+
+The tile's sign-off (run T25) failed only on the goals check, whose pending
+row for the tile's power no longer had anything to hold, and on the record,
+which compared with release 1.1.1's figures. The row was removed, and
+``signoff run --record`` on the same build gave SIGNOFF PASS with 26 checks
+passing and renewed the tile's rows of runs/signoff.csv:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=2109 wire_length_um=90525 power_mw=5.516
+   period_ns=1.176 setup_slack_ns=0.005137 hold_slack_ns=0.006232 ...
+   SIGNOFF PASS tile: 26 passed; not applicable: lock, frozen, macros,
+   antenna, rebuilt, levels, faults, record
+
+The segment's sign-off (run S20) failed on the same two checks:
+
+.. code-block:: text
+
+   fail pending/power_mw: nothing fails under the pending row
+   segment:goals:power_mw: remove the row
+   fail power_mw: 80.137, recorded as 91.255 (within 1.83)
+   SIGNOFF FAIL segment (not signed off): 27 passed; failed: goals, record
+
+With the segment's power row removed as well, ``signoff run --record`` on
+the same build gave SIGNOFF PASS with 28 checks passing and renewed the
+segment's rows of runs/signoff.csv. Its breakdown puts the strip's ``clk``
+tree at 0.151 mW against 0.239 mW in run S18 and the ``cfg_clk`` tree, which
+takes the same buffers, at 0.046 against 0.063 mW. The spine did not change
+(0.243 mW), and the port buffers fell by 0.086 mW with the narrower die. The
+segment's own cells fell from 3.115 to 2.913 mW. Its mutants kept the one
+known survivor, the AXI slave's idle term (mutant 107), which ``make
+axi-idle-proof`` proves equivalent.
+
+The lock check was not applicable in these runs, because the build ran from
+a second work tree beside which no copy of the lock lies. ``signoff lock``
+passes from the project's own checkout.
+
+Every project check passed on the databases of runs T25 and S20, each on its
+bad inputs too, but the segment's floorplan check, which found the
+utilization over all levels at 57.1% against 58% +- 0.5 (signoff/pending).
+The tile's floorplan check first failed on every scan chain, because it
+followed chains through buffers alone and the delay cells now sit on the
+scan inputs. It follows them through delay cells too, and passes. The checks
+ran side by side, each in a make that was told not to remake any stage.
+
+7. Not run
+==========
+
+- The release run: one ``make signoff`` from an empty build folder in a
+  fresh clone, a second build matching its stage checksums, and ``signoff
+  run --release``. The runs above were made in one build folder whose
+  project checks ran side by side, not by one ``make signoff``.
+- The breakdown tables of doc/generated/ stay those of release 1.1.1 (runs
+  T16 and S18), which the power breakdown record describes. ``make
+  power-breakdown`` ran on runs T25 and S20 and passed with its five bad
+  inputs, and the figures quoted above come from its tables, but its pages
+  are not committed until the release run writes them.
+- The hand-off views were written from runs T25 and S20 by ``make handoff``
+  and read back by ``make handoff-check``, but not from a release run.
+- Run T26 ran sign-off power and slack alone.
