@@ -145,6 +145,15 @@ which no longer failed, and the record, which still held release 1.1.1's
 figures (run S20). Its record run is given in section 6. The project checks
 ran on the same databases.
 
+At its global route, run T25 read -4.4 ps in ``func``, +80.5 ps in
+``bypass`` and +280.4 ps on the gate enable paths in ``make
+tile-mode-timing``, where the CTRL compare took 45 ps from the CTRL gate's
+enable, and FF hold stood at +10.2 ps in every mode. The stage's own report
+gave -0.0 ps in ``func``, which the threshold swaps on the routed tile took
+to +5.1 ps. ``make tile-power-estimate`` does not apply to this database,
+because the new synthesis renamed the nets that the activity of run T16 is
+keyed by, so its power comes from sign-off alone.
+
 The tile's power groups are compared below with release 1.1.1's, from the
 breakdown of both sign-off runs (make power-breakdown). Only the groups that
 moved by more than 0.005 mW are listed.
