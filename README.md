@@ -211,7 +211,10 @@ that started from synthesis, with the project checks run side by side on
 its databases, not by one `make signoff`.
 
 Release 1.1.1 stays buildable from its own commit: `git checkout 1f00f8b`
-in a fresh clone and `make signoff` with an empty build folder.
+in a fresh clone and `make signoff` with an empty build folder. Its flow,
+RTL and constraints are unchanged there; only its sign-off's lock check
+compares with today's lock, which has since gained the power goals and the
+testbench.
 
 ## Release 1.1.1
 
