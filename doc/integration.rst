@@ -31,44 +31,54 @@ figures that only the release runs' checks give (flat timing, scan) name
 runs S14 and S16. The release 1.1.1 run (runs T16 and S18) rebuilt both
 levels from an empty build folder and wrote the same databases as runs T13
 and S16 at every stage, so every figure of theirs holds for it. Its power
-and IR-drop figures are measured over the workload window and are the ones
-given in section 3.
+and IR-drop figures are measured over the workload window.
+
+Release 1.2 changed the tile's hold padding, its clock tree and its CTRL
+bank, and narrowed the segment's east column. Figures that it changed name
+its release run, runs T27 (tile) and S23 (segment), which wrote the same
+databases at every stage as the first full build of those changes (runs T25
+and S20) and as a second from-empty build (runs T28 and S24). The outline,
+supply, power, IR drop, clock and joint figures below are release 1.2's;
+the pin groups, the port budgets, the scan chains and the register slots
+did not change.
 
 1.1 Outline
 -----------
 
-The outline of the routed segment of run S13 is listed below. The plan from
+The outline of the routed segment of run S23 is listed below. The plan from
 which it was derived, and the derivation of the outline at 58%, are in the
-Segment Specification, section 10.1. Release 1.2 narrows the east column to
-3.0 µm, which gives a die of 82.836 x 649.35 µm (53,790 µm², run S20); the
-table and the hand-off views stay release 1.1.1's until release 1.2's
-release run writes them.
+Segment Specification, section 10.1.
 
 ===========================  ==========================================================  ========
 Item                         Value                                                       Run
 ===========================  ==========================================================  ========
-Die                          85.104 x 649.35 µm, 55,262.3 µm²                            S13
-Core                         84.024 x 648.27 µm, 54,470.2 µm², 0.54 µm inside the die    S13
-Aspect of the core           7.72                                                        S13
-Tile                         75.816 x 44.28 µm, 3,357.1 µm²                              T13
-Tile placement               14 at a pitch of 45.312 µm, from x = 3.456 µm and           S13
+Die                          82.836 x 649.35 µm, 53,789.6 µm²                            S23
+Core                         81.756 x 648.27 µm, 53,000.0 µm², 0.54 µm inside the die    S23
+Aspect of the core           7.93                                                        S23
+Tile                         75.816 x 44.28 µm, 3,357.1 µm²                              T27
+Tile placement               14 at a pitch of 45.312 µm, from x = 3.456 µm and           S23
                              y = 13.824 µm
-Channels between tiles       1.032 µm, whose rows end 0.054 µm from the tile edges        S13
-Strip region                 84.024 x 12.15 µm at the south end                          S13
-Rows above the top tile      1.62 µm                                                     S13
-Port-buffer columns          2.916 µm on the west side, 5.292 µm on the east side        S13
-Placed cells                 273,082 (14 x 18,920 in the tiles, 8,202 in the             T13, S13
+Channels between tiles       1.032 µm, whose rows end 0.054 µm from the tile edges        S23
+Strip region                 81.756 x 12.15 µm at the south end                          S23
+Rows above the top tile      1.62 µm                                                     S23
+Port-buffer columns          2.916 µm on the west side, 3.024 µm on the east side        S23
+Placed cells                 258,657 (14 x 17,892 in the tiles, 8,169 in the             T27, S23
                              segment's own rows)
-Utilization, all levels      58.1%                                                       S13
-Signal pins                  5,949                                                       S13
+Utilization, all levels      57.1% (58% +- 0.5 required, missed)                         S23
+Signal pins                  5,949                                                       S23
 ===========================  ==========================================================  ========
 
 The locked limits hold the die to 55,700 µm² at most. The floorplan sizes
 the core for 58% utilization of all levels from the cell area at
 synthesis; the east column takes the added area first, down to an aspect of
 7.5, and the strip keeps its least height of 12.15 µm, one row more than
-release 1.0's 11.88 µm. The final utilization of all levels is 58.1%, and
-the die lies 437.7 µm² inside the limit. The east column holds the port
+release 1.0's 11.88 µm. Release 1.2's tiles have 100 µm² less cell area
+each in the same outline, and the east column stands at the 3.0 µm that
+the clock spine's M7 tracks need, so the utilization of all levels is
+57.1%, 0.4 points short of the specification's tolerance, and the die lies
+1,910.4 µm² inside the limit. A lower strip region raised the static IR
+drop at the output port buffers above the top tile past its budget (runs
+S21 and S22), so the outline stays. The east column holds the port
 buffers of the ``east_`` ports, the clock spine's cells and, on M7, the
 feed west of its strap pair and the trunk and the spine's lower levels east
 of it.
@@ -77,7 +87,7 @@ of it.
 ---------------------------------
 
 Segments stack in the column at a pitch of the die's height, 649.35 µm in
-run S14. Every ``north_a``, ``north_b``, ``north_p`` and ``scan_out`` pin has
+run S23. Every ``north_a``, ``north_b``, ``north_p`` and ``scan_out`` pin has
 its ``south_`` or ``scan_in`` partner at the same x on M5 (104 pairs in the
 pin file of run S14), so the cascades and the ``clk`` scan chains of abutted
 segments meet in line at the shared edge. The strip registers every
@@ -106,10 +116,10 @@ The specification's own figures, 412 ps in and 647 ps out, add up to
 82 ps. Each segment is therefore held to the delays that assume its
 neighbour spends the whole share that the specification leaves the
 neighbour, 117 ps above each figure. The joined path then needs at most
-989 ps, which leaves 152 ps of setup margin across the joint. In run S16
-the ``north_`` outputs meet their 764 ps at SS with +12.2 ps of setup slack
-on the tiles' views (sign-off) and +8.1 ps flat through the tiles' netlists
-(``make flat-timing``). The strip's registers, from which the budget
+989 ps, which leaves 152 ps of setup margin across the joint. In run S23
+the ``north_`` outputs meet their 764 ps at SS with +20.0 ps of setup slack
+on the tiles' views (sign-off, ``north_a[23]``) and +13.0 ps flat through
+the tiles' netlists (``make flat-timing``). The strip's registers, from which the budget
 counts, stand level with the tiles' registers, so the flow's ECO gives the
 port buffers of the tightest ``north_`` outputs a faster threshold for the
 views' optimism (run S14: -3.6 ps flat where the views gave +0.04 ps). Both segments count from their own references (section 4), and the
@@ -155,15 +165,15 @@ The pin order of both levels, generated from their abstracts by
 =========
 
 The segment has one supply, VDD and VSS. Its supply pins are its M7 straps,
-which run north over the whole height of the die, 649.35 µm in run S13, and
+which run north over the whole height of the die, 649.35 µm in run S23, and
 are pins along their length. They are listed below from the abstract of run
-S13.
+S23.
 
 ====  ======  =========  ==========  ====================================
 Net   Straps  Width      Pitch       x of the westmost strap's west edge
 ====  ======  =========  ==========  ====================================
-VSS   8       0.544 µm   11.392 µm   1.054 µm
-VDD   8       0.544 µm   11.392 µm   1.854 µm
+VSS   8       0.544 µm   11.264 µm   1.054 µm
+VDD   8       0.544 µm   11.264 µm   1.854 µm
 ====  ======  =========  ==========  ====================================
 
 Each VDD strap lies 0.256 µm east of its VSS partner. The outermost pairs
@@ -196,13 +206,15 @@ workload window below. The worst drop of each level is listed below
 =======  ======  ==================  ======================================  ===
 Level    Budget  Worst static drop   Place                                   Run
 =======  ======  ==================  ======================================  ===
-tile     1.5%    0.20%, 1.40 mV      VSS                                     T25
-segment  1.5%    1.48%, 10.36 mV     VSS, port buffers above the top tile    S20
+tile     1.5%    0.20%, 1.40 mV      VSS                                     T27
+segment  1.5%    1.48%, 10.36 mV     VSS, port buffers above the top tile    S23
 =======  ======  ==================  ======================================  ===
 
 Together the two levels take 1.68% of the 3%. The segment's drop rose from
 1.37% in release 1.1.1 (run S18) while its own cells' power fell, after its
-die narrowed by 2.27 µm (not examined further). The segment's worst node lies
+die narrowed by 2.27 µm; why was not traced. Scratch builds with a strip
+region 6.75 and 6.21 µm lower (runs S21 and S22) put the worst node at
+1.536% and 1.605%, in the same rows. The segment's worst node lies
 in the port-buffer rows above the top tile, whose rails are fed from the
 port-buffer columns' straps and carry no tile current, so that drop follows
 the segment's own cells and not the tiles.
@@ -214,16 +226,17 @@ run, from the start of its counted window to the end of its lane add
 =======================  ========  ====================================================  ===
 Part                     Power     Basis                                                 Run
 =======================  ========  ====================================================  ===
-Tile                     5.516 mW  The tile testbench's workload run, the average tile   T25
-Segment                  80.14 mW  Fourteen tiles at 5.516 mW and the segment's own      S20
+Tile                     5.516 mW  The tile testbench's workload run, the average tile   T27
+Segment                  80.14 mW  Fourteen tiles at 5.516 mW and the segment's own      S23
                                    cells
-Segment's own cells      2.91 mW   Strip, clock spine and port buffers                   S20
+Segment's own cells      2.91 mW   Strip, clock spine and port buffers                   S23
 =======================  ========  ====================================================  ===
 
 Release 1.1.1 gave 91.26 mW and 6.296 mW a tile on the same window (runs
 T16 and S18), and release 1.2's changes (Segment Specification, section 14)
-took about 12% from each. The figures above come from the first full build
-of those changes and not yet from the release run. Release 1.1 gave 78.1 mW
+took about 12% from each. The figures above come from release 1.2's release
+run, whose databases equal those of the first full build of those changes
+(runs T25 and S20). Release 1.1 gave 78.1 mW
 and 5.37 mW a tile. Those figures came from the
 tile testbench's ``datapath`` run over its whole length, which keeps slice 1
 idle for most of it, and not from the sustained workload.
@@ -279,27 +292,26 @@ flavour of the cells at each tree's root, which keeps every footprint and
 routed wire.
 
 The segment's timing views give each clock pin an insertion range, the
-clock tree path of the rising edge, listed below for run S13. OpenROAD's
-timing-model writer takes that range over every clock sink of the segment,
-the tiles' clock pins (a tile is a cell of the view, with an insertion of
-its own in the tile's view) and the strip's registers alike, without the
-5% OCV derate. At SS the range runs from the earliest tile clock pin to the
-latest strip register, and so reaches past the tile pins into the strip's
-registers, which lie a tile's insertion delay later; run S11's 498 to 585
-ps at SS was the same kind of range. At FF the writer's minimum comes from
-the strip's earliest register and its maximum from the latest tile clock
-pin, so the minimum lies above the maximum. Neither figure is the arrival
-at the registers behind a port; those are given in section 4.2, and the
-views are written with no source latency, so the delay of the device's
-clock network up to the pins adds to every figure.
+clock tree path of the rising edge, listed below for run S23, without the
+5% OCV derate. In release 1.1 (run S13) OpenROAD's timing-model writer took
+that range over every clock sink of the segment, the tiles' clock pins and
+the strip's registers alike, so that at SS it reached past the tile pins
+into the strip's registers (320.9 to 511.3 ps) and at FF its minimum lay
+above its maximum (294.1 and 226.8 ps). In run S23 the range of ``clk``
+lies within the tile clock pins' arrivals (310.9 ps early to 361.1 ps late
+at SS, 207.1 to 241.6 ps at FF, section 4.2) and leaves the strip's
+registers out; which sinks the writer now takes was not traced. Neither
+figure is the arrival at the registers behind a port; those are given in
+section 4.2, and the views are written with no source latency, so the
+delay of the device's clock network up to the pins adds to every figure.
 
 ===========  ======  ========  ========
 Pin          Corner  Minimum   Maximum
 ===========  ======  ========  ========
-``clk``      SS      320.9 ps  511.3 ps
-``clk``      FF      294.1 ps  226.8 ps
-``cfg_clk``  SS      484.0 ps  502.3 ps
-``cfg_clk``  FF      303.2 ps  313.4 ps
+``clk``      SS      323.5 ps  339.6 ps
+``clk``      FF      216.2 ps  228.2 ps
+``cfg_clk``  SS      502.2 ps  520.4 ps
+``cfg_clk``  FF      311.5 ps  320.9 ps
 ===========  ======  ========  ========
 
 4.2 Reference of the port budgets
@@ -311,43 +323,44 @@ specification holds the strip's registers within 5 ps of the mean arrival at
 the tiles' registers, and the tiles' clock pins within 10 ps of each other,
 at SS and FF on extracted parasitics (Segment Specification, sections 5 and
 8.4). Sign-off and the flat timing script count from this one reference.
-The arrivals of run S13 are listed below (``make segment-check-clocks``),
+The arrivals of run S23 are listed below (``make segment-check-clocks``),
 on extracted parasitics. Each figure is the mean over the group of the
 middle of the early and late arrival, and the spread is the range of those
 middles. A tile's registers are counted at its clock pin's arrival plus the
-insertion delay of the tile's timing view (135.6 to 169.5 ps at SS, 81.9
-to 103.0 ps at FF). The bridge's registers are part of the strip's.
+insertion delay of the tile's timing view (151.2 to 193.3 ps at SS, 83.4
+to 106.2 ps at FF; release 1.2's tile clock tree on ``BUFx4f`` is slower
+than release 1.1's). The bridge's registers are part of the strip's.
 
 =============================  =====  ========  ========  =========  =========
 Sinks                          Count  Mean SS   Mean FF   Spread SS  Spread FF
 =============================  =====  ========  ========  =========  =========
-Tile clock pins                14     335.4 ps  220.9 ps  7.6 ps     7.9 ps
-Tile registers, by tile        14     488.0 ps  313.4 ps  7.6 ps     7.9 ps
-Strip ``clk`` registers        242    487.4 ps  308.8 ps  28.9 ps    24.4 ps
-Bridge ``clk`` registers       145    488.5 ps  310.5 ps  28.7 ps    23.2 ps
-``cfg_clk`` registers          86     496.3 ps  309.5 ps  4.9 ps     3.8 ps
+Tile clock pins                14     336.3 ps  223.7 ps  5.8 ps     6.2 ps
+Tile registers, by tile        14     508.6 ps  318.5 ps  5.8 ps     6.2 ps
+Strip ``clk`` registers        242    507.3 ps  318.5 ps  28.7 ps    20.6 ps
+Bridge ``clk`` registers       145    507.9 ps  319.5 ps  27.8 ps    18.2 ps
+``cfg_clk`` registers          86     515.9 ps  317.8 ps  4.3 ps     4.3 ps
 =============================  =====  ========  ========  =========  =========
 
 The func constraints of the hand-off name, as the reference pin of each
 clock, the register clock pin nearest its mean:
-``u_strip.u_bridge.chain_q_reg[9]/CLK`` for ``clk`` and
-``u_strip.u_axi_slave.s_axi_rdata_reg[14]/CLK`` for ``cfg_clk``. The shift
-constraints name ``u_strip.u_bridge.boundary_free_reg[2]/CLK`` and
+``u_strip.u_bridge.chain_q_reg[0]/CLK`` for ``clk`` and
+``u_strip.u_axi_slave.s_axi_rdata_reg[7]/CLK`` for ``cfg_clk`` (run S23).
+The shift constraints name ``u_strip.u_bridge.wait_read_q_reg/CLK`` and
 ``u_strip.u_axi_slave.req_read_q_reg/CLK``.
 
 The insertion delay that applies to each port group follows from these
 arrivals: the registers behind a port group are clocked as listed below
 (the middle of early and late arrival, from the ``clk`` and ``cfg_clk``
-pins, run S13).
+pins, run S23).
 
 =============================================  ===============================  ===================  ===================
 Port group                                     Registers behind it              SS                   FF
 =============================================  ===============================  ===================  ===================
-``west_``, ``east_`` (each tile's)             that tile's registers            484 to 491 ps        309 to 318 ps
-``north_`` (cascades out, top tile)            tile 13's registers              about 490 ps         about 310 ps
-``south_a``, ``south_b``, ``south_p`` (in)     the strip's boundary registers   487 ps (strip mean)  309 ps (strip mean)
-Strip control, debug and scan ports            the strip's ``clk`` registers    487 ps (mean)        309 ps (mean)
-AXI4-Lite ports                                the ``cfg_clk`` registers        496 ps (mean)        310 ps (mean)
+``west_``, ``east_`` (each tile's)             that tile's registers            505 to 511 ps        316 to 322 ps
+``north_`` (cascades out, top tile)            tile 13's registers              about 509 ps         about 316 ps
+``south_a``, ``south_b``, ``south_p`` (in)     the strip's boundary registers   507 ps (strip mean)  319 ps (strip mean)
+Strip control, debug and scan ports            the strip's ``clk`` registers    507 ps (mean)        319 ps (mean)
+AXI4-Lite ports                                the ``cfg_clk`` registers        516 ps (mean)        318 ps (mean)
 =============================================  ===============================  ===================  ===================
 
 The bounds of the specification are compared with these arrivals below.
@@ -355,11 +368,11 @@ The bounds of the specification are compared with these arrivals below.
 =========================================  ==========  ========  ========
 Quantity                                   Bound       SS        FF
 =========================================  ==========  ========  ========
-Spread of the tile clock pins              10 ps       7.6 ps    7.9 ps
-Strip's registers from the tiles'          5 ps        -0.6 ps   -4.6 ps
-Skew of the strip's own ``clk`` registers  30 ps       28.9 ps   24.4 ps
-Latest tile clock pin at FF                250 ps                240.1 ps
-``cfg_clk`` registers from the bridge's    58.8 ps     +7.7 ps   -1.0 ps
+Spread of the tile clock pins              10 ps       5.8 ps    6.2 ps
+Strip's registers from the tiles'          5 ps        -1.4 ps   +0.0 ps
+Skew of the strip's own ``clk`` registers  30 ps       28.7 ps   20.6 ps
+Latest tile clock pin at FF                250 ps                241.6 ps
+``cfg_clk`` registers from the bridge's    58.8 ps     +8.0 ps   -1.7 ps
 ``clk`` registers
 =========================================  ==========  ========  ========
 
@@ -397,11 +410,11 @@ the target of the ``cfg_clk`` registers lies 8 ps after the bridge's ``clk``
 registers at SS, because the delay buffers of the ``cfg_clk`` tree speed up
 more from SS to FF than the spine's long wires. The balance is redone after
 the spine's balance, on extracted parasitics, and checked at SS and FF. In
-run S13 they lie +7.7 ps from the bridge's ``clk`` registers at SS and -1.0
-ps at FF. The tightest crossing holds by +5.6 ps at FF, from the bridge's
-read data (``ack_data_reg[23]``) into the AXI4-Lite slave's
-``s_axi_rdata_reg[23]``, which is also the segment's worst hold path
-(sign-off). At SS hold keeps +17.5 ps. Skew
+run S23 they lie +8.0 ps from the bridge's ``clk`` registers at SS and -1.7
+ps at FF. The tightest crossing holds by +7.8 ps at FF, from the bridge's
+read data (``ack_data_reg[28]``) into the AXI4-Lite slave's
+``s_axi_rdata_reg[28]``, which is also the segment's worst hold path
+(sign-off). At SS hold keeps +21.4 ps (``ack_data_reg[25]``). Skew
 between the two pins must therefore stay within the 8 ps hold uncertainty.
 In the shift mode the two clocks run at the same 10 ns period with their
 edges aligned.

@@ -984,6 +984,16 @@ the strip needed no more than its least height: the die is 85.104 x
 649.35 µm, 55,262 µm². The floorplan check holds the utilization of every
 level to 58% within 0.5 percentage points.
 
+Release 1.2's tiles keep their outline with about 100 µm² less cell area
+each (2,109.0 µm², run T25), so the same floorplan now gives 57.1% over all
+levels, outside that tolerance (runs S20 and S23). The east column stands
+at 3.0 µm, the least that the spine's four feed tracks west of its strap
+pair and twelve trunk and branch tracks east of it need (at 2.5 µm the feed
+had one). A strip region of 20 or 22 rows in place of 45 reached 57.7% and
+57.6% routed, but the static IR drop at the output port buffers in the rows
+above the top tile rose past 1.5% (1.536% and 1.605%, runs S21 and S22),
+so the strip keeps its 12.15 µm and the miss stands as an open item.
+
 10.2 Placement
 --------------
 

@@ -71,4 +71,10 @@ T24   tile     global route  0.0     0         +10.3 FF  0         not run  18,6
 T25   tile     sign-off      +5.1    0         +6.2 FF   0         0        17,892        2,109.0    513c066  power_recovery
 S20   segment  sign-off      +20.0   0         +7.8 FF   0         0        8,169 own     710.1      bee42d4  power_recovery
 T26   tile     sign-off      +6.8    0         +8.3 FF   0         not run  18,402 route  not kept   scratch  power_recovery
+S21   segment  sign-off      +17.6   0         +8.1 FF   0         not run  8,197 own     712.0      scratch  segment_utilization
+T27   tile     sign-off      +5.1    0         +6.2 FF   0         0        17,892        2,109.0    7e0019b  release_run_1_2
+S23   segment  sign-off      +20.0   0         +7.8 FF   0         0        8,169 own     710.1      7e0019b  release_run_1_2
+T28   tile     views         n/a     n/a       n/a       0         not run  17,892        not kept   7e0019b  release_run_1_2
+S24   segment  views         n/a     n/a       n/a       0         not run  8,169 own     not kept   7e0019b  release_run_1_2
+S22   segment  sign-off      +80.5   0         +9.5 FF   0         not run  8,213 own     713.3      scratch  segment_utilization
 ====  =======  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================

@@ -29,9 +29,14 @@ file, a line that it cannot read or an instance that the netlist lacks also
 fails it. ``make power-breakdown-cases`` runs five bad inputs under
 tests/cases, and each must fail with its expected line.
 
-The tables are those of the release run's sign-off folders, runs T16 (tile)
-and S18 (segment). The same figures, to every digit, came from the sign-off
-power check on the databases of runs T13 and S16 before the release run.
+This record's figures, and sections 5 to 9, are release 1.1.1's, from the
+release run's sign-off folders, runs T16 (tile) and S18 (segment). The same
+figures, to every digit, came from the sign-off power check on the
+databases of runs T13 and S16 before the release run. The generated tables
+that sections 3 and 4 include are rewritten by each release run: they now
+hold release 1.2's (runs T27 and S23), which runs/power_recovery.rst
+compares with these, and release 1.1.1's stand in doc/generated/ at commit
+1f00f8b.
 Nothing of the design was changed. The savings in section 7 are estimates
 and were not implemented or timed.
 
@@ -64,13 +69,13 @@ datapath, not a sustained workload, and the window's tile figure lies 17%
 above it. The segment's own cells were averaged over its whole workload run
 (2,546.0 ns), reset and configuration included.
 
-3. Tile (run T16)
-=================
+3. Tile (latest release run)
+============================
 
 .. include:: ../doc/generated/power_breakdown_tile.rst
 
-4. Segment (run S18)
-====================
+4. Segment (latest release run)
+===============================
 
 .. include:: ../doc/generated/power_breakdown_segment.rst
 

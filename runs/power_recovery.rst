@@ -295,18 +295,27 @@ followed chains through buffers alone and the delay cells now sit on the
 scan inputs. It follows them through delay cells too, and passes. The checks
 ran side by side, each in a make that was told not to remake any stage.
 
-7. Not run
+7. Release run and utilization
+==============================
+
+The release run (runs T27 and S23, runs/release_run_1_2.rst) is one ``make
+signoff`` from an empty build folder in a fresh clone of commit 7e0019b. It
+wrote the same databases as runs T25 and S20 at every stage of both levels,
+and a second from-empty build (runs T28 and S24) matched it at every stage,
+so every figure of sections 4 to 6 is also the release run's. The
+breakdown tables of doc/generated/ and the hand-off views come from it.
+
+The segment's utilization over all levels stays at 57.1% against 58% +-
+0.5. Two more attempts lowered the strip region to 20 and 22 rows (runs S21
+and S22) and reached 57.7% and 57.6%, but raised the static IR drop at the
+output port buffers above the top tile past 1.5% (1.536% and 1.605%), and
+broke the strip's clock skew (20 rows) or left four routing markers (22
+rows); neither was kept (runs/segment_utilization.rst).
+
+8. Not run
 ==========
 
-- The release run: one ``make signoff`` from an empty build folder in a
-  fresh clone, a second build matching its stage checksums, and ``signoff
-  run --release``. The runs above were made in one build folder whose
-  project checks ran side by side, not by one ``make signoff``.
-- The breakdown tables of doc/generated/ stay those of release 1.1.1 (runs
-  T16 and S18), which the power breakdown record describes. ``make
-  power-breakdown`` ran on runs T25 and S20 and passed with its five bad
-  inputs, and the figures quoted above come from its tables, but its pages
-  are not committed until the release run writes them.
-- The hand-off views were written from runs T25 and S20 by ``make handoff``
-  and read back by ``make handoff-check``, but not from a release run.
+- Smaller segment port buffers (candidate 5b) were not built.
 - Run T26 ran sign-off power and slack alone.
+- The grid or the places of the output port buffers above the top tile,
+  whose IR drop binds a lower die, were not changed.

@@ -11,61 +11,64 @@ registers that take the cascades in at the segment boundary.
 
 <img src="doc/images/segment.png" height="420" align="right">
 
-The routed segment of run S20 is shown at the right: fourteen
+The routed segment of run S20, whose database the release run S23 wrote
+again, is shown at the right: fourteen
 tiles above the strip, with the clock spine and the port buffers in the
 east column.
 The routed tile is pictured in the specification (doc/specification.rst).
 
-Release 1.2 is under way: it lowers the power of the sustained workload
-by about 10% at both levels with the same locked testbench. The tile's hold
+Release 1.2 (commit 7e0019b) lowers the power of the sustained workload
+by about 12% at both levels with the same locked testbench. The tile's hold
 padding is now made of delay cells on the register branches instead of
 buffer chains on the west input pins, its clock tree runs on `BUFx4f`, the
 CTRL bank is clocked only when its content would change, and the strip's
-`clk` tree uses smaller buffers. In the first full build of these changes
-(runs T25 and S20) the tile draws 5.516 mW against its goal of 5.67 mW and
-the segment 80.14 mW against 82.2 mW (release 1.1.1: 6.296 and 91.26 mW),
-both levels signing off but for the segment's utilization over all levels,
-57.1% against 58% +- 0.5. The release run itself has not been made (see
-Release 1.2).
+`clk` tree uses smaller buffers. In its release run (runs T27 and S23) the
+tile draws 5.516 mW against its goal of 5.67 mW and the segment 80.14 mW
+against 82.2 mW (release 1.1.1: 6.296 and 91.26 mW). Both
+levels give SIGNOFF PASS, and `signoff run --release` passes at both. One
+target is missed: the segment's utilization over all levels, 57.1% against
+58% +- 0.5, after three attempts (signoff/pending).
 
 ## Targets
 
 Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty
-unless marked, from the first full build of release 1.2's changes (runs T25
-and S20, commit bee42d4, runs/power_recovery.rst), which is not the release
-run. Power and IR drop are measured over the workload window at TT.
+unless marked, from the release 1.2 run (runs T27 and S23, commit 7e0019b,
+runs/release_run_1_2.rst), one `make signoff` from an empty build folder.
+It wrote the same databases at every stage as the first full build of
+release 1.2's changes (runs T25 and S20, runs/power_recovery.rst). Power
+and IR drop are measured over the workload window at TT.
 Release 1.1.1's figures (runs T16 and S18) are given in brackets where they
 changed.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1,176 ps) | tile +5.1 ps worst setup (sign-off); segment +20.0 ps (sign-off, on the tile's views); flat through the tiles +13.0 ps (`make flat-timing`) | T25, S20 |
-| Bypass clock of the tile | 4.2 ns at most | rated 4,200 ps, +130.6 ps (tile sign-off) [+57.9 ps] | T25 |
-| Flat timing, every mode | setup and hold met at SS and FF | `func` +13.0 / +21.4 ps at SS (setup / hold), +180.1 / +6.2 ps at FF; `shift` +2,469.4 / +21.4 ps at SS, +2,945.0 / +6.2 ps at FF; `bypass` (chain rule, 4,200 ps) +845.8 / +21.4 ps at SS, +2,078.1 / +6.2 ps at FF | S20 |
-| Hold (SS and FF) | 0 ps or more | tile +6.2 ps (FF) [+9.2]; segment +7.8 ps (FF) [+5.6] | T25, S20 |
-| Tile clock pins | within 10 ps | 5.8 ps at SS, 6.2 ps at FF (`make segment-check-clocks`) | S20 |
-| Strip against the tiles' registers | within 5 ps | -1.4 ps at SS, +0.0 ps at FF | S20 |
-| Strip's own `clk` registers | within 30 ps | 28.7 ps at SS, 20.6 ps at FF | S20 |
-| Insertion to the tile pins at FF | 250 ps at most | 241.6 ps | S20 |
-| Trunk halves, capacitance a µm | within 5% | 0.0969 and 0.0974 fF/µm | S20 |
-| Throughput | 28 MAC a cycle | 28 checked MAC a cycle (28 slices, segment bench) | S20 |
-| Scan shift | every chain | segment 9 chains, 15,518 flops (`make scan-shift`) | S20 |
-| Four-state reset | no control output unknown | passes (`make reset-x`) | S20 |
-| Die area | 55,700 µm² at most | 53,790 µm² (82.836 x 649.35 µm) [55,262] | S20 |
-| Placed cells | about 250,000 | 258,657 (14 x 17,892 + 8,169), fillers and taps left out [273,082] | T25, S20 |
-| Utilization (all levels) | 58% +- 0.5 | **57.1%, missed** (`make segment-check-final`; in signoff/pending) [58.1%] | S20 |
-| Column aspect | about 8 | 7.93 [7.72] | S20 |
-| SLVT share | 35% at most | tile 0.4%, segment 0.3%, all levels 0.4% (`make vt-share`) | T25, S20 |
-| Cascade pins at equal x, register slots | every pair, every slot bit | 556 registers in their slots (`make tile-check-final`) | T25 |
-| Hold delay cells | none on a `bypass` chain, gate enable or input pin's net | 851 delay cells, none (`make tile-check-delay-cells`) | T25 |
+| Core clock | 850 MHz (1,176 ps) | tile +5.1 ps worst setup (sign-off); segment +20.0 ps (sign-off, on the tile's views); flat through the tiles +13.0 ps (`make flat-timing`) | T27, S23 |
+| Bypass clock of the tile | 4.2 ns at most | rated 4,200 ps, +130.6 ps (tile sign-off) [+57.9 ps] | T27 |
+| Flat timing, every mode | setup and hold met at SS and FF | `func` +13.0 / +21.4 ps at SS (setup / hold), +180.1 / +6.2 ps at FF; `shift` +2,469.4 / +21.4 ps at SS, +2,945.0 / +6.2 ps at FF; `bypass` (chain rule, 4,200 ps) +845.8 / +21.4 ps at SS, +2,078.1 / +6.2 ps at FF | S23 |
+| Hold (SS and FF) | 0 ps or more | tile +6.2 ps (FF) [+9.2]; segment +7.8 ps (FF) [+5.6] | T27, S23 |
+| Tile clock pins | within 10 ps | 5.8 ps at SS, 6.2 ps at FF (`make segment-check-clocks`) | S23 |
+| Strip against the tiles' registers | within 5 ps | -1.4 ps at SS, +0.0 ps at FF | S23 |
+| Strip's own `clk` registers | within 30 ps | 28.7 ps at SS, 20.6 ps at FF | S23 |
+| Insertion to the tile pins at FF | 250 ps at most | 241.6 ps | S23 |
+| Trunk halves, capacitance a µm | within 5% | 0.0969 and 0.0974 fF/µm | S23 |
+| Throughput | 28 MAC a cycle | 28 checked MAC a cycle (28 slices, segment bench) | S23 |
+| Scan shift | every chain | segment 9 chains, 15,518 flops (`make scan-shift`) | S23 |
+| Four-state reset | no control output unknown | passes (`make reset-x`) | S23 |
+| Die area | 55,700 µm² at most | 53,790 µm² (82.836 x 649.35 µm) [55,262] | S23 |
+| Placed cells | about 250,000 | 258,657 (14 x 17,892 + 8,169), fillers and taps left out [273,082] | T27, S23 |
+| Utilization (all levels) | 58% +- 0.5 | **57.1%, missed** (`make segment-check-final`; in signoff/pending) [58.1%] | S23 |
+| Column aspect | about 8 | 7.93 [7.72] | S23 |
+| SLVT share | 35% at most | tile 0.4%, segment 0.3%, all levels 0.4% (`make vt-share`) | T27, S23 |
+| Cascade pins at equal x, register slots | every pair, every slot bit | 556 registers in their slots (`make tile-check-final`) | T27 |
+| Hold delay cells | none on a `bypass` chain, gate enable or input pin's net | 851 delay cells, none (`make tile-check-delay-cells`) | T27 |
 | RTL against release 1.1.1 | every register and output equal | proved (`make rtl-equiv`) | |
-| Power, tile (TT, `func`, workload window) | 5.67 mW at most | 5.516 mW [6.296] | T25 |
-| Power, segment (TT, `func`, workload window) | 82.2 mW at most | 80.14 mW, of it 77.22 mW in 14 tiles at 5.516 mW and 2.91 mW in its own cells [91.26] | S20 |
-| Static IR drop (at the window's power) | 1.5% a level | tile 0.20% [0.24%]; segment 1.48% [1.37%] | T25, S20 |
-| DRC, routing, LVS | no class beyond a stock block's | tile and segment pass (sign-off drc, routing, lvs) | T25, S20 |
-| Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the one survivor, the AXI idle term, proved equivalent by `make axi-idle-proof`) | T25, S20 |
-| Coverage | 90% of lines and branches | tile 100% and 100%; segment 99.7% and 99.5% | T25, S20 |
-| Sign-off | SIGNOFF PASS at every level | tile PASS (its `--record` run); segment PASS (its `--record` run); release verdicts not run for 1.2 | T25, S20 |
+| Power, tile (TT, `func`, workload window) | 5.67 mW at most | 5.516 mW [6.296] | T27 |
+| Power, segment (TT, `func`, workload window) | 82.2 mW at most | 80.14 mW, of it 77.22 mW in 14 tiles at 5.516 mW and 2.91 mW in its own cells [91.26] | S23 |
+| Static IR drop (at the window's power) | 1.5% a level | tile 0.20% [0.24%]; segment 1.48% [1.37%] | T27, S23 |
+| DRC, routing, LVS | no class beyond a stock block's | tile and segment pass (sign-off drc, routing, lvs) | T27, S23 |
+| Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the one survivor, the AXI idle term, proved equivalent by `make axi-idle-proof`) | T27, S23 |
+| Coverage | 90% of lines and branches | tile 100% and 100%; segment 99.7% and 99.5% | T27, S23 |
+| Sign-off | SIGNOFF PASS at every level | tile PASS, 28 checks; segment PASS, 30 checks (`make signoff` of the release run); `signoff run --release` PASS at both levels | T27, S23 |
 
 ## Status
 
@@ -141,22 +144,31 @@ Closed:
   at every register and output, failing on the rejected D bank hold; in CI.
 - `make tile-check-delay-cells`: no hold delay cell on a `bypass` chain, a
   clock gate enable or an input pin's own net, with two bad inputs.
+- Release 1.2's run (runs T27 and S23): one `make signoff` from an empty
+  build folder in a fresh clone of commit 7e0019b, a second from-empty
+  build (runs T28 and S24) that matched its stage checksums at every stage
+  of both levels, and `signoff run --record` and `--release` on it
+  (runs/release_run_1_2.rst).
 
 Open:
 - The segment's utilization over all levels is 57.1% against 58% +- 0.5
-  (signoff/pending). The tiles lost 100 µm² of cells each with their
-  outline frozen, and the east column cannot narrow below the 3.0 µm that
-  the clock spine's M7 tracks need.
-- Release 1.2 itself: the release run from an empty build folder, a second
-  build matching its stage checksums, `signoff run --release`, and the
-  hand-off views and breakdown tables from it.
+  (signoff/pending), missed after three attempts
+  (runs/segment_utilization.rst). The tiles lost 100 µm² of cells each with
+  their outline frozen, the east column cannot narrow below the 3.0 µm
+  that the clock spine's M7 tracks need, and a strip region lowered to 20
+  or 22 rows (57.7% and 57.6%) raised the static IR drop at the output
+  port buffers above the top tile past 1.5%. Those rows' grid or the
+  buffers' places come first.
 
 Noticed and left alone: the placed cell count (258,657 in run S20, 273,082
 in release 1.1.1) lies 3.5% above the planned 250,000; SLICES stays at 28,
 which the throughput goal requires. The segment's static IR drop rose from
 1.37% to 1.48% in run S20 at the same port-buffer rows above the top tile,
-while its own cells' power fell, after the die narrowed by 2.27 µm; not
-examined. A session that
+while its own cells' power fell, after the die narrowed by 2.27 µm; why was
+not traced. The segment clock check stops, failing, where the trunk's north
+M7 run starts a fraction of a µm south of the middle of its root cell, as
+in the scratch run S21, because it takes each half as the runs wholly on
+one side of that middle; it was not changed. A session that
 routed after special wiring was put on the spine's own nets aborted at exit
 (heap corruption); the flow no longer does that. The strip's own registers
 spread 28.9 ps at SS against the 30 ps bound, which is the spread of its
@@ -171,10 +183,11 @@ that counted every tile at 0 mW gave the same figure.
 
 ## Release 1.2
 
-Release 1.2 recovers power on the locked workload. Its goals are at most
-5.67 mW a tile and 82.2 mW for the segment, every other target held. The
-changes kept so far, each with its saving measured on the tile's sign-off
-(run T25 against run T16, runs/power_recovery.rst), are listed below.
+Release 1.2 is commit 7e0019b. It recovers power on the locked workload:
+its goals are at most 5.67 mW a tile and 82.2 mW for the segment, every
+other target held. The changes, each with its saving measured on the
+tile's sign-off (run T25 against run T16, runs/power_recovery.rst), are
+listed below.
 
 | Change | Kind | Tile | Segment |
 |---|---|---|---|
@@ -198,17 +211,39 @@ Every register's next state and every output of the tile and the slice
 equal release 1.1.1's (`make rtl-equiv`, with the rejected D bank hold as
 its failing case). The tile's outline, slots and pins are those of release
 1.1. The segment's die shrank to 53,790 µm² (82.836 x 649.35 µm) with its
-east column at 3.0 µm, the least that the clock spine's M7 tracks need, and
-its utilization over all levels fell to 57.1%, outside the 58% +- 0.5 that
-the floorplan check holds. That miss stands in signoff/pending: the tiles
-lost 100 µm² of cells each while their outline stayed.
+east column at 3.0 µm, the least that the clock spine's M7 tracks need.
 
-Not done yet: the release run (one `make signoff` from an empty build
-folder in a fresh clone, a second build matching its stage checksums,
-`signoff run --record` and `--release` on it), and the hand-off views and
-breakdown tables from it. Runs T25 and S20 were made in one build folder
-that started from synthesis, with the project checks run side by side on
-its databases, not by one `make signoff`.
+What did not change: the testbench (locked since), the constraints, the
+tile's outline, slots and pins, the segment's pin order and grid settings,
+and every register's contents.
+
+Missed: the segment's utilization over all levels is 57.1%, outside the
+58% +- 0.5 that the floorplan check holds, because the tiles lost 100 µm²
+of cells each while their outline stayed. Three attempts (the east column
+at 2.5 µm, the strip region at 20 and at 22 rows) reached 57.3% at the
+floorplan and 57.7% and 57.6% routed, and each broke another target: the
+spine's M7 tracks, the static IR drop at the output port buffers above the
+top tile (1.536% and 1.605% against 1.5%), the strip's clock skew (32.1 ps
+against 30) or the routing (runs/segment_utilization.rst). The miss stands
+in signoff/pending with that cause.
+
+The release run is one `make signoff` in a fresh clone of commit 7e0019b
+into an empty build folder at 8 threads, with no stage copied in (runs T27
+and S23, runs/release_run_1_2.rst). It ran 13,314 s on a shared machine
+and ended with SIGNOFF PASS at both levels (tile 28 checks, segment 30)
+and one failed step, `make segment-check-final` on the utilization miss;
+every other project check passed, and all 49 bad-input cases failed as
+they should. Both levels wrote the same databases at every stage as runs
+T25 and S20, and a second from-empty build of the same commit (runs T28
+and S24) matched the release run's stage checksums at every stage, 21 at
+the tile and 27 at the segment (runs/checksums/, `make
+compare-checksums`). On the release run's build, `signoff run --record`
+gave SIGNOFF PASS at both levels and left runs/signoff.csv unchanged, and
+`signoff run --release` gave SIGNOFF PASS on the tile (28 checks) and on
+the segment (30 checks), with the utilization row in signoff/pending. The
+hand-off views, the breakdown tables of doc/generated/ and the pin table
+come from this run. Commits after 7e0019b change only documents, records,
+runs/checksums/ and signoff/pending.
 
 Release 1.1.1 stays buildable from its own commit: `git checkout 1f00f8b`
 in a fresh clone and `make signoff` with an empty build folder. Its flow,
