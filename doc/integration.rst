@@ -723,16 +723,20 @@ bdetect  1     71.766 µm  21.870 µm
 10. Known misses
 ================
 
-The tile gives SIGNOFF PASS in runs T10 to T13, and the segment in runs
-S13, S14 and S16; run S16 is the segment of the release 1.1 run (README,
-Release 1.1), from whose routed databases the hand-off views are written.
-Every project check passes in that run, each on its bad inputs too, and
-``signoff run --release`` gives SIGNOFF PASS at both levels. No miss is
-known.
+Release 1.2's run (runs T27 and S23, README, Release 1.2) gives SIGNOFF
+PASS at both levels, and ``signoff run --release`` passes at both; the
+hand-off views are written from its routed databases. Every project check
+passes in that run, each on its bad inputs too, but the segment's
+floorplan check: the utilization of all levels is 57.1% against 58% +-
+0.5 (section 1.1). The block's function, pins, budgets and timing do not
+depend on it; a device floorplan that counts on the specification's
+utilization sees a core about 1.6% larger in area than 58% would give, inside
+the locked die area.
 
-Release 1.0's two misses are closed: the tile clock pins spread 7.6 ps at
-SS and 7.9 ps at FF (10 ps allowed; 14.7 and 15.2 ps in release 1.0), and
-utilization of all levels is 58.1% (59.9% in release 1.0). The first
-release 1.1 run (run S14, commit 92582c3) missed flat setup at
-``north_a[2]`` by 3.6 ps; the ECO's port margin closed it (+8.1 ps in run
-S16).
+Release 1.1 (runs T13 and S16) had no known miss. Of release 1.0's two
+misses, the tile clock pin spread stays closed: 5.8 ps at SS and 6.2 ps at
+FF in run S23 (10 ps allowed; 14.7 and 15.2 ps in release 1.0). Its other,
+utilization above the tolerance (59.9%), became the one above, below it. The first release
+1.1 run (run S14, commit 92582c3) missed flat setup at ``north_a[2]`` by
+3.6 ps; the ECO's port margin closed it (+8.1 ps in run S16, +13.0 ps in
+run S23).
