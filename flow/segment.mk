@@ -94,16 +94,18 @@ export SEGMENT_SCAN_FLOP_TO   := SDFHx
 # (14 x 2,209.6 + 773.0 = 31,707 um2, runs T12 and S11) gave at 58% a core
 # of about 54,670 um2 and a die of about 55,400 um2, inside the locked
 # 55,700. Release 1.2's tiles (14 x 2,109.0 + 710.1 um2, runs T25 and S20)
-# would need a core of about 52,130 um2, which the east column's floor
-# does not reach (run S20: 57.1%).
+# need a core of about 52,130 um2, which the east column's floor does not
+# reach with the strip region at 45 rows (run S20: 57.1%), and which the
+# strip region at 22 rows gives (run S25: 57.6% routed).
 export SEGMENT_UTILIZATION    := 0.58
 export SEGMENT_STRIP_MAX_DENSITY := 0.65
-# The strip region's least height, 45 rows: one row more than release 1.0's
-# strip (11.88 um, run S11), which held the strip's cells, its trees, its
-# repair and hold buffers and the south ports' buffers. The strip at 0.65 of
-# its synthesized area alone would be 4.05 um tall, and its cells grow by
-# about 60% to routing.
-export SEGMENT_STRIP_LEAST_UM := 12.15
+# The strip region's least height, 22 rows. Run S20's strip region (45
+# rows) with the channel above it held 289 um2 of cells, the strip's trees,
+# repair and hold buffers and the south ports' buffers included, at 26.6%.
+# At 20 rows the strip's own clk registers were 32.1 ps apart at SS (run
+# S21), against the 30 ps that the segment clock check allows; at 22 rows
+# 20.5 ps (run S22) and 22.0 ps (run S25).
+export SEGMENT_STRIP_LEAST_UM := 5.94
 export SEGMENT_CHANNEL_UM     := 1.0
 export SEGMENT_TOP_ROWS       := 6
 # The west port-buffer column's width, and the east column's least width:
@@ -156,7 +158,8 @@ export SEGMENT_RAIL_WIDTH_UM  := 0.018
 export SEGMENT_RAIL_VIA_CUTS  := 2
 export SEGMENT_M7_STRAP       := 0.544 0.256 10.8
 export SEGMENT_M67_CUT_PITCH  := 0.078
-# Rows next to a tile edge, four at 0.27 um, kept clear of via stacks
+# Rows next to a tile edge, four at 0.27 um, kept clear of via stacks; the
+# north port buffers take the rows above the top tile's lane
 export SEGMENT_PIN_LANE_UM    := 1.1
 
 # ----- Placement ------------------------------------------------------------
@@ -262,6 +265,15 @@ export SEGMENT_ECO_ROUNDS     := 120
 # tile 13's north_a[2] path)
 export SEGMENT_ECO_PORT_MARGIN_PS := 12
 
+# Signal nets that the ECO reroute (6_reroute.tcl) routes again on the
+# routed database, each with the markers that it answers. In runs S22 and
+# S25 (the strip region at 22 rows), u_strip.north_rdata[7] ran beside an
+# M5 stub of the spine's held strip feed at (47.34, 6.36) um: sign-off's
+# routing check found three Lef58EolKeepOut and one Lef58SpacingEndOfLine
+# marker on M5 and its DRC two M5.S.2 markers there, none of which the
+# router's own report held.
+export SEGMENT_REROUTE_NETS   := u_strip.north_rdata[7]
+
 # ----- Stages ---------------------------------------------------------------
 
 SEGMENT_RTL   := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SEGMENT_JSON))
@@ -282,7 +294,7 @@ SEGMENT_FLOORPLAN_VARS := $(SEGMENT_KIT_VARS) SEGMENT_TILES SEGMENT_STRIP_INSTAN
                           SEGMENT_TILE_HALO_UM SEGMENT_TILE_ROW_GAP_UM SEGMENT_TILE_LAYERS SEGMENT_TILE_KEEPOUT_INSET_UM \
                           SEGMENT_PLACE_SITE SEGMENT_TAP_CELL \
                           SEGMENT_TAP_DISTANCE_UM SEGMENT_EDGE_PIN_LAYERS SEGMENT_END_PIN_LAYER \
-                          SEGMENT_PIN_LENGTH_UM SEGMENT_PIN_SLOT_TRACKS SEGMENT_PORT_BUFFER_CELL
+                          SEGMENT_PIN_LENGTH_UM SEGMENT_PIN_SLOT_TRACKS SEGMENT_PORT_BUFFER_CELL SEGMENT_PIN_LANE_UM
 SEGMENT_PDN_VARS       := $(SEGMENT_KIT_VARS) SEGMENT_RAIL_WIDTH_UM SEGMENT_RAIL_VIA_CUTS SEGMENT_M7_STRAP \
                           SEGMENT_M67_CUT_PITCH SEGMENT_PIN_LANE_UM
 SEGMENT_PLACE_VARS     := $(SEGMENT_KIT_VARS) SEGMENT_SCAN_FLOP_TO SEGMENT_PLACE_DENSITY_MARGIN \
@@ -309,7 +321,8 @@ SEGMENT_TRIM_VARS      := $(SEGMENT_CLOCK_VARS) SEGMENT_RCX_RULES SEGMENT_TRIM_S
                           SEGMENT_TRIM_TOLERANCE_PS SEGMENT_TRIM_SPREAD_PS SEGMENT_CONFIG_OFFSET_PS
 SEGMENT_ECO_VARS       := $(SEGMENT_CORNER_VARS) SEGMENT_RCX_RULES SEGMENT_ECO_HOLD_MARGIN_PS \
                           SEGMENT_ECO_SETUP_FLOOR_PS SEGMENT_ECO_ROUNDS SEGMENT_ECO_PORT_MARGIN_PS
-SEGMENT_FINAL_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_FILL_CELLS SEGMENT_RCX_RULES
+SEGMENT_REROUTE_VARS   := $(SEGMENT_CLOCK_VARS) SEGMENT_ROUTE_ITERATIONS SEGMENT_REROUTE_NETS
+SEGMENT_FINAL_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_FILL_CELLS SEGMENT_RCX_RULES SEGMENT_REROUTE_NETS
 SEGMENT_GDS_VARS       := SEGMENT_TOP SEGMENT_TILE_TOP SEGMENT_TECH_LEF SEGMENT_SC_LEFS SEGMENT_TILE_LEF \
                           SEGMENT_CELL_GDS SEGMENT_TILE_GDS SEGMENT_KLAYOUT_TECH
 
@@ -327,7 +340,7 @@ segment_run = @mkdir -p $(SEGMENT_DIR)/logs && echo "segment: $(1)" && start=$$(
 
 .PHONY: segment-stamps segment-synth segment-scan segment-floorplan segment-pdn \
         segment-place segment-clock segment-cts segment-grt \
-        segment-trunk segment-route segment-trim segment-eco segment-final segment-gds segment segment-check segment-check-floorplan \
+        segment-trunk segment-route segment-trim segment-eco segment-reroute segment-final segment-gds segment segment-check segment-check-floorplan \
         segment-check-cases segment-check-clocks segment-signoff segment-early segment-ci segment-clean
 
 $(SEGMENT_DIR)/1_synth.stamp: segment-stamps
@@ -411,7 +424,14 @@ $(SEGMENT_DIR)/6_eco.stamp: $(SEGMENT_DIR)/6_trim.odb segment-stamps
 $(SEGMENT_DIR)/6_eco.odb: $(SEGMENT_DIR)/6_eco.stamp
 	$(call segment_run,6_eco,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_eco.tcl)
 
-$(SEGMENT_DIR)/6_final.stamp: $(SEGMENT_DIR)/6_eco.odb segment-stamps
+$(SEGMENT_DIR)/6_reroute.stamp: $(SEGMENT_DIR)/6_eco.odb segment-stamps
+	$(call segment_stamp,$< flow/segment/6_reroute.tcl flow/segment/6_release.tcl flow/segment/trunk.tcl flow/segment/tracks.tcl $(SEGMENT_SETUP),$(SEGMENT_REROUTE_VARS))
+
+$(SEGMENT_DIR)/6_reroute.odb: $(SEGMENT_DIR)/6_reroute.stamp
+	$(call segment_run,6_reroute,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_reroute.tcl)
+	$(call segment_run,6_reroute_release,env RELEASE_FROM=6_reroute_held RELEASE_TO=6_reroute openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_release.tcl)
+
+$(SEGMENT_DIR)/6_final.stamp: $(SEGMENT_DIR)/6_reroute.odb segment-stamps
 	$(call segment_stamp,$< flow/segment/6_final.tcl $(SEGMENT_REPORT) $(SEGMENT_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(SEGMENT_FINAL_VARS))
 
 $(SEGMENT_DIR)/6_final.odb: $(SEGMENT_DIR)/6_final.stamp
@@ -440,6 +460,7 @@ segment-trunk: $(SEGMENT_DIR)/6_trunk.odb
 segment-route: $(SEGMENT_DIR)/6_route.odb
 segment-trim: $(SEGMENT_DIR)/6_trim.odb
 segment-eco: $(SEGMENT_DIR)/6_eco.odb
+segment-reroute: $(SEGMENT_DIR)/6_reroute.odb
 segment-final: $(SEGMENT_DIR)/6_final.odb
 segment-gds: $(SEGMENT_DIR)/6_final.gds
 segment: segment-gds

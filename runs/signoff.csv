@@ -2,18 +2,18 @@ name,figure,value
 segment,bench_macs_per_cycle,28
 segment,bench_workload_end_ns,2522.52
 segment,bench_workload_start_ns,339.864
-segment,cell_area_um2,710.09
-segment,core_area_um2,53000
-segment,die_area_um2,53789.6
+segment,cell_area_um2,712.904
+segment,core_area_um2,52514.3
+segment,die_area_um2,53297.5
 segment,excepted_endpoints,0
 segment,exceptions,2
-segment,hold_slack_ns,0.007787
+segment,hold_slack_ns,0.009673
 segment,period_ns,1.176
-segment,power_mw,80.137
-segment,setup_slack_ns,0.020038
+segment,power_mw,80.111
+segment,setup_slack_ns,0.079567
 segment,synth_cells,1364
 segment,timed_endpoints,19264
-segment,wire_length_um,37453.4
+segment,wire_length_um,35121.7
 tile,bench_workload_end_ns,2261.01
 tile,bench_workload_start_ns,78.351
 tile,cell_area_um2,2109

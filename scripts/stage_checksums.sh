@@ -21,7 +21,7 @@ case $level in
   segment)
     stages="1_synth.v 2_scan.odb 3_floorplan.odb 4_pdn.odb 5_place.odb 6_clock.odb 6_cts.odb 6_grt.odb
             6_trunk_trunk.odb 6_trunk_feed.odb 6_trunk_level3.odb 6_trunk_level2.odb 6_trunk.odb 6_trunk.def
-            6_route_held.odb 6_route.odb 6_route.spef 6_spine.odb 6_trim.odb 6_eco.odb 6_final.odb 6_final.def
+            6_route_held.odb 6_route.odb 6_route.spef 6_spine.odb 6_trim.odb 6_eco.odb 6_reroute.odb 6_final.odb 6_final.def
             6_final.spef
             views/dsp_segment.lef views/dsp_segment.v views/dsp_segment_SS.lib views/dsp_segment_FF.lib" ;;
   *)

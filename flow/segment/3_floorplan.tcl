@@ -493,11 +493,27 @@ proc place_near {inst x y box} {
 }
 
 # West and east buffers in their columns at the y of the tile pin, north
-# buffers in the rows above the top tile, the rest in the strip's first rows
+# buffers in the rows above the top tile, the rest in the strip's first rows.
+# The north buffers keep out of the top tile's pin lane (SEGMENT_PIN_LANE_UM
+# from its north edge), whose rails have no via stack to the straps: there
+# all 104 output buffers shared one row fed only from its ends, which set
+# the segment's IR drop (run S22: 1.60% at output5824, x = 17.7 um, in the
+# lane's first row, against at most 0.1 mV in the rows below it).
 set core_top [expr {$margin + $core_height}]
 set west_column [list $margin $tile_y $tile_x $stack_top]
 set east_column [list [expr {$tile_x + $tile_width}] $tile_y [expr {$margin + $core_width}] $stack_top]
-set top_rows_box [list $margin $stack_top [expr {$margin + $core_width}] $core_top]
+set lane_top [expr {$stack_top + [dbu $::env(SEGMENT_PIN_LANE_UM)]}]
+set north_rows_bottom {}
+foreach row_y [lsort -integer -unique [lmap row [$block getRows] {expr {[[$row getBBox] yMin]}}]] {
+  if {$row_y >= $lane_top} {
+    set north_rows_bottom $row_y
+    break
+  }
+}
+if {$north_rows_bottom eq "" || $north_rows_bottom + $row_height > $core_top} {
+  error "no row above the top tile's pin lane: raise SEGMENT_TOP_ROWS"
+}
+set top_rows_box [list $margin $north_rows_bottom [expr {$margin + $core_width}] $core_top]
 set strip_box [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $strip_height}]]
 
 dict for {name edge} $placed_pins {
@@ -550,7 +566,7 @@ puts $report [format "%-28s %s" "tile pitch" "[microns $tile_pitch] um"]
 puts $report [format "%-28s %s" "port-buffer columns" "west [microns [expr {$tile_x - $margin}]] um, east [microns [expr {$margin + $core_width - $tile_x - $tile_width}]] um"]
 puts $report [format "%-28s %s" "channel" $channel_text]
 puts $report [format "%-28s %s" "strip region" "[microns $core_width] x [microns $strip_height] um"]
-puts $report [format "%-28s %s" "top rows" "[microns $top_rows] um"]
+puts $report [format "%-28s %s" "top rows" "[microns $top_rows] um, north buffers from [microns $north_rows_bottom] um"]
 puts $report [format "%-28s %d, %d off line by up to %.3f um" "pins in line with tile pins" \
   [expr {[llength $in_line] / 3}] [llength $misaligned] [microns $worst_offset]]
 puts $report [format "%-28s %.1f" "strip cell area um2" $strip_area]

@@ -3,15 +3,21 @@
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/report.tcl
-open_design $out/6_eco.odb $::env(SEGMENT_REPAIR_CORNERS)
+open_design $out/6_reroute.odb $::env(SEGMENT_REPAIR_CORNERS)
 set ::clock_tree_built 1
 read_constraints $::env(SEGMENT_SDC)
 set_propagated_clock [all_clocks]
 
-# The router's own report lists each remaining violation once
+# The router's own reports list each remaining violation once: the full
+# route's, and the ECO reroute's where it ran (it routes the whole database
+# again, so its report replaces the full route's)
 set violations 0
-if {[file exists $out/reports/6_route_drc.rpt]} {
-  set channel [open $out/reports/6_route_drc.rpt]
+set drc_report $out/reports/6_route_drc.rpt
+if {[llength $::env(SEGMENT_REROUTE_NETS)] > 0} {
+  set drc_report $out/reports/6_reroute_drc.rpt
+}
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
   set violations [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
 }
