@@ -2,12 +2,12 @@
 .. segment_utilization.rst : the segment's utilization over all levels
 .. ---------------------------------------------------------------------------
 
-=====================================================
-Segment utilization over all levels (runs S20 to S22)
-=====================================================
+==========================================================
+Segment utilization over all levels (runs S20 to S22, S25)
+==========================================================
 
-1. The miss
-===========
+1. The target
+=============
 
 The segment's floorplan check holds the cell area of every level over the
 segment's core at 58% +- 0.5. Release 1.2's tiles have about 100 µm² less
@@ -20,8 +20,10 @@ and both columns, so only the east column and the strip region can give
 area. Run S20 (commit bee42d4) reached 56.9% at placement and 57.1% routed
 (die 82.836 x 649.35 µm, 53,790 µm²).
 
-Each attempt below changed one floorplan setting on the same tile (run
-T25) and the same segment netlist; no logic was added or removed.
+Attempts 1 to 3 below each changed one floorplan setting, and attempt 4
+the north port buffers' rows and one routing stage as well, on the same
+tile (run T25) and the same segment netlist; no logic was added or
+removed.
 
 2. Attempt 1: the east column at its 2.5 µm floor
 =================================================
@@ -146,19 +148,98 @@ buffers in the rows above the top tile, now at their west end (x = 17.7 to
 
 Run S22 was not kept.
 
-5. Result
+5. Attempt 4: the north port buffers above the pin lane, and an ECO reroute (run S25)
+=====================================================================================
+
+Cause of the IR drop. Run S22's IR drop files (``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv`` of its sign-off folder), read row by row above the
+top tile, put all 104 north output port buffers in one row, the first above
+the top tile (y = 641.25 to 641.52 µm), where the drop rose from 1.4 mV at
+the core's west edge to 10.6 mV (VDD) and 11.2 mV (VSS) at x = 17 to 21 µm
+and fell again to 3.3 mV at the east edge, the profile of a rail fed only at
+its ends. Every other row above 630 µm dropped at most 0.1 mV. That row lies
+in the top tile's pin lane (``SEGMENT_PIN_LANE_UM``, 1.1 µm from the tile's
+north edge), where the power grid removes the via stacks from the rails to
+the M7 straps so that the tile's north pins can leave on M5; the floorplan
+placed each north buffer on the free sites nearest the tile's edge, so all
+of them went into the lane's first row. The strip region's height does not
+enter this, so run S20's 1.48% came from the same row.
+
+Change (commit 0715bb0):
+
+- ``3_floorplan.tcl`` places the north port buffers in the rows above the
+  top tile's pin lane, the first whose bottom lies at least
+  ``SEGMENT_PIN_LANE_UM`` above the tile (y = 642.33 µm here; two of the
+  six top rows), whose rails keep their via stacks; the tile pins' wires
+  cross the lane to them on M5. The floorplan stops with an error where no
+  such row is left.
+- ``SEGMENT_STRIP_LEAST_UM`` is 5.94 µm (22 rows), as in run S22.
+- A new stage, ``6_reroute.tcl`` with ``6_release.tcl`` after it, routes the
+  nets of ``SEGMENT_REROUTE_NETS`` again on the routed database. Run S22's
+  and S25's four routing markers and two M5.S.2 DRC markers lay between
+  ``u_strip.north_rdata[7]`` and an M5 stub 12 nm long of the spine's strip
+  feed (``buffered_clk``, at (47.34, 6.36) µm), where the feed, routed
+  ahead of the rest and held as special wiring during the full route, steps
+  from M6 down to M4 under a strap's via stack. The router keeps other nets
+  to the spacing table from held wiring but judged no end-of-line rule
+  against it, and its own report held none of the markers. The stage holds
+  the spine and the bands beside the trunk and the feed as the full route
+  does, keeps M5 clear for one M5 pitch (0.048 µm, the reach of M5's
+  end-of-line keep-out) around each M5 shape of the spine inside the listed
+  nets' guides (three shapes here), takes the listed net's wire away and runs
+  the detailed router, which left 0 violations. The spine is released in a
+  session of its own; ``make segment-check-spine`` found its 17 M7 wires
+  unchanged.
+
+Run S25 built the segment at 8 threads from run T25's tile, from synthesis
+to GDS, then the reroute stage on its routed database. Its figures:
+
+=====================================  ===============  ===============
+Figure                                 Run S20          Run S25
+=====================================  ===============  ===============
+Die                                    82.836 x 649.35  82.836 x 643.41
+Die area                               53,790 µm²       53,298 µm²
+Utilization, all levels (routed)       57.1%            57.6%
+Segment's own cell area                710.1 µm²        712.9 µm²
+Wire length                            37,453 µm        35,122 µm
+Power (TT, workload window)            80.137 mW        80.111 mW
+Setup at SS (sign-off)                 +20.0 ps         +79.6 ps
+Hold at FF (sign-off)                  +7.8 ps          +9.7 ps
+Static IR drop, VDD / VSS              1.48%            0.543% / 0.537%
+Drop in the rows above the top tile    10.4 mV          1.75 mV
+Strip ``clk`` registers, SS / FF       28.7 / 20.6 ps   21.9 / 16.8 ps
+Tile clock pins, SS / FF               5.8 / 6.2 ps     6.0 / 5.8 ps
+Insertion to the tile pins at FF       241.6 ps         246.6 ps
+=====================================  ===============  ===============
+
+The worst IR drop now lies inside tile 9 (g_tile[9].u_tile at (41.364,
+438.012) µm, 3.8 mV), and the rows above the top tile drop at most 1.75 mV
+(VDD, x = 8.7 µm).
+
+``signoff run signoff/segment.toml --record`` with every layout, timing and
+power check (``--only`` design, size, equiv, structure, crossings,
+placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
+slack, clocks, electrical, sdc, constrained, exceptions, levels and gatesim;
+the bench, mutants, coverage and RTL checks, whose inputs did not change,
+left out) passed all 23 and renewed the segment's rows of runs/signoff.csv.
+Before the reroute stage, the same run had failed only on routing (the
+four markers) and DRC (the two M5.S.2 markers). ``make segment-check-final``
+(57.6%), ``make segment-check-clocks`` (clean at SS and FF) and ``make
+segment-check-spine`` (unchanged) passed.
+
+The reroute stage took 937 s at 8 threads, since the router works over the
+whole database again: its first three iterations reported 52 violations,
+which its log does not name, and its fourth none.
+
+6. Result
 =========
 
-Three attempts, each changing one floorplan setting, reached 57.3% (at the
-floorplan), 57.7% and 57.6% (routed), and each broke another target: the
-spine's M7 tracks (attempt 1), the IR drop and the strip's clock skew
-(attempt 2), the IR drop and the routing (attempt 3). Release 1.2 keeps run
-S20's floorplan, whose utilization of 57.1% stays in signoff/pending with
-its cause.
+Attempt 4 reaches 57.6% over all levels with every other target held, and
+is the floorplan of release 1.2.1 (runs/release_run_1_2_1.rst).
 
-The binding target is the static IR drop at the output port buffers in the
-rows above the top tile: 1.48% in run S20, 1.536% (VDD) in run S21 and
-1.605% (VSS) in run S22, both with lower dies, against 1.5%. A lower die needs those rows' grid
-or the output buffers' places changed first; neither was tried. Attempt
-3's routing markers would need a scripted reroute of the two nets on the
-routed database.
+Attempts 1 to 3 changed one floorplan setting each and reached 57.3% (at
+the floorplan), 57.7% and 57.6% (routed), each breaking another target: the
+spine's M7 tracks (attempt 1), the IR drop and the strip's clock skew
+(attempt 2), the IR drop and the routing (attempt 3). Attempt 2's 20 rows
+were not tried again with the north buffers moved, since its strip clock
+skew (32.1 ps against 30) does not depend on them.
