@@ -966,11 +966,12 @@ it:
   west of its strap pair and the trunk and the spine's lower levels east
   of it (section 5), on M7 tracks of their own, so its extra tracks serve
   the clock.
-- The strip takes what is left, but keeps at least 12.15 µm (45 rows), one
-  row more than release 1.0's 11.88 µm, which held its cells, trees,
-  repair and hold buffers and the south ports' buffers. Its synthesized cells alone would fit
-  4.05 µm at the strip's density limit, and they grow by about 60% up to
-  routing.
+- The strip takes what is left, but keeps a least height: 12.15 µm (45
+  rows) up to release 1.2, one row more than release 1.0's 11.88 µm, which
+  held its cells, trees, repair and hold buffers and the south ports'
+  buffers, and 5.94 µm (22 rows) since release 1.2.1 (below). Its
+  synthesized cells alone would fit 4.05 µm at the strip's density limit,
+  and they grow by about 60% up to routing.
 - The channels keep the least height that the rows allow (1.032 µm),
   because every cascade crosses them in its one cycle.
 - The west column keeps 2.5 µm; it holds the west ports' buffers, 1.7 a
@@ -985,14 +986,23 @@ the strip needed no more than its least height: the die is 85.104 x
 level to 58% within 0.5 percentage points.
 
 Release 1.2's tiles keep their outline with about 100 µm² less cell area
-each (2,109.0 µm², run T25), so the same floorplan now gives 57.1% over all
+each (2,109.0 µm², run T25), so the same floorplan gave 57.1% over all
 levels, outside that tolerance (runs S20 and S23). The east column stands
 at 3.0 µm, the least that the spine's four feed tracks west of its strap
 pair and twelve trunk and branch tracks east of it need (at 2.5 µm the feed
-had one). A strip region of 20 or 22 rows in place of 45 reached 57.7% and
-57.6% routed, but the static IR drop at the output port buffers in the rows
-above the top tile rose past 1.5% (1.536% and 1.605%, runs S21 and S22),
-so the strip keeps its 12.15 µm and the miss stands as an open item.
+had one). Release 1.2.1 lowers the strip's least height to 5.94 µm (22
+rows), which its cells fill to about 44% at synthesis; at 20 rows the
+strip's own ``clk`` registers spread 32.1 ps at SS, past the 30 ps that the
+clock check allows (run S21). The die is then 82.836 x 643.41 µm
+(53,298 µm²) and the utilization of all levels 57.6% routed (run S25).
+
+The north port buffers stand in the rows above the top tile's pin lane, the
+band of four rows next to the tile's north edge whose rails have no via
+stack to the M7 straps, so that the tile's north pins can leave on M5. In
+the lane's first row, fed only from the core's edges, the 104 buffers had
+dropped 11.2 mV, 1.60% of the supply, against the 1.5% budget (run S22);
+above the lane they drop at most 1.75 mV, and the segment's worst drop,
+0.54%, lies inside a tile (run S25).
 
 10.2 Placement
 --------------

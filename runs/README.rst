@@ -77,4 +77,5 @@ S23   segment  sign-off      +20.0   0         +7.8 FF   0         0        8,16
 T28   tile     views         n/a     n/a       n/a       0         not run  17,892        not kept   7e0019b  release_run_1_2
 S24   segment  views         n/a     n/a       n/a       0         not run  8,169 own     not kept   7e0019b  release_run_1_2
 S22   segment  sign-off      +80.5   0         +9.5 FF   0         not run  8,213 own     713.3      scratch  segment_utilization
+S25   segment  sign-off      +79.6   0         +9.7 FF   0         0        8,208 own     712.9      0715bb0  segment_utilization
 ====  =======  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================
