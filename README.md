@@ -150,15 +150,22 @@ Closed:
   of both levels, and `signoff run --record` and `--release` on it
   (runs/release_run_1_2.rst).
 
+- The segment's utilization over all levels, 57.1% in release 1.2, is
+  57.6% since commit 0715bb0 (run S25, runs/segment_utilization.rst,
+  attempt 4): the north port buffers stand in the rows above the top
+  tile's pin lane, whose rails keep their via stacks (the segment's IR drop
+  fell from 1.48% to 0.54%), the strip region is 22 rows high, and an ECO
+  reroute stage (`flow/segment/6_reroute.tcl`) routes the strip's
+  `north_rdata[7]` net again clear of the held clock feed's M5 stubs. Run
+  S25's sign-off passed every layout, timing and power check, and
+  `signoff run --record` renewed runs/signoff.csv from it; signoff/pending
+  is empty.
+
 Open:
-- The segment's utilization over all levels is 57.1% against 58% +- 0.5
-  (signoff/pending), missed after three attempts
-  (runs/segment_utilization.rst). The tiles lost 100 µm² of cells each with
-  their outline frozen, the east column cannot narrow below the 3.0 µm
-  that the clock spine's M7 tracks need, and a strip region lowered to 20
-  or 22 rows (57.7% and 57.6%) raised the static IR drop at the output
-  port buffers above the top tile past 1.5%. Those rows' grid or the
-  buffers' places come first.
+- Release 1.2.1: the release run of commit 0715bb0 from an empty build
+  folder, with a second from-empty build, is not yet recorded here. Until
+  it is, the figures of the targets table are release 1.2's (commit
+  7e0019b), whose segment has the 57.1% utilization.
 
 Noticed and left alone: the placed cell count (258,657 in run S20, 273,082
 in release 1.1.1) lies 3.5% above the planned 250,000; SLICES stays at 28,
