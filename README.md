@@ -25,9 +25,10 @@ CTRL bank is clocked only when its content would change, and the strip's
 `clk` tree uses smaller buffers. In its release run (runs T27 and S23) the
 tile draws 5.516 mW against its goal of 5.67 mW and the segment 80.14 mW
 against 82.2 mW (release 1.1.1: 6.296 and 91.26 mW). Both
-levels give SIGNOFF PASS, and `signoff run --release` passes at both. One
-target is missed: the segment's utilization over all levels, 57.1% against
-58% +- 0.5, after three attempts (signoff/pending).
+levels give SIGNOFF PASS, and `signoff run --release` passes at both.
+Release 1.2 missed one target, the segment's utilization over all levels
+(57.1% against 58% +- 0.5). Commit 0715bb0 meets it with 57.6% (run S25)
+and every other target held; its release run, as release 1.2.1, is open.
 
 ## Targets
 
