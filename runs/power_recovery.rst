@@ -310,12 +310,17 @@ The segment's utilization over all levels stays at 57.1% against 58% +-
 and S22) and reached 57.7% and 57.6%, but raised the static IR drop at the
 output port buffers above the top tile past 1.5% (1.536% and 1.605%), and
 broke the strip's clock skew (20 rows) or left four routing markers (22
-rows); neither was kept (runs/segment_utilization.rst).
+rows); neither was kept (runs/segment_utilization.rst). A fourth attempt,
+release 1.2.1 (run S25, then its release run S26), put the north output
+port buffers in the rows above the top tile's pin lane and rerouted the one
+strip net that broke the M5 end-of-line rules, and reached 57.6% at 22
+rows with an IR drop of 0.54%; its segment draws 80.11 mW, 2.89 mW of it
+in its own cells (the same tiles as run T25).
 
 8. Not run
 ==========
 
 - Smaller segment port buffers (candidate 5b) were not built.
 - Run T26 ran sign-off power and slack alone.
-- The grid or the places of the output port buffers above the top tile,
-  whose IR drop binds a lower die, were not changed.
+- The grid of the rows above the top tile was not changed; release 1.2.1
+  moved the output port buffers there instead.
