@@ -42,43 +42,50 @@ supply, power, IR drop, clock and joint figures below are release 1.2's;
 the pin groups, the port budgets, the scan chains and the register slots
 did not change.
 
+Release 1.2.1 changed only the segment's floorplan and routing: its strip
+region is 22 rows high, its north port buffers stand above the top tile's
+pin lane, and an ECO reroute moves one strip net. Figures that it changed
+name its release run, runs T29 (tile, the same databases as run T27) and S26
+(segment), which wrote the same databases at every stage as run S25 and
+as a second from-empty build (runs T30 and S27). The outline, supply, IR
+drop, power, clock and joint figures below are release 1.2.1's.
+
 1.1 Outline
 -----------
 
-The outline of the routed segment of run S23 is listed below. The plan from
+The outline of the routed segment of run S26 is listed below. The plan from
 which it was derived, and the derivation of the outline at 58%, are in the
 Segment Specification, section 10.1.
 
 ===========================  ==========================================================  ========
 Item                         Value                                                       Run
 ===========================  ==========================================================  ========
-Die                          82.836 x 649.35 µm, 53,789.6 µm²                            S23
-Core                         81.756 x 648.27 µm, 53,000.0 µm², 0.54 µm inside the die    S23
-Aspect of the core           7.93                                                        S23
-Tile                         75.816 x 44.28 µm, 3,357.1 µm²                              T27
-Tile placement               14 at a pitch of 45.312 µm, from x = 3.456 µm and           S23
-                             y = 13.824 µm
-Channels between tiles       1.032 µm, whose rows end 0.054 µm from the tile edges        S23
-Strip region                 81.756 x 12.15 µm at the south end                          S23
-Rows above the top tile      1.62 µm                                                     S23
-Port-buffer columns          2.916 µm on the west side, 3.024 µm on the east side        S23
-Placed cells                 258,657 (14 x 17,892 in the tiles, 8,169 in the             T27, S23
+Die                          82.836 x 643.41 µm, 53,297.5 µm²                            S26
+Core                         81.756 x 642.33 µm, 52,514.3 µm², 0.54 µm inside the die    S26
+Aspect of the core           7.86                                                        S26
+Tile                         75.816 x 44.28 µm, 3,357.1 µm²                              T29
+Tile placement               14 at a pitch of 45.312 µm, from x = 3.456 µm and           S26
+                             y = 7.68 µm
+Channels between tiles       1.032 µm, whose rows end 0.054 µm from the tile edges        S26
+Strip region                 81.756 x 5.94 µm at the south end                           S26
+Rows above the top tile      1.62 µm; the north port buffers in the two above the        S26
+                             top tile's pin lane
+Port-buffer columns          2.916 µm on the west side, 3.024 µm on the east side        S26
+Placed cells                 258,696 (14 x 17,892 in the tiles, 8,208 in the             T29, S26
                              segment's own rows)
-Utilization, all levels      57.1% (58% +- 0.5 required, missed)                         S23
-Signal pins                  5,949                                                       S23
+Utilization, all levels      57.6% (58% +- 0.5 required)                                 S26
+Signal pins                  5,949                                                       S26
 ===========================  ==========================================================  ========
 
 The locked limits hold the die to 55,700 µm² at most. The floorplan sizes
 the core for 58% utilization of all levels from the cell area at
 synthesis; the east column takes the added area first, down to an aspect of
-7.5, and the strip keeps its least height of 12.15 µm, one row more than
-release 1.0's 11.88 µm. Release 1.2's tiles have 100 µm² less cell area
-each in the same outline, and the east column stands at the 3.0 µm that
-the clock spine's M7 tracks need, so the utilization of all levels is
-57.1%, 0.4 points short of the specification's tolerance, and the die lies
-1,910.4 µm² inside the limit. A lower strip region raised the static IR
-drop at the output port buffers above the top tile past its budget (runs
-S21 and S22), so the outline stays. The east column holds the port
+7.5, and the strip keeps a least height, 5.94 µm (22 rows) since release
+1.2.1. Release 1.2's tiles have 100 µm² less cell area each in the same
+outline, and the east column stands at the 3.0 µm that the clock spine's
+M7 tracks need, so release 1.2, whose strip kept 12.15 µm, gave 57.1%
+(run S23). The lower strip gives 57.6%, and the die lies 2,402.5 µm²
+inside the limit. The east column holds the port
 buffers of the ``east_`` ports, the clock spine's cells and, on M7, the
 feed west of its strap pair and the trunk and the spine's lower levels east
 of it.
@@ -86,8 +93,8 @@ of it.
 1.2 Abutment and boundary budgets
 ---------------------------------
 
-Segments stack in the column at a pitch of the die's height, 649.35 µm in
-run S23. Every ``north_a``, ``north_b``, ``north_p`` and ``scan_out`` pin has
+Segments stack in the column at a pitch of the die's height, 643.41 µm in
+run S26. Every ``north_a``, ``north_b``, ``north_p`` and ``scan_out`` pin has
 its ``south_`` or ``scan_in`` partner at the same x on M5 (104 pairs in the
 pin file of run S14), so the cascades and the ``clk`` scan chains of abutted
 segments meet in line at the shared edge. The strip registers every
@@ -116,10 +123,10 @@ The specification's own figures, 412 ps in and 647 ps out, add up to
 82 ps. Each segment is therefore held to the delays that assume its
 neighbour spends the whole share that the specification leaves the
 neighbour, 117 ps above each figure. The joined path then needs at most
-989 ps, which leaves 152 ps of setup margin across the joint. In run S23
-the ``north_`` outputs meet their 764 ps at SS with +20.0 ps of setup slack
-on the tiles' views (sign-off, ``north_a[23]``) and +13.0 ps flat through
-the tiles' netlists (``make flat-timing``). The strip's registers, from which the budget
+989 ps, which leaves 152 ps of setup margin across the joint. In run S26
+the ``north_`` outputs meet their 764 ps at SS with +113.2 ps of setup slack
+on the tiles' views (sign-off, ``north_a[0]``) and +98.1 ps flat through
+the tiles' netlists (``make flat-timing``, also at ``north_a[0]``). The strip's registers, from which the budget
 counts, stand level with the tiles' registers, so the flow's ECO gives the
 port buffers of the tightest ``north_`` outputs a faster threshold for the
 views' optimism (run S14: -3.6 ps flat where the views gave +0.04 ps). Both segments count from their own references (section 4), and the
@@ -165,9 +172,9 @@ The pin order of both levels, generated from their abstracts by
 =========
 
 The segment has one supply, VDD and VSS. Its supply pins are its M7 straps,
-which run north over the whole height of the die, 649.35 µm in run S23, and
+which run north over the whole height of the die, 643.41 µm in run S26, and
 are pins along their length. They are listed below from the abstract of run
-S23.
+S26.
 
 ====  ======  =========  ==========  ====================================
 Net   Straps  Width      Pitch       x of the westmost strap's west edge
@@ -207,17 +214,17 @@ workload window below. The worst drop of each level is listed below
 Level    Budget  Worst static drop   Place                                   Run
 =======  ======  ==================  ======================================  ===
 tile     1.5%    0.20%, 1.40 mV      VSS                                     T27
-segment  1.5%    1.48%, 10.36 mV     VSS, port buffers above the top tile    S23
+segment  1.5%    0.54%, 3.80 mV      VDD, inside tile 9                      S26
 =======  ======  ==================  ======================================  ===
 
-Together the two levels take 1.68% of the 3%. The segment's drop rose from
-1.37% in release 1.1.1 (run S18) while its own cells' power fell, after its
-die narrowed by 2.27 µm; why was not traced. Scratch builds with a strip
-region 6.75 and 6.21 µm lower (runs S21 and S22) put the worst node at
-1.536% and 1.605%, in the same rows. The segment's worst node lies
-in the port-buffer rows above the top tile, whose rails are fed from the
-port-buffer columns' straps and carry no tile current, so that drop follows
-the segment's own cells and not the tiles.
+Together the two levels take 0.74% of the 3%. Up to release 1.2 the
+segment's worst node lay in the first row above the top tile (1.37% in
+release 1.1.1, run S18; 1.48% in release 1.2, run S23), where all 104
+north output port buffers stood in the top tile's pin lane, whose rails
+have no via stack to the straps and were fed only from the core's edges.
+Since release 1.2.1 those buffers stand in the rows above the lane, which
+drop at most 1.75 mV (0.25%), and the segment's worst node lies inside a
+tile; the strip's rows drop at most 2.8 mV (run S26).
 
 Power is measured at TT in the ``func`` mode over the window of the workload
 run, from the start of its counted window to the end of its lane add
@@ -226,17 +233,17 @@ run, from the start of its counted window to the end of its lane add
 =======================  ========  ====================================================  ===
 Part                     Power     Basis                                                 Run
 =======================  ========  ====================================================  ===
-Tile                     5.516 mW  The tile testbench's workload run, the average tile   T27
-Segment                  80.14 mW  Fourteen tiles at 5.516 mW and the segment's own      S23
+Tile                     5.516 mW  The tile testbench's workload run, the average tile   T29
+Segment                  80.11 mW  Fourteen tiles at 5.516 mW and the segment's own      S26
                                    cells
-Segment's own cells      2.91 mW   Strip, clock spine and port buffers                   S23
+Segment's own cells      2.89 mW   Strip, clock spine and port buffers                   S26
 =======================  ========  ====================================================  ===
 
 Release 1.1.1 gave 91.26 mW and 6.296 mW a tile on the same window (runs
 T16 and S18), and release 1.2's changes (Segment Specification, section 14)
-took about 12% from each. The figures above come from release 1.2's release
-run, whose databases equal those of the first full build of those changes
-(runs T25 and S20). Release 1.1 gave 78.1 mW
+took about 12% from each. The figures above come from release 1.2.1's
+release run, whose databases equal those of runs T25 and S25; release 1.2's
+segment drew 80.14 mW, 2.91 mW of it in its own cells (run S23). Release 1.1 gave 78.1 mW
 and 5.37 mW a tile. Those figures came from the
 tile testbench's ``datapath`` run over its whole length, which keeps slice 1
 idle for most of it, and not from the sustained workload.
@@ -292,14 +299,14 @@ flavour of the cells at each tree's root, which keeps every footprint and
 routed wire.
 
 The segment's timing views give each clock pin an insertion range, the
-clock tree path of the rising edge, listed below for run S23, without the
+clock tree path of the rising edge, listed below for run S26, without the
 5% OCV derate. In release 1.1 (run S13) OpenROAD's timing-model writer took
 that range over every clock sink of the segment, the tiles' clock pins and
 the strip's registers alike, so that at SS it reached past the tile pins
 into the strip's registers (320.9 to 511.3 ps) and at FF its minimum lay
-above its maximum (294.1 and 226.8 ps). In run S23 the range of ``clk``
-lies within the tile clock pins' arrivals (310.9 ps early to 361.1 ps late
-at SS, 207.1 to 241.6 ps at FF, section 4.2) and leaves the strip's
+above its maximum (294.1 and 226.8 ps). In run S26 the range of ``clk``
+lies within the tile clock pins' arrivals (325.7 ps early to 378.0 ps late
+at SS, 211.3 to 246.6 ps at FF, section 4.2) and leaves the strip's
 registers out; which sinks the writer now takes was not traced. Neither
 figure is the arrival at the registers behind a port; those are given in
 section 4.2, and the views are written with no source latency, so the
@@ -308,10 +315,10 @@ delay of the device's clock network up to the pins adds to every figure.
 ===========  ======  ========  ========
 Pin          Corner  Minimum   Maximum
 ===========  ======  ========  ========
-``clk``      SS      323.5 ps  339.6 ps
-``clk``      FF      216.2 ps  228.2 ps
-``cfg_clk``  SS      502.2 ps  520.4 ps
-``cfg_clk``  FF      311.5 ps  320.9 ps
+``clk``      SS      338.9 ps  355.6 ps
+``clk``      FF      220.6 ps  232.9 ps
+``cfg_clk``  SS      516.5 ps  540.4 ps
+``cfg_clk``  FF      306.4 ps  317.6 ps
 ===========  ======  ========  ========
 
 4.2 Reference of the port budgets
@@ -323,7 +330,7 @@ specification holds the strip's registers within 5 ps of the mean arrival at
 the tiles' registers, and the tiles' clock pins within 10 ps of each other,
 at SS and FF on extracted parasitics (Segment Specification, sections 5 and
 8.4). Sign-off and the flat timing script count from this one reference.
-The arrivals of run S23 are listed below (``make segment-check-clocks``),
+The arrivals of run S26 are listed below (``make segment-check-clocks``),
 on extracted parasitics. Each figure is the mean over the group of the
 middle of the early and late arrival, and the spread is the range of those
 middles. A tile's registers are counted at its clock pin's arrival plus the
@@ -334,33 +341,33 @@ than release 1.1's). The bridge's registers are part of the strip's.
 =============================  =====  ========  ========  =========  =========
 Sinks                          Count  Mean SS   Mean FF   Spread SS  Spread FF
 =============================  =====  ========  ========  =========  =========
-Tile clock pins                14     336.3 ps  223.7 ps  5.8 ps     6.2 ps
-Tile registers, by tile        14     508.6 ps  318.5 ps  5.8 ps     6.2 ps
-Strip ``clk`` registers        242    507.3 ps  318.5 ps  28.7 ps    20.6 ps
-Bridge ``clk`` registers       145    507.9 ps  319.5 ps  27.8 ps    18.2 ps
-``cfg_clk`` registers          86     515.9 ps  317.8 ps  4.3 ps     4.3 ps
+Tile clock pins                14     351.3 ps  228.2 ps  6.0 ps     5.8 ps
+Tile registers, by tile        14     523.6 ps  323.0 ps  6.0 ps     5.8 ps
+Strip ``clk`` registers        242    523.0 ps  323.4 ps  21.9 ps    16.8 ps
+Bridge ``clk`` registers       145    524.5 ps  324.8 ps  21.9 ps    16.8 ps
+``cfg_clk`` registers          86     531.9 ps  313.7 ps  9.9 ps     5.2 ps
 =============================  =====  ========  ========  =========  =========
 
 The func constraints of the hand-off name, as the reference pin of each
 clock, the register clock pin nearest its mean:
 ``u_strip.u_bridge.chain_q_reg[0]/CLK`` for ``clk`` and
-``u_strip.u_axi_slave.s_axi_rdata_reg[7]/CLK`` for ``cfg_clk`` (run S23).
-The shift constraints name ``u_strip.u_bridge.wait_read_q_reg/CLK`` and
+``u_strip.u_axi_slave.s_axi_awready_reg/CLK`` for ``cfg_clk`` (run S26).
+The shift constraints name ``u_strip.u_bridge.drain_q_reg[0]/CLK`` and
 ``u_strip.u_axi_slave.req_read_q_reg/CLK``.
 
 The insertion delay that applies to each port group follows from these
 arrivals: the registers behind a port group are clocked as listed below
 (the middle of early and late arrival, from the ``clk`` and ``cfg_clk``
-pins, run S23).
+pins, run S26).
 
 =============================================  ===============================  ===================  ===================
 Port group                                     Registers behind it              SS                   FF
 =============================================  ===============================  ===================  ===================
-``west_``, ``east_`` (each tile's)             that tile's registers            505 to 511 ps        316 to 322 ps
-``north_`` (cascades out, top tile)            tile 13's registers              about 509 ps         about 316 ps
-``south_a``, ``south_b``, ``south_p`` (in)     the strip's boundary registers   507 ps (strip mean)  319 ps (strip mean)
-Strip control, debug and scan ports            the strip's ``clk`` registers    507 ps (mean)        319 ps (mean)
-AXI4-Lite ports                                the ``cfg_clk`` registers        516 ps (mean)        318 ps (mean)
+``west_``, ``east_`` (each tile's)             that tile's registers            521 to 527 ps        321 to 326 ps
+``north_`` (cascades out, top tile)            tile 13's registers              about 523 ps         about 321 ps
+``south_a``, ``south_b``, ``south_p`` (in)     the strip's boundary registers   523 ps (strip mean)  323 ps (strip mean)
+Strip control, debug and scan ports            the strip's ``clk`` registers    523 ps (mean)        323 ps (mean)
+AXI4-Lite ports                                the ``cfg_clk`` registers        532 ps (mean)        314 ps (mean)
 =============================================  ===============================  ===================  ===================
 
 The bounds of the specification are compared with these arrivals below.
@@ -368,11 +375,11 @@ The bounds of the specification are compared with these arrivals below.
 =========================================  ==========  ========  ========
 Quantity                                   Bound       SS        FF
 =========================================  ==========  ========  ========
-Spread of the tile clock pins              10 ps       5.8 ps    6.2 ps
-Strip's registers from the tiles'          5 ps        -1.4 ps   +0.0 ps
-Skew of the strip's own ``clk`` registers  30 ps       28.7 ps   20.6 ps
-Latest tile clock pin at FF                250 ps                241.6 ps
-``cfg_clk`` registers from the bridge's    58.8 ps     +8.0 ps   -1.7 ps
+Spread of the tile clock pins              10 ps       6.0 ps    5.8 ps
+Strip's registers from the tiles'          5 ps        -0.5 ps   +0.4 ps
+Skew of the strip's own ``clk`` registers  30 ps       21.9 ps   16.8 ps
+Latest tile clock pin at FF                250 ps                246.6 ps
+``cfg_clk`` registers from the bridge's    58.8 ps     +7.4 ps   -11.0 ps
 ``clk`` registers
 =========================================  ==========  ========  ========
 
@@ -410,11 +417,14 @@ the target of the ``cfg_clk`` registers lies 8 ps after the bridge's ``clk``
 registers at SS, because the delay buffers of the ``cfg_clk`` tree speed up
 more from SS to FF than the spine's long wires. The balance is redone after
 the spine's balance, on extracted parasitics, and checked at SS and FF. In
-run S23 they lie +8.0 ps from the bridge's ``clk`` registers at SS and -1.7
-ps at FF. The tightest crossing holds by +7.8 ps at FF, from the bridge's
-read data (``ack_data_reg[28]``) into the AXI4-Lite slave's
-``s_axi_rdata_reg[28]``, which is also the segment's worst hold path
-(sign-off). At SS hold keeps +21.4 ps (``ack_data_reg[25]``). Skew
+run S26 they lie +7.4 ps from the bridge's ``clk`` registers at SS and
+-11.0 ps at FF. At SS the segment's worst hold path is a crossing, +20.0 ps
+from the bridge's read data (``ack_data_reg[19]``) into the AXI4-Lite
+slave's ``s_axi_rdata_reg[19]``; at FF it lies inside the ``cfg_clk``
+domain, +9.7 ps from ``req_data_reg[22]`` to the scan input of
+``s_axi_rdata_reg[26]`` (sign-off). The crossings' own hold slack at FF
+was not listed separately in run S26 (release 1.2, run S23: +7.8 ps at
+``ack_data_reg[28]``, then the worst hold path). Skew
 between the two pins must therefore stay within the 8 ps hold uncertainty.
 In the shift mode the two clocks run at the same 10 ns period with their
 edges aligned.
@@ -723,20 +733,23 @@ bdetect  1     71.766 µm  21.870 µm
 10. Known misses
 ================
 
-Release 1.2's run (runs T27 and S23, README, Release 1.2) gives SIGNOFF
-PASS at both levels, and ``signoff run --release`` passes at both; the
-hand-off views are written from its routed databases. Every project check
-passes in that run, each on its bad inputs too, but the segment's
-floorplan check: the utilization of all levels is 57.1% against 58% +-
-0.5 (section 1.1). The block's function, pins, budgets and timing do not
-depend on it; a device floorplan that counts on the specification's
-utilization sees a core about 1.6% larger in area than 58% would give, inside
-the locked die area.
+Release 1.2.1's run (runs T29 and S26, README, Release 1.2.1) gives
+SIGNOFF PASS at both levels; the hand-off views are written from its
+routed databases. Every project check passes in that run, each on its bad
+inputs too. Release 1.2 (runs T27 and S23) missed one target, the
+utilization of all levels (57.1% against 58% +- 0.5), which release 1.2.1
+meets with 57.6% (section 1.1).
+
+Close to a bound in run S26: the latest tile clock pin at FF arrives
+246.6 ps after the ``clk`` pin, against the 250 ps that the specification
+allows (241.6 ps in run S23); a device clock network that adds skew
+between columns does not change this figure, which is the block's own.
 
 Release 1.1 (runs T13 and S16) had no known miss. Of release 1.0's two
 misses, the tile clock pin spread stays closed: 5.8 ps at SS and 6.2 ps at
-FF in run S23 (10 ps allowed; 14.7 and 15.2 ps in release 1.0). Its other,
-utilization above the tolerance (59.9%), became the one above, below it. The first release
+FF in run S23 and 6.0 and 5.8 ps in run S26 (10 ps allowed; 14.7 and 15.2
+ps in release 1.0). Its other, utilization above the tolerance (59.9%),
+became release 1.2's miss below it, since closed. The first release
 1.1 run (run S14, commit 92582c3) missed flat setup at ``north_a[2]`` by
 3.6 ps; the ECO's port margin closed it (+8.1 ps in run S16, +13.0 ps in
-run S23).
+run S23, +98.1 ps in run S26).

@@ -78,4 +78,8 @@ T28   tile     views         n/a     n/a       n/a       0         not run  17,8
 S24   segment  views         n/a     n/a       n/a       0         not run  8,169 own     not kept   7e0019b  release_run_1_2
 S22   segment  sign-off      +80.5   0         +9.5 FF   0         not run  8,213 own     713.3      scratch  segment_utilization
 S25   segment  sign-off      +79.6   0         +9.7 FF   0         0        8,208 own     712.9      0715bb0  segment_utilization
+T29   tile     sign-off      +5.1    0         +6.2 FF   0         0        17,892        2,109.0    0715bb0  release_run_1_2_1
+S26   segment  sign-off      +79.6   0         +9.7 FF   0         0        8,208 own     712.9      0715bb0  release_run_1_2_1
+T30   tile     views         n/a     n/a       n/a       0         not run  17,892        not kept   0715bb0  release_run_1_2_1
+S27   segment  views         n/a     n/a       n/a       0         not run  8,208 own     not kept   0715bb0  release_run_1_2_1
 ====  =======  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================

@@ -11,10 +11,9 @@ registers that take the cascades in at the segment boundary.
 
 <img src="doc/images/segment.png" height="420" align="right">
 
-The routed segment of run S20, whose database the release run S23 wrote
-again, is shown at the right: fourteen
-tiles above the strip, with the clock spine and the port buffers in the
-east column.
+The routed segment of release 1.2.1 (the database of runs S25 to S27) is
+shown at the right: fourteen tiles above the strip, with the clock spine
+and the port buffers in the east column.
 The routed tile is pictured in the specification (doc/specification.rst).
 
 Release 1.2 (commit 7e0019b) lowers the power of the sustained workload
@@ -27,49 +26,49 @@ tile draws 5.516 mW against its goal of 5.67 mW and the segment 80.14 mW
 against 82.2 mW (release 1.1.1: 6.296 and 91.26 mW). Both
 levels give SIGNOFF PASS, and `signoff run --release` passes at both.
 Release 1.2 missed one target, the segment's utilization over all levels
-(57.1% against 58% +- 0.5). Commit 0715bb0 meets it with 57.6% (run S25)
-and every other target held; its release run, as release 1.2.1, is open.
+(57.1% against 58% +- 0.5). Release 1.2.1 (commit 0715bb0) meets it with
+57.6% and every other target held, and its release run (runs T29 and S26)
+gives SIGNOFF PASS at both levels with every project check passing.
 
 ## Targets
 
 Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty
-unless marked, from the release 1.2 run (runs T27 and S23, commit 7e0019b,
-runs/release_run_1_2.rst), one `make signoff` from an empty build folder.
-It wrote the same databases at every stage as the first full build of
-release 1.2's changes (runs T25 and S20, runs/power_recovery.rst). Power
-and IR drop are measured over the workload window at TT.
-Release 1.1.1's figures (runs T16 and S18) are given in brackets where they
-changed.
+unless marked, from the release 1.2.1 run (runs T29 and S26, commit
+0715bb0, runs/release_run_1_2_1.rst), one `make signoff` from an empty
+build folder. It wrote the same databases at every stage as runs T25 and
+S25 (runs/power_recovery.rst, runs/segment_utilization.rst). Power and IR
+drop are measured over the workload window at TT. Release 1.1.1's figures
+(runs T16 and S18) are given in brackets where they changed.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1,176 ps) | tile +5.1 ps worst setup (sign-off); segment +20.0 ps (sign-off, on the tile's views); flat through the tiles +13.0 ps (`make flat-timing`) | T27, S23 |
-| Bypass clock of the tile | 4.2 ns at most | rated 4,200 ps, +130.6 ps (tile sign-off) [+57.9 ps] | T27 |
-| Flat timing, every mode | setup and hold met at SS and FF | `func` +13.0 / +21.4 ps at SS (setup / hold), +180.1 / +6.2 ps at FF; `shift` +2,469.4 / +21.4 ps at SS, +2,945.0 / +6.2 ps at FF; `bypass` (chain rule, 4,200 ps) +845.8 / +21.4 ps at SS, +2,078.1 / +6.2 ps at FF | S23 |
-| Hold (SS and FF) | 0 ps or more | tile +6.2 ps (FF) [+9.2]; segment +7.8 ps (FF) [+5.6] | T27, S23 |
-| Tile clock pins | within 10 ps | 5.8 ps at SS, 6.2 ps at FF (`make segment-check-clocks`) | S23 |
-| Strip against the tiles' registers | within 5 ps | -1.4 ps at SS, +0.0 ps at FF | S23 |
-| Strip's own `clk` registers | within 30 ps | 28.7 ps at SS, 20.6 ps at FF | S23 |
-| Insertion to the tile pins at FF | 250 ps at most | 241.6 ps | S23 |
-| Trunk halves, capacitance a µm | within 5% | 0.0969 and 0.0974 fF/µm | S23 |
-| Throughput | 28 MAC a cycle | 28 checked MAC a cycle (28 slices, segment bench) | S23 |
-| Scan shift | every chain | segment 9 chains, 15,518 flops (`make scan-shift`) | S23 |
-| Four-state reset | no control output unknown | passes (`make reset-x`) | S23 |
-| Die area | 55,700 µm² at most | 53,790 µm² (82.836 x 649.35 µm) [55,262] | S23 |
-| Placed cells | about 250,000 | 258,657 (14 x 17,892 + 8,169), fillers and taps left out [273,082] | T27, S23 |
-| Utilization (all levels) | 58% +- 0.5 | **57.1%, missed** (`make segment-check-final`; in signoff/pending) [58.1%] | S23 |
-| Column aspect | about 8 | 7.93 [7.72] | S23 |
-| SLVT share | 35% at most | tile 0.4%, segment 0.3%, all levels 0.4% (`make vt-share`) | T27, S23 |
-| Cascade pins at equal x, register slots | every pair, every slot bit | 556 registers in their slots (`make tile-check-final`) | T27 |
-| Hold delay cells | none on a `bypass` chain, gate enable or input pin's net | 851 delay cells, none (`make tile-check-delay-cells`) | T27 |
+| Core clock | 850 MHz (1,176 ps) | tile +5.1 ps worst setup (sign-off); segment +79.6 ps (sign-off, on the tile's views); flat through the tiles +13.0 ps (`make flat-timing`) | T29, S26 |
+| Bypass clock of the tile | 4.2 ns at most | rated 4,200 ps, +130.6 ps (tile sign-off) [+57.9 ps] | T29 |
+| Flat timing, every mode | setup and hold met at SS and FF | `func` +13.0 / +20.0 ps at SS (setup / hold), +234.0 / +6.2 ps at FF; `shift` +2,489.8 / +20.0 ps at SS, +2,964.4 / +6.2 ps at FF; `bypass` (chain rule, 4,200 ps) +845.9 / +20.0 ps at SS, +2,078.3 / +6.2 ps at FF | S26 |
+| Hold (SS and FF) | 0 ps or more | tile +6.2 ps (FF) [+9.2]; segment +9.7 ps (FF) [+5.6] | T29, S26 |
+| Tile clock pins | within 10 ps | 6.0 ps at SS, 5.8 ps at FF (`make segment-check-clocks`) | S26 |
+| Strip against the tiles' registers | within 5 ps | -0.5 ps at SS, +0.4 ps at FF | S26 |
+| Strip's own `clk` registers | within 30 ps | 21.9 ps at SS, 16.8 ps at FF | S26 |
+| Insertion to the tile pins at FF | 250 ps at most | 246.6 ps | S26 |
+| Trunk halves, capacitance a µm | within 5% | 0.0974 and 0.0969 fF/µm | S26 |
+| Throughput | 28 MAC a cycle | 28 checked MAC a cycle (28 slices, segment bench) | S26 |
+| Scan shift | every chain | segment 9 chains, 15,518 flops (`make scan-shift`) | S26 |
+| Four-state reset | no control output unknown | passes (`make reset-x`) | S26 |
+| Die area | 55,700 µm² at most | 53,298 µm² (82.836 x 643.41 µm) [55,262] | S26 |
+| Placed cells | about 250,000 | 258,696 (14 x 17,892 + 8,208), fillers and taps left out [273,082] | T29, S26 |
+| Utilization (all levels) | 58% +- 0.5 | 57.6% (`make segment-check-final`) [58.1%; release 1.2: 57.1%] | S26 |
+| Column aspect | about 8 | 7.86 [7.72] | S26 |
+| SLVT share | 35% at most | tile 0.4%, segment 0.1%, all levels 0.4% (`make vt-share`) | T29, S26 |
+| Cascade pins at equal x, register slots | every pair, every slot bit | 556 registers in their slots (`make tile-check-final`) | T29 |
+| Hold delay cells | none on a `bypass` chain, gate enable or input pin's net | 851 delay cells, none (`make tile-check-delay-cells`) | T29 |
 | RTL against release 1.1.1 | every register and output equal | proved (`make rtl-equiv`) | |
-| Power, tile (TT, `func`, workload window) | 5.67 mW at most | 5.516 mW [6.296] | T27 |
-| Power, segment (TT, `func`, workload window) | 82.2 mW at most | 80.14 mW, of it 77.22 mW in 14 tiles at 5.516 mW and 2.91 mW in its own cells [91.26] | S23 |
-| Static IR drop (at the window's power) | 1.5% a level | tile 0.20% [0.24%]; segment 1.48% [1.37%] | T27, S23 |
-| DRC, routing, LVS | no class beyond a stock block's | tile and segment pass (sign-off drc, routing, lvs) | T27, S23 |
-| Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the one survivor, the AXI idle term, proved equivalent by `make axi-idle-proof`) | T27, S23 |
-| Coverage | 90% of lines and branches | tile 100% and 100%; segment 99.7% and 99.5% | T27, S23 |
-| Sign-off | SIGNOFF PASS at every level | tile PASS, 28 checks; segment PASS, 30 checks (`make signoff` of the release run); `signoff run --release` PASS at both levels | T27, S23 |
+| Power, tile (TT, `func`, workload window) | 5.67 mW at most | 5.516 mW [6.296] | T29 |
+| Power, segment (TT, `func`, workload window) | 82.2 mW at most | 80.11 mW, of it 77.22 mW in 14 tiles at 5.516 mW and 2.89 mW in its own cells [91.26] | S26 |
+| Static IR drop (at the window's power) | 1.5% a level | tile 0.20% [0.24%]; segment 0.54% [1.37%; release 1.2: 1.48%] | T29, S26 |
+| DRC, routing, LVS | no class beyond a stock block's | tile and segment pass (sign-off drc, routing, lvs) | T29, S26 |
+| Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the one survivor, the AXI idle term, proved equivalent by `make axi-idle-proof`) | T29, S26 |
+| Coverage | 90% of lines and branches | tile 100% and 100%; segment 99.7% and 99.5% | T29, S26 |
+| Sign-off | SIGNOFF PASS at every level | tile PASS, 27 checks; segment PASS, 29 checks (`make signoff` of the release run, lock not applicable there); `signoff run --release` PASS at both levels, 28 and 30 checks, lock included | T29, S26 |
 
 ## Status
 
@@ -84,7 +83,8 @@ Closed:
 - The segment at 58% utilization in release 1.1.1: the east column takes
   the added area first (5.292 µm, aspect 7.72), the strip keeps 12.15 µm,
   and the floorplan check holds 58% within 0.5 points (a case at 59.9%
-  fails it). Release 1.2's smaller tiles leave it at 57.1% (open, below).
+  fails it). Release 1.2's smaller tiles left it at 57.1%; release 1.2.1
+  gives 57.6% (below).
 - The clock spine on M7 tracks of its own: the trunk and each lower level
   of nodes east of the east column's strap pair, the feed west of it, each
   routed alone with M7 open only on its track, held through the full route
@@ -152,8 +152,8 @@ Closed:
   (runs/release_run_1_2.rst).
 
 - The segment's utilization over all levels, 57.1% in release 1.2, is
-  57.6% since commit 0715bb0 (run S25, runs/segment_utilization.rst,
-  attempt 4): the north port buffers stand in the rows above the top
+  57.6% in release 1.2.1 (commit 0715bb0, runs S25 and S26,
+  runs/segment_utilization.rst, attempt 4): the north port buffers stand in the rows above the top
   tile's pin lane, whose rails keep their via stacks (the segment's IR drop
   fell from 1.48% to 0.54%), the strip region is 22 rows high, and an ECO
   reroute stage (`flow/segment/6_reroute.tcl`) routes the strip's
@@ -161,26 +161,29 @@ Closed:
   S25's sign-off passed every layout, timing and power check, and
   `signoff run --record` renewed runs/signoff.csv from it; signoff/pending
   is empty.
+- Release 1.2.1's run (runs T29 and S26): one `make signoff` from an empty
+  build folder in a fresh clone of commit 0715bb0, a second from-empty
+  build (runs T30 and S27) that matched its stage checksums at every stage
+  of both levels, and `signoff run --record` and `--release` on it
+  (runs/release_run_1_2_1.rst).
 
-Open:
-- Release 1.2.1: the release run of commit 0715bb0 from an empty build
-  folder, with a second from-empty build, is not yet recorded here. Until
-  it is, the figures of the targets table are release 1.2's (commit
-  7e0019b), whose segment has the 57.1% utilization.
+Open: nothing. signoff/pending is empty.
 
-Noticed and left alone: the placed cell count (258,657 in run S20, 273,082
-in release 1.1.1) lies 3.5% above the planned 250,000; SLICES stays at 28,
-which the throughput goal requires. The segment's static IR drop rose from
-1.37% to 1.48% in run S20 at the same port-buffer rows above the top tile,
-while its own cells' power fell, after the die narrowed by 2.27 µm; why was
+Noticed and left alone: the placed cell count (258,696 in release 1.2.1,
+273,082 in release 1.1.1) lies 3.5% above the planned 250,000; SLICES stays
+at 28, which the throughput goal requires. The segment's static IR drop had
+risen from 1.37% to 1.48% in release 1.2 at the row of north port buffers
+above the top tile; that row is no longer used, and why its drop rose was
 not traced. The segment clock check stops, failing, where the trunk's north
 M7 run starts a fraction of a µm south of the middle of its root cell, as
 in the scratch run S21, because it takes each half as the runs wholly on
-one side of that middle; it was not changed. A session that
+one side of that middle; it was not changed. The ECO reroute's detailed
+route works over the whole database (937 s for one net). The latest tile
+clock pin at FF, 246.6 ps, lies 3.4 ps inside its bound. A session that
 routed after special wiring was put on the spine's own nets aborted at exit
-(heap corruption); the flow no longer does that. The strip's own registers
-spread 28.9 ps at SS against the 30 ps bound, which is the spread of its
-clock tree as built; the `cfg_clk` tree's placement chain came 66 ps late
+(heap corruption); the flow no longer does that. In release 1.2 the strip's own
+registers spread 28.9 ps at SS against the 30 ps bound (21.9 ps in release
+1.2.1), which is the spread of its clock tree as built; the `cfg_clk` tree's placement chain came 66 ps late
 after routing and its root trim brought it to -0.3 ps. The segment's
 timing view gives `clk` an insertion range whose minimum lies above its
 maximum at FF (integration notes, section 4.1), as OpenROAD's timing-model
@@ -188,6 +191,57 @@ writer takes them. In release 1.1.1 the segment's worst IR node (1.37%) lay in t
 rows above the top tile, whose rails carry no tile current, so that drop
 followed the segment's own cells (3.11 mW) and not the tiles'; a power run
 that counted every tile at 0 mW gave the same figure.
+
+## Release 1.2.1
+
+Release 1.2.1 is commit 0715bb0. It closes release 1.2's one miss, the
+segment's utilization over all levels, with release 1.2's tiles, RTL,
+constraints and testbench unchanged; its tile's databases equal release
+1.2's at every stage. The segment's floorplan and routing changed
+(runs/segment_utilization.rst, attempt 4):
+
+- The north port buffers stand in the rows above the top tile's pin lane.
+  In release 1.2 all 104 of them shared the lane's first row, whose rails
+  have no via stack to the M7 straps and were fed only from the core's
+  edges; that row set the segment's static IR drop (1.48%, 1.60% with a
+  lower die). Above the lane they drop at most 1.75 mV, and the segment's
+  worst drop is 0.54%, inside a tile.
+- The strip region's least height is 22 rows (5.94 µm, was 45), which
+  gives 57.6% over all levels in a die of 82.836 x 643.41 µm (53,298 µm²).
+- An ECO stage on the routed database (`flow/segment/6_reroute.tcl`,
+  `SEGMENT_REROUTE_NETS`) routes the strip's `u_strip.north_rdata[7]` again
+  with M5 kept clear around the held clock feed's M5 stubs, where it had
+  broken M5's end-of-line and spacing rules (four routing and two DRC
+  markers in sign-off, none in the router's report).
+
+Against release 1.2 (runs T27 and S23) the segment's setup slack rose from
++20.0 to +79.6 ps, its FF hold from +7.8 to +9.7 ps, its power fell from
+80.14 to 80.11 mW, and the strip's own `clk` skew from 28.7 to 21.9 ps at
+SS; the latest tile clock pin at FF moved from 241.6 to 246.6 ps, 3.4 ps
+inside its 250 ps bound.
+
+The release run is one `make signoff` in a fresh clone of commit 0715bb0
+into an empty build folder at 8 threads, with no stage copied in (runs T29
+and S26, runs/release_run_1_2_1.rst). It ran 13,688 s, beside a second
+from-empty build of the same commit for most of its build steps, and ended
+with SIGNOFF PASS at both levels (tile 27 checks, segment 29; the lock
+check had no copy of the lock beside that clone) and no failed step: every
+project check passed, and all 50 bad-input cases failed as they should.
+The tile wrote release 1.2's databases at every stage, the segment run
+S25's, and the second build (runs T30 and S27) matched the release run's
+stage checksums at every stage, 21 at the tile and 28 at the segment
+(runs/checksums/, `make compare-checksums`). On the release run's build,
+from a clone beside the lock, `signoff run --record` gave SIGNOFF PASS at
+both levels and left runs/signoff.csv as run S25 had renewed it, and
+`signoff run --release` gave SIGNOFF PASS on the tile (28 checks) and on
+the segment (30 checks), lock included, with signoff/pending empty. The
+hand-off views, the breakdown tables of doc/generated/, the pin table and
+the segment's picture come from this run's databases. Commits after
+0715bb0 change only documents, records and runs/checksums/.
+
+Release 1.2 stays buildable from its own commit: `git checkout 7e0019b` in
+a fresh clone and `make signoff` with an empty build folder (its run
+fails only `make segment-check-final`, on its 57.1%).
 
 ## Release 1.2
 
