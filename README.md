@@ -304,8 +304,9 @@ gave SIGNOFF PASS at both levels and left runs/signoff.csv unchanged, and
 `signoff run --release` gave SIGNOFF PASS on the tile (28 checks) and on
 the segment (30 checks), with the utilization row in signoff/pending. The
 hand-off views, the breakdown tables of doc/generated/ and the pin table
-come from this run. Commits after 7e0019b change only documents, records,
-runs/checksums/ and signoff/pending.
+came from this run; release 1.2.1's replace them. The commits between
+7e0019b and 0715bb0 change only documents, records, runs/checksums/ and
+signoff/pending.
 
 Release 1.1.1 stays buildable from its own commit: `git checkout 1f00f8b`
 in a fresh clone and `make signoff` with an empty build folder. Its flow,
