@@ -298,9 +298,10 @@ every other project check passed, and all 49 bad-input cases failed as
 they should. Both levels wrote the same databases at every stage as runs
 T25 and S20, and a second from-empty build of the same commit (runs T28
 and S24) matched the release run's stage checksums at every stage, 21 at
-the tile and 27 at the segment (runs/checksums/, `make
-compare-checksums`). On the release run's build, `signoff run --record`
-gave SIGNOFF PASS at both levels and left runs/signoff.csv unchanged, and
+the tile and 27 at the segment (listed in runs/release_run_1_2.rst;
+runs/checksums/ now holds release 1.2.1's). On the release run's build,
+`signoff run --record` gave SIGNOFF PASS at both levels and left
+runs/signoff.csv unchanged, and
 `signoff run --release` gave SIGNOFF PASS on the tile (28 checks) and on
 the segment (30 checks), with the utilization row in signoff/pending. The
 hand-off views, the breakdown tables of doc/generated/ and the pin table
