@@ -14,6 +14,7 @@ OPENROAD ?= openroad
 KLAYOUT  ?= klayout
 SIGNOFF  ?= signoff
 
+include flow/variant.mk
 include flow/tile.mk
 include flow/segment.mk
 include ci.mk
@@ -57,7 +58,7 @@ KIT_SETTINGS       := TILE_TOP SS_LIBS SC_LEFS TECH_LEF RC_TCL RESIZE_DONT_USE
 SYNTH_SETTINGS     := TILE_TOP SS_COMB_LIBS SYNTH_COMB_LIBS SS_SEQ_LIB DONT_USE_CELLS TIE_LOW_CELL \
                       TIE_HIGH_CELL ABC_DRIVER_CELL ABC_LOAD_FF SYNTH_DISSOLVE ADDER_LEVELS
 SCAN_SETTINGS      := $(KIT_SETTINGS) SCAN_ENABLE_PORT SCAN_FLOP_FROM SCAN_FLOP_TO
-FLOORPLAN_SETTINGS := $(KIT_SETTINGS) TILE_UTILIZATION COLUMN_ASPECT TILES STRIP_AREA_RATIO \
+FLOORPLAN_SETTINGS := $(KIT_SETTINGS) TILE_UTILIZATION COLUMN_ASPECT TILES TILE_CORE_SITES TILE_CORE_ROWS STRIP_AREA_RATIO \
                       CHANNEL_UM BUFFER_COLUMNS_UM CORE_MARGIN_UM PLACE_SITE TAP_CELL \
                       TAP_DISTANCE_UM EDGE_PIN_LAYERS END_PIN_LAYER PIN_LENGTH_UM BIT_ROWS \
                       TRACKS_TCL SCAN_ENABLE_PORT
@@ -83,6 +84,8 @@ TILE_SETUP  := flow/tile/setup.tcl
 TILE_REPORT := flow/tile/report.tcl
 TILE_REPAIR := flow/tile/repair.tcl
 
+ifeq ($(TILE_BASE_DIR),)
+
 $(T)/1_synth.stamp: FORCE
 	$(call stamp,flow/tile/1_synth.tcl $(TILE_JSON) $(TILE_RTL),$(SYNTH_SETTINGS))
 $(T)/1_synth.v: $(T)/1_synth.stamp
@@ -92,6 +95,22 @@ $(T)/2_scan.stamp: $(T)/1_synth.v FORCE
 	$(call stamp,$< $(TILE_SETUP) flow/tile/2_scan.tcl,$(SCAN_SETTINGS))
 $(T)/2_scan.odb: $(T)/2_scan.stamp
 	$(call run,2_scan,$(OPENROAD_RUN) flow/tile/2_scan.tcl)
+
+else
+
+# A variant's tile takes the released tile's netlist and scan database,
+# which a make of the released levels brings up to date first. Under make
+# signoff that make has run before both level pairs start, and is not run
+# again beside the released levels' own.
+ifeq ($(TILE_BASE_BUILT),)
+$(TILE_BASE_DIR)/1_synth.v $(TILE_BASE_DIR)/2_scan.odb &: FORCE
+	@$(RELEASED_MAKE) $(TILE_BASE_DIR)/2_scan.odb
+endif
+$(T)/1_synth.v $(T)/2_scan.odb: $(T)/%: $(TILE_BASE_DIR)/%
+	@mkdir -p $(@D)
+	@if ! cmp -s $< $@; then cp $< $@.tmp && mv $@.tmp $@ && echo "tile: $* from $(TILE_BASE_DIR)"; fi
+
+endif
 
 $(T)/3_floorplan.stamp: $(T)/2_scan.odb FORCE
 	$(call stamp,$< $(TILE_SETUP) flow/tile/3_floorplan.tcl,$(FLOORPLAN_SETTINGS))
@@ -175,7 +194,7 @@ tile-route:     $(T)/6_routed.odb
 tile-eco:       $(T)/6_final.odb
 tile-gds:       $(T)/6_final.gds
 tile-views:     $(TILE_VIEWS) $(TILE_ABSTRACT)
-tile:           tile-gds tile-views
+tile:           tile-synth tile-gds tile-views
 
 # ----- Tile checks ----------------------------------------------------------
 
@@ -198,7 +217,7 @@ tile-check-floorplan: $(T)/5_stitch.odb
 # Constraints and taps of the placed and stitched tile; PARTIAL is the best
 # verdict
 tile-early: $(T)/5_stitch.odb
-	$(SIGNOFF) run signoff/tile.toml --early $< --out build/early_tile
+	$(SIGNOFF) run signoff/$(TILE_LEVEL).toml --early $< --out build/early_$(TILE_LEVEL)
 
 tile-ci: tile-check-setup tile-check-floorplan tile-early
 
@@ -221,7 +240,7 @@ tile-check-clocks: $(T)/6_final.odb $(T)/6_final.spef
 
 # The whole sign-off of the routed tile
 tile-signoff: $(T)/6_final.odb $(T)/6_final.gds
-	$(SIGNOFF) run signoff/tile.toml --out build/signoff_tile -j $(NUM_THREADS)
+	$(SIGNOFF) run signoff/$(TILE_LEVEL).toml --out build/signoff_$(TILE_LEVEL) -j $(NUM_THREADS)
 
 # Least clock period at which every bypass setting meets setup at SS, on the
 # routed tile with its extracted parasitics

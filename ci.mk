@@ -19,28 +19,38 @@ ci-model:
 # ----- Benches and mutants --------------------------------------------------
 
 ci-function-tile:
-	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/tile_function
+	$(SIGNOFF) run signoff/$(TILE_LEVEL).toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/tile_function
 
 ci-function-segment:
-	$(SIGNOFF) run signoff/segment.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/segment_function
+	$(SIGNOFF) run signoff/$(SEGMENT_LEVEL).toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/segment_function
 
 # ----- Coverage -------------------------------------------------------------
 
 ci-coverage-tile:
-	$(SIGNOFF) run signoff/tile.toml --only coverage -j $(CI_JOBS) --out $(CI_DIR)/tile_coverage
+	$(SIGNOFF) run signoff/$(TILE_LEVEL).toml --only coverage -j $(CI_JOBS) --out $(CI_DIR)/tile_coverage
 
 ci-coverage-segment:
-	$(SIGNOFF) run signoff/segment.toml --only coverage -j $(CI_JOBS) --out $(CI_DIR)/segment_coverage
+	$(SIGNOFF) run signoff/$(SEGMENT_LEVEL).toml --only coverage -j $(CI_JOBS) --out $(CI_DIR)/segment_coverage
 
 # ----- Segment constraints on its synthesised netlist -----------------------
 
 ci-segment-early: $(SEGMENT_DIR)/1_synth.v
-	$(SIGNOFF) run signoff/segment.toml --early $< -j 2 --out $(CI_DIR)/segment_early
+	$(SIGNOFF) run signoff/$(SEGMENT_LEVEL).toml --early $< -j 2 --out $(CI_DIR)/segment_early
 
 # ----- Everything -----------------------------------------------------------
 
-ci: ci-model ci-function-tile ci-function-segment ci-coverage-tile ci-coverage-segment tile-ci rtl-equiv rtl-equiv-cases \
-    ci-segment-early
+# The released levels in this make, the derivative's in one of its own
+# beside them, once the released tile's scan database that it starts from
+# is there
+CI_LEVEL_TARGETS := ci-function-tile ci-function-segment ci-coverage-tile ci-coverage-segment tile-ci ci-segment-early
+
+.PHONY: ci-levels ci-s24
+ci-levels: $(CI_LEVEL_TARGETS)
+
+ci-s24: tile-scan
+	$(CLEAN_MAKE) VARIANT=s24 TILE_BASE_BUILT=1 -j 2 --output-sync=target ci-levels
+
+ci: ci-model $(CI_LEVEL_TARGETS) rtl-equiv rtl-equiv-cases ci-s24
 
 # ----- Layout pictures ------------------------------------------------------
 

@@ -212,7 +212,7 @@ handoff-check-cases: $(HANDOFF_DIR)/README.txt scripts/handoff_check.tcl scripts
 # From the abstracts as the flow wrote them, for the integration notes
 PIN_ORDER_LEFS := $(TILE_DIR)/views/$(TILE_TOP).lef $(SEGMENT_VIEW_DIR)/$(SEGMENT_TOP).lef
 
-doc/generated/pin_order.rst: scripts/pin_order.py $(PIN_ORDER_LEFS)
+doc/generated/pin_order$(LEVEL_SUFFIX).rst: scripts/pin_order.py $(PIN_ORDER_LEFS)
 	python3 scripts/pin_order.py -o $@ $(PIN_ORDER_LEFS)
 
-pin-order: doc/generated/pin_order.rst
+pin-order: doc/generated/pin_order$(LEVEL_SUFFIX).rst

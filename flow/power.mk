@@ -2,8 +2,6 @@
 # power.mk : sign-off power by unit, cell role and register bank
 # ---------------------------------------------------------------------------
 
-POWER_TILE_SIGNOFF    ?= build/signoff_tile
-POWER_SEGMENT_SIGNOFF ?= build/signoff_segment
 POWER_CHECK_DIR       ?= build/checks/power
 POWER_BREAKDOWN       := python3 scripts/power_breakdown.py
 
@@ -18,10 +16,10 @@ POWER_SEGMENT_RUN     ?=
 # Both levels run even when one fails, and the make fails at the end
 power-breakdown:
 	@status=0; \
-	for level in tile segment; do \
+	for level in $(TILE_LEVEL) $(SEGMENT_LEVEL); do \
 	  case $$level in \
-	    tile) folder=$(POWER_TILE_SIGNOFF); run="$(POWER_TILE_RUN)";; \
-	    segment) folder=$(POWER_SEGMENT_SIGNOFF); run="$(POWER_SEGMENT_RUN)";; \
+	    $(TILE_LEVEL)) folder=$(POWER_TILE_SIGNOFF); run="$(POWER_TILE_RUN)";; \
+	    $(SEGMENT_LEVEL)) folder=$(POWER_SEGMENT_SIGNOFF); run="$(POWER_SEGMENT_RUN)";; \
 	  esac; \
 	  $(POWER_BREAKDOWN) $$folder --run "$$run" --out doc/generated/power_breakdown_$$level.rst || status=1; \
 	done; exit $$status

@@ -272,7 +272,7 @@ export SEGMENT_ECO_PORT_MARGIN_PS := 12
 # routing check found three Lef58EolKeepOut and one Lef58SpacingEndOfLine
 # marker on M5 and its DRC two M5.S.2 markers there, none of which the
 # router's own report held.
-export SEGMENT_REROUTE_NETS   := u_strip.north_rdata[7]
+export SEGMENT_REROUTE_NETS   ?= u_strip.north_rdata[7]
 
 # ----- Stages ---------------------------------------------------------------
 
@@ -501,11 +501,11 @@ segment-check-clocks: $(SEGMENT_DIR)/6_final.odb $(SEGMENT_DIR)/6_final.spef
 
 # The whole sign-off of the routed segment, on the tile's views
 segment-signoff: $(SEGMENT_DIR)/6_final.odb $(SEGMENT_DIR)/6_final.gds
-	signoff run signoff/segment.toml --out build/signoff_segment -j $(SEGMENT_THREADS)
+	signoff run signoff/$(SEGMENT_LEVEL).toml --out build/signoff_$(SEGMENT_LEVEL) -j $(SEGMENT_THREADS)
 
 # Constraints and taps of the placed segment; PARTIAL is the best verdict
 segment-early: $(SEGMENT_DIR)/5_place.odb
-	signoff run signoff/segment.toml --early $< --out build/early_segment
+	signoff run signoff/$(SEGMENT_LEVEL).toml --early $< --out build/early_$(SEGMENT_LEVEL)
 
 segment-ci: segment-check segment-early
 

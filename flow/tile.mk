@@ -90,7 +90,11 @@ export SCAN_FLOP_TO           := SDFHx
 export TILE_UTILIZATION       := 0.63
 export TILE_OUTLINE_CELL_AREA_UM2 := 2026.5
 export COLUMN_ASPECT          := 8.0
-export TILES                  := 14
+export TILES                  ?= 14
+# A core of this many sites and rows in place of the one that the column
+# model gives, where both are set (the derivative's tile)
+export TILE_CORE_SITES        ?=
+export TILE_CORE_ROWS         ?=
 export STRIP_AREA_RATIO       := 0.5
 export CHANNEL_UM             := 1.0
 export BUFFER_COLUMNS_UM      := 5.0

@@ -1,8 +1,14 @@
 // ---------------------------------------------------------------------------
 // dsp_segment.sv : DSP column segment, tiles above a control strip
 // ---------------------------------------------------------------------------
+// The slice count's default, 28, or the one that the level's design
+// description defines (24 in the derivative segment)
+`ifndef DSP_SLICES
+`define DSP_SLICES 28
+`endif
+
 module dsp_segment #(
-  parameter int SLICES = 28
+  parameter int SLICES = `DSP_SLICES
 ) (
   input  logic                 clk,
   input  logic                 cfg_clk,

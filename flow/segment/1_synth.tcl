@@ -23,8 +23,29 @@ foreach lib $::env(SEGMENT_SS_LIBS) {
   read_liberty -lib $lib
 }
 
+# The slice count that sign-off elaborates: the design description's
+# DSP_SLICES define, else the RTL's default. The flow's count must match it.
+set defines {}
+set slices {}
+if {[dict exists $design defines]} {
+  foreach define [dict get $design defines] {
+    lappend defines -D $define
+    regexp {^DSP_SLICES=([0-9]+)$} $define -> slices
+  }
+}
+if {$slices eq ""} {
+  foreach file [dict get $design files] {
+    set channel [open $file]
+    regexp -line {^\s*`define\s+DSP_SLICES\s+([0-9]+)} [read $channel] -> slices
+    close $channel
+  }
+}
+if {$slices ne $::env(SEGMENT_SLICES)} {
+  error "the design description gives [expr {$slices eq {} ? {no} : $slices}] slices, the flow SEGMENT_SLICES = $::env(SEGMENT_SLICES)"
+}
+
 # The tile is hardened: only its ports are read here
-read_slang --top $top -G SLICES=$::env(SEGMENT_SLICES) --keep-hierarchy \
+read_slang --top $top -G SLICES=$::env(SEGMENT_SLICES) {*}$defines --keep-hierarchy \
   --blackboxed-module $::env(SEGMENT_TILE_TOP) {*}[dict get $design files]
 hierarchy -check -top $top
 

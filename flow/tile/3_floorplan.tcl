@@ -42,6 +42,14 @@ set width    [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect * $stacked 
 set sites    [expr {int(round($width / $site_width))}]
 set core_w   [expr {$sites * $site_width}]
 set rows     [expr {2 * int(ceil($core_area / $core_w / $row_height / 2))}]
+
+# A variant's tile takes its core from the segment's outline arithmetic, in
+# sites and rows, in place of the column model's
+if {$::env(TILE_CORE_SITES) ne "" && $::env(TILE_CORE_ROWS) ne ""} {
+  set sites  $::env(TILE_CORE_SITES)
+  set core_w [expr {$sites * $site_width}]
+  set rows   $::env(TILE_CORE_ROWS)
+}
 set core_h   [expr {$rows * $row_height}]
 
 set margin_x [expr {round($::env(CORE_MARGIN_UM) / $site_width) * $site_width}]
