@@ -7,9 +7,15 @@ SCAN_TILE_NETLIST   ?= $(TILE_DIR)/views/dsp_tile.v
 SCAN_SEGMENT_DB     ?= $(SEGMENT_DIR)/6_final.odb
 RESET_TILE_NETLIST  ?= $(TILE_DIR)/1_synth.v
 
+# Cases proper to one segment level's slice count, which the other level
+# passes
+RESET_COUNT_CASES_segment_s24    := tests/cases/reset_x_define_ignored.patch
+AXI_IDLE_COUNT_CASES_segment     := tests/cases/axi_idle_proof_limit_24.sed
+AXI_IDLE_COUNT_CASES_segment_s24 := tests/cases/axi_idle_proof_limit_28.sed
+
 SCAN_CASES      := tests/cases/scan_shift_broken.py tests/cases/scan_shift_inverted.py
-RESET_CASES     := tests/cases/reset_x_error_q.patch
-AXI_IDLE_CASES  := tests/cases/axi_idle_proof_bvalid.sed
+RESET_CASES     := tests/cases/reset_x_error_q.patch $(RESET_COUNT_CASES_$(SEGMENT_LEVEL))
+AXI_IDLE_CASES  := tests/cases/axi_idle_proof_bvalid.sed $(AXI_IDLE_COUNT_CASES_$(SEGMENT_LEVEL))
 RTL_EQUIV_CASES := tests/cases/power_equiv_d_bank_hold.sed
 
 .PHONY: scan-shift scan-shift-tile scan-shift-segment scan-shift-cases \
@@ -55,7 +61,7 @@ scan-shift-cases: $(SCAN_TILE_NETLIST)
 
 # ----- Four-state reset -----------------------------------------------------
 
-RESET_SEGMENT_OPTIONS := --top dsp_segment --files $(SEGMENT_RTL) --clock clk --clock cfg_clk:2 \
+RESET_SEGMENT_OPTIONS := --top dsp_segment --design $(SEGMENT_JSON) --clock clk --clock cfg_clk:2 \
   --reset rst_n --reset s_axi_aresetn --check 's_axi_*,scan_out,scan_cfg_out,east_pattern_*' \
   --per-slice 'east_pattern_*' --high 's_axi_bready,s_axi_rready' \
   --low 'scan_en,s_axi_awvalid,s_axi_wvalid,s_axi_arvalid,west_rst*' --high-after-reset 'west_ce*'
@@ -81,6 +87,7 @@ reset-x-cases:
 	  expect=$$(sed -n -E 's@^# expect: @@p' $$case); \
 	  check="python3 scripts/reset_x_check.py $(RESET_SEGMENT_OPTIONS) --patch $$case --work $$out"; \
 	  $(CASE_VERDICT); \
+	  sed -n -E "0,/^SLICES /s@^(SLICES .*)@$$name: \1@p" $$out.log 2>/dev/null || true; \
 	done; \
 	exit $$status
 
@@ -88,9 +95,10 @@ reset-x-cases:
 
 # The slave's !req_q idle term survives the segment's mutants. The proof
 # shows that the strip with that term stuck at 0 drives every output as the
-# original does, from the reset on.
+# original does, from the reset on. The strip is the one in the segment
+# that $(SEGMENT_JSON) describes, elaborated with its defines.
 axi-idle-proof:
-	scripts/axi_idle_proof.sh $(VERIFY_DIR)/axi_idle
+	scripts/axi_idle_proof.sh $(SEGMENT_JSON) $(VERIFY_DIR)/axi_idle
 
 axi-idle-proof-cases:
 	@mkdir -p $(VERIFY_DIR)/axi_idle_cases
@@ -99,8 +107,9 @@ axi-idle-proof-cases:
 	  name=$$(basename $$case .sed); \
 	  out=$(VERIFY_DIR)/axi_idle_cases/$$name; \
 	  expect=$$(sed -n -E 's@^# expect: @@p' $$case); \
-	  check="scripts/axi_idle_proof.sh $$out $$case"; \
+	  check="scripts/axi_idle_proof.sh $(SEGMENT_JSON) $$out $$case"; \
 	  $(CASE_VERDICT); \
+	  sed -n -E "0,/^SLICES /s@^(SLICES .*)@$$name: \1@p" $$out.log 2>/dev/null || true; \
 	done; \
 	exit $$status
 

@@ -2,15 +2,16 @@
 # ---------------------------------------------------------------------------
 # axi_idle_proof.sh : proof that the idle term mutant changes no output
 # ---------------------------------------------------------------------------
-# Usage: scripts/axi_idle_proof.sh WORK [MUTATION.sed]
+# Usage: scripts/axi_idle_proof.sh DESIGN.json WORK [MUTATION.sed]
 # With no sed script the mutation is the surviving one, the !req_q term of
 # the AXI4-Lite slave's idle signal stuck at 0. PROOF_START=zero starts
 # every register at 0 in place of any state, and PROOF_SECONDS bounds the
 # proof.
 set -uo pipefail
 
-work=$1
-mutation=${2:-}
+design=$1
+work=$2
+mutation=${3:-}
 start=${PROOF_START:-any}
 limit=${PROOF_SECONDS:-1200}
 mkdir -p "$work"
@@ -35,10 +36,14 @@ diff rtl/dsp_axi_slave.sv "$mutant" | sed -n 's/^> *//p' | sed 's/^/mutant: /'
 
 # ----- Miter ----------------------------------------------------------------
 
-PROOF_MUTANT=$mutant PROOF_AIGER=$work/miter.aig PROOF_START=$start \
-    yosys -c scripts/axi_idle_proof.tcl > "$work/yosys.log" 2>&1 \
-    || fail "the miter was not built, see $work/yosys.log"
+PROOF_DESIGN=$design PROOF_WORK=$work PROOF_MUTANT=$mutant PROOF_AIGER=$work/miter.aig PROOF_START=$start \
+    yosys -c scripts/axi_idle_proof.tcl > "$work/yosys.log" 2>&1
+status=$?
 grep -E '^SLICES ' "$work/yosys.log"
+if [[ $status -ne 0 ]]; then
+    grep -m1 -o -E 'FAIL: .*' "$work/yosys.log"
+    fail "the miter was not built, see $work/yosys.log"
+fi
 
 # ----- Proof ----------------------------------------------------------------
 

@@ -5,6 +5,7 @@
 import argparse
 import fnmatch
 import glob
+import json
 import os
 import re
 import shutil
@@ -16,6 +17,51 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift_sim import LIBERTY_DIR, LIBERTY_GLOBS, CheckError, model_source, read_cells, read_netlists
 
 KIT_CELL = re.compile(r"\b([A-Za-z0-9]+_ASAP7_75t_(?:L|R|SL))\b")
+DEFINE = re.compile(r"^([A-Za-z_][A-Za-z0-9_]*)(?:=(.*))?$")
+SLICE_DEFINE = "DSP_SLICES"
+SLICE_PARAMETER = "SLICES"
+
+
+# ===========================================================================
+# Design description
+# ===========================================================================
+
+def read_design(path):
+    """Source files, include folders and defines of a design description."""
+    try:
+        with open(path) as handle:
+            design = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise CheckError("cannot read %s: %s" % (path, error))
+    files = design.get("files")
+    if not isinstance(files, list) or not files:
+        raise CheckError("%s lists no source files" % path)
+    defines = []
+    entries = design.get("defines", [])
+    if not isinstance(entries, list):
+        raise CheckError("the defines of %s are not a list" % path)
+    for entry in entries:
+        match = DEFINE.match(entry) if isinstance(entry, str) else None
+        if match is None:
+            raise CheckError("cannot parse the define %r of %s" % (entry, path))
+        defines.append((match.group(1), match.group(2)))
+    return files, design.get("inc", []), defines
+
+
+def define_options(defines):
+    return ["-D%s" % name if value is None else "-D%s=%s" % (name, value) for name, value in defines]
+
+
+def defined_slices(design, defines):
+    """The slice count that the design description defines, or None."""
+    values = dict(defines)
+    if SLICE_DEFINE not in values:
+        return None
+    text = values[SLICE_DEFINE]
+    if text is None or not re.fullmatch(r"[0-9]+", text.strip()):
+        raise CheckError("cannot parse the slice count %s in %s" % (
+            SLICE_DEFINE if text is None else "%s=%s" % (SLICE_DEFINE, text), design))
+    return int(text)
 
 
 # ===========================================================================
@@ -29,10 +75,16 @@ def rtl_ports(path, top):
     header = re.search(r"\bmodule\s+%s\s*(#\s*\((.*?)\))?\s*\((.*?)\);" % top, text, re.S)
     if header is None:
         raise CheckError("no ANSI header of %s in %s" % (top, path))
-    parameters = re.findall(r"parameter\s+(?:int\s+)?(\w+)\s*=\s*([^,\)]+)", header.group(2) or "")
+    parameters = []
+    values = {}
+    for name, text in re.findall(r"parameter\s+(?:int\s+)?(\w+)\s*=\s*([^,\)]+)", header.group(2) or ""):
+        try:
+            values[name] = int(eval(text.strip(), {"__builtins__": {}}, dict(values)))
+        except Exception:
+            raise CheckError("cannot evaluate the default %s = %s of %s in %s" % (name, text.strip(), top, path))
+        parameters.append((name, values[name]))
     ports = re.findall(r"\b(input|output)\s+(?:logic|wire)?\s*(\[[^\]]+\])?\s*(\w+)", header.group(3))
-    return [(name, value.strip()) for name, value in parameters], \
-        [(name, direction, width) for direction, width, name in ports]
+    return parameters, [(name, direction, width) for direction, width, name in ports]
 
 
 def netlist_ports(modules, top):
@@ -48,8 +100,11 @@ def width_of(width, parameters):
     if not width:
         return 1
     high, low = width.strip("[]").split(":")
-    values = {name: eval(value, {}, {}) for name, value in parameters}
-    return abs(eval(high, {}, values) - eval(low, {}, values)) + 1
+    values = dict(parameters)
+    try:
+        return abs(eval(high, {"__builtins__": {}}, values) - eval(low, {"__builtins__": {}}, values)) + 1
+    except Exception:
+        raise CheckError("cannot evaluate the port width %s" % width)
 
 
 # ===========================================================================
@@ -78,6 +133,12 @@ def write_bench(path, top, parameters, ports, options):
     lines += ["  logic %s %s;" % (width, name) for name, direction, width in ports]
     lines.append("  %s dut (%s);" % (top, ", ".join(".%s(%s)" % (name, name) for name, _, _ in ports)))
     lines += ["  integer cycle;", "  integer slice;", "  integer unknown;", "  integer checked;", ""]
+
+    # Parameters as the simulator elaborates them
+    if parameters:
+        lines.append("  initial begin")
+        lines += ['    $display("PARAMETER %s %%0d", dut.%s);' % (name, name) for name, _ in parameters]
+        lines += ["  end", ""]
 
     # Clocks
     lines.append("  initial begin")
@@ -153,7 +214,9 @@ def write_bench(path, top, parameters, ports, options):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
-    parser.add_argument("--files", nargs="+", required=True)
+    sources = parser.add_mutually_exclusive_group(required=True)
+    sources.add_argument("--files", nargs="+")
+    sources.add_argument("--design", help="a design description, whose files and defines are read")
     parser.add_argument("--netlist", action="store_true", help="the files are a netlist of kit cells")
     parser.add_argument("--work", required=True)
     parser.add_argument("--patch", help="a patch applied to a copy of the files")
@@ -173,26 +236,35 @@ def main():
     work = os.path.abspath(options.work)
     os.makedirs(work, exist_ok=True)
 
+    # Sources and defines
+    paths, includes, defines = options.files, [], []
+    if options.design:
+        if options.netlist:
+            raise CheckError("--design names RTL, not a netlist")
+        paths, includes, defines = read_design(options.design)
+        count = defined_slices(options.design, defines)
+
     # Sources, patched in a copy
-    files = [os.path.abspath(path) for path in options.files]
+    files = [os.path.abspath(path) for path in paths]
     if options.patch:
         copy = os.path.join(work, "src")
         shutil.rmtree(copy, ignore_errors=True)
-        for path in options.files:
+        for path in paths:
             target = os.path.join(copy, path)
             os.makedirs(os.path.dirname(target), exist_ok=True)
             shutil.copy(path, target)
         with open(options.patch) as handle:
             status = subprocess.call(["patch", "-p1", "-d", copy], stdin=handle, stdout=subprocess.DEVNULL)
         if status != 0:
-            raise CheckError("%s does not apply to %s" % (options.patch, " ".join(options.files)))
-        files = [os.path.join(copy, path) for path in options.files]
+            raise CheckError("%s does not apply to %s" % (options.patch, " ".join(paths)))
+        files = [os.path.join(copy, path) for path in paths]
+    compile_options = define_options(defines) + ["-I%s" % os.path.abspath(path) for path in includes]
 
     # Ports and kit cells
     if options.netlist:
         modules = read_netlists(files)
         if options.top not in modules:
-            raise CheckError("module %s is not in %s" % (options.top, " ".join(options.files)))
+            raise CheckError("module %s is not in %s" % (options.top, " ".join(paths)))
         parameters, ports = netlist_ports(modules, options.top)
         used = sorted({cell for module in modules.values() for cell, _, _ in module.instances
                        if cell not in modules})
@@ -200,8 +272,31 @@ def main():
         header = next((path for path in files if re.search(r"\bmodule\s+%s\b" % options.top, open(path).read())), None)
         if header is None:
             raise CheckError("no file holds module %s" % options.top)
-        parameters, ports = rtl_ports(header, options.top)
+
+        # The header's defaults are read after the preprocessor, with the
+        # description's defines, as the simulator will see them
+        preprocessed = os.path.join(work, "preprocessed.sv")
+        log = os.path.join(work, "preprocess.log")
+        with open(log, "w") as handle:
+            status = subprocess.call(["iverilog", "-g2012", "-E", "-o", preprocessed] + compile_options + files,
+                                     stdout=handle, stderr=subprocess.STDOUT)
+        if status != 0:
+            raise CheckError("the preprocessor failed (exit %d), see %s" % (status, log))
+        parameters, ports = rtl_ports(preprocessed, options.top)
         used = sorted({cell for path in files for cell in KIT_CELL.findall(open(path).read())})
+        if options.design:
+            default = dict(parameters).get(SLICE_PARAMETER)
+            if default is None:
+                raise CheckError("%s has no %s parameter" % (options.top, SLICE_PARAMETER))
+            if count is None:
+                print("%s %d from the default in %s, since %s defines no %s" % (
+                    SLICE_PARAMETER, default, paths[files.index(header)], options.design, SLICE_DEFINE))
+            else:
+                print("%s %d from %s" % (SLICE_PARAMETER, count, options.design))
+                if default != count:
+                    raise CheckError("the top's %s is %d with %s=%d, so the RTL does not take the define" % (
+                        SLICE_PARAMETER, default, SLICE_DEFINE, count))
+
     libraries = sorted(path for pattern in LIBERTY_GLOBS for path in glob.glob(os.path.join(LIBERTY_DIR, pattern)))
     cells = read_cells(used, libraries)
     missing = [cell for cell in used if cell not in cells]
@@ -219,10 +314,14 @@ def main():
     simulation = os.path.join(work, "reset_x.vvp")
     log = os.path.join(work, "compile.log")
     with open(log, "w") as handle:
-        status = subprocess.call(["iverilog", "-g2012", "-o", simulation, "-s", "reset_x_tb", bench, models] + files,
-                                 stdout=handle, stderr=subprocess.STDOUT)
+        status = subprocess.call(["iverilog", "-g2012", "-o", simulation, "-s", "reset_x_tb"] + compile_options +
+                                 [bench, models] + files, stdout=handle, stderr=subprocess.STDOUT)
     if status != 0:
         raise CheckError("iverilog failed (exit %d), see %s" % (status, log))
+    with open(log) as handle:
+        mismatch = next((line.strip() for line in handle if re.search(r"expects \d+ bit\(s\), given \d+", line)), None)
+    if mismatch:
+        raise CheckError("a port of the bench and the top differ in width: %s" % mismatch)
     log = os.path.join(work, "simulate.log")
     with open(log, "w") as handle:
         status = subprocess.call(["vvp", "-n", simulation], stdout=handle, stderr=subprocess.STDOUT)
@@ -233,10 +332,13 @@ def main():
     unknown = {}
     before = 0
     summary = None
+    elaborated = {}
     with open(log) as handle:
         for line in handle:
             fields = line.split()
-            if fields and fields[0] == "UNKNOWN" and fields[1] == "0":
+            if fields and fields[0] == "PARAMETER":
+                elaborated[fields[1]] = int(fields[2])
+            elif fields and fields[0] == "UNKNOWN" and fields[1] == "0":
                 before += 1
             elif fields and fields[0] == "UNKNOWN":
                 unknown.setdefault(fields[2], []).append((int(fields[1]), fields[3]))
@@ -244,6 +346,10 @@ def main():
                 summary = (int(fields[1]), int(fields[2]))
     if summary is None:
         raise CheckError("the simulation ended early, see %s" % log)
+    for name, value in parameters:
+        if elaborated.get(name) != value:
+            raise CheckError("the simulator elaborates %s = %s, the bench was written for %d" % (
+                name, elaborated.get(name, "nothing"), value))
     print("%s: %d outputs checked (%s) in cycles %d to %d, resets released after cycle %d, %.0f s" % (
         options.top, len(checked), " ".join(name for name, _ in checked), options.check_from,
         options.reset_cycles + options.run_cycles - 1, options.reset_cycles, time.time() - started))
