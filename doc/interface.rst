@@ -467,7 +467,7 @@ Address         Name              Access  Contents
 0x800           ID                RO      0x44535001.
 
 0x804           SIZE              RO      [7:0] SLICES, [15:8] TILES, other bits 0. Reads 0x00000E1C at
-                                          28 slices.
+                                          28 slices and 0x00000C18 at 24.
 
 0x808           DEBUG_CTRL        WO      [0] capture, [1] shift (section 7). Reads 0.
 

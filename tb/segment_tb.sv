@@ -3,10 +3,15 @@
 // ---------------------------------------------------------------------------
 `timescale 1ps/1ps
 
+// Slice count, from the define that also sets the design's default
+`ifndef DSP_SLICES
+`define DSP_SLICES 28
+`endif
+
 module segment_tb;
   import dsp_scoreboard_pkg::*;
 
-  localparam int SLICES = 28;
+  localparam int SLICES = `DSP_SLICES;
   localparam int TILES = SLICES / 2;
   localparam int TOP = SLICES - 1;
   localparam int SETTLE = 2 * TILES + 12;
@@ -1094,6 +1099,10 @@ module segment_tb;
     if (window_cycles != WORKLOAD_WINDOW || fir_checked == 0) begin
       fail("counted window incomplete");
     end
+    if (macs_checked != SLICES * WORKLOAD_WINDOW) begin
+      fail($sformatf("%0d multiply-accumulates checked in the counted window, expected %0d",
+                     macs_checked, SLICES * WORKLOAD_WINDOW));
+    end
 
     // Reconfiguration, slices idle and checked, writes back to back
     set_mode_all(ST_IDLE);
@@ -1525,6 +1534,60 @@ module segment_tb;
     set_mode_all(ST_RANDOM);
     south_random = 1'b1;
     wait_cycles(200);
+
+    // Size and the slice numbers beyond it, with every slice checked
+    read_expect(ADDR_SIZE, {16'd0, 8'(TILES), 8'(SLICES)}, OKAY);
+    $display("axi: SIZE reads %h at %0d slices", {16'd0, 8'(TILES), 8'(SLICES)}, SLICES);
+    missing_slices();
+    read_all_words();
+  endtask
+
+  // Word value that would change the stored word of every slice
+  function automatic logic [31:0] foreign_value(input int word);
+    logic [31:0] value;
+    logic        clash;
+    do begin
+      value = $urandom();
+      clash = 1'b0;
+      for (int i = 0; i < SLICES; i++) begin
+        if (attr_read(attr_write(shadow_attr[i], word, value, 4'hF), word) === attr_read(shadow_attr[i], word)) begin
+          clash = 1'b1;
+        end
+      end
+    end while (clash);
+    return value;
+  endfunction
+
+  // A slice access at or above SLICES must be refused by the strip alone,
+  // answered in the cycle after its handshake, as an unmapped one is. The
+  // data written would change whichever slice it reached, and every slice
+  // keeps computing under check meanwhile.
+  task automatic missing_slices();
+    int refused;
+    refused = 0;
+    for (int s = SLICES; s < 32; s++) begin
+      for (int word = 0; word < 5; word++) begin
+        int ids [2];
+        ids[0] = axi_submit(1'b1, slice_addr(s, word), foreign_value(word), 4'hF);
+        axi_wait(ids[0]);
+        ids[1] = axi_submit(1'b0, slice_addr(s, word), '0, '0);
+        axi_wait(ids[1]);
+        foreach (ids[k]) begin
+          int latency;
+          latency = int'(txn_valid_cycle[ids[k]] - txn_accept_cycle[ids[k]]) / 2 + 1;
+          if (txn_resp[ids[k]] !== SLVERR || (k == 1 && txn_rdata[ids[k]] !== 32'd0)) begin
+            fail($sformatf("%s of slice %0d word %0d gives %h %b, expected SLVERR",
+                           k == 0 ? "write" : "read", s, word, txn_rdata[ids[k]], txn_resp[ids[k]]));
+          end else if (latency != 1) begin
+            fail($sformatf("%s of slice %0d word %0d answered after %0d cfg_clk cycles, expected 1",
+                           k == 0 ? "write" : "read", s, word, latency));
+          end else begin
+            refused++;
+          end
+        end
+      end
+    end
+    $display("axi: %0d accesses to slices %0d to 31 refused", refused, SLICES);
   endtask
 
   // =========================================================================

@@ -3,6 +3,11 @@
 // ---------------------------------------------------------------------------
 `timescale 1ps/1ps
 
+// Slice count of the segment whose workload the tile replays
+`ifndef DSP_SLICES
+`define DSP_SLICES 28
+`endif
+
 module tile_tb;
   import dsp_scoreboard_pkg::*;
 
@@ -918,7 +923,8 @@ module tile_tb;
   // Test: workload
   // =========================================================================
 
-  localparam int PARTS = 14;
+  // One part for each tile position of the segment, FIR taps first
+  localparam int PARTS = `DSP_SLICES / 2;
   localparam int FIR_PARTS = WORKLOAD_TAPS / 2;
   localparam int MIDDLE_TILE = PARTS / 2;
 
@@ -991,9 +997,10 @@ module tile_tb;
     enter_part(1, 0);
     wait_cycles(WORKLOAD_FILL);
 
-    // Counted window in fourteen parts. Slot 1 changes part one cycle
-    // after slot 0, because the bus lands one attribute word an edge, and
-    // each word lands at the edge that starts its slot's part.
+    // Counted window in PARTS parts, so that the tile's activity is the
+    // average of the segment's tiles. Slot 1 changes part one cycle after
+    // slot 0, because the bus lands one attribute word an edge, and each
+    // word lands at the edge that starts its slot's part.
     $display("FIGURE workload_start_ns %0.3f", $realtime / 1000.0);
     window_start = cycle;
     counting = 1'b1;
@@ -1015,6 +1022,7 @@ module tile_tb;
     end
     counting = 1'b0;
     $display("workload: %0d multiply-accumulates checked in %0d cycles", macs_checked, cycle - window_start);
+    $display("workload: window in %0d parts, %0d of them FIR taps", PARTS, FIR_PARTS);
     if (macs_checked != 2 * WORKLOAD_WINDOW) begin
       fail($sformatf("%0d multiply-accumulates checked in the counted window, expected %0d",
                      macs_checked, 2 * WORKLOAD_WINDOW));

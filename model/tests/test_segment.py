@@ -14,6 +14,13 @@ from runner import MASK48, configured_segment, opmode, segment_inputs, split_ab
 X_M, X_AB = 1, 2
 Z_P, Z_PCIN = 2, 3
 
+# The released segment and its derivative
+SLICE_COUNTS = (24, 28)
+SIZE_VALUES = {24: 0x00000C18, 28: 0x00000E1C}
+DRAIN_CYCLES = {24: 28, 28: 32}
+
+counts = pytest.mark.parametrize("slices", SLICE_COUNTS)
+
 
 # =============================================================================
 # Cascaded FIR
@@ -45,21 +52,22 @@ def test_four_tap_fir_across_tile_boundary():
         assert outputs[n + 8] == expected & MASK48, f"output {n}"
 
 
-def test_b_and_p_cascade_reach_north_ports():
-    settings = {number: dict(b_input=1) for number in range(1, 24)}
-    segment = configured_segment(settings=settings)
+@counts
+def test_b_and_p_cascade_reach_north_ports(slices):
+    settings = {number: dict(b_input=1) for number in range(1, slices)}
+    segment = configured_segment(slices, settings)
     chain = {number: SliceInputs.enabled(opmode=opmode(z=Z_PCIN))
-             for number in range(24)}
+             for number in range(slices)}
     chain[0] = SliceInputs.enabled(b=0x2BCDE, opmode=opmode(x=X_AB, z=Z_PCIN))
 
     seen = []
-    for _ in range(30):
+    for _ in range(slices + 6):
         outputs = segment.step(segment_inputs(segment, chain))
         seen.append((outputs.north_b, outputs.north_p))
 
     # one B register a slice, one P register a slice
-    assert [b for b, _ in seen].index(0x2BCDE) == 24
-    assert [p for _, p in seen].index(0x2BCDE) == 25
+    assert [b for b, _ in seen].index(0x2BCDE) == slices
+    assert [p for _, p in seen].index(0x2BCDE) == slices + 1
 
 
 # =============================================================================
@@ -140,54 +148,94 @@ def test_boundary_cleared_by_core_reset():
 # Address map
 # =============================================================================
 
-SLICE_22_WORD_4 = 22 * 32 + 16
+def read_map(slices):
+    top = slices - 1
+    return [
+        (0x000, OKAY, 0xFE),
+        (0x002, OKAY, 0xFE),
+        ((top - 1) * 32 + 16, OKAY, 0),
+        (top * 32, OKAY, 0xFE),
+        (top * 32 + 20, SLVERR, 0),
+        (top * 32 + 28, SLVERR, 0),
+        (slices * 32, SLVERR, 0),
+        (slices * 32 + 16, SLVERR, 0),
+        (31 * 32, SLVERR, 0),
+        (0x3FC, SLVERR, 0),
+        (0x400, SLVERR, 0),
+        (0x7FC, SLVERR, 0),
+        (0x800, OKAY, 0x44535001),
+        (0x803, OKAY, 0x44535001),
+        (0x804, OKAY, SIZE_VALUES[slices]),
+        (0x808, OKAY, 0),
+        (0x80C, OKAY, 0),
+        (0x810, OKAY, 0),
+        (0x814, OKAY, 0),
+        (0x818, SLVERR, 0),
+        (0xFFC, SLVERR, 0),
+    ]
 
-READS = [
-    (0x000, OKAY, 0xFE),
-    (0x002, OKAY, 0xFE),
-    (SLICE_22_WORD_4, OKAY, 0),
-    (23 * 32, OKAY, 0xFE),
-    (23 * 32 + 20, SLVERR, 0),
-    (23 * 32 + 28, SLVERR, 0),
-    (24 * 32, SLVERR, 0),
-    (31 * 32, SLVERR, 0),
-    (0x3FC, SLVERR, 0),
-    (0x400, SLVERR, 0),
-    (0x7FC, SLVERR, 0),
-    (0x800, OKAY, 0x44535001),
-    (0x803, OKAY, 0x44535001),
-    (0x804, OKAY, 0x00000C18),
-    (0x808, OKAY, 0),
-    (0x80C, OKAY, 0),
-    (0x810, OKAY, 0),
-    (0x814, OKAY, 0),
-    (0x818, SLVERR, 0),
-    (0xFFC, SLVERR, 0),
-]
+
+def write_map(slices):
+    top = slices - 1
+    return [
+        (0x000, OKAY),
+        ((top - 1) * 32 + 16, OKAY),
+        (top * 32 + 4, OKAY),
+        (top * 32 + 20, SLVERR),
+        (slices * 32, SLVERR),
+        (slices * 32 + 4, SLVERR),
+        (0x400, SLVERR),
+        (0x800, SLVERR),
+        (0x804, SLVERR),
+        (0x808, OKAY),
+        (0x80C, OKAY),
+        (0x810, SLVERR),
+        (0x814, SLVERR),
+        (0x818, SLVERR),
+    ]
 
 
-@pytest.mark.parametrize("address, resp, data", READS)
-def test_read_map(address, resp, data):
-    response = Segment().read(address)
+@pytest.mark.parametrize("slices, address, resp, data", [
+    (slices, *entry) for slices in SLICE_COUNTS for entry in read_map(slices)])
+def test_read_map(slices, address, resp, data):
+    response = Segment(slices).read(address)
     assert (response.resp, response.data) == (resp, data)
 
 
-@pytest.mark.parametrize("address, resp", [
-    (0x000, OKAY),
-    (SLICE_22_WORD_4, OKAY),
-    (23 * 32 + 20, SLVERR),
-    (24 * 32, SLVERR),
-    (0x400, SLVERR),
-    (0x800, SLVERR),
-    (0x804, SLVERR),
-    (0x808, OKAY),
-    (0x80C, OKAY),
-    (0x810, SLVERR),
-    (0x814, SLVERR),
-    (0x818, SLVERR),
-])
-def test_write_map(address, resp):
-    assert Segment().write(address, 0).resp == resp
+@pytest.mark.parametrize("slices, address, resp", [
+    (slices, *entry) for slices in SLICE_COUNTS for entry in write_map(slices)])
+def test_write_map(slices, address, resp):
+    assert Segment(slices).write(address, 0).resp == resp
+
+
+class RecordingSegment(Segment):
+    """A segment that keeps every command the strip issues to tile 0."""
+
+    def __init__(self, slices):
+        super().__init__(slices)
+        self.issued = []
+
+    def step(self, inputs, issue=None, **edge):
+        if issue is not None:
+            self.issued.append(issue)
+        return super().step(inputs, issue=issue, **edge)
+
+
+@counts
+def test_missing_slices_change_nothing(slices):
+    segment = RecordingSegment(slices)
+    segment.wait_idle()
+    for number in range(slices, 32):
+        for word in range(8):
+            address = number * 32 + word * 4
+            assert segment.write(address, 0xFFFFFFFF).resp == SLVERR
+            response = segment.read(address)
+            assert (response.resp, response.data) == (SLVERR, 0)
+    assert segment.issued == []
+    for number in range(slices):
+        for word in range(5):
+            expected = 0xFE if word == 0 else 0
+            assert segment.read(number * 32 + word * 4).data == expected
 
 
 def test_size_and_top_slice_at_32():
@@ -206,10 +254,11 @@ def test_boundary_register_strobes():
     assert segment.read(ADDRESS_BOUNDARY).data == 5
 
 
-def test_write_reaches_only_its_slice():
-    segment = Segment()
+@counts
+def test_write_reaches_only_its_slice(slices):
+    segment = Segment(slices)
     assert segment.write(7 * 32 + 4, 0x13579BDF, strb=0x9).resp == OKAY
-    for number in range(24):
+    for number in range(slices):
         for word in range(5):
             expected = 0xFE if word == 0 else 0
             if (number, word) == (7, 1):
@@ -221,9 +270,10 @@ def test_write_reaches_only_its_slice():
 # Bus hops and reset wave
 # =============================================================================
 
-def test_write_lands_in_tile_k_two_plus_k_cycles_after_issue():
-    for tile in (0, 1, 5, 11):
-        segment = configured_segment()
+@counts
+def test_write_lands_in_tile_k_two_plus_k_cycles_after_issue(slices):
+    for tile in (0, 1, 5, slices // 2 - 1):
+        segment = configured_segment(slices)
         command = BusCommand(valid=1, op=OP_WRITE, hops=tile, slice=0, word=1,
                              strb=0xF, data=0xD00D)
         segment.step(segment_inputs(segment), issue=command)
@@ -233,34 +283,36 @@ def test_write_lands_in_tile_k_two_plus_k_cycles_after_issue():
             if segment.attributes_of(2 * tile).pattern and landed is None:
                 landed = cycle
         assert landed == 2 + tile
-        changed = [number for number in range(24)
+        changed = [number for number in range(slices)
                    if segment.attributes_of(number).pattern]
         assert changed == [2 * tile]
 
 
-def test_read_returns_after_two_hops_a_tile():
-    for tile in (0, 3, 11):
-        segment = configured_segment()
+@counts
+def test_read_returns_after_two_hops_a_tile(slices):
+    for tile in (0, 3, slices // 2 - 1):
+        segment = configured_segment(slices)
         start = segment.cycle
         assert segment.read(tile * 64).data == 0xFE
         assert segment.cycle - start == 2 * tile + 4
 
 
-def test_tile_k_resets_k_plus_one_cycles_after_the_strip():
-    segment = configured_segment()
+@counts
+def test_tile_k_resets_k_plus_one_cycles_after_the_strip(slices):
+    segment = configured_segment(slices)
     segment.write(20 * 32 + 4, 0x1)
     counting = {number: SliceInputs.enabled(**split_ab(1),
                                             opmode=opmode(x=X_AB, z=Z_P))
-                for number in range(24)}
+                for number in range(slices)}
     history = []
-    for cycle in range(40):
+    for cycle in range(slices + 16):
         inputs = segment_inputs(segment, counting,
                                 rst_n=int(cycle not in (10, 11)))
         history.append(segment.step(inputs).east_p)
 
     # rst_n low in cycles 10 and 11, so tile k is in reset in cycles 12 + k
     # and 13 + k and is cleared at the edges that end them
-    for number in range(24):
+    for number in range(slices):
         tile = number // 2
         last = 12 + tile
         assert history[last][number] == last - 1
@@ -271,32 +323,36 @@ def test_tile_k_resets_k_plus_one_cycles_after_the_strip():
     assert segment.attributes_of(20).pattern == 0
 
 
-def test_read_in_flight_at_core_reset_gets_slverr():
-    segment = configured_segment()
+@counts
+def test_read_in_flight_at_core_reset_gets_slverr(slices):
+    segment = configured_segment(slices)
     segment.write(0 * 32 + 4, 0x55)
     start = segment.cycle
+    top = slices - 1
 
     def stimulus(cycle):
         return segment_inputs(segment,
                               rst_n=int(cycle not in (start + 6, start + 7)))
 
-    assert segment.read(23 * 32 + 4, stimulus).resp == SLVERR
+    assert segment.read(top * 32 + 4, stimulus).resp == SLVERR
     response = segment.read(0 * 32 + 4)
     assert (response.resp, response.data) == (OKAY, 0)
-    assert segment.read(23 * 32).data == 0xFE
+    assert segment.read(top * 32).data == 0xFE
 
 
-def test_no_access_during_drain():
-    segment = configured_segment()
+@counts
+def test_no_access_during_drain(slices):
+    segment = configured_segment(slices)
     segment.step(segment_inputs(segment, rst_n=0))
     segment.step(segment_inputs(segment, rst_n=0))
     out_of_reset = segment.cycle + 1
     segment.read(0x800)
-    assert segment.cycle >= out_of_reset + 2 * 12 + 4
+    assert segment.cycle >= out_of_reset + DRAIN_CYCLES[slices]
 
 
-def test_capture_killed_by_core_reset():
-    segment = configured_segment()
+@counts
+def test_capture_killed_by_core_reset(slices):
+    segment = configured_segment(slices)
     counting = counting_stimulus(segment)
     start = segment.cycle
 
@@ -308,7 +364,8 @@ def test_capture_killed_by_core_reset():
     assert segment.write(ADDRESS_DEBUG_CTRL, 1, stimulus=stimulus).resp == \
         SLVERR
     segment.wait_idle()
-    assert [segment.debug_of(number) for number in range(24)] == [0] * 24
+    assert [segment.debug_of(number) for number in range(slices)] == \
+        [0] * slices
 
 
 # =============================================================================
@@ -318,7 +375,7 @@ def test_capture_killed_by_core_reset():
 def counting_stimulus(segment):
     west = {number: SliceInputs.enabled(**split_ab(number + 1),
                                         opmode=opmode(x=X_AB, z=Z_P))
-            for number in range(24)}
+            for number in range(segment.slice_count)}
 
     def stimulus(cycle):
         return segment_inputs(segment, west)
@@ -326,8 +383,9 @@ def counting_stimulus(segment):
     return stimulus
 
 
-def test_capture_is_one_cycle_snapshot_and_shifts_in_order():
-    segment = configured_segment()
+@counts
+def test_capture_is_one_cycle_snapshot_and_shifts_in_order(slices):
+    segment = configured_segment(slices)
     stimulus = counting_stimulus(segment)
     for _ in range(20):
         segment.step(stimulus(segment.cycle))
@@ -337,7 +395,7 @@ def test_capture_is_one_cycle_snapshot_and_shifts_in_order():
     last = segment.cycle
 
     values = []
-    for _ in range(26):
+    for _ in range(slices + 2):
         assert segment.write(ADDRESS_DEBUG_CTRL, 2, stimulus=stimulus).resp == \
             OKAY
         low = segment.read(ADDRESS_CHAIN_LO, stimulus)
@@ -348,26 +406,29 @@ def test_capture_is_one_cycle_snapshot_and_shifts_in_order():
     # common count, and the count lies inside the capture access
     count = values[0]
     assert count > 0
-    assert values[:24] == [(number + 1) * count for number in range(24)]
+    assert values[:slices] == [(number + 1) * count
+                               for number in range(slices)]
     snapshot = first - 20 + 1 + count
     assert first <= snapshot < last
-    assert values[24:] == [0, 0]
+    assert values[slices:] == [0, 0]
 
 
-def test_capture_needs_strobe_zero_and_prefers_capture():
-    segment = configured_segment()
+@counts
+def test_capture_needs_strobe_zero_and_prefers_capture(slices):
+    segment = configured_segment(slices)
     stimulus = counting_stimulus(segment)
     segment.write(ADDRESS_DEBUG_CTRL, 1, strb=0xE, stimulus=stimulus)
     assert segment.debug_of(0) == 0
     segment.write(ADDRESS_DEBUG_CTRL, 3, strb=0x1, stimulus=stimulus)
     assert segment.debug_of(0) != 0
-    snapshot = [segment.debug_of(number) for number in range(24)]
+    snapshot = [segment.debug_of(number) for number in range(slices)]
     assert snapshot[5] == 6 * snapshot[0]
 
 
-def test_chain_high_word():
-    segment = configured_segment()
-    for number in range(24):
+@counts
+def test_chain_high_word(slices):
+    segment = configured_segment(slices)
+    for number in range(slices):
         segment.tiles[number // 2].debug[number % 2] = 0xABCD_0123_4567 + number
     segment.write(ADDRESS_DEBUG_CTRL, 2)
     assert segment.read(ADDRESS_CHAIN_HI).data == 0xABCD

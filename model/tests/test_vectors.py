@@ -7,7 +7,7 @@ import pathlib
 import pytest
 
 import make_cases
-from dsp_model import SliceInputs
+from dsp_model import Segment, SliceInputs
 
 VECTORS = pathlib.Path(__file__).resolve().parents[2] / "tests" / "cases" / "vectors"
 
@@ -101,6 +101,15 @@ def test_committed_files_match_generator(tmp_path):
     for name in written:
         assert (tmp_path / name).read_bytes() == (VECTORS / name).read_bytes(), \
             name
+
+
+def test_files_hold_at_28_slices(tmp_path, monkeypatch):
+    # Only slice 0 and the boundary take part, so the count changes nothing
+    monkeypatch.setattr(make_cases, "Segment", lambda: Segment(28))
+    assert make_cases.main_for(tmp_path) == 0
+    for path in tmp_path.iterdir():
+        assert path.read_bytes() == (VECTORS / path.name).read_bytes(), \
+            path.name
 
 
 # =============================================================================
