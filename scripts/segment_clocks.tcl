@@ -142,29 +142,52 @@ if {$corner eq "FF" && $pin_insertion > $::env(SEGMENT_PIN_INSERTION_FF_PS)} {
 # The trunk's two halves agree in extracted capacitance per micrometre
 # within SEGMENT_TRUNK_CAP_TOLERANCE_PCT, at SS, where the database is
 # extracted again in this session: a wire of another net beside one half
-# alone (run S8's feed) shows here before the balance. Each half is its
-# vertical M7 run on the trunk's track, north or south of the root's pin;
-# its capacitance, ground and coupling, is that of the extracted nodes on
-# the track at its side, and the short stubs at its ends add the same to
-# both halves.
+# alone (run S8's feed) shows here before the balance. Each half is the
+# branch of the trunk's extracted network, from the root's output pin,
+# that leads to the tiles on its side, and its capacitance, ground and
+# coupling, is that of the branch's nodes on the trunk's track. The
+# common wire from the pin to the branch point belongs to neither half.
+# The halves are not split at the root's middle in y: a north run that
+# starts just below the middle would then count in neither half.
+
+# Tiles clocked from a pin through buffers, inverters and delay cells
+proc fed_tiles {pin} {
+  set tiles {}
+  set queue [list $pin]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue pin]
+    set inst [$pin getInst]
+    if {[dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    if {[[$inst getMaster] getName] eq $::env(SEGMENT_TILE_TOP)} {
+      lappend tiles $inst
+      continue
+    }
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach next [[$output getNet] getITerms] {
+          if {[$next isInputSignal]} {
+            lappend queue $next
+          }
+        }
+      }
+    }
+  }
+  return $tiles
+}
+
 proc trunk_halves {} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set trunk [lindex [dict get [spine_parts $block] trunk] 0]
   set x_track [expr {double([dict get [spine_tracks $block] trunk]) / $dbu}]
-  set root_box [[[$trunk getFirstOutput] getInst] getBBox]
-  set root_y [expr {([$root_box yMin] + [$root_box yMax]) / 2.0 / $dbu}]
-  set lengths [dict create south 0.0 north 0.0]
-  foreach run [vertical_runs $trunk [expr {round($::env(SEGMENT_SPINE_MIN_RUN_UM) * $dbu)}]] {
-    lassign $run x low high
-    if {abs(double($x) / $dbu - $x_track) > 0.001} {
-      continue
-    }
-    set half [expr {$high / double($dbu) <= $root_y ? "south" : ($low / double($dbu) >= $root_y ? "north" : "")}]
-    if {$half ne ""} {
-      dict set lengths $half [expr {[dict get $lengths $half] + double($high - $low) / $dbu}]
-    }
-  }
 
   extract_parasitics -ext_model_file $::env(SEGMENT_RCX_RULES)
   set file [file join $::env(CHECK_WORK) trunk.spef]
@@ -172,30 +195,170 @@ proc trunk_halves {} {
   set channel [open $file]
   set text [read $channel]
   close $channel
-
-  # Nodes on the track, by half, then their ground and coupling capacitance
   set units 1.0
   if {[regexp -line {^\*C_UNIT\s+([0-9.]+)\s+(\S+)} $text -> scale unit]} {
     set units [expr {$scale * [dict get {FF 1.0 PF 1000.0} [string toupper $unit]]}]
   }
-  set sides {}
+  if {![regexp {\*CAP(.*?)\*RES(.*?)\*END} $text -> cap_section res_section]} {
+    error "$file: no capacitance or resistance section for [$trunk getName]"
+  }
+
+  # Nodes, pins and resistors of the extracted net
+  set names {}
+  foreach {- id name} [regexp -all -inline -line {^(\*[0-9]+)\s+(\S+)\s*$} $text] {
+    dict set names $id [string map {\\ {}} $name]
+  }
+  set places {}
   foreach {- node x y} [regexp -all -inline -line {^\*[NI]\s+(\S+)\s.*\*C\s+([-0-9.eE]+)\s+([-0-9.eE]+)} $text] {
-    if {abs($x - $x_track) <= 0.001} {
-      dict set sides $node [expr {$y < $root_y ? "south" : "north"}]
+    dict set places $node [list $x $y]
+  }
+  set driver {}
+  set sinks {}
+  foreach {- node direction} [regexp -all -inline -line {^\*I\s+(\S+)\s+([IOB])\s} $text] {
+    if {$direction eq "O"} {
+      lappend driver $node
+      continue
+    }
+    set split [string last : $node]
+    set id [string range $node 0 [expr {$split - 1}]]
+    set inst [$block findInst [expr {[dict exists $names $id] ? [dict get $names $id] : $id}]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $node [expr {$split + 1}] end]]}]
+    if {$iterm eq "NULL"} {
+      error "$file: no instance pin for $node"
+    }
+    dict set sinks $node $iterm
+  }
+  if {[llength $driver] != 1 || [dict size $sinks] == 0} {
+    error "$file: [llength $driver] driving and [dict size $sinks] driven pins on [$trunk getName]"
+  }
+  set neighbours {}
+  foreach line [split $res_section "\n"] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 4} {
+      dict lappend neighbours [lindex $fields 1] [lindex $fields 2]
+      dict lappend neighbours [lindex $fields 2] [lindex $fields 1]
     }
   }
-  if {![regexp {\*CAP(.*?)\*RES} $text -> section] || [dict size $sides] == 0} {
-    error "$file: no capacitance or no node on the trunk's track for [$trunk getName]"
+
+  # The network as a tree from the root's output pin, and the sink pins
+  # under each node
+  set parent [dict create $driver {}]
+  set order [list $driver]
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set node [lindex $order $index]
+    foreach next [expr {[dict exists $neighbours $node] ? [dict get $neighbours $node] : {}}] {
+      if {![dict exists $parent $next]} {
+        dict set parent $next $node
+        lappend order $next
+      }
+    }
   }
+  set below {}
+  foreach node [lreverse $order] {
+    if {[dict exists $sinks $node]} {
+      dict lappend below $node $node
+    }
+    set up [dict get $parent $node]
+    if {$up ne "" && [dict exists $below $node]} {
+      dict set below $up [concat [expr {[dict exists $below $up] ? [dict get $below $up] : {}}] \
+        [dict get $below $node]]
+    }
+  }
+  set reached [expr {[dict exists $below $driver] ? [llength [dict get $below $driver]] : 0}]
+  if {$reached != [dict size $sinks]} {
+    error "$file: the root's output pin reaches $reached of [dict size $sinks] sink pins"
+  }
+
+  # The branch point: the first node below which two branches lead to sinks
+  set node $driver
+  while {1} {
+    set branches [lmap next [dict get $neighbours $node] {
+      expr {[dict get $parent $next] eq $node && [dict exists $below $next] ? $next : [continue]}
+    }]
+    if {[llength $branches] != 1} {
+      break
+    }
+    set node [lindex $branches 0]
+  }
+  if {[llength $branches] != 2} {
+    error "[$trunk getName] branches [llength $branches] ways at [dict get $places $node], not into two halves"
+  }
+
+  # Each branch takes the side of the tiles that it clocks
+  set tiles [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $::env(SEGMENT_TILE_TOP) ? [list [[$inst getBBox] yMin] $inst] : [continue]}
+  }]]
+  set tile_index {}
+  foreach entry $tiles {
+    dict set tile_index [[lindex $entry 1] getName] [dict size $tile_index]
+  }
+  set spans {}
+  foreach branch $branches {
+    set indices [lsort -integer -unique [concat {*}[lmap sink [dict get $below $branch] {
+      lmap inst [fed_tiles [dict get $sinks $sink]] {dict get $tile_index [$inst getName]}
+    }]]]
+    if {[llength $indices] == 0} {
+      error "[$trunk getName]: the branch at [dict get $places $branch] clocks no tile"
+    }
+    lappend spans [list [lindex $indices 0] [lindex $indices end] $branch]
+  }
+  lassign [lsort -integer -index 0 $spans] south_span north_span
+  if {[lindex $south_span 1] >= [lindex $north_span 0]} {
+    error "[$trunk getName]: its branches clock tiles [lrange $south_span 0 1] and\
+      [lrange $north_span 0 1], not a south and a north group"
+  }
+  set sides [dict create [lindex $south_span 2] south [lindex $north_span 2] north]
+  foreach node $order {
+    set up [dict get $parent $node]
+    if {![dict exists $sides $node] && $up ne "" && [dict exists $sides $up]} {
+      dict set sides $node [dict get $sides $up]
+    }
+  }
+
+  # Lengths of the vertical M7 runs on the track, each piece between two
+  # nodes on the run going to the side of its nodes
+  set lengths [dict create south 0.0 north 0.0]
+  foreach run [vertical_runs $trunk [expr {round($::env(SEGMENT_SPINE_MIN_RUN_UM) * $dbu)}]] {
+    lassign $run x low high
+    if {abs(double($x) / $dbu - $x_track) > 0.001} {
+      continue
+    }
+    set low [expr {double($low) / $dbu}]
+    set high [expr {double($high) / $dbu}]
+    set marks {}
+    dict for {node place} $places {
+      lassign $place node_x node_y
+      if {abs($node_x - $x_track) <= 0.001 && $node_y >= $low && $node_y <= $high} {
+        lappend marks [list $node_y [expr {[dict exists $sides $node] ? [dict get $sides $node] : ""}]]
+      }
+    }
+    if {[llength $marks] == 0} {
+      error "[$trunk getName]: no extracted node on its M7 run from y $low to $high um"
+    }
+    set marks [lsort -real -index 0 $marks]
+    set marks [concat [list [list $low [lindex $marks 0 1]]] $marks [list [list $high [lindex $marks end 1]]]]
+    foreach start [lrange $marks 0 end-1] end [lrange $marks 1 end] {
+      set side [lsort -unique [lsearch -all -inline -not [list [lindex $start 1] [lindex $end 1]] {}]]
+      if {[llength $side] > 1} {
+        error "[$trunk getName]: its M7 run from y $low to $high um joins both halves"
+      }
+      if {$side ne ""} {
+        dict set lengths $side [expr {[dict get $lengths $side] + [lindex $end 0] - [lindex $start 0]}]
+      }
+    }
+  }
+
+  # Ground and coupling capacitance of each half's nodes on the track
   set caps [dict create south 0.0 north 0.0]
-  foreach line [split $section "\n"] {
+  foreach line [split $cap_section "\n"] {
     set fields [regexp -all -inline {\S+} $line]
     if {[llength $fields] < 3} {
       continue
     }
     set value [lindex $fields end]
     foreach node [lrange $fields 1 end-1] {
-      if {[dict exists $sides $node]} {
+      if {[dict exists $sides $node] && [dict exists $places $node] &&
+          abs([lindex [dict get $places $node] 0] - $x_track) <= 0.001} {
         set half [dict get $sides $node]
         dict set caps $half [expr {[dict get $caps $half] + $value * $units}]
       }
