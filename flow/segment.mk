@@ -240,6 +240,10 @@ export SEGMENT_FEED_TRACK     := 1
 export SEGMENT_STRAP_SPACING_UM := 0.072
 # Vertical runs shorter than this are pin connections, not spine wires
 export SEGMENT_SPINE_MIN_RUN_UM := 5
+# Set to widen each spine net's M7 guides over its own track's gcell column
+# before its part's route; the released segment routes from the guides as
+# they are
+export SEGMENT_TRUNK_GUIDES_TO_TRACK ?=
 
 # ----- Clock trim -----------------------------------------------------------
 
@@ -315,6 +319,7 @@ SEGMENT_GRT_VARS       := $(SEGMENT_CTS_VARS) SEGMENT_ROUTING_ADJUSTMENT SEGMENT
 SEGMENT_SPINE_TRACK_VARS := SEGMENT_TRUNK_TRACK SEGMENT_TRUNK_CLEAR_TRACKS SEGMENT_FEED_TRACK \
                           SEGMENT_STRAP_SPACING_UM SEGMENT_SPINE_MIN_RUN_UM
 SEGMENT_TRUNK_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_TILE_TOP SEGMENT_ROUTE_ITERATIONS SEGMENT_TRUNK_WINDOW_UM \
+                          SEGMENT_TRUNK_GUIDES_TO_TRACK \
                           SEGMENT_TRUNK_KEEP_OUT_LAYERS $(SEGMENT_SPINE_TRACK_VARS)
 SEGMENT_ROUTE_VARS     := $(SEGMENT_CORNER_VARS) SEGMENT_ROUTE_ITERATIONS $(SEGMENT_SPINE_TRACK_VARS)
 SEGMENT_TRIM_VARS      := $(SEGMENT_CLOCK_VARS) SEGMENT_RCX_RULES SEGMENT_TRIM_STEPS \

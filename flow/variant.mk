@@ -52,6 +52,11 @@ export TILE_CORE_ROWS         := 174
 # derivative lists its own
 export SEGMENT_REROUTE_NETS   :=
 
+# The level-2 spine route followed an M7 guide off its track with an M6
+# jog across a VDD via stack of the strap pair and left two M6 spacing
+# markers (run S30), so the spine's M7 guides are widened over their tracks
+export SEGMENT_TRUNK_GUIDES_TO_TRACK := 1
+
 CHECKS_DIR                    := build/checks_s24
 VERIFY_DIR                    := build/verify_s24
 FLAT_DIR                      := build/flat_s24
@@ -70,7 +75,7 @@ endif
 # released levels that it starts
 VARIANT_EXPORTS := LEVEL_SUFFIX TILE_LEVEL SEGMENT_LEVEL TILE_JSON TILE_DIR SEGMENT_JSON SEGMENT_DIR \
                    SEGMENT_SLICES SEGMENT_TILE_VIEWS SEGMENT_TILE_GDS NUM_THREADS SEGMENT_THREADS TILES \
-                   TILE_CORE_SITES TILE_CORE_ROWS SEGMENT_REROUTE_NETS
+                   TILE_CORE_SITES TILE_CORE_ROWS SEGMENT_REROUTE_NETS SEGMENT_TRUNK_GUIDES_TO_TRACK
 CLEAN_MAKE      := env $(foreach name,$(VARIANT_EXPORTS),-u $(name)) $(MAKE) --no-print-directory
 RELEASED_MAKE   := $(CLEAN_MAKE) VARIANT=
 

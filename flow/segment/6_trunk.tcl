@@ -22,6 +22,15 @@ if {$part ne "report"} {
     -clock $::env(SEGMENT_MIN_CLOCK_LAYER)-$::env(SEGMENT_MAX_ROUTING_LAYER)
   lassign [route_part $block $part $out/reports/6_trunk_${part}_drc.rpt] nets runs others
   puts "6_trunk: $part routed alone, $nets nets, $runs vertical M7 runs on its tracks, $others guides set aside"
+
+  # The spine is held as routed here through the full route, which never
+  # repairs it, so a marker left now would reach sign-off
+  set channel [open $out/reports/6_trunk_${part}_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  if {$markers > 0} {
+    error "the $part's route left $markers DRC markers, see $out/reports/6_trunk_${part}_drc.rpt"
+  }
   save_design $out/6_trunk_$part.odb
   exit
 }

@@ -333,6 +333,46 @@ proc vertical_runs {net min_length} {
 # in a session of its own: in one session the router still saw keep-outs
 # removed after an earlier route, and run S7 ended with 3,441 violations in
 # them. Returns the part's nets, vertical runs and the guides set aside.
+proc widen_guides {block nets low high} {
+  set columns [[$block getGCellGrid] getGridX]
+  set left [lindex $columns 0]
+  foreach x $columns {
+    if {$x <= $low} {
+      set left $x
+    }
+  }
+  set right [lindex $columns end]
+  foreach x [lreverse $columns] {
+    if {$x >= $high} {
+      set right $x
+    }
+  }
+  set widened 0
+  foreach net $nets {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    foreach entry $guides {
+      lassign $entry layer via_layer x_low y_low x_high y_high congested to_term jumper
+      if {[$layer getName] eq $::env(SEGMENT_CLOCK_WIRE_LAYER) && ($x_high < $right || $x_low > $left)} {
+        set x_low [expr {min($x_low, $left)}]
+        set x_high [expr {max($x_high, $right)}]
+        incr widened
+      }
+      set box [odb::Rect]
+      $box init $x_low $y_low $x_high $y_high
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsConnectedToTerm $to_term
+      $guide setIsJumper $jumper
+    }
+  }
+  puts "spine guides: $widened M7 guides widened over the gcell column from [expr {double($left) / [$block getDefUnits]}] to [expr {double($right) / [$block getDefUnits]}] um"
+}
+
 proc route_part {block part report} {
   set parts [spine_parts $block]
   set tracks [spine_tracks $block]
@@ -360,6 +400,13 @@ proc route_part {block part report} {
 
   set open [track_range $tracks [part_track $tracks $part]]
   set keep_outs [concat [m7_open_only $block $tracks {*}$open] [column_keep_outs $block $tracks $routing]]
+
+  # Where SEGMENT_TRUNK_GUIDES_TO_TRACK is set, each M7 guide of the part's
+  # nets is widened over the gcell column of the part's track, so that the
+  # router need not leave the track to touch a guide in another column
+  if {$::env(SEGMENT_TRUNK_GUIDES_TO_TRACK) ne ""} {
+    widen_guides $block $routing {*}$open
+  }
 
   detailed_route -output_drc $report -verbose 1 -droute_end_iter $::env(SEGMENT_ROUTE_ITERATIONS)
 

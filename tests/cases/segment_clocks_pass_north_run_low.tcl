@@ -15,6 +15,17 @@ set x_track [dict get [spine_tracks $block] trunk]
 set root_box [[[$trunk getFirstOutput] getInst] getBBox]
 set root_y [expr {([$root_box yMin] + [$root_box yMax]) / 2}]
 
+# A route whose trunk already runs on one M7 wire across the root's middle
+# (the 24-slice segment's) has the geometry as built and is checked as it is
+foreach run [vertical_runs $trunk [expr {round($::env(SEGMENT_SPINE_MIN_RUN_UM) * $dbu)}]] {
+  lassign $run x low high
+  if {$x == $x_track && $low < $root_y && $high > $root_y} {
+    puts [format "trunk M7 run from %.3f to %.3f um crosses the root cell's middle at %.3f um as routed, no edit" \
+      [expr {double($low) / $dbu}] [expr {double($high) / $dbu}] [expr {double($root_y) / $dbu}]]
+    return
+  }
+}
+
 # Lowest M7 run on the trunk's track above the root's middle
 set north {}
 foreach run [vertical_runs $trunk [expr {round($::env(SEGMENT_SPINE_MIN_RUN_UM) * $dbu)}]] {
