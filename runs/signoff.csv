@@ -14,6 +14,21 @@ segment,setup_slack_ns,0.079567
 segment,synth_cells,1364
 segment,timed_endpoints,19264
 segment,wire_length_um,35121.7
+segment_s24,bench_macs_per_cycle,24
+segment_s24,bench_workload_end_ns,2510.76
+segment_s24,bench_workload_start_ns,328.104
+segment_s24,cell_area_um2,655.808
+segment_s24,core_area_um2,44784.6
+segment_s24,die_area_um2,45512
+segment_s24,excepted_endpoints,0
+segment_s24,exceptions,2
+segment_s24,hold_slack_ns,0.005178
+segment_s24,period_ns,1.176
+segment_s24,power_mw,67.7427
+segment_s24,setup_slack_ns,0.073436
+segment_s24,synth_cells,1404
+segment_s24,timed_endpoints,16720
+segment_s24,wire_length_um,31466
 tile,bench_workload_end_ns,2261.01
 tile,bench_workload_start_ns,78.351
 tile,cell_area_um2,2109
@@ -28,3 +43,17 @@ tile,setup_slack_ns,0.005137
 tile,synth_cells,16448
 tile,timed_endpoints,8639
 tile,wire_length_um,90525.2
+tile_s24,bench_workload_end_ns,2261.01
+tile_s24,bench_workload_start_ns,78.351
+tile_s24,cell_area_um2,2109.9
+tile_s24,core_area_um2,3191.45
+tile_s24,die_area_um2,3316.72
+tile_s24,excepted_endpoints,0
+tile_s24,exceptions,18
+tile_s24,hold_slack_ns,0.008306
+tile_s24,period_ns,1.176
+tile_s24,power_mw,5.4588
+tile_s24,setup_slack_ns,0.005041
+tile_s24,synth_cells,16448
+tile_s24,timed_endpoints,8639
+tile_s24,wire_length_um,86474.6
