@@ -33,7 +33,8 @@ and the four-lane add, the mappings that compilers use for slices of this
 kind (Native FPGA Hard-Block Implementation from High-Level Synthesis,
 Introduction and section Target Configurations). The ports, registers and
 protocols are given in the Interface Specification. The design has the four
-levels listed below.
+levels listed below. It is built at 28 slices and, as a derivative, at 24
+(section 15).
 
 =======  ===============  ========  ==============================================================
 Level    Module           Copies    Implementation
@@ -392,7 +393,10 @@ Insertion delay to the tile clock pins at FF           250 ps      The tile's -3
 
 Capacitance per µm of the trunk's two halves           5%          Both halves lie at one x with the same
                                                                    neighbours; a wire of another net beside one
-                                                                   half alone (run S8) shows here.
+                                                                   half alone (run S8) shows here. Each half is
+                                                                   the branch of the trunk's wire from the
+                                                                   root's output that clocks its tiles, so a
+                                                                   run across the root's middle is measured.
 =====================================================  ==========  ==============================================
 
 In shift mode every clock runs at 10 ns.
@@ -1285,6 +1289,10 @@ Commit   Change and reason
          Run T8's worst setup path (+1.2 ps at SS) ran from the one select
          register through a fanout of 30 into ``north_a``. The function is
          unchanged. Word 0 still reads the original register.
+2b9b1d1  ``dsp_segment``'s SLICES takes its default from the define
+         ``DSP_SLICES``, 28 where it is absent, so that the 24-slice
+         derivative is elaborated from the same RTL (section 15). The
+         released levels' netlists are unchanged.
 =======  ==================================================================
 
 Release 1.2 changes the slice in two places to lower the power of the
@@ -1300,3 +1308,137 @@ of the tile and the slice are those of release 1.1.1 (commit 1f00f8b), with
 ``scan_en`` free. ``make rtl-equiv`` proves this against a copy of that RTL,
 and ``make rtl-equiv-cases`` shows the proof failing on a D bank that is
 clocked only while the inmode at the pins uses D.
+
+15. The 24-slice derivative
+===========================
+
+The device's 82 segments carry 24 slices each, so the segment is built a
+second time from the same RTL at SLICES = 24: twelve tiles above the same
+strip. The two builds are the four levels of the sign-off, listed below.
+Both use the clocks, modes, port budgets, pin layers, drivers and loads of
+sections 5 to 8 and the limits of the released levels, and the derivative's
+segment is held to a die of at most 46,500 µm² and 24 multiply-accumulates
+a cycle.
+
+===========  ===============  ================================  ============================
+Level        Module           Design description                Build folder
+===========  ===============  ================================  ============================
+tile         ``dsp_tile``     designs/tile.json                 build/tile
+segment      ``dsp_segment``  designs/segment.json              build/segment
+tile_s24     ``dsp_tile``     designs/tile_s24.json             build/tile_s24
+segment_s24  ``dsp_segment``  designs/segment_s24.json          build/segment_s24
+===========  ===============  ================================  ============================
+
+15.1 Slice count
+----------------
+
+Sign-off elaborates the top with no parameter override, so the count is set
+by the define ``DSP_SLICES`` in the design description, which gives
+``dsp_segment``'s SLICES its default. Where the define is absent the
+default is 28, so the released levels' netlists and databases are those of
+release 1.2.1 at every stage. ``dsp_tile`` has no parameter: both tile
+levels have the same netlist, and ``tile_s24`` differs only in its outline.
+The SIZE register reads 0x00000C18 at 24 slices, and an access to a slice
+at or above 24 gets SLVERR with no command to any tile (Interface
+Specification, section 4). Synthesis, the AXI idle-term proof and the
+four-state reset check take the count from the design description and fail
+where the flow's count differs from it.
+
+The testbenches take the same define. The segment testbench checks SLICES
+multiply-accumulates a cycle, and the tile testbench's workload window has
+SLICES/2 parts, so that the tile's activity is the average of the
+segment's tiles (section 13.4): eight FIR tap positions and four
+accumulator positions at 24 slices.
+
+15.2 Outline
+------------
+
+The tile formula of section 10.1 models the column roughly (a strip of half
+a tile, 5 µm of buffer columns, 1 µm channels). At twelve tiles it gives a
+69.17 x 46.98 µm tile core, for which the segment's own outline code needs
+a 76.19 x 597.5 µm core at its floors, which the cells fill to only 57.0 to
+57.2%. The tile's outline is therefore taken from the segment's outline
+arithmetic at 58% with the cell areas of release 1.2.1, and set as sites
+and rows (``TILE_CORE_SITES`` and ``TILE_CORE_ROWS``): a core of 1,258
+sites and 174 rows, 67.932 x 46.98 µm. The segment's floorplan stage was
+run on that outline, with the released tile's timing view for the cell
+area, before the tile was built (run S29): 57.8% over all levels, aspect
+7.97, a 76.032 x 598.59 µm die (45,512 µm²). The outlines are listed below.
+
+=========================  ======================  ======================
+Item                       SLICES = 28             SLICES = 24
+=========================  ======================  ======================
+Tile core                  74.736 x 43.20 µm       67.932 x 46.98 µm
+Tile rows                  160                     174
+Tile utilization, routed   65.8% (run T29)         66.6% (run T32)
+Tile pitch                 45.312 µm               49.152 µm
+Channels                   1.032 µm                1.092 µm
+Strip region               81.756 x 5.94 µm        74.952 x 5.94 µm
+East column                3.024 µm                3.024 µm
+Segment core               81.756 x 642.33 µm      74.952 x 597.51 µm
+Segment die                82.836 x 643.41 µm      76.032 x 598.59 µm
+Die area                   53,298 µm²              45,512 µm²
+Aspect (core)              7.86                    7.97
+Utilization, all levels    57.6% (run S26)         58.0% (run S31)     
+=========================  ======================  ======================
+
+The taller tile lengthens the P cascade's path to the north pins: at
+placement with ideal clocks ``north_p`` read -2.2 ps against +8.9 ps in the
+released tile, and after routing and the threshold swaps the tile meets
+setup at SS with +5.0 ps in ``func`` (run T32), as the released tile does
+with +5.1 ps.
+
+15.3 Clock spine
+----------------
+
+The spine is built by the same code for twelve tile pins: a trunk whose
+halves each feed six tiles, with the root at the middle of the stack, and
+the lower levels on their own M7 tracks east of the strap pair. At 24
+slices the trunk runs on one M7 wire across the root cell's middle, the
+geometry that the segment clock check now takes from the wire graph
+(section 5). The spine's M7 guides are widened over each net's own track
+before its route, because the level-2 route otherwise followed a guide off
+its track and crossed a VDD via stack of the strap pair on M6 (run S30,
+two spacing markers). The spine's figures are listed below.
+
+================================  ======================  ======================
+Figure                            SLICES = 28 (run S26)   SLICES = 24 (run S31)
+================================  ======================  ======================
+Tile clock pins, SS and FF        6.0 and 5.8 ps          5.7 and 5.9 ps
+Strip from the tiles' registers   -0.5 and +0.4 ps        -0.3 and -0.6 ps
+Strip's own clk registers         21.9 and 16.8 ps        11.3 and 9.7 ps
+Latest tile clock pin at FF       246.6 ps                243.3 ps
+Trunk halves, capacitance a µm    0.0974 and 0.0969 fF    0.0553 and 0.0555 fF
+================================  ======================  ======================
+
+The bounds are those of section 5 at both counts. The ``cfg_clk`` tree's
+delay chain came out 60.0 ps late at the trim after routing (27.3 ps at 28
+slices), and the trim brought it to +0.3 ps by 16 threshold swaps of its
+delay cells.
+
+15.4 Results
+------------
+
+Both derivative levels meet every target of section 8 and of the sign-off
+limits in the development runs T32 and S31. The figures are listed below
+beside the released levels' of release 1.2.1.
+
+=================================  =======================  =======================
+Figure                             SLICES = 28 (T29, S26)   SLICES = 24 (T32, S31)
+=================================  =======================  =======================
+Tile setup, ``func`` at SS         +5.1 ps                  +5.0 ps
+Tile setup, ``bypass`` at SS       +130.6 ps                +147.6 ps
+Tile hold at FF                    +6.2 ps                  +8.3 ps
+Segment setup at SS                +79.6 ps                 +73.4 ps
+Segment hold at FF                 +9.7 ps                  +5.2 ps
+Flat ``func`` at SS, setup / hold  +13.0 / +20.0 ps         +9.5 / +16.1 ps
+Tile power (TT, workload)          5.516 mW                 5.459 mW
+Segment power (TT, workload)       80.11 mW                 67.74 mW
+Static IR drop, tile / segment     0.20% / 0.54%            0.19% / 0.76%
+Placed cells, all levels           258,696                  222,286
+Throughput                         28 MAC a cycle           24 MAC a cycle
+=================================  =======================  =======================
+
+The derivative's tile draws 1.0% less than the released tile on its own
+workload window, whose twelve parts hold the same eight FIR tap positions
+and four accumulator positions in place of six.
