@@ -27,62 +27,59 @@ unless marked. Power and IR drop are measured over the workload window at
 TT. The 28-slice figures come from the release 1.2.1 run (commit 0715bb0,
 runs T29 and S26, runs/release_run_1_2_1.rst), one `make signoff` from an
 empty build folder, which wrote the same databases at every stage as runs
-T25 and S25. The 24-slice derivative has not yet been measured.
+T25 and S25. The 24-slice figures come from the development runs T32 and
+S31 (flow of commit 5c5a539, runs/derivative_s24.rst), each signed off with
+`signoff run --record`; the derivative has no release run yet.
 
 | Target | Required | 28 slices (`tile`, `segment`) | Run | 24 slices (`tile_s24`, `segment_s24`) | Run |
 |---|---|---|---|---|---|
-| Core clock | 850 MHz (1,176 ps) | tile +5.1 ps worst setup (sign-off); segment +79.6 ps (sign-off, on the tile's views); flat through the tiles +13.0 ps (`make flat-timing`) | T29, S26 | not yet measured | |
-| Bypass clock of the tile | 4.2 ns at most | rated 4,200 ps, +130.6 ps (tile sign-off) | T29 | not yet measured | |
-| Flat timing, every mode | setup and hold met at SS and FF | `func` +13.0 / +20.0 ps at SS (setup / hold), +234.0 / +6.2 ps at FF; `shift` +2,489.8 / +20.0 ps at SS, +2,964.4 / +6.2 ps at FF; `bypass` (chain rule, 4,200 ps) +845.9 / +20.0 ps at SS, +2,078.3 / +6.2 ps at FF | S26 | not yet measured | |
-| Hold (SS and FF) | 0 ps or more | tile +6.2 ps (FF); segment +9.7 ps (FF) | T29, S26 | not yet measured | |
-| Tile clock pins | within 10 ps | 6.0 ps at SS, 5.8 ps at FF (`make segment-check-clocks`) | S26 | not yet measured | |
-| Strip against the tiles' registers | within 5 ps | -0.5 ps at SS, +0.4 ps at FF | S26 | not yet measured | |
-| Strip's own `clk` registers | within 30 ps | 21.9 ps at SS, 16.8 ps at FF | S26 | not yet measured | |
-| Insertion to the tile pins at FF | 250 ps at most | 246.6 ps | S26 | not yet measured | |
-| Trunk halves, capacitance a µm | within 5% | 0.0974 and 0.0969 fF/µm | S26 | not yet measured | |
-| Throughput | 28 slices: 28 MAC a cycle; 24 slices: 24 MAC a cycle | 28 checked MAC a cycle (segment bench) | S26 | not yet measured | |
-| Scan shift | every chain | segment 9 chains, 15,518 flops (`make scan-shift`) | S26 | not yet measured | |
-| Four-state reset | no control output unknown | passes (`make reset-x`) | S26 | not yet measured | |
-| Die area | 28 slices: 55,700 µm² at most; 24 slices: 46,500 µm² at most | 53,298 µm² (82.836 x 643.41 µm) | S26 | not yet measured | |
-| Placed cells | about 250,000 | 258,696 (14 x 17,892 + 8,208), fillers and taps left out | T29, S26 | not yet measured | |
-| Utilization (all levels) | 58% +- 0.5 | 57.6% (`make segment-check-final`) | S26 | not yet measured | |
-| Column aspect | about 8 | 7.86 | S26 | not yet measured | |
-| SLVT share | 35% at most | tile 0.4%, segment 0.1%, all levels 0.4% (`make vt-share`) | T29, S26 | not yet measured | |
-| Cascade pins at equal x, register slots | every pair, every slot bit | 556 registers in their slots (`make tile-check-final`) | T29 | not yet measured | |
-| Hold delay cells | none on a `bypass` chain, gate enable or input pin's net | 851 delay cells, none (`make tile-check-delay-cells`) | T29 | not yet measured | |
-| RTL against release 1.1.1 | every register and output equal | proved (`make rtl-equiv`) | | not yet measured | |
-| Power, tile (TT, `func`, workload window) | 28 slices: 5.67 mW at most; 24 slices: reported, no goal | 5.516 mW | T29 | not yet measured | |
-| Power, segment (TT, `func`, workload window) | 28 slices: 82.2 mW at most; 24 slices: reported, no goal | 80.11 mW, of it 77.22 mW in 14 tiles at 5.516 mW and 2.89 mW in its own cells | S26 | not yet measured | |
-| Static IR drop (at the window's power) | 1.5% a level | tile 0.20%; segment 0.54% | T29, S26 | not yet measured | |
-| DRC, routing, LVS | no class beyond a stock block's | tile and segment pass (sign-off drc, routing, lvs) | T29, S26 | not yet measured | |
-| Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the one survivor, the AXI idle term, proved equivalent by `make axi-idle-proof`) | T29, S26 | not yet measured | |
-| Coverage | 90% of lines and branches | tile 100% and 100%; segment 99.7% and 99.5% | T29, S26 | not yet measured | |
-| Sign-off | SIGNOFF PASS at every level | tile PASS, 27 checks; segment PASS, 29 checks (`make signoff` of the release run, lock not applicable there); `signoff run --release` PASS at both levels, 28 and 30 checks, lock included | T29, S26 | not yet measured | |
+| Core clock | 850 MHz (1,176 ps) | tile +5.1 ps; segment +79.6 ps (on the tile's views); flat +13.0 ps | T29, S26 | tile_s24 +5.0 ps; segment_s24 +73.4 ps; flat +9.5 ps | T32, S31 |
+| Bypass clock of the tile | 4.2 ns at most | rated 4,200 ps, +130.6 ps (tile sign-off) | T29 | rated 4,200 ps, +147.6 ps (tile_s24 sign-off) | T32 |
+| Flat timing, every mode | setup and hold met at SS and FF | `func` +13.0 / +20.0 ps at SS (setup / hold), +234.0 / +6.2 ps at FF; `shift` +2,489.8 / +20.0 ps at SS, +2,964.4 / +6.2 ps at FF; `bypass` (chain rule, 4,200 ps) +845.9 / +20.0 ps at SS, +2,078.3 / +6.2 ps at FF | S26 | `func` +9.5 / +16.1 ps at SS, +232.8 / +5.2 ps at FF; `shift` +3,074.8 / +16.1 ps at SS, +3,323.8 / +5.2 ps at FF; `bypass` +880.2 / +16.1 ps at SS, +2,091.8 / +5.2 ps at FF | S31 |
+| Hold (SS and FF) | 0 ps or more | tile +6.2 ps (FF); segment +9.7 ps (FF) | T29, S26 | tile_s24 +8.3 ps (FF); segment_s24 +5.2 ps (FF) | T32, S31 |
+| Tile clock pins | within 10 ps | 6.0 ps at SS, 5.8 ps at FF (`make segment-check-clocks`) | S26 | 5.7 ps at SS, 5.9 ps at FF | S31 |
+| Strip against the tiles' registers | within 5 ps | -0.5 ps at SS, +0.4 ps at FF | S26 | -0.3 ps at SS, -0.6 ps at FF | S31 |
+| Strip's own `clk` registers | within 30 ps | 21.9 ps at SS, 16.8 ps at FF | S26 | 11.3 ps at SS, 9.7 ps at FF | S31 |
+| Insertion to the tile pins at FF | 250 ps at most | 246.6 ps | S26 | 243.3 ps | S31 |
+| Trunk halves, capacitance a µm | within 5% | 0.0974 and 0.0969 fF/µm | S26 | 0.0553 and 0.0555 fF/µm | S31 |
+| Throughput | 28 slices: 28 MAC a cycle; 24 slices: 24 MAC a cycle | 28 checked MAC a cycle (segment bench) | S26 | 24 checked MAC a cycle (segment bench) | S31 |
+| Scan shift | every chain | segment 9 chains, 15,518 flops (`make scan-shift`) | S26 | segment_s24 9 chains, 13,348 flops | S31 |
+| Four-state reset | no control output unknown | passes (`make reset-x`) | S26 | passes (`make reset-x VARIANT=s24`) | S31 |
+| Die area | 28 slices: 55,700 µm² at most; 24 slices: 46,500 µm² at most | 53,298 µm² (82.836 x 643.41 µm) | S26 | 45,512 µm² (76.032 x 598.59 µm) | S31 |
+| Placed cells | about 250,000 | 258,696 (14 x 17,892 + 8,208), fillers and taps left out | T29, S26 | 222,286 (12 x 17,903 + 7,450) | T32, S31 |
+| Utilization (all levels) | 58% +- 0.5 | 57.6% (`make segment-check-final`) | S26 | 58.0% | S31 |
+| Column aspect | about 8 | 7.86 | S26 | 7.97 | S31 |
+| SLVT share | 35% at most | tile 0.4%, segment 0.1%, all levels 0.4% (`make vt-share`) | T29, S26 | tile_s24 0.4%, segment_s24 0.3%, all levels 0.4% | T32, S31 |
+| Cascade pins at equal x, register slots | every pair, every slot bit | 556 registers in their slots (`make tile-check-final`) | T29 | 556 registers in their slots | T32 |
+| Hold delay cells | none on a `bypass` chain, gate enable or input pin's net | 851 delay cells, none (`make tile-check-delay-cells`) | T29 | 948 delay cells, none | T32 |
+| RTL against release 1.1.1 | every register and output equal | proved (`make rtl-equiv`) | | the same tile RTL, the same proof |  |
+| Power, tile (TT, `func`, workload window) | 28 slices: 5.67 mW at most; 24 slices: reported, no goal | 5.516 mW | T29 | 5.459 mW (window of twelve parts) | T32 |
+| Power, segment (TT, `func`, workload window) | 28 slices: 82.2 mW at most; 24 slices: reported, no goal | 80.11 mW (77.22 mW in 14 tiles, 2.89 mW own cells) | S26 | 67.74 mW (65.51 mW in 12 tiles, 2.24 mW own cells) | S31 |
+| Static IR drop (at the window's power) | 1.5% a level | tile 0.20%; segment 0.54% | T29, S26 | tile_s24 0.19%; segment_s24 0.76% | T32, S31 |
+| DRC, routing, LVS | no class beyond a stock block's | tile and segment pass (sign-off drc, routing, lvs) | T29, S26 | tile_s24 and segment_s24 pass | T32, S31 |
+| Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the AXI idle term, proved equivalent by `make axi-idle-proof`) | T29, S26 | tile_s24 100% and 100%; segment_s24 100% and 95% (the same survivor) | T32, S31 |
+| Coverage | 90% of lines and branches | tile 100% and 100%; segment 99.7% and 99.5% | T29, S26 | tile_s24 100% and 100%; segment_s24 99.7% and 99.5% | T32, S31 |
+| Sign-off | SIGNOFF PASS at every level | tile PASS, 27 checks; segment PASS, 29 checks; `--release` PASS at both (28 and 30 checks) | T29, S26 | tile_s24 PASS, 26 checks; segment_s24 PASS, 29 checks (`signoff run --record`); no release run yet | T32, S31 |
 
 ## Status
 
 Release 1.2.1 is signed off. Its release run gave SIGNOFF PASS at both
-levels with every project check passing and signoff/pending empty.
+levels with every project check passing and signoff/pending empty. The
+24-slice derivative passes sign-off in development runs and has no
+release run yet.
 
 Closed:
-- Specification, interface, design review and integration notes (doc/), model, RTL and testbenches.
-- Mutants and coverage of both levels in CI.
-- The tile, with `bypass` as a sign-off mode (4,200 ps), four ACOUT select copies and a threshold-swap ECO.
-- The segment at 57.6% utilization over all levels, held to 58% +- 0.5 by the floorplan check.
-- The clock spine on M7 tracks of its own, held through the full route.
-- The strip's clock tree moved onto the tiles' registers at its root alone by two delay cells.
-- Segment clock check bounds on the trunk halves, FF insertion and strip skew, with failing cases.
-- Repeatable segment synthesis, and stage checksums of both levels under runs/checksums/.
-- One reference for every port budget, used by sign-off and flat timing alike.
-- Hand-off views with their read-back check, and the pin table.
-- Flat timing through the tiles in every mode at SS and FF.
-- Power over the workload window at both levels, with its breakdown by unit, cell role and register bank.
+- Specification, interface, design review, integration notes, model, RTL and testbenches, with mutants and coverage of all four levels in CI.
+- The tile with `bypass` as a sign-off mode (4,200 ps), and the segment at 58% +- 0.5 over all levels with its clock spine on M7 tracks of its own.
+- Segment clock check bounds with failing cases; the trunk's halves are taken from the spine's wire graph.
+- Flat timing in every mode, hand-off views with their read-back, stage checksums of every level.
 - Power recovery to 5.516 mW a tile and 80.11 mW a segment, the RTL proved equal to release 1.1.1's.
-- No hold delay cell on a `bypass` chain, clock gate enable or input pin's net.
-- Releases 1.0 to 1.2.1, with their release runs and known limitations (doc/release_notes.rst).
+- The 24-slice derivative, signed off in development runs with every project check passing and its rows in runs/signoff.csv; the 28-slice levels rebuilt by its flow at release 1.2.1's checksums.
+- Releases 1.0 to 1.2.1 (doc/release_notes.rst).
 
 Open:
-- The 24-slice derivative's layout, sign-off and release 1.3 are in progress.
+- Release 1.3: one `make signoff` of all four levels from an empty build folder, a second from-empty build of the derivative matching its checksums, and `signoff run --release` at all four levels. Not yet run.
+- Release notes section for release 1.3, written with that run.
 
 ## Use
 
@@ -96,17 +93,17 @@ Test command (what CI runs):
 
     make -j 4 --output-sync=target ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants`
-and `--only coverage` at both levels, `make rtl-equiv`, the tile through
-placement with its setup, floorplan and scan checks and
-`signoff run --early`, and `signoff run --early` on the segment's
-synthesised netlist.
+It runs the model's tests, `make rtl-equiv` with its bad inputs, and
+`signoff run --only lock,design,bench,mutants` and `--only coverage` at all
+four levels. Both tiles are placed (`tile_s24` from the released tile's scan
+database) and held to their setup, floorplan and scan checks and to
+`signoff run --early`, and each segment's synthesised netlist gets
+`signoff run --early`. It uses about 15 threads.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and views,
 signs off all four levels (`tile` and `segment`, `tile_s24` and
 `segment_s24`), each tile before its segment, builds the hand-off views and
-runs every project check with its bad inputs. It takes some hours (6,688 s
-for the two levels of release 1.1.1 at 8 threads). Without `VARIANT`, make
+runs every project check with its bad inputs. It takes some hours. Without `VARIANT`, make
 builds the released levels into build/tile and build/segment.
 `make TARGET VARIANT=s24` builds and checks the derivative's levels into
 build/tile_s24 and build/segment_s24 instead.
@@ -126,8 +123,7 @@ The main make targets are listed below.
 | `vt-share` | The SLVT share of each level and of the whole |
 | `axi-idle-proof`, `rtl-equiv` | The AXI idle-term proof, and the RTL against release 1.1.1's |
 | `tile-check-delay-cells` | Hold delay cells of the routed tile |
-| `tile-power-estimate`, `tile-mode-timing` | Power and slack of a tile stage (`ESTIMATE_STAGE`, default `6_grt`) |
-| `pin-order`, `pictures`, `power-breakdown` | The pin table, the layout pictures and the power breakdown |
+| `tile-power-estimate`, `tile-mode-timing` | Power and slack of a tile stage |
 | `stage-checksums`, `compare-checksums` | Stage checksums, and a build against runs/checksums/ |
 
 Each project check has a target `NAME-cases` that runs it on its bad inputs
