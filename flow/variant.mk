@@ -65,7 +65,6 @@ HANDOFF_LOG_DIR               := build/handoff_logs_s24
 SIGNOFF_LOG_DIR               := build/signoff_logs_s24
 POWER_CHECK_DIR               := build/checks_s24/power
 CI_DIR                        := build/ci_s24
-PICTURE_DIR                   := build/pictures_s24
 
 else
 $(error VARIANT is "$(VARIANT)": it is empty for the 28-slice levels or s24 for the derivative)

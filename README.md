@@ -98,7 +98,7 @@ It runs the model's tests, `make rtl-equiv` with its bad inputs, and
 four levels. Both tiles are placed (`tile_s24` from the released tile's scan
 database) and held to their setup, floorplan and scan checks and to
 `signoff run --early`, and each segment's synthesised netlist gets
-`signoff run --early`. It uses about 15 threads.
+`signoff run --early`. It takes about ten minutes on 15 cores.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and views,
 signs off all four levels (`tile` and `segment`, `tile_s24` and
