@@ -17,8 +17,10 @@ rows R3-1 to R3-5 from a review of the changes made after the first full
 pass through sign-off, and rows R4-1 to R4-5 from a review of the changes
 after release 1.0 (R4-1 to R4-4) and from two runs of one commit that
 differed (R4-5). Rows R5-1 to R5-5 come from a review of the plan to
-measure power on the sustained workload, made after release 1.1, and rows
-D-1 to D-5 from a review of the power recovery plan for release 1.2.
+measure power on the sustained workload, made after release 1.1, rows
+D-1 to D-5 from a review of the power recovery plan for release 1.2, and
+rows E-1 to E-4 from a review of the 24-slice derivative's design before
+it was built.
 The status is passed where every covering test or run has passed, partial
 where some of them have run and the rest have not, and open where the fix
 itself is not yet complete. The segment testbench runs (boundary, resets,
@@ -343,6 +345,37 @@ D-5    low       passed   The CTRL enable as first worded     The bank is clocke
                           nonzero bank the released slice     the pins differ from its content.   bad input, the rejected D bank
                           clears CTRL and the narrowed bank                                       hold, which it fails.
                           keeps its modes.
+
+E-1    high      passed   The tile formula's column model at  The tile's core is set in sites     The segment's floorplan stage on
+                          TILES = 12 gives a 69.17 x 46.98    and rows from the segment's         that outline before the tile was
+                          µm tile core, for which the         outline arithmetic at 58%: 1,258    routed (run S29, 57.8%); ``make
+                          segment's outline code needs a      sites and 174 rows (67.932 x 46.98  segment-check-final`` at
+                          76.19 x 597.5 µm core at its        µm).                                ``segment_s24`` (58.0%, aspect
+                          floors; the cells fill it to only                                       7.97, run S31); the tile at 66.6%
+                          57.0 to 57.2%, under the floorplan                                      (run T32).
+                          check's 57.5%.
+
+E-2    high      partial  The release run's record check      The derivative's levels are built   ``signoff run --record`` on runs
+                          finds no row of runs/signoff.csv    and recorded once before the        T32 and S31 (SIGNOFF PASS, rows
+                          for the new levels, fails, and      release run, whose closing          committed). The release 1.3 run's
+                          stops ``make signoff`` before       ``--record`` must leave the rows    record check has not been run yet.
+                          ``segment_s24`` is built.           unchanged.
+
+E-3    medium    passed   With the slice count as a define,   Both checks read the count from     ``make axi-idle-proof`` and ``make
+                          the AXI idle-term proof finds no    the level's design description and  reset-x`` with their cases at both
+                          numeric default, and the four-      pass its defines to Yosys and       segment levels: the slave's limit
+                          state reset check evaluates the     Icarus, once for each segment       at 24 and at 28 slices, and the
+                          literal default and runs Icarus     level, and fail where the           define ignored at 24 slices, each
+                          with no define, so it checks the    elaborated count differs.           fail as they should.
+                          28-slice RTL at ``segment_s24``.
+
+E-4    low       passed   CI allowed 45 minutes and left out  CI runs the derivative's lock,      CI's time, 605 s in a rehearsal in
+                          the derivative's mutants and        design, bench, mutants and          a fresh clone
+                          coverage, so a change that weakens  coverage beside the released        (runs/derivative_s24.rst); mutants
+                          the 24-slice path of the shared     levels', places ``tile_s24`` from   and coverage at ``tile_s24`` (100%
+                          testbenches would pass CI.          the tile's scan database with its   and 100%, 100% and 100%) and
+                                                              checks and ``--early``, and keeps   ``segment_s24`` (100% and 95%,
+                                                              the 20-minute aim.                  99.7% and 99.5%).
 =====  ========  =======  ==================================  ==================================  ==================================
 
 The first review also raised the strip estimate to 24 µm, recomputed the tile

@@ -189,7 +189,32 @@ which S31 shares.
 rows of runs/signoff.csv. The stage checksums of those builds are in
 runs/checksums/tile_s24.txt and segment_s24.txt.
 
-8. Not run
+8. CI
+=====
+
+CI (``.ci/run``, ``make -j 4 --output-sync=target ci``) runs the
+derivative's lock, design, bench, mutants and coverage checks, places
+``tile_s24`` from the released tile's scan database with its setup and
+floorplan checks and ``signoff run --early``, and runs ``--early`` on
+``segment_s24``'s synthesized netlist, beside the released levels' checks
+in one make of 15 threads. The two segment mutant runs, the longest, start
+first at 6 and 5 threads. A rehearsal with an empty HOME in a fresh clone
+of commit 5c5a539 with the CI files of commit 60f214b passed in 605 s,
+with this session's flow using about 3 cores beside it. Each target timed
+alone is listed below.
+
+==================================  =================  =================
+Target                              Released, s        Derivative, s
+==================================  =================  =================
+Bench and mutants, segment          555 at 6 threads   509 at 4 threads
+Bench and mutants, tile             43 at 3 threads    48 at 3 threads
+Coverage, segment                   81 at 3 threads    70 at 3 threads
+Coverage, tile                      21 at 3 threads    17 at 3 threads
+Tile through placement, checks     133 and 40         173 in all
+``--early``, segment netlist        88                 75
+==================================  =================  =================
+
+9. Not run
 ==========
 
 The release 1.3 run (one ``make signoff`` of all four levels from an empty
