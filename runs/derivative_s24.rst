@@ -210,7 +210,7 @@ Bench and mutants, segment          555 at 6 threads   509 at 4 threads
 Bench and mutants, tile             43 at 3 threads    48 at 3 threads
 Coverage, segment                   81 at 3 threads    70 at 3 threads
 Coverage, tile                      21 at 3 threads    17 at 3 threads
-Tile through placement, checks     133 and 40         173 in all
+Tile through placement, checks      133 and 40         173 in all
 ``--early``, segment netlist        88                 75
 ==================================  =================  =================
 
