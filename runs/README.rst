@@ -88,4 +88,6 @@ T32   tile_s24     sign-off      +5.0    0         +8.3 FF   0         0        
 S29   segment_s24  floorplan     n/a     n/a       n/a       not run   not run  57.8% util    not kept   scratch  derivative_s24
 S30   segment_s24  sign-off      +73.3   0         +5.1 FF   0         2        7,450 own     655.8      2b9b1d1  derivative_s24
 S31   segment_s24  sign-off      +73.4   0         +5.2 FF   0         0        7,450 own     655.8      5c5a539  derivative_s24
+T33   tile_s24     views         n/a     n/a       n/a       0         not run  17,903        not kept   f82241c  derivative_s24
+S32   segment_s24  views         n/a     n/a       n/a       0         not run  7,450 own     not kept   f82241c  derivative_s24
 ====  ===========  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================

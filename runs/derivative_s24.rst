@@ -2,9 +2,9 @@
 .. derivative_s24.rst : the 24-slice derivative's first builds
 .. ---------------------------------------------------------------------------
 
-==============================================================================
-24-slice derivative, tile_s24 and segment_s24 (runs T31 to T32, S28 to S31)
-==============================================================================
+===========================================================================
+24-slice derivative, tile_s24 and segment_s24 (runs T31 to T33, S28 to S32)
+===========================================================================
 
 1. Builds
 =========
@@ -200,8 +200,10 @@ floorplan checks and ``signoff run --early``, and runs ``--early`` on
 in one make of 15 threads. The two segment mutant runs, the longest, start
 first at 6 and 5 threads. A rehearsal with an empty HOME in a fresh clone
 of commit 5c5a539 with the CI files of commit 60f214b passed in 605 s,
-with this session's flow using about 3 cores beside it. Each target timed
-alone is listed below.
+with this session's flow using about 3 cores beside it. A second
+rehearsal of commit 27b4161, with the repeat build of section 9 running
+beside it at 4 threads, passed in 588 s. Each target timed alone is listed
+below.
 
 ==================================  =================  =================
 Target                              Released, s        Derivative, s
@@ -214,12 +216,24 @@ Tile through placement, checks      133 and 40         173 in all
 ``--early``, segment netlist        88                 75
 ==================================  =================  =================
 
-9. Not run
-==========
+9. Repeatability
+================
+
+A second build of the derivative (runs T33 and S32, ``make VARIANT=s24
+tile tile-handoff segment segment-views`` at 4 threads) ran in a fresh
+clone of commit f82241c into an empty build folder, with only the released
+tile's synthesis and scan stages built first as the flow does.
+``scripts/compare_runs.sh`` found every stage equal to runs T32 and S31,
+21 at the tile and 28 at the segment, from synthesis to the final DEF,
+SPEF and views (runs/checksums/tile_s24.txt and segment_s24.txt). Run T32
+was built before the spine route's guard and guide settings were
+committed, which do not touch the tile.
+
+10. Not run
+===========
 
 The release 1.3 run (one ``make signoff`` of all four levels from an empty
-build folder), the second from-empty build of the derivative, and
-``signoff run --release`` at the derivative's levels have not been run.
-The released levels' sign-off was not rerun in this session; their
-databases equal release 1.2.1's at every stage. No second build of the
-derivative was made, so its repeatability at 4 threads is not yet shown.
+build folder), the second from-empty build of the derivative from the
+release commit, and ``signoff run --release`` at the derivative's levels
+have not been run. The released levels' sign-off was not rerun in this
+session; their databases equal release 1.2.1's at every stage.

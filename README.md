@@ -59,6 +59,7 @@ S31 (flow of commit 5c5a539, runs/derivative_s24.rst), each signed off with
 | DRC, routing, LVS | no class beyond a stock block's | tile and segment pass (sign-off drc, routing, lvs) | T29, S26 | tile_s24 and segment_s24 pass | T32, S31 |
 | Mutants caught | 85% and 70% | tile 100% and 100%; segment 100% and 95% (the AXI idle term, proved equivalent by `make axi-idle-proof`) | T29, S26 | tile_s24 100% and 100%; segment_s24 100% and 95% (the same survivor) | T32, S31 |
 | Coverage | 90% of lines and branches | tile 100% and 100%; segment 99.7% and 99.5% | T29, S26 | tile_s24 100% and 100%; segment_s24 99.7% and 99.5% | T32, S31 |
+| Repeatability | equal databases at the pinned thread count | every stage of T31 and S28 equal to release 1.2.1's (8 threads) | T29, T31, S26, S28 | every stage of T33 and S32 equal to T32 and S31 (4 threads) | T32, T33, S31, S32 |
 | Sign-off | SIGNOFF PASS at every level | tile PASS, 27 checks; segment PASS, 29 checks; `--release` PASS at both (28 and 30 checks) | T29, S26 | tile_s24 PASS, 26 checks; segment_s24 PASS, 29 checks (`signoff run --record`); no release run yet | T32, S31 |
 
 ## Status
