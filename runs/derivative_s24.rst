@@ -39,6 +39,10 @@ S30    segment_s24  first build, to sign-off                     SIGNOFF FAIL:
 S31    segment_s24  rebuilt from the spine route with its        SIGNOFF PASS, 29
                     guides widened over the tracks, to           checks
                     sign-off and ``--record``
+T33    tile_s24     second build from empty, fresh clone         equal to T32 at
+                                                                 all 21 stages
+S32    segment_s24  second build from empty, fresh clone         equal to S31 at
+                                                                 all 28 stages
 =====  ===========  ===========================================  ==================
 
 2. Released levels unchanged
