@@ -924,3 +924,23 @@ S31: the latest tile clock pin at FF arrives 243.3 ps after the ``clk``
 pin, against the 250 ps bound, a margin of 6.7 ps. These are development
 runs. Release 1.3 is not yet made, so the derivative's figures do not yet
 come from a release run.
+
+Known weaknesses of both variants:
+
+- The ``cfg_clk`` tree's root delay chain is sized at the clock stage from
+  the placement estimate of the AXI bridge's ``clk`` registers, with no
+  allowance for routing, and its length does not follow from the routed
+  insertion it must match. After routing the chain comes out late, and the
+  trim on extracted parasitics takes the lateness out by swapping root
+  delay cells from LVT to SLVT: 27.3 ps late with 7 of its 18 cells swapped
+  in the released segment (run S28, release 1.2.1's databases), and 60.0 ps
+  late with 16 of its 19 cells swapped in the derivative (run S31), both
+  ending 0.3 ps late at SS (the trim stage's report). A root of mixed
+  thresholds tracks the ``clk`` tree's cells less closely from SS to FF: the
+  ``cfg_clk`` registers lie +7.4 ps from the bridge's ``clk`` registers at
+  SS and -11.0 ps at FF in the released segment, and +8.3 and -1.6 ps in
+  the derivative (section 4.3), a phase that moves by 18.4 and 9.9 ps
+  between the corners. Setup and hold of the crossings are met at both
+  corners at sign-off in both variants (section 4.3). A chain whose
+  length follows from the tiles' insertion is later work; it changes no
+  database of release 1.3.
