@@ -355,11 +355,12 @@ E-1    high      passed   The tile formula's column model at  The tile's core is
                           57.0 to 57.2%, under the floorplan                                      (run T32).
                           check's 57.5%.
 
-E-2    high      partial  The release run's record check      The derivative's levels are built   ``signoff run --record`` on runs
-                          finds no row of runs/signoff.csv    and recorded once before the        T32 and S31 (SIGNOFF PASS, rows
-                          for the new levels, fails, and      release run, whose closing          committed). The release 1.3 run's
-                          stops ``make signoff`` before       ``--record`` must leave the rows    record check has not been run yet.
-                          ``segment_s24`` is built.           unchanged.
+E-2    high      passed   The release run's record check      The derivative's levels are built   ``signoff run --record`` on runs
+                          finds no row of runs/signoff.csv    and recorded once before the        T32 and S31 (rows committed); the
+                          for the new levels, fails, and      release run, whose closing          release 1.3 run (T35, S34): record
+                          stops ``make signoff`` before       ``--record`` must leave the rows    check passed at both levels,
+                          ``segment_s24`` is built.           unchanged.                          ``--record`` left the rows
+                                                                                                  unchanged, ``--release`` passed.
 
 E-3    medium    passed   With the slice count as a define,   Both checks read the count from     ``make axi-idle-proof`` and ``make
                           the AXI idle-term proof finds no    the level's design description and  reset-x`` with their cases at both

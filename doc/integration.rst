@@ -35,8 +35,8 @@ Tiles                      14                              12
 ``DSP_SLICES``             not set, SLICES defaults to 28  24
 SIZE register              0x00000E1C                      0x00000C18
 Segment bench              28 checked MAC a cycle          24 checked MAC a cycle
-                           (runs S10 and S14)              (run S31)
-Runs of the figures        T29 and S26 (release 1.2.1)     T32 and S31 (development)
+                           (runs S10 and S14)              (run S34)
+Runs of the figures        T29 and S26 (release 1.2.1)     T35 and S34 (release 1.3)
 Hand-off views             ``build/handoff``               ``build/handoff_s24``
 =========================  ==============================  ==============================
 
@@ -77,16 +77,19 @@ name its release run, runs T29 (tile, the same databases as run T27) and S26
 as a second from-empty build (runs T30 and S27). The outline, supply, IR
 drop, power, clock and joint figures below are release 1.2.1's.
 
-The derivative's figures come from runs T32 (``tile_s24``) and S31
-(``segment_s24``), which each gave SIGNOFF PASS, and its hand-off views
-were written from their databases. These are development runs. Release 1.3
-is not yet made, so no release run stands behind the derivative's figures.
+The derivative's figures come from release 1.3's run, runs T35
+(``tile_s24``) and S34 (``segment_s24``), which gave SIGNOFF PASS with every
+project check and ``signoff run --release`` passing, and its hand-off views
+are written from their databases. They wrote the same databases at every
+stage as the derivative's first builds, runs T32 and S31, so the figures
+that those runs gave hold unchanged. The same run wrote release 1.2.1's
+databases again for the 28-slice levels (runs T34 and S33).
 
 1.1 Outline
 -----------
 
-The outlines of the routed segments of runs S26 and S31 are listed below,
-with the tiles of runs T29 and T32. The derivation of the released outline
+The outlines of the routed segments of runs S26 and S34 are listed below,
+with the tiles of runs T29 and T35. The derivation of the released outline
 at 58% is in the Segment Specification, section 10.1, and that of the
 derivative's in section 15.2.
 
@@ -136,9 +139,9 @@ tile is narrower and taller than the released tile, and the segment reaches
 ---------------------------------
 
 Segments stack in the column at a pitch of the die's height, 643.41 µm in
-run S26 and 598.59 µm in run S31. Every ``north_a``, ``north_b``,
+run S26 and 598.59 µm in run S34. Every ``north_a``, ``north_b``,
 ``north_p`` and ``scan_out`` pin has its ``south_`` or ``scan_in`` partner
-at the same x on M5 (104 pairs in the pin files of runs S14 and S31), so the
+at the same x on M5 (104 pairs in the pin files of runs S14 and S34), so the
 cascades and the ``clk`` scan chains of abutted segments meet in line at the
 shared edge. A column holds segments of one variant only, because the two
 dies differ in width and the two variants' cascade and scan pins lie at
@@ -173,7 +176,7 @@ neighbour, 117 ps above each figure. The joined path then needs at most
 The ``north_`` outputs meet their 764 ps at SS with the slack listed below.
 
 ================================  ===========================  =============================
-Figure                            28 slices (run S26)          24 slices (run S31)
+Figure                            28 slices (run S26)          24 slices (run S34)
 ================================  ===========================  =============================
 On the tiles' views (sign-off)    +113.2 ps at ``north_a[0]``  +113.4 ps at ``north_a[3]``
 Flat through the tiles' netlists  +98.1 ps at ``north_a[0]``   not listed for the ``north_``
@@ -181,12 +184,12 @@ Flat through the tiles' netlists  +98.1 ps at ``north_a[0]``   not listed for th
 ================================  ===========================  =============================
 
 The flat timing script (``make flat-timing``) puts the worst ``func`` setup
-path of run S31, anywhere in the segment, at +9.5 ps at SS, so the
+path of run S34, anywhere in the segment, at +9.5 ps at SS, so the
 derivative's ``north_`` outputs meet their budget flat as well. The strip's
 registers, from which the budget counts, stand level with the tiles'
 registers, so the flow's ECO gives the port buffers of the tightest
 ``north_`` outputs a faster threshold for the views' optimism (run S14:
--3.6 ps flat where the views gave +0.04 ps). In run S31 the ECO's 12 ps
+-3.6 ps flat where the views gave +0.04 ps). In run S34 the ECO's 12 ps
 port margin was already met, and no port buffer was changed. Both segments
 count from their own references (section 4), and the composition assumes
 that the two references coincide, so ``clk`` must reach abutted segments
@@ -196,7 +199,7 @@ with equal arrival.
 =======
 
 The pins of the segment are grouped by interface on the four edges, as
-listed below from the pin files of runs S13 and S14 and of run S31. Supply
+listed below from the pin files of runs S13 and S14 and of run S34. Supply
 pins are given in section 3.
 
 =====  =======  =========================  =========================  ===================================================
@@ -252,8 +255,8 @@ for the derivative. Both are given below.
 
 The segment has one supply, VDD and VSS. Its supply pins are its M7 straps,
 which run north over the whole height of the die, 643.41 µm in run S26 and
-598.59 µm in run S31, and are pins along their length. They are listed below
-from the abstracts of runs S26 and S31.
+598.59 µm in run S34, and are pins along their length. They are listed below
+from the abstracts of runs S26 and S34.
 
 ====  ======  =========  ================  ================  ====================================
 Net   Straps  Width      Pitch, 28 slices  Pitch, 24 slices  x of the westmost strap's west edge
@@ -277,7 +280,7 @@ tile, eight a net. The tile's grid has M1 rails doubled on M2, and M5 and M6
 straps at a pitch of 5.4 µm (tile grid settings). The strip, the channels
 and the port-buffer columns have M1 rails doubled on M2, joined to the M7
 straps by via stacks. Signals are routed on M2 to M6 in the tile (runs T10
-and T32) and on M2 to M7 in the segment (runs S13 and S31). In the east
+and T35) and on M2 to M7 in the segment (runs S13 and S34). In the east
 column, M7 east of the strap pair holds the clock spine's trunk and lower
 levels on tracks of their own, and the feed lies west of the pair.
 
@@ -293,8 +296,8 @@ Level        Budget  Worst static drop   Place                                  
 ===========  ======  ==================  ======================================  ===
 tile         1.5%    0.20%, 1.40 mV      VSS                                     T27
 segment      1.5%    0.54%, 3.80 mV      VDD, inside tile 9                      S26
-tile_s24     1.5%    0.19%, 1.30 mV      VSS                                     T32
-segment_s24  1.5%    0.76%, 5.32 mV      VSS, in the channel between the strip   S31
+tile_s24     1.5%    0.19%, 1.30 mV      VSS                                     T35
+segment_s24  1.5%    0.76%, 5.32 mV      VSS, in the channel between the strip   S34
                                          and tile 0
 ===========  ======  ==================  ======================================  ===
 
@@ -308,12 +311,12 @@ lane, which drop at most 1.75 mV (0.25%), and the segment's worst node lies
 inside a tile; the strip's rows drop at most 2.8 mV (run S26). In the
 derivative the worst node lies at a buffer of the strip's ``clk`` tree
 (``clkbuf_1_0__f_buffered_clk_regs``, x = 31.374 µm, y = 7.56 µm), in the
-1.2 µm channel between the strip and tile 0 (run S31).
+1.2 µm channel between the strip and tile 0 (run S34).
 
 Power is measured at TT in the ``func`` mode over the window of the workload
 run, from the start of its counted window to the end of its lane add
 (Segment Specification, section 13.3). The figures of runs T29 and S26 and
-of runs T32 and S31 are listed below.
+of runs T35 and S34 are listed below.
 
 =======================  ==========  ==========  ====================================================
 Part                     28 slices   24 slices   Basis
@@ -387,7 +390,7 @@ trunk, its lower levels and the feed lie on M7 tracks of their own, the
 feed west of the east column's strap pair and the trunk east of it. In the
 derivative each half of the trunk feeds six tiles, and the trunk runs on M7
 at x = 74.704 µm from y = 179.264 µm to 571.744 µm, across the root at
-y = 375.7 µm (run S31, Segment Specification, section 15.3). The strip's
+y = 375.7 µm (run S34, Segment Specification, section 15.3). The strip's
 ``clk`` tree hangs from the spine behind two delay cells that put the
 strip's registers at the mean arrival of the tiles' registers. The
 ``cfg_clk`` tree has its own delay chain and follows the bridge's ``clk``
@@ -397,7 +400,7 @@ flavour of the cells at each tree's root, which keeps every footprint and
 routed wire.
 
 The segment's timing views give each clock pin an insertion range, the
-clock tree path of the rising edge, listed below for runs S26 and S31,
+clock tree path of the rising edge, listed below for runs S26 and S34,
 without the 5% OCV derate. In release 1.1 (run S13) OpenROAD's timing-model
 writer took that range over every clock sink of the segment, the tiles'
 clock pins and the strip's registers alike, so that at SS it reached past
@@ -406,14 +409,14 @@ minimum lay above its maximum (294.1 and 226.8 ps). In run S26 the range of
 ``clk`` lies within the tile clock pins' arrivals (325.7 ps early to
 378.0 ps late at SS, 211.3 to 246.6 ps at FF, section 4.2) and leaves the
 strip's registers out; which sinks the writer now takes was not traced. The
-same holds in run S31, whose tile clock pins arrive from 315.9 ps to
+same holds in run S34, whose tile clock pins arrive from 315.9 ps to
 366.0 ps at SS and from 208.8 ps to 243.3 ps at FF. Neither figure is the
 arrival at the registers behind a port; those are given in section 4.2, and
 the views are written with no source latency, so the delay of the device's
 clock network up to the pins adds to every figure.
 
 ===========  ======  =====================  =====================
-Pin          Corner  28 slices (run S26)    24 slices (run S31)
+Pin          Corner  28 slices (run S26)    24 slices (run S34)
 ===========  ======  =====================  =====================
 ``clk``      SS      338.9 to 355.6 ps      328.7 to 344.1 ps
 ``clk``      FF      220.6 to 232.9 ps      218.0 to 229.8 ps
@@ -430,14 +433,14 @@ specification holds the strip's registers within 5 ps of the mean arrival at
 the tiles' registers, and the tiles' clock pins within 10 ps of each other,
 at SS and FF on extracted parasitics (Segment Specification, sections 5 and
 8.4). Sign-off and the flat timing script count from this one reference.
-The arrivals of runs S26 and S31 are listed below (``make
+The arrivals of runs S26 and S34 are listed below (``make
 segment-check-clocks``, with ``VARIANT=s24`` for the derivative), on
 extracted parasitics. Each figure is the mean over the group of the middle
 of the early and late arrival, and the spread is the range of those
 middles. A tile's registers are counted at its clock pin's arrival plus the
 insertion delay of the tile's timing view, 151.2 to 193.3 ps at SS and 83.4
 to 106.2 ps at FF for the released tile, and 148.3 to 192.9 ps at SS and
-82.6 to 107.1 ps at FF for the derivative's (run T32). Release 1.2's tile
+82.6 to 107.1 ps at FF for the derivative's (run T35). Release 1.2's tile
 clock tree on ``BUFx4f`` is slower than release 1.1's. The bridge's
 registers are part of the strip's.
 
@@ -461,7 +464,7 @@ clock, the register clock pin nearest its mean. The reference pins of both
 variants are listed below.
 
 =====  ===========  ==============================================  ==============================================
-Mode   Clock        28 slices (run S26)                             24 slices (run S31)
+Mode   Clock        28 slices (run S26)                             24 slices (run S34)
 =====  ===========  ==============================================  ==============================================
 func   ``clk``      ``u_strip.u_bridge.chain_q_reg[0]/CLK``         ``u_strip.u_bridge.ack_data_reg[3]/CLK``
 func   ``cfg_clk``  ``u_strip.u_axi_slave.s_axi_awready_reg/CLK``   ``u_strip.u_axi_slave.req_word_reg[2]/CLK``
@@ -540,7 +543,7 @@ slave's ``s_axi_rdata_reg[19]``; at FF it lies inside the ``cfg_clk``
 domain, +9.7 ps from ``req_data_reg[22]`` to the scan input of
 ``s_axi_rdata_reg[26]`` (sign-off). The crossings' own hold slack at FF
 was not listed separately in run S26 (release 1.2, run S23: +7.8 ps at
-``ack_data_reg[28]``, then the worst hold path). In run S31 they lie
+``ack_data_reg[28]``, then the worst hold path). In run S34 they lie
 +8.3 ps from the bridge's ``clk`` registers at SS and -1.6 ps at FF, and
 the worst hold path at both corners is the crossing from
 ``ack_data_reg[2]`` into ``s_axi_rdata_reg[2]``, +16.1 ps at SS and +5.2 ps
@@ -553,7 +556,7 @@ at FF (sign-off). Skew between the two pins must therefore stay within the
 
 The budgets of each port group are listed below in ps, as the hand-off
 constraints of run S14 hold them (Segment Specification, section 8.4). The
-derivative's constraints of run S31 hold the same figures. Each counts from
+derivative's constraints of run S34 hold the same figures. Each counts from
 the reference of its clock (section 4.2). Every input is driven by
 ``BUFx2_ASAP7_75t_L``, every output drives 4 fF, and every minimum delay is
 0 ps. In the shift mode the core and configuration groups keep their
@@ -585,7 +588,7 @@ each level and from the flat timing script (Segment Specification, section
 15.4).
 
 ===========================================  =======================  =======================
-Figure                                       28 slices (T29, S26)     24 slices (T32, S31)
+Figure                                       28 slices (T29, S26)     24 slices (T35, S34)
 ===========================================  =======================  =======================
 Tile setup at SS                             +5.1 ps                  +5.0 ps
 Tile hold at FF                              +6.2 ps                  +8.3 ps
@@ -595,7 +598,7 @@ Segment hold at FF                           +9.7 ps                  +5.2 ps
 Flat setup and hold at SS                    +13.0 and +20.0 ps       +9.5 and +16.1 ps
 ===========================================  =======================  =======================
 
-In run S31 the segment's tightest path on the views runs between tiles, from
+In run S34 the segment's tightest path on the views runs between tiles, from
 ``north_p[8]`` of tile 7 to ``south_p[8]`` of tile 8. Flat through the
 twelve tiles, the derivative meets setup and hold by +232.8 and +5.2 ps at
 FF in ``func``, and by +3,074.8 and +16.1 ps at SS and +3,323.8 and +5.2 ps
@@ -652,7 +655,7 @@ The segment is full scan with ``SDFHx1_ASAP7_75t_L`` flops, which have only
 QN, so every chain inverts at each flop. Chains never mix clocks. The chains
 of the routed segments are listed below (scan shift simulation of the final
 netlist, 9 chains and 15,518 flops in run S14, 9 chains and 13,348 flops in
-run S31). A chain with an odd number of flops delivers the complement of
+run S34). A chain with an odd number of flops delivers the complement of
 what was shifted in.
 
 ================  ================  ===========  ================  ================  ===============
@@ -672,7 +675,7 @@ Input             Output            Clock        Flops, 28 slices  Flops, 24 sli
 The ``clk`` chains run from ``scan_in`` on the south edge through the strip's
 ``clk`` flops and every tile, tile 0 first, to ``scan_out`` on the north
 edge. Chain i passes through chain i of every tile, 135 or 136 flops a tile
-(runs T10 and T32). The ``cfg_clk`` chain runs through the strip's
+(runs T10 and T35). The ``cfg_clk`` chain runs through the strip's
 ``cfg_clk`` flops, with both ends on the south edge.
 
 A shift runs as follows (Interface Specification, section 1.1):
@@ -764,11 +767,11 @@ bypass figures of both variants are listed below, west inputs included.
 ===========================================  ===============================  ===============================
 Figure                                       28 slices                        24 slices
 ===========================================  ===============================  ===============================
-Tile, setup at SS at 4,200 ps                +57.9 ps (run T10)               +147.6 ps (run T32)
-Tile, hold at SS and FF                      +26.5 and +9.2 ps (run T10)      +25.7 and +8.3 ps (run T32)
+Tile, setup at SS at 4,200 ps                +57.9 ps (run T10)               +147.6 ps (run T35)
+Tile, hold at SS and FF                      +26.5 and +9.2 ps (run T10)      +25.7 and +8.3 ps (run T35)
 Flat segment, setup at SS and FF             +791.9 and +2,059.0 ps           +880.2 and +2,091.8 ps
-                                             (run S14)                        (run S31)
-Flat segment, hold at SS and FF              +17.5 and +5.6 ps (run S14)      +16.1 and +5.2 ps (run S31)
+                                             (run S14)                        (run S34)
+Flat segment, hold at SS and FF              +17.5 and +5.6 ps (run S14)      +16.1 and +5.2 ps (run S34)
 ===========================================  ===============================  ===============================
 
 The segment's own timing views and sign-off cover the rated configuration
@@ -852,7 +855,7 @@ the slot script from ``tile/slots`` and compares its slots with those of the
 flow. ``make handoff-check-cases`` damages one view at a time, five cases in
 all, and passes only if the check fails on each. Without ``VARIANT`` both
 targets read ``build/handoff``, and with ``VARIANT=s24`` they read
-``build/handoff_s24``. The derivative's views of runs T32 and S31 pass the
+``build/handoff_s24``. The derivative's views of runs T35 and S34 pass the
 check, and each of its five cases fails as it should.
 
 9.3 Register slots
@@ -860,7 +863,7 @@ check, and each of its five cases fails as it should.
 
 The slot script places the A1, A2, B, D, AD, M0, M1 and P banks and the two
 detect flags of both slices of the tile, 556 flops in 20 banks (runs T10 and
-T32), into bit-ordered slots and fixes them before global placement
+T35), into bit-ordered slots and fixes them before global placement
 (Segment Specification, section 10.2). Each bank is a column of slots, one
 bit a row with bit 0 southmost. To place the slots again, run the script
 from ``tile/slots`` with the kit in ``$FLOW_HOME``::
@@ -874,7 +877,7 @@ script finds the registers by name (``u_slice0.a1_q_reg[0]`` and so on) and
 sizes its columns from the core, so another floorplan of the same netlist,
 saved as ``3_floorplan.odb`` in that folder, can be placed the same way. The
 derivative's ``tile/slots`` folder holds its own floorplan and settings. The
-slots of slot 0 (slice 2k) in runs T10 and T32 are listed below. Slot 1 has
+slots of slot 0 (slice 2k) in runs T10 and T35 are listed below. Slot 1 has
 the same columns from y = 22.14 µm in the released tile and from
 y = 24.03 µm in the derivative's.
 
@@ -918,12 +921,11 @@ became release 1.2's miss below it, since closed. The first release
 run S23, +98.1 ps in run S26).
 
 The derivative has no miss beyond those listed above for the segment. Its
-levels gave SIGNOFF PASS in runs T32 and S31, and every project check passes
+levels gave SIGNOFF PASS in release 1.3's run (runs T35 and S34), with
+``signoff run --release`` passing at both, and every project check passes
 at ``VARIANT=s24``, each on its bad inputs too. Close to a bound in run
-S31: the latest tile clock pin at FF arrives 243.3 ps after the ``clk``
-pin, against the 250 ps bound, a margin of 6.7 ps. These are development
-runs. Release 1.3 is not yet made, so the derivative's figures do not yet
-come from a release run.
+S34: the latest tile clock pin at FF arrives 243.3 ps after the ``clk``
+pin, against the 250 ps bound, a margin of 6.7 ps.
 
 Known weaknesses of both variants:
 
@@ -933,8 +935,8 @@ Known weaknesses of both variants:
   insertion it must match. After routing the chain comes out late, and the
   trim on extracted parasitics takes the lateness out by swapping root
   delay cells from LVT to SLVT: 27.3 ps late with 7 of its 18 cells swapped
-  in the released segment (run S28, release 1.2.1's databases), and 60.0 ps
-  late with 16 of its 19 cells swapped in the derivative (run S31), both
+  in the released segment (runs S28 and S33, release 1.2.1's databases), and 60.0 ps
+  late with 16 of its 19 cells swapped in the derivative (run S34), both
   ending 0.3 ps late at SS (the trim stage's report). A root of mixed
   thresholds tracks the ``clk`` tree's cells less closely from SS to FF: the
   ``cfg_clk`` registers lie +7.4 ps from the bridge's ``clk`` registers at

@@ -8,7 +8,7 @@ antpitta-dsp Release Notes
 
 antpitta-dsp is one DSP column segment of an FPGA fabric, hardened in ASAP7
 at 850 MHz, with 28 slices built as fourteen two-slice tiles above a control
-strip. Releases are numbered major.minor, and a third number marks a release
+strip, and, from release 1.3, a 24-slice derivative of twelve tiles. Releases are numbered major.minor, and a third number marks a release
 that corrects the one before it while keeping its RTL. The figures of each
 release come from its release run, one ``make signoff`` in a fresh checkout,
 whose record is kept under runs/.
@@ -18,6 +18,8 @@ The releases and their release runs are listed below, newest first.
 =======  ==========================================  ==========================
 Release  Release run                                 Record
 =======  ==========================================  ==========================
+1.3      Commit 190590d, runs T34, S33, T35 and S34  runs/release_run_1_3.rst
+         (all four levels)
 1.2.1    Commit 0715bb0, runs T29 and S26            runs/release_run_1_2_1.rst
 1.2      Commit 7e0019b, runs T27 and S23            runs/release_run_1_2.rst
 1.1.1    Commit 1f00f8b, runs T16 and S18, and the   runs/release_run_1_1_1.rst
@@ -28,7 +30,131 @@ Release  Release run                                 Record
 1.0      Commit 7787f40, runs T12 and S11            runs/release_run.rst
 =======  ==========================================  ==========================
 
-1. Release 1.2.1
+1. Release 1.3
+==============
+
+Release 1.3 is commit 190590d. It adds a 24-slice derivative of the
+segment, with the sign-off levels ``tile_s24`` and ``segment_s24``: twelve
+tiles above the same strip, built from the same RTL with the define
+``DSP_SLICES=24`` in its design description (Segment Specification,
+section 15). The 28-slice levels are unchanged: their release run wrote
+release 1.2.1's databases at every stage, so their views, figures and
+hand-off are release 1.2.1's.
+
+1.1 Changes
+-----------
+
+The changes that apply to both variants are listed below.
+
+- ``dsp_segment`` takes its SLICES default from the define ``DSP_SLICES``
+  (28 where it is not set). Synthesis passes the design description's
+  defines to Yosys and fails where the count it elaborates differs from the
+  flow's. The 28-slice netlist kept its checksum.
+- ``make TARGET VARIANT=s24`` builds and checks the derivative into
+  build/tile_s24 and build/segment_s24 at 4 threads, with its own check
+  folders; no 28-slice setting changed value. ``tile_s24`` takes the
+  released tile's synthesis and scan databases. ``make signoff`` builds and
+  signs off both level pairs side by side, and CI runs both pairs' lock,
+  design, bench, mutant, coverage and early checks.
+- The benches take the count: the segment bench checks SLICES MAC a cycle,
+  SIZE 0x00000C18 at 24 slices, and SLVERR for slices SLICES to 31; the tile
+  workload has SLICES/2 parts. The model's tests run at both counts.
+- The AXI idle-term proof and the four-state reset check read the count
+  from the level's design description, at both segment levels, with bad
+  inputs at both counts.
+- The segment clock check takes the trunk's halves from the spine's wire
+  graph. The check of release 1.2.1 failed where the trunk's north run
+  starts a fraction of a µm south of the root's middle, and on the
+  derivative's trunk, one run across that middle; a must-pass case now
+  holds that geometry.
+- A spine part whose route leaves a DRC marker stops the spine stage. The
+  derivative widens its spine nets' M7 guides over their own tracks
+  (``SEGMENT_TRUNK_GUIDES_TO_TRACK``), after its first build failed
+  sign-off routing on two M6 markers that the level-2 spine route had left
+  (run S30, runs/derivative_s24.rst). The released segment's guides are
+  unchanged.
+
+1.2 Derivative figures
+----------------------
+
+The derivative's figures from the release run (runs T35 and S34, which
+wrote the same databases as runs T32 and S31 at every stage) are listed
+below beside release 1.2.1's.
+
+=====================================  ====================  ====================
+Figure                                 28 slices             24 slices
+                                       (release 1.2.1)       (release 1.3)
+=====================================  ====================  ====================
+Setup at SS, tile ``func`` /           +5.1 / +130.6 ps      +5.0 / +147.6 ps
+``bypass`` (4,200 ps)
+Setup at SS, segment on the tile's     +79.6 ps              +73.4 ps
+views
+Flat ``func`` at SS, setup / hold      +13.0 / +20.0 ps      +9.5 / +16.1 ps
+Flat ``bypass`` at SS, setup           +845.9 ps             +880.2 ps
+Hold at FF, tile / segment             +6.2 / +9.7 ps        +8.3 / +5.2 ps
+Tile die                               3,357.1 µm²           3,316.7 µm²
+Segment die                            53,298 µm²            45,512 µm²
+                                       (82.836 x 643.41 µm)  (76.032 x 598.59 µm)
+Utilization over all levels            57.6%                 58.0%
+Column aspect                          7.86                  7.97
+Placed cells, all levels               258,696               222,286
+Power, tile / segment                  5.516 / 80.11 mW      5.459 / 67.74 mW
+Static IR drop, tile / segment         0.20% / 0.54%         0.19% / 0.76%
+Tile clock pins apart, SS / FF         6.0 / 5.8 ps          5.7 / 5.9 ps
+Latest tile clock pin at FF            246.6 ps              243.3 ps
+Hold delay cells a tile                851                   948
+=====================================  ====================  ====================
+
+The derivative's limits set no power goal; its power is reported. The
+segment bench checks 24 MAC a cycle at 24 slices.
+
+1.3 Release run
+---------------
+
+The release run is one ``make signoff`` of all four levels in a fresh
+clone of commit 190590d, beside the lock, into an empty build folder with
+no stage copied in: the released levels at 8 threads beside the
+derivative's at 4 (runs T34, S33, T35 and S34, runs/release_run_1_3.rst).
+It ran 8,815 s and ended with SIGNOFF PASS at every level (``tile`` 28
+checks, ``segment`` 30, ``tile_s24`` 27, ``segment_s24`` 30) and no failed
+step. Every project check passed at both variants, and all 52 bad-input
+cases of each variant behaved as they should.
+
+Every stage equalled the committed lists: ``tile`` and ``segment`` release
+1.2.1's (21 and 28 stages), ``tile_s24`` and ``segment_s24`` those of runs
+T32 and S31 (21 and 28 stages), which makes this run the derivative's
+second from-empty build against its first. From two other clones beside
+the lock, on the release run's build, ``signoff run --record`` gave SIGNOFF
+PASS at all four levels and left runs/signoff.csv unchanged, and
+``signoff run --release`` gave SIGNOFF PASS at all four (28, 30, 27 and 30
+checks, lock and record included), with signoff/pending empty.
+
+The commits after 190590d change only documents, records and CI's
+installation of pytest (``.ci/run``), which no stage or check reads.
+
+1.4 Known limitations
+---------------------
+
+The following were noticed in release 1.3 and left alone:
+
+- The ``cfg_clk`` root delay chain is sized from the placement estimate
+  and trimmed after routing by threshold swaps: 7 of its 18 cells go to
+  SLVT in the released segment (27.3 ps late before the trim), 16 of 19 in
+  the derivative (60.0 ps). Its phase to the bridge's ``clk`` registers
+  moves by 18.4 ps from SS to FF in the released segment and by 9.9 ps in
+  the derivative (Integration Notes, section 10). A chain whose length
+  follows from the tiles' insertion is later work.
+- The latest tile clock pin at FF lies 3.4 ps (released) and 6.7 ps
+  (derivative) inside its 250 ps bound.
+- ``tile_s24`` has 97 more hold delay cells than the released tile (948
+  against 851), yet draws 1.0% less on its window of twelve parts.
+- ``make handoff`` builds the views of the variant that make selects;
+  ``make handoff VARIANT=s24`` the derivative's. ``make signoff`` builds
+  both.
+- The segment clock check's must-pass case reads its patch offsets from
+  odb's raw wire data, which depends on odb's internal encoding.
+
+2. Release 1.2.1
 ================
 
 Release 1.2.1 is commit 0715bb0. It closes release 1.2's one miss, the
@@ -37,7 +163,7 @@ against 58% +- 0.5 with every other target held. The tiles, RTL,
 constraints and testbench are those of release 1.2, and the tile's
 databases equal release 1.2's at every stage.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The segment's floorplan and routing changed as follows (run S25,
@@ -76,7 +202,7 @@ Strip's own ``clk`` skew at SS     28.7 ps      21.9 ps
 Latest tile clock pin at FF        241.6 ps     246.6 ps
 =================================  ===========  =============
 
-1.2 Release run
+2.2 Release run
 ---------------
 
 The release run is one ``make signoff`` in a fresh clone of commit 0715bb0
@@ -101,7 +227,7 @@ The hand-off views, the breakdown tables of doc/generated/, the pin table
 and the segment's picture come from this run's databases. The commits from
 0715bb0 to b8f7780 change only documents, records and runs/checksums/.
 
-1.3 Against release 1.1.1
+2.3 Against release 1.1.1
 -------------------------
 
 The figures of release 1.1.1 (runs T16 and S18) that differ from those of
@@ -123,7 +249,7 @@ Static IR drop, tile               0.24%          0.20%
 Static IR drop, segment            1.37%          0.54%
 =================================  =============  =============
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
 The following were noticed in release 1.2.1 and left alone:
@@ -155,7 +281,7 @@ The following were noticed in release 1.2.1 and left alone:
   lies above its maximum at FF (Integration Notes, section 4.1), as
   OpenROAD's timing-model writer takes them.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is commit 7e0019b. It recovers power on the locked workload,
@@ -163,7 +289,7 @@ with goals of at most 5.67 mW a tile and 82.2 mW for the segment and every
 other target held. With the same locked testbench, the power of the
 sustained workload falls by about 12% at both levels.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed below, each with its saving measured on the tile's
@@ -218,7 +344,7 @@ The testbench (locked since), the constraints, the tile's outline, slots and
 pins, the segment's pin order and grid settings, and every register's
 contents did not change.
 
-2.2 Miss
+3.2 Miss
 --------
 
 The segment's utilization over all levels is 57.1%, outside the 58% +- 0.5
@@ -231,7 +357,7 @@ tracks, the static IR drop at the output port buffers above the top tile
 30) or the routing (runs/segment_utilization.rst). The miss stood in
 signoff/pending with that cause until release 1.2.1 closed it.
 
-2.3 Release run
+3.3 Release run
 ---------------
 
 The release run is one ``make signoff`` in a fresh clone of commit 7e0019b
@@ -260,14 +386,14 @@ Release 1.2 stays buildable from its own commit with ``git checkout
 7e0019b`` in a fresh clone and ``make signoff`` into an empty build folder.
 Its run fails only ``make segment-check-final``, on its 57.1%.
 
-3. Release 1.1.1
+4. Release 1.1.1
 ================
 
 Release 1.1.1 is commit 1f00f8b. It measures power on the sustained
 workload. The RTL, the constraints, the flow and the tile and segment
 databases did not change.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are as follows:
@@ -306,7 +432,7 @@ takes the added area first (5.292 µm, aspect 7.72), the strip keeps
 12.15 µm, and the floorplan check holds 58% within 0.5 points (a case at
 59.9% fails it).
 
-3.2 Release run
+4.2 Release run
 ---------------
 
 The release run is one ``make signoff`` in a fresh clone of commit 1f00f8b
@@ -344,13 +470,13 @@ Its flow, RTL and constraints are unchanged there. Only its sign-off's lock
 check compares with today's lock, which has since gained the power goals and
 the testbench.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 re-outlines the segment at 58% and gives it a clock spine of its
 own. The RTL, the tile and its flow are those of release 1.0.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes against release 1.0 are as follows:
@@ -380,7 +506,7 @@ The changes against release 1.0 are as follows:
 - The segment's ECO gives each output port with less than 12 ps of setup
   slack on the views a faster threshold on its port buffer.
 
-4.2 Release runs
+5.2 Release runs
 ----------------
 
 Release 1.1 took two release runs, each one ``make signoff`` in a fresh
@@ -417,7 +543,7 @@ The commits that followed aeea921 in this release change only documents and
 records, and empty signoff/pending. No setting, flow script, constraint, RTL
 or limits file differs.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is commit 692489a. Its release run is one ``make signoff`` in a

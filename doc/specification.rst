@@ -1370,7 +1370,7 @@ Item                       SLICES = 28             SLICES = 24
 =========================  ======================  ======================
 Tile core                  74.736 x 43.20 µm       67.932 x 46.98 µm
 Tile rows                  160                     174
-Tile utilization, routed   65.8% (run T29)         66.6% (run T32)
+Tile utilization, routed   65.8% (run T29)         66.6% (run T35)
 Tile pitch                 45.312 µm               49.152 µm
 Channels                   1.032 µm                1.092 µm
 Strip region               81.756 x 5.94 µm        74.952 x 5.94 µm
@@ -1379,13 +1379,13 @@ Segment core               81.756 x 642.33 µm      74.952 x 597.51 µm
 Segment die                82.836 x 643.41 µm      76.032 x 598.59 µm
 Die area                   53,298 µm²              45,512 µm²
 Aspect (core)              7.86                    7.97
-Utilization, all levels    57.6% (run S26)         58.0% (run S31)     
+Utilization, all levels    57.6% (run S26)         58.0% (run S34)     
 =========================  ======================  ======================
 
 The taller tile lengthens the P cascade's path to the north pins: at
 placement with ideal clocks ``north_p`` read -2.2 ps against +8.9 ps in the
 released tile, and after routing and the threshold swaps the tile meets
-setup at SS with +5.0 ps in ``func`` (run T32), as the released tile does
+setup at SS with +5.0 ps in ``func`` (run T35), as the released tile does
 with +5.1 ps.
 
 15.3 Clock spine
@@ -1402,7 +1402,7 @@ its track and crossed a VDD via stack of the strap pair on M6 (run S30,
 two spacing markers). The spine's figures are listed below.
 
 ================================  ======================  ======================
-Figure                            SLICES = 28 (run S26)   SLICES = 24 (run S31)
+Figure                            SLICES = 28 (run S26)   SLICES = 24 (run S34)
 ================================  ======================  ======================
 Tile clock pins, SS and FF        6.0 and 5.8 ps          5.7 and 5.9 ps
 Strip from the tiles' registers   -0.5 and +0.4 ps        -0.3 and -0.6 ps
@@ -1420,11 +1420,12 @@ delay cells.
 ------------
 
 Both derivative levels meet every target of section 8 and of the sign-off
-limits in the development runs T32 and S31. The figures are listed below
-beside the released levels' of release 1.2.1.
+limits in release 1.3's run (runs T35 and S34, which wrote the same
+databases at every stage as the first builds, runs T32 and S31). The
+figures are listed below beside the released levels' of release 1.2.1.
 
 =================================  =======================  =======================
-Figure                             SLICES = 28 (T29, S26)   SLICES = 24 (T32, S31)
+Figure                             SLICES = 28 (T29, S26)   SLICES = 24 (T35, S34)
 =================================  =======================  =======================
 Tile setup, ``func`` at SS         +5.1 ps                  +5.0 ps
 Tile setup, ``bypass`` at SS       +130.6 ps                +147.6 ps

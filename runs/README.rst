@@ -90,4 +90,8 @@ S30   segment_s24  sign-off      +73.3   0         +5.1 FF   0         2        
 S31   segment_s24  sign-off      +73.4   0         +5.2 FF   0         0        7,450 own     655.8      5c5a539  derivative_s24
 T33   tile_s24     views         n/a     n/a       n/a       0         not run  17,903        not kept   f82241c  derivative_s24
 S32   segment_s24  views         n/a     n/a       n/a       0         not run  7,450 own     not kept   f82241c  derivative_s24
+T34   tile         sign-off      +5.1    0         +6.2 FF   0         0        17,892        2,109.0    190590d  release_run_1_3
+S33   segment      sign-off      +79.6   0         +9.7 FF   0         0        8,208 own     712.9      190590d  release_run_1_3
+T35   tile_s24     sign-off      +5.0    0         +8.3 FF   0         0        17,903        2,109.9    190590d  release_run_1_3
+S34   segment_s24  sign-off      +73.4   0         +5.2 FF   0         0        7,450 own     655.8      190590d  release_run_1_3
 ====  ===========  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================

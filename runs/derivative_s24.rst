@@ -233,11 +233,11 @@ SPEF and views (runs/checksums/tile_s24.txt and segment_s24.txt). Run T32
 was built before the spine route's guard and guide settings were
 committed, which do not touch the tile.
 
-10. Not run
-===========
+10. Not run here
+================
 
-The release 1.3 run (one ``make signoff`` of all four levels from an empty
-build folder), the second from-empty build of the derivative from the
-release commit, and ``signoff run --release`` at the derivative's levels
-have not been run. The released levels' sign-off was not rerun in this
-session; their databases equal release 1.2.1's at every stage.
+The release 1.3 run, ``signoff run --release`` at the derivative's levels
+and the derivative's build from the release commit were not part of these
+builds. They were made afterwards in release 1.3's run (runs T34, S33, T35
+and S34, runs/release_run_1_3.rst), whose derivative stages equal runs T32
+and S31 at all 21 and 28 stages.
