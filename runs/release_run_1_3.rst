@@ -170,10 +170,11 @@ segment_s24.txt).
    views/dsp_segment_FF.lib 2686827a5367da31 2686827a5367da31 same
 
 The released levels' databases are therefore release 1.2.1's, written
-once more from synthesis (before: runs T29 to T31 and S25 to S28). The derivative's are those of runs T32 and S31,
-written a third time from an empty build folder (runs T33 and S32 were the
-second), which makes this run the derivative's second from-empty build
-against its first; no other build was made.
+once more from synthesis (before: runs T29 to T31 and S25 to S28). The
+derivative's are those of runs T32 and S31, written a third time from an
+empty build folder (runs T33 and S32 were the second), which makes this run
+the derivative's second from-empty build against its first; no other build
+was made.
 
 4. Sign-off
 ===========
@@ -234,10 +235,11 @@ proved equivalent by ``make axi-idle-proof`` in this run (section 5).
 
 Every project check passed at both variants, and every bad-input case
 behaved as it should: 52 cases at each variant, of which 51 fail as they
-must and one, the segment clock check's trunk run that starts below the
-root's middle, passes as it must. The released levels ran ``make
-rtl-equiv`` and its case; the derivative's share the tile RTL and the
-proof. The figures the checks printed are listed below.
+must and one, the segment clock check's case whose north trunk run starts
+0.2 µm below the root's middle, passes as it must. ``make rtl-equiv``, a
+proof of the tile and slice RTL against release 1.1.1's, ran with its case
+in the released pair only; the derivative's tile has the same RTL. The
+figures the checks printed are listed below.
 
 ==============================  ============================  ============================
 Check                           28 slices (T34, S33)          24 slices (T35, S34)
@@ -282,9 +284,9 @@ folder: one for the released levels and one for the derivative's, so that
 no two runs wrote one runs/signoff.csv. Nothing was written into the
 running clone. Each run had its own ``--out``, and each level's runs
 started once the release run had finished that level's sign-off step,
-while it went on with the next steps. The tiles' runs read the tiles'
-databases only; the segments' read the tiles' sign-off reports of this
-run (``build/signoff_tile``, ``build/signoff_tile_s24``).
+while it went on with the next steps. The segments' runs read the tiles'
+sign-off reports of this run (``build/signoff_tile``,
+``build/signoff_tile_s24``).
 
 Each command is ``signoff run signoff/LEVEL.toml`` with the option named.
 
@@ -316,7 +318,35 @@ released level.
 signoff/pending was empty at every run. ``git status`` in both clones
 showed runs/signoff.csv unchanged after every ``--record`` run.
 
-7. What was not run
+7. CI's Python
+==============
+
+``.ci/run`` installed pytest with ``python3 -m pip install``, which a
+system Python that is externally managed (PEP 668) refuses. From commit
+2e4421b, later than the release commit and changing only ``.ci/run``, it
+puts pytest into a virtual environment under build/ (``python3 -m venv
+--system-site-packages``) and that environment first on PATH, falls back
+to the distribution's python3-pytest where the environment cannot be made,
+and stops where python3 still lacks pytest.
+
+Trial, in a fresh clone with an empty HOME and PATH without the pyenv
+shims, so that ``python3`` was /usr/bin/python3 (3.13.5, externally
+managed, no pytest): a bare ``python3 -m pip install pytest`` was refused
+with the PEP 668 message; ``.ci/run`` up to its test command, followed by
+the model's tests, printed:
+
+.. code-block:: text
+
+   CI: python3 is /tmp/citrial/build/ci_python/bin/python3, pytest 9.2.0
+   246 passed in 7.10s
+
+A full CI rehearsal, ``HOME= bash .ci/run`` in a fresh clone of 704b89c
+with the same PATH, created the environment and passed in 575 s (``CI:
+exit status 0 after 575 s``), every sign-off run in it PASS or PARTIAL as
+its ``--only`` or ``--early`` allows. The fallback to the distribution's
+package was not exercised.
+
+8. What was not run
 ===================
 
 - No build beside this one: the comparison of the derivative's stages with
