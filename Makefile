@@ -24,6 +24,7 @@ include flow/checks.mk
 include flow/power.mk
 include flow/flat.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 T        := $(TILE_DIR)
 TILE_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TILE_JSON))

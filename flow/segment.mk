@@ -354,6 +354,9 @@ $(SEGMENT_DIR)/1_synth.stamp: segment-stamps
 $(SEGMENT_DIR)/1_synth.v: $(SEGMENT_DIR)/1_synth.stamp
 	$(call segment_run,1_synth,env TMPDIR=/tmp yosys -c flow/segment/1_synth.tcl)
 
+# Under ECO=1 the stages after synthesis are the ECO's (eco.mk)
+ifeq ($(ECO),)
+
 $(SEGMENT_DIR)/2_scan.stamp: $(SEGMENT_DIR)/1_synth.v segment-stamps
 	$(call segment_stamp,$< flow/segment/2_scan.tcl $(SEGMENT_SETUP),$(SEGMENT_SCAN_VARS))
 
@@ -443,6 +446,8 @@ $(SEGMENT_DIR)/6_final.odb: $(SEGMENT_DIR)/6_final.stamp
 	$(call segment_run,6_final,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/segment/6_final.tcl)
 
 $(SEGMENT_DIR)/6_final.def $(SEGMENT_DIR)/6_final.spef: $(SEGMENT_DIR)/6_final.odb
+
+endif
 
 # The tile's own layout goes into its cell
 $(SEGMENT_DIR)/6_gds.stamp: $(SEGMENT_DIR)/6_final.def segment-stamps

@@ -70,13 +70,36 @@ else
 $(error VARIANT is "$(VARIANT)": it is empty for the 28-slice levels or s24 for the derivative)
 endif
 
+# With ECO=1 the segment level of the pair is its functional ECO
+# (segment_eco or segment_s24_eco): the patched RTL's synthesis and the ECO
+# stages write build/segment_eco or build/segment_s24_eco, starting from
+# the released level's final database, and the checks of the segment read
+# the ECO's. The tile stays as released.
+ECO ?=
+
+ifneq ($(ECO),)
+export ECO_BASE_DIR           := $(or $(SEGMENT_DIR),build/segment)
+export SEGMENT_LEVEL          := $(SEGMENT_LEVEL)_eco
+export SEGMENT_JSON           := designs/$(SEGMENT_LEVEL).json
+export SEGMENT_DIR            := $(ECO_BASE_DIR)_eco
+CHECKS_DIR                    := build/checks$(LEVEL_SUFFIX)_eco
+VERIFY_DIR                    := build/verify$(LEVEL_SUFFIX)_eco
+FLAT_DIR                      := build/flat$(LEVEL_SUFFIX)_eco
+HANDOFF_DIR                   := build/handoff$(LEVEL_SUFFIX)_eco
+HANDOFF_LOG_DIR               := build/handoff_logs$(LEVEL_SUFFIX)_eco
+SIGNOFF_LOG_DIR               := build/signoff_logs$(LEVEL_SUFFIX)_eco
+POWER_CHECK_DIR               := build/checks$(LEVEL_SUFFIX)_eco/power
+CI_DIR                        := build/ci$(LEVEL_SUFFIX)_eco
+endif
+
 # What a variant exports, left out of the environment of a make of the
 # released levels that it starts
 VARIANT_EXPORTS := LEVEL_SUFFIX TILE_LEVEL SEGMENT_LEVEL TILE_JSON TILE_DIR SEGMENT_JSON SEGMENT_DIR \
                    SEGMENT_SLICES SEGMENT_TILE_VIEWS SEGMENT_TILE_GDS NUM_THREADS SEGMENT_THREADS TILES \
-                   TILE_CORE_SITES TILE_CORE_ROWS SEGMENT_REROUTE_NETS SEGMENT_TRUNK_GUIDES_TO_TRACK
+                   TILE_CORE_SITES TILE_CORE_ROWS SEGMENT_REROUTE_NETS SEGMENT_TRUNK_GUIDES_TO_TRACK \
+                   ECO_BASE_DIR
 CLEAN_MAKE      := env $(foreach name,$(VARIANT_EXPORTS),-u $(name)) $(MAKE) --no-print-directory
-RELEASED_MAKE   := $(CLEAN_MAKE) VARIANT=
+RELEASED_MAKE   := $(CLEAN_MAKE) VARIANT= ECO=
 
 POWER_TILE_SIGNOFF            ?= build/signoff_$(TILE_LEVEL)
 POWER_SEGMENT_SIGNOFF         ?= build/signoff_$(SEGMENT_LEVEL)
