@@ -56,7 +56,10 @@
       "+test=debug",
       "+test=boundary",
       "+test=resets",
-      "+test=attributes +seed=7 +rounds=4 +replay=0"
+      "+test=attributes +seed=7 +rounds=4 +replay=0",
+      "+test=reset_order",
+      "+test=boundary_areg",
+      "+test=reset_regress"
     ]
   },
   "spec": "doc/specification.rst",

@@ -59,7 +59,10 @@
       "+test=debug",
       "+test=boundary",
       "+test=resets",
-      "+test=attributes +seed=7 +rounds=4 +replay=0"
+      "+test=attributes +seed=7 +rounds=4 +replay=0",
+      "+test=reset_order",
+      "+test=boundary_areg",
+      "+test=reset_regress"
     ],
     "defines": [
       "DSP_SLICES=24"

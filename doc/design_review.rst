@@ -18,14 +18,18 @@ pass through sign-off, and rows R4-1 to R4-5 from a review of the changes
 after release 1.0 (R4-1 to R4-4) and from two runs of one commit that
 differed (R4-5). Rows R5-1 to R5-5 come from a review of the plan to
 measure power on the sustained workload, made after release 1.1, rows
-D-1 to D-5 from a review of the power recovery plan for release 1.2, and
+D-1 to D-5 from a review of the power recovery plan for release 1.2,
 rows E-1 to E-4 from a review of the 24-slice derivative's design before
-it was built.
+it was built, rows F-1 and F-2 from a functional reading of the released
+strip, each with a case simulated on the released RTL, and rows G-1 to G-5
+from a review of the functional ECO's design (release 1.4).
 The status is passed where every covering test or run has passed, partial
 where some of them have run and the rest have not, and open where the fix
-itself is not yet complete. The segment testbench runs (boundary, resets,
-attributes, workload, debug and axi) pass at 24 slices at bench commit
-93ad764. The findings are listed below.
+itself is not yet complete. Rows F-1 to G-5 stay open until the ECO levels
+``segment_eco`` and ``segment_s24_eco`` are built and signed off. The
+segment testbench runs (boundary, resets, attributes, workload, debug and
+axi) pass at 24 slices at bench commit 93ad764. The findings are listed
+below.
 
 =====  ========  =======  ==================================  ==================================  ==================================
 ID     Severity  Status   Failing case                        Fix, or reason for none             Covered by
@@ -377,9 +381,87 @@ E-4    low       passed   CI allowed 45 minutes and left out  CI runs the deriva
                           testbenches would pass CI.          the tile's scan database with its   and 100%, 100% and 100%) and
                                                               checks and ``--early``, and keeps   ``segment_s24`` (100% and 95%,
                                                               the 20-minute aim.                  99.7% and 99.5%).
+
+F-1    high      open     At 24 slices a write to 0x060 with  The ``clk`` side's reset is         reset_order run of the patched
+                          READY raised at ``cfg_clk`` edge    ordered two edges behind the        segment testbench, which fails on
+                          88 and ``rst_n`` low in cycles 88   slave's view of the pin: two more   the released RTL; sign-off of
+                          and 89 completes its handshake at   stages behind the strip's reset     ``segment_eco`` and
+                          edge 90, with the strip in reset    register, the last driving the      ``segment_s24_eco``.
+                          from edge 89, and gets SLVERR at    strip's ``clk`` registers, the
+                          edge 92. No port may accept a       bridge, the boundary banks and
+                          transfer while the logic behind it  tile 0's ``south_rst_n``. The
+                          is in reset, and the interface's    READY term is amended by G-1.
+                          own reset table allowed it.
+
+F-2    medium    open     A FIR chain across the boundary     The A bank follows CEA1 at AREG =   boundary_areg run of the patched
+                          with AREG = 1 in slice 0, stalled   2 and 3 and CEA2 at AREG = 1 and    segment testbench, with AREG = 2,
+                          for one cycle by CEA2 with CEA1 at  0, selected by the strip's copy of  1 and 0 and the other A enable
+                          1, loads the A bank during the      slice 0's AREG[1]. RSTA clears it   held at 0 and at 1, which fails on
+                          stall and skips a sample. With      at every AREG.                      the released RTL; sign-off of
+                          CEA1 at 0 the A cascade freezes at                                      ``segment_eco`` and
+                          the boundary, because the bank                                          ``segment_s24_eco``.
+                          follows CEA1 whatever AREG.
+
+G-1    high      open     With the two stages and READY       READY needs the pin, every stage    reset_order run with pulses of
+                          checking only the pin,              of the reset chain and              two, three and four cycles at both
+                          ``core_ready`` falls four edges     ``core_ready`` high at its          ``cfg_clk`` phases, VALID held
+                          after the pin. With ``rst_n`` low   ``cfg_clk`` edge.                   across the pulse and presented in
+                          in cycles 89 and 90 and a write                                         the first cycle after it, and both
+                          presented in cycle 88, the pin                                          resets together. Its bad input is
+                          reads high at edge 92 while                                             the two-stage chain with release
+                          ``core_ready`` is stale, READY                                          1.3's READY term.
+                          rises, and the handshake completes
+                          at edge 94 as the bridge takes
+                          reset (SLVERR). Pulses of two to
+                          five cycles at both ``cfg_clk``
+                          phases gave 12 such cases.
+
+G-2    medium    open     [frozen] holds unchanged what it    The [frozen] layers name what the   The frozen check, the segment
+                          names, so listing the layers that   ECO leaves alone, M7 at least.      clock check and the spine check at
+                          the ECO routes on fails on every    Only the changed nets are routed,   ``segment_eco`` and
+                          new wire. An unheld detailed route  with the spine, the feed and every  ``segment_s24_eco``.
+                          also moves neighbouring nets and    other net held as special wiring,
+                          the M7 clock trunks, on which the   and the count of rerouted nets
+                          10 ps tile-pin bound and the        covers the changed nets alone.
+                          ``cfg_clk`` balance rest.
+
+G-3    medium    open     A copy of AREG loaded on ``clk``    The copy is a ``clk`` register      Setup and hold at SS and FF in the
+                          from ``s_axi_awaddr``,              loaded from the command that the    sign-off of both ECO levels;
+                          ``s_axi_wstrb`` and                 bridge issues (slice 0, word 0,     boundary_areg run with a change of
+                          ``s_axi_wdata`` misses setup by     strobe bit 0, data bit 1) and       slice 0's AREG under a partial
+                          about 35 ps after their 1,176 ps    staged to change at the edge at     strobe and a write answered with
+                          input delay. Loaded on ``cfg_clk``  which slice 0's attribute changes.  SLVERR.
+                          at the handshake, it changes three
+                          edges before tile 0 and takes the
+                          writes answered with SLVERR in
+                          G-1's case, which leave no tile
+                          with the value.
+
+G-4    low       open     ``west_cea2[0]``'s port net has     The strip taps the buffer's output  The electrical check and timing in
+                          one load, its port buffer. A        net, as for ``west_cea1[0]``, and   the sign-off of ``segment_eco``
+                          multiplexer joined to that net      the longer net to tile 0's pin is   and ``segment_s24_eco``.
+                          makes the port drive logic, and     timed.
+                          the sign-off's port buffer item
+                          fails.
+
+G-5    low       open     ``s_axi_aresetn`` alone, and an     They are regression tests that      reset_regress run of the patched
+                          access in the first cycle after a   pass on both RTLs. Every other      segment testbench, passing on the
+                          long reset, behave alike before     test of the ECO names a bad input   released and on the patched RTL.
+                          and after the ECO (handshake at     on which it fails.
+                          edge 122 and OKAY at 124 on the
+                          released RTL), so tests of them
+                          cannot fail on the released RTL.
+
 =====  ========  =======  ==================================  ==================================  ==================================
 
 The first review also raised the strip estimate to 24 µm, recomputed the tile
 outline at about 63% so that the whole segment is at about 58%, and noted
 that the column widens with SLICES. These corrections change no function and
 need no test.
+
+The review of the ECO's design also moved tile 0's ``south_rst_n`` to the
+last new stage, because a write accepted at edge c + 2 would otherwise land
+in tile 0 after its reset and survive it. It also asked that the ECO levels'
+synthesised netlist be a new synthesis of the patched RTL, that CI apply the
+patches before the ECO levels' checks and run the early check on the patched
+netlist, and that the ECO's databases rebuild exactly from committed files.

@@ -21,7 +21,10 @@ Specification. Cycles are counted on ``clk``. Edge n is the n-th rising edge
 of ``clk``, and cycle n is the clock period that begins at edge n. A register
 loaded at edge n shows its new value in cycle n, and an input present in
 cycle n is sampled at edge n+1. Widths that depend on SLICES are given for 28
-slices, and arithmetic is two's complement modulo 2^48 unless stated.
+slices, and arithmetic is two's complement modulo 2^48 unless stated. The
+behaviour given is that of release 1.4, whose functional ECO changes the
+strip's core reset and the A boundary bank's enable. Release 1.3's behaviour
+is kept beside it in sections 2.7, 5.3 and 8.5.
 
 1. Segment ports
 ================
@@ -289,15 +292,18 @@ alumode   R
 111       X XNOR Z
 ========  ===============
 
-A logic operation with X = M combines Z with one of the two product vectors,
-so its result is not architectural. The model does not check it.
+The product exists only as the two vectors M0 and M1, so a logic operation
+with X = M takes X as 0. R is then 0 for AND, Z for OR and XOR, and NOT Z
+for XNOR. The reference model leaves this combination undefined, and the
+testbenches do not check it.
 
-The LANES attribute splits an addition or a subtraction into lanes when X is
-A:B. LANES = 00 gives one 48-bit lane, 01 gives two 24-bit lanes ([23:0] and
-[47:24]), and 10 or 11 gives four 12-bit lanes ([11:0], [23:12], [35:24] and
-[47:36]). Each lane computes the operation on its own bits modulo 2^width,
-and no carry or borrow crosses a lane edge. With any other X, and in the
-logic operations, the ALU is one 48-bit lane.
+Lanes split an addition or a subtraction only when X is A:B. LANES = 00
+gives one 48-bit lane, 01 gives two 24-bit lanes ([23:0] and [47:24]), and
+10 or 11 gives four 12-bit lanes ([11:0], [23:12], [35:24] and [47:36]).
+Each lane computes the operation on its own bits modulo 2^width, and no
+carry or borrow crosses a lane edge. With X = 0 or X = M the ALU is one
+48-bit lane whatever LANES holds, so P + C with X = 0 carries across bits
+12, 24 and 36. The logic operations have no carries.
 
 With PREG = 0, p_stage is R itself, so Z = P or W = P would form a
 combinational loop. That combination is not allowed and its result is
@@ -339,8 +345,10 @@ its bit in the BOUNDARY register, as listed below.
 Bank  BOUNDARY bit  Bit = 0 (reset value)               Bit = 1
 ====  ============  ==================================  =================
 A     [0]           Loads when ``west_cea1[0]`` is      Loads every cycle
-                    high, cleared when
-                    ``west_rsta[0]`` is high
+                    high while slice 0's AREG is 2 or
+                    3, and when ``west_cea2[0]`` is
+                    high while it is 1 or 0. Cleared
+                    when ``west_rsta[0]`` is high
 
 B     [1]           Loads when ``west_ceb[0]`` is       Loads every cycle
                     high, cleared when
@@ -353,10 +361,30 @@ P     [2]           Loads when ``west_cep[0]`` is       Loads every cycle
 
 With the bit at 0 a bank follows the enable and reset of the slice 0 register
 that it feeds, so that a chain that stalls or clears together across the
-boundary neither skips nor repeats a value. Reset wins over enable. With the
-bit at 1 the bank loads every cycle and only ``rst_n`` clears it, for a slice
-0 that is enabled or cleared apart from the chain below it. ``rst_n`` clears
-all three banks in either mode.
+boundary neither skips nor repeats a value. ACIN feeds A1 at AREG = 2 and 3
+and A2 at AREG = 1. At AREG = 0 slice 0 has no A register, and CEA2 stands
+for the stall of its A path. RSTA clears A1 and A2 alike, so the A bank's
+clear does not depend on AREG. Reset wins over enable. With the bit at 1 the
+bank loads every cycle and only ``rst_n`` clears it, for a slice 0 that is
+enabled or cleared apart from the chain below it. ``rst_n`` clears all three
+banks in either mode.
+
+The strip selects the A bank's enable with its own copy of AREG[1] of slice
+0, because the tile's pins carry no attribute. The copy is taken from the
+write command that the strip sends to tile 0 (slot 0, word 0, strobe bit 0,
+data bit 1) and is staged so that it changes at the edge at which the write
+lands in tile 0, H + 3 in section 6. A write answered with SLVERR never
+reaches the bus, so it never changes the copy. After a core reset the copy
+returns to AREG = 2 at edge n + 4 of section 8.5, one edge before tile 0's
+attribute. The bank is held cleared by the strip's reset at that edge, so
+the enable that it selects has no effect there. A write that lands in tile 0
+at edge n + 4 is not seen by the copy, which takes its reset value at the
+same edge, and tile 0's reset clears the attribute at the next edge.
+
+In release 1.3 the A bank loaded with ``west_cea1[0]`` whatever slice 0's
+AREG. With AREG = 1 and a chain stalled by CEA2, the bank loaded during the
+stall and slice 0 skipped a sample when CEA1 was high, and the A cascade
+froze at the boundary when CEA1 was low.
 
 2.8 Latency
 -----------
@@ -539,26 +567,72 @@ the bridge reports that no command or read data is left on the configuration
 bus. An access presented in the first cycle after a reset ends is held off in
 this way and then served normally.
 
-The cycles at which the port stops and starts accepting are listed below.
-They were measured on the RTL at 24 and 32 slices. A remote access is one
-that the ``clk`` side serves, which is a slice access, a DEBUG_CTRL write that
-captures or shifts, or an access to BOUNDARY, CHAIN_LO or CHAIN_HI.
+The core reset is ordered against the slave. The strip samples ``rst_n`` and
+passes it through two more ``clk`` stages, and only the last stage resets the
+``clk`` side: the strip's ``clk`` registers, the bridge, the boundary banks
+and, through the tiles' reset chain, every tile (section 8.5). The slave
+raises AWREADY and WREADY, or ARREADY, only at a ``cfg_clk`` edge that
+samples the ``rst_n`` pin, all three reset stages and the ``clk`` side's
+ready report high. No address handshake can then complete at or after the
+edge at which the bridge enters reset, nor while the ready report is still
+stale after a short pulse.
 
-+-------------------------------------+----------------------------------------------------------------+
-| Event                               | Behaviour                                                      |
-+=====================================+================================================================+
-| ``rst_n`` low at the pin from cycle | The last address handshake is at edge c + 2 at the latest. A   |
-| c                                   | remote access accepted at edge c + 1 or c + 2 gets SLVERR. One |
-|                                     | accepted at edge c or earlier may get OKAY, and a slice write  |
-|                                     | among them then lands and is cleared by its tile's reset.      |
-+-------------------------------------+----------------------------------------------------------------+
-| ``rst_n`` high again, with R the    | The ``clk`` side reports ready at edge R + 2 x TILES + 4 (R +  |
-| first ``clk`` edge that samples it  | 32 at 28 slices). The first address handshake follows 3 or 4   |
-| high                                | edges later, depending on the ``cfg_clk`` phase.               |
-+-------------------------------------+----------------------------------------------------------------+
-| ``s_axi_aresetn`` high again, with  | AWREADY and WREADY, or ARREADY, can rise at the first          |
-| the ``clk`` side idle               | ``cfg_clk`` edge that samples ``s_axi_aresetn`` high.          |
-+-------------------------------------+----------------------------------------------------------------+
+The cycles at which the port stops and starts accepting are listed below,
+beside those of release 1.3. They were measured by simulation of the RTL at
+24 and 28 slices. A remote access is one that the ``clk`` side serves, which
+is a slice access, a DEBUG_CTRL write that captures or shifts, or an access
+to BOUNDARY, CHAIN_LO or CHAIN_HI. H is the edge of the access's address
+handshake, as in section 6.
+
++--------------------------+----------------------------------------------------------+------------------------------------------+
+| Event                    | Behaviour                                                | Release 1.3                              |
++==========================+==========================================================+==========================================+
+| ``rst_n`` low at the pin | The last address handshake is at edge c + 2 when c is a  | The same last handshake. The ``clk``     |
+| from cycle c             | ``cfg_clk`` edge and at c + 1 when it is not. The        | side took its reset values at edge       |
+|                          | ``clk`` side takes its reset values at edge c + 4, after | c + 2, so a remote access accepted at    |
+|                          | every accepted access has reached it. A remote access    | edge c + 1 or c + 2 got SLVERR at c + 4, |
+|                          | whose response edge in section 6 is c + 4 or earlier     | or c + 3, while the bridge was already   |
+|                          | gets that response, and any other gets SLVERR at edge    | in reset. Responses due at edge c + 2 or |
+|                          | c + 6, or c + 5 when c is not a ``cfg_clk`` edge. Every  | earlier were given. A slice write        |
+|                          | slice write and BOUNDARY write accepted before the reset | accepted at c - 1 or earlier landed and  |
+|                          | therefore gets OKAY. A slice write to tile k accepted at | was cleared by its tile's reset, and one |
+|                          | edge c + 1 or earlier lands at edge H + 3 + k and is     | accepted at c got OKAY and was dropped.  |
+|                          | cleared by its tile's reset at c + 5 + k. One accepted   |                                          |
+|                          | at c + 2 is dropped by that reset.                       |                                          |
++--------------------------+----------------------------------------------------------+------------------------------------------+
+| ``rst_n`` high again,    | The ``clk`` side reports ready at edge R + 2 x TILES + 6 | Ready at edge R + 2 x TILES + 4 (R + 32  |
+| with R the first ``clk`` | (R + 34 at 28 slices, R + 30 at 24). The first address   | at 28 slices), and the first handshake 3 |
+| edge that samples it     | handshake follows 3 edges later when R is not a          | or 4 edges later as now.                 |
+| high                     | ``cfg_clk`` edge and 4 edges later when it is. No        |                                          |
+|                          | handshake completes between the last one before the      |                                          |
+|                          | reset and this one, whatever the length of the pulse.    |                                          |
++--------------------------+----------------------------------------------------------+------------------------------------------+
+| ``s_axi_aresetn`` high   | AWREADY and WREADY, or ARREADY, can rise at the first    | The same.                                |
+| again, with the ``clk``  | ``cfg_clk`` edge that samples ``s_axi_aresetn`` high.    |                                          |
+| side idle                |                                                          |                                          |
++--------------------------+----------------------------------------------------------+------------------------------------------+
+
+The figures for pulses of two, three and four cycles at both phases of
+``cfg_clk`` are listed below, with ``rst_n`` low in cycles c to c + L - 1,
+L the pulse's length and T = TILES. The second column says whether edge c is
+a ``cfg_clk`` edge. Last handshake is the latest address handshake before
+the reset, SLVERR the edge at which an access that the reset kills gets its
+response, Ready the edge at which the ``clk`` side reports ready again, and
+First handshake the first address handshake after the pulse, for an access
+whose VALID is held across the pulse or presented in its first cycle after.
+The last handshake is that of release 1.3, and every other figure is two
+edges later.
+
+=====  ================  ==============  ======  ===========  ===============  ==========  ==========  ===========
+Pulse  ``cfg_clk`` edge  Last handshake  SLVERR  Ready        First handshake  1.3 SLVERR  1.3 ready   1.3 first
+=====  ================  ==============  ======  ===========  ===============  ==========  ==========  ===========
+2      yes               c + 2           c + 6   c + 2T + 9   c + 2T + 12      c + 4       c + 2T + 7  c + 2T + 10
+2      no                c + 1           c + 5   c + 2T + 9   c + 2T + 13      c + 3       c + 2T + 7  c + 2T + 11
+3      yes               c + 2           c + 6   c + 2T + 10  c + 2T + 14      c + 4       c + 2T + 8  c + 2T + 12
+3      no                c + 1           c + 5   c + 2T + 10  c + 2T + 13      c + 3       c + 2T + 8  c + 2T + 11
+4      yes               c + 2           c + 6   c + 2T + 11  c + 2T + 14      c + 4       c + 2T + 9  c + 2T + 12
+4      no                c + 1           c + 5   c + 2T + 11  c + 2T + 15      c + 3       c + 2T + 9  c + 2T + 13
+=====  ================  ==============  ======  ===========  ===============  ==========  ==========  ===========
 
 6. Configuration timing
 =======================
@@ -660,8 +734,8 @@ Port                                               Dir  Bits        Edge        
                                                                                    ``scan_out`` of the segment
 
 ``south_rst_n``                                    in   1           south          ``north_rst_n`` of tile k-1,
-                                                                                   or the strip's reset
-                                                                                   register
+                                                                                   or the last stage of the
+                                                                                   strip's reset chain
 
 ``north_rst_n``                                    out  1           north          Tile k+1, open at the top
 
@@ -784,13 +858,21 @@ itself has no reset.
 8.5 Segment reset timing
 ------------------------
 
-The strip registers ``rst_n`` once and drives ``south_rst_n`` of tile 0 from
-that register. If ``rst_n`` is low in cycle n, the strip's ``clk`` registers
-take their reset values at edge n+2 and those of tile k at edge n+3+k. If
-``rst_n`` is high again from cycle m, tile k loads normally from edge m+3+k,
-so its west inputs are first sampled in cycle m+2+k. With every input known,
-every output that tile k drives is known from edge n+3+k, and the ``s_axi_``
-outputs from the first ``cfg_clk`` edge that samples ``s_axi_aresetn`` low.
+The strip registers ``rst_n`` in three stages on ``clk`` and drives its own
+``clk`` registers and ``south_rst_n`` of tile 0 from the last. If ``rst_n``
+is low in cycle n, the strip's ``clk`` registers take their reset values at
+edge n+4 and those of tile k at edge n+5+k. If ``rst_n`` is high again from
+cycle m, the strip loads normally from edge m+4 and tile k from edge m+5+k,
+so the west inputs of tile k are first sampled in cycle m+4+k. With every
+input known, every output that tile k drives is known from edge n+5+k, and
+the ``s_axi_`` outputs from the first ``cfg_clk`` edge that samples
+``s_axi_aresetn`` low. These edges were measured by simulation of the RTL at
+24 and 28 slices, with pulses of two, three, four and ten cycles at both
+phases of ``cfg_clk``.
+
+In release 1.3 the strip registered ``rst_n`` once and used that register
+for its logic and for tile 0. Every edge of this section was two earlier:
+the strip at n+2 and m+2, and tile k at n+3+k and m+3+k.
 
 9. Requests that meet
 =====================
@@ -863,6 +945,10 @@ listed below.
 +------------------------------------+----------------------------------------------------------------+
 | BOUNDARY write while a chain       | The bank changes mode from the cycle after the edge at which   |
 | crosses the boundary               | the write lands.                                               |
++------------------------------------+----------------------------------------------------------------+
+| Write of slice 0's AREG while a    | The A bank follows the enable for the new AREG from the cycle  |
+| chain crosses the boundary         | after the edge at which the write lands in tile 0, as slice 0  |
+|                                    | does (section 2.7).                                            |
 +------------------------------------+----------------------------------------------------------------+
 | A tile's own read answer and read  | They never meet, because one transaction is on the bus at a    |
 | data from the tile above           | time, and the strip ignores read data that it is not waiting   |

@@ -16,6 +16,12 @@ to north above a control strip. Every slice completes one multiply-accumulate
 a cycle, so the segment does SLICES multiply-accumulates a cycle. The device
 carries 82 segments, 1,968 slices.
 
+The device's segments therefore hold 24 slices each, while SLICES defaults
+to 28. The segment was sized at 28 slices, the count nearest the planned
+250,000 placed cells (section 9.2), and was released and signed off at that
+count. The device is built from the 24-slice derivative, which the same RTL
+gives with a define in its design description (section 15).
+
 Each slice takes A, B, C and D operands, mode selects, clock enables and
 resets from the routing on its west side. A 27-bit pre-adder forms D+A, D-A,
 A or D, a radix-4 Booth multiplier forms the 27 x 18 product as two
@@ -184,7 +190,7 @@ The strip sits at the south end of the column. It holds the AXI4-Lite slave,
 the bridge between ``cfg_clk`` and ``clk``, the master of the configuration
 bus, the strip registers (ID, SIZE, DEBUG_CTRL, BOUNDARY, CHAIN_LO and
 CHAIN_HI), the chain-end register, the boundary registers and the first
-register of the reset chain.
+three registers of the reset chain (section 16).
 
 4.1 AXI4-Lite slave and bridge
 ------------------------------
@@ -250,24 +256,27 @@ bank has its own clock gate and one of two modes, set by its bit of the
 BOUNDARY register.
 
 In the tied mode (bit 0, the reset value) a bank is enabled and cleared with
-slice 0's enable and reset for the register that it feeds (CEA1 and RSTA,
-CEB and RSTB, CEP and RSTP). A chain that stalls or clears together across
-the boundary then neither skips nor repeats a value. In the free-running
-mode (bit 1) a bank loads every cycle and only ``rst_n`` clears it. This
-mode serves a slice 0 that is enabled or cleared on its own. If slice 0
-loads PCIN one cycle in four, with its CEP one cycle later than that of the
-slice below to allow for the boundary cycle, a tied bank loads at the same
-edge at which slice 0 uses it, and slice 0 adds the previous term. If slice
-0 clears its own sum by a one-cycle RSTP, a tied bank is cleared with it and
-the next term is lost. The encodings are in the Interface Specification,
-section 2.7.
+slice 0's enable and reset for the register that it feeds. The B bank
+follows CEB and RSTB, and the P bank CEP and RSTP. The A bank follows CEA1
+at AREG = 2 and 3 and CEA2 at AREG = 1 and 0, and RSTA at every AREG, a
+choice of enable that is new in release 1.4 (section 16.2). A chain that
+stalls or clears together across the boundary then neither skips nor repeats
+a value. In the free-running mode (bit 1) a bank loads every cycle and only
+``rst_n`` clears it. This mode serves a slice 0 that is enabled or cleared
+on its own. If slice 0 loads PCIN one cycle in four, with its CEP one cycle
+later than that of the slice below to allow for the boundary cycle, a tied
+bank loads at the same edge at which slice 0 uses it, and slice 0 adds the
+previous term. If slice 0 clears its own sum by a one-cycle RSTP, a tied
+bank is cleared with it and the next term is lost. The encodings are in the
+Interface Specification, section 2.7.
 
 4.5 Reset distribution
 ----------------------
 
-``rst_n`` is registered once in the strip, whose logic uses that register,
-and once more in each tile going north, so tile k leaves reset k + 1 cycles
-after the strip. The chain carries the reset across each tile edge as a
+``rst_n`` is registered in three stages in the strip, whose logic uses the
+last, and once more in each tile going north, so tile k leaves reset k + 1
+cycles after the strip. Release 1.3 had one stage in the strip (section
+16.1). The chain carries the reset across each tile edge as a
 register-to-register path within the tile budgets, in place of one net 600
 µm long.
 
@@ -1443,3 +1452,149 @@ Throughput                         28 MAC a cycle           24 MAC a cycle
 The derivative's tile draws 1.0% less than the released tile on its own
 workload window, whose twelve parts hold the same eight FIR tap positions
 and four accumulator positions in place of six.
+
+16. Functional ECO (release 1.4)
+================================
+
+Release 1.4 corrects two faults of the strip, which is flat in the segment,
+by a functional ECO on the routed databases of ``segment`` and
+``segment_s24``. A transfer could be accepted while the ``clk`` side entered
+reset (section 16.1), and the A boundary bank followed CEA1 whatever slice
+0's AREG (section 16.2). The tiles do not change. The faults, their failing
+cases and the review of the fix are rows F-1, F-2 and G-1 to G-5 of the
+Design Review, section 1. The ECO's levels are listed below. Each starts
+from its released level's final database and is held to the released
+level's limits.
+
+===============  =============  =============================
+Level            Released from  Design description
+===============  =============  =============================
+segment_eco      segment        designs/segment_eco.json
+segment_s24_eco  segment_s24    designs/segment_s24_eco.json
+===============  =============  =============================
+
+The released RTL, testbenches and model stay as they are, so that make still
+rebuilds release 1.3's databases. The RTL change is a patch in eco/
+(eco/rtl.patch) that ``make eco-source`` applies to a copy in
+build/eco_source, and the ECO levels' design descriptions name that copy.
+It changes ``dsp_strip`` and, to bring ``west_cea2[0]`` into the strip,
+``dsp_segment``.
+
+16.1 Ordered core reset
+-----------------------
+
+In release 1.3 one register (``rst_q``) sampled ``rst_n`` and reset the
+strip's ``clk`` registers, the bridge, the boundary banks and tile 0. With
+``rst_n`` low in cycle c the bridge entered reset at edge c + 1, while a
+READY that the slave had raised at the ``cfg_clk`` edge before stayed high
+until the next ``cfg_clk`` edge. An address handshake could then complete at
+edge c + 1 or c + 2 and be answered with SLVERR, although no port may accept
+a transfer while the logic behind it is in reset. READY cannot be dropped
+inside the ``cfg_clk`` cycle instead. A path from a ``clk`` register
+launched at an odd edge, or from the ``rst_n`` pin, to an ``s_axi_`` output
+has one ``clk`` period, and the 1,176 ps output budget takes all of it.
+
+The ECO orders the reset. Two stages follow the pin sample, ``rst_delay_q``
+and ``rst_core_q``, and ``rst_core_q`` drives everything that ``rst_q``
+drove: the strip's ``clk`` registers, the bridge, the three boundary banks
+and ``south_rst_n`` of tile 0. The whole ``clk`` side, tiles included, enters
+and leaves reset two edges later than in release 1.3, and the bridge enters
+reset at edge c + 3, after the last possible handshake at c + 2. One stage
+would not be enough, because when c + 2 is a ``cfg_clk`` edge the handshake
+and the reset would fall on the same edge.
+
+The slave raises READY only at a ``cfg_clk`` edge that sees the ``rst_n``
+pin, ``core_ready`` and all three stages high. The stages are needed beside
+the pin because ``core_ready`` now falls four edges after the pin. After a
+pulse of two or three cycles the pin reads high again while ``core_ready``
+is still stale, and READY would rise with the bridge in reset. The stages
+are ``clk`` registers read by a ``cfg_clk`` register, an internal crossing of
+one ``clk`` period whose hold is repaired like that of the bridge's other
+crossings.
+
+An accepted remote access that the reset overtakes is still answered with
+SLVERR. Every slice write and strip register access accepted before a core
+reset is now acknowledged before the bridge enters reset and gets its normal
+response, so under ``rst_n`` alone the SLVERR entries of section 6 apply to
+slice reads, captures and shifts. The edges are given in the Interface
+Specification, sections 5.3 and 8.5.
+
+16.2 A boundary bank enable
+---------------------------
+
+At AREG = 1 ACIN feeds A2, whose enable is CEA2, but the released A bank
+loaded with ``west_cea1[0]`` at every AREG. A FIR chain across the boundary
+with AREG = 1 in slice 0, stalled for one cycle by CEA2 with CEA1 held at 1,
+loaded the bank during the stall and skipped a sample. With CEA1 held at 0
+the A cascade froze at the boundary. The ECO enables the bank with
+``west_cea1[0]`` at AREG = 2 and 3 and with ``west_cea2[0]`` at AREG = 1 and
+0, through a two-input multiplexer (``bank_cea``). At AREG = 0 slice 0 has
+no A register, and CEA2 stands for the stall of its A path. RSTA clears A1
+and A2 alike, so the bank's clear does not change.
+
+The tile's pins are frozen, so the strip keeps its own copy of AREG[1] of
+slice 0 (``areg_high_q``). It decodes the command that the bridge issues on
+``north_cfg_*``: a valid write to tile 0, slot 0, word 0, with strobe bit 0.
+The decode and data bit 1 are registered in ``areg_write_q`` and
+``areg_data_q``, which load ``areg_high_q`` at the next edge. The command
+likewise takes one edge into tile 0's stage register and lands at the next,
+so the copy changes at the edge at which slice 0's attribute does, three
+edges after the address handshake (Interface Specification, section 6). A
+write answered with SLVERR never reaches the bus, so it never loads the
+copy. The copy resets with the strip to 1 (AREG = 2), one edge before tile
+0's attribute, while the strip's reset holds the bank cleared. A copy taken
+from the slave's ``s_axi_`` inputs would not work. On ``clk`` it would miss
+setup after their 1,176 ps input budget, and on ``cfg_clk`` it would change
+three edges before tile 0 and take writes that a core reset then refuses.
+
+``west_cea2[0]`` reaches the strip from the output net of its port buffer,
+as ``west_cea1[0]`` does. The port's own net keeps its single load, so every
+port still has its own buffer, and the longer net to tile 0's pin is timed.
+
+16.3 Registers and netlist change
+---------------------------------
+
+The strip's reset and AREG registers after the ECO are listed below. All of
+them are ``clk`` registers, and the new ones join the strip's ``clk`` scan
+chains as scan flops.
+
+================  ===================================  ===========  ==============================================
+Register          Input                                Reset value  Use
+================  ===================================  ===========  ==============================================
+``rst_q``         ``rst_n`` pin                        none         First stage, read by the slave's ready term.
+
+``rst_delay_q``   ``rst_q``                            none         Second stage, read by the slave's ready term.
+
+``rst_core_q``    ``rst_delay_q``                      none         Resets the strip's ``clk`` registers, the
+                                                                    bridge and the boundary banks, and drives
+                                                                    ``south_rst_n`` of tile 0. In the netlist it
+                                                                    is release 1.3's reset register,
+                                                                    ``u_strip.north_rst_n_reg``, whose input
+                                                                    moves from the pin to ``rst_delay_q``.
+
+``areg_write_q``  Decode of the issued command         0            A write of slice 0's word 0 with strobe bit 0
+                                                                    is on its way to tile 0.
+
+``areg_data_q``   ``north_cfg_data[1]``                1            Its AREG[1].
+
+``areg_high_q``   ``areg_data_q`` when                 1            Copy of slice 0's AREG[1], selects the A
+                  ``areg_write_q`` is 1                             bank's enable.
+================  ===================================  ===========  ==============================================
+
+The patched strip, synthesised and compared with release 1.3's netlist,
+differs as listed below. The tiles' netlists do not change.
+
+==========================  =====  ==============================================================
+Change                      Count  Cells
+==========================  =====  ==============================================================
+New registers               5      ``u_strip.rst_q_reg``, ``u_strip.rst_delay_q_reg``,
+                                   ``u_strip.areg_write_q_reg``, ``u_strip.areg_data_q_reg``,
+                                   ``u_strip.areg_high_q_reg``
+
+Register with a new input   1      ``u_strip.north_rst_n_reg``, from ``rst_delay_q``
+
+New logic gates             24     The reset-stage AND of the slave's ready term, the AREG decode
+                                   and its staging, the A enable multiplexer
+
+Removed logic gates         1      One inverter
+==========================  =====  ==============================================================

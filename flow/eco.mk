@@ -9,20 +9,22 @@
 # levels' design descriptions name.
 ECO_SOURCE_DIR := build/eco_source
 ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
-ECO_ORIGINALS  := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/*.ini model/*.txt model/tests/*.py))
+ECO_ORIGINALS  := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/*.ini model/*.txt model/tests/*.py \
+                    tests/cases/vectors/*))
 
 .PHONY: eco-source
 
 $(ECO_SOURCE_DIR)/source.stamp: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCHES) $(ECO_ORIGINALS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(ECO_PATCHES) $(ECO_ORIGINALS) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO_SOURCE_DIR)/applied: $(ECO_SOURCE_DIR)/source.stamp
-	@rm -rf $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/tb $(ECO_SOURCE_DIR)/model
-	@mkdir -p $(ECO_SOURCE_DIR)/model
+	@rm -rf $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/tb $(ECO_SOURCE_DIR)/model $(ECO_SOURCE_DIR)/tests
+	@mkdir -p $(ECO_SOURCE_DIR)/model $(ECO_SOURCE_DIR)/tests/cases
 	@cp -r rtl tb $(ECO_SOURCE_DIR)/
 	@cp -r model/*.py model/*.ini model/*.txt model/tests $(ECO_SOURCE_DIR)/model/
+	@cp -r tests/cases/vectors $(ECO_SOURCE_DIR)/tests/cases/
 	@for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SOURCE_DIR) -p1 --quiet --no-backup-if-mismatch < $$patch || \
 	    { echo "eco: $$patch does not apply"; exit 1; }; \
@@ -39,6 +41,7 @@ ifneq ($(ECO),)
 # The ECO routes below the layers that it must leave as they are (the
 # spine's M7 among them)
 export ECO_TOP_LAYER := M6
+export ECO_ROUTE_ROUNDS := 3
 # The delay cell of the released hold repair on the strip's input paths
 export ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 
@@ -46,7 +49,7 @@ ECO_SETUP := flow/segment/setup.tcl flow/segment/trunk.tcl $(SEGMENT_TILE_LEF) $
 ECO_PATCH_VARS := $(SEGMENT_CORNER_VARS) ECO_BASE_DIR ECO_TOP_LAYER ECO_HOLD_BUFFER SEGMENT_HOLD_MARGIN_PS SEGMENT_SDC SEGMENT_SCAN_FLOP_FROM SEGMENT_SCAN_FLOP_TO \
                   SEGMENT_STRIP_INSTANCE
 ECO_ROUTE_VARS := $(SEGMENT_KIT_VARS) ECO_TOP_LAYER SEGMENT_MIN_ROUTING_LAYER SEGMENT_ROUTING_ADJUSTMENT \
-                  SEGMENT_ROUTE_ITERATIONS
+                  SEGMENT_ROUTE_ITERATIONS ECO_ROUTE_ROUNDS
 ECO_FINAL_VARS := $(SEGMENT_CORNER_VARS) SEGMENT_FILL_CELLS SEGMENT_RCX_RULES
 
 .PHONY: eco-patch eco-route eco-final eco
@@ -73,11 +76,28 @@ $(SEGMENT_DIR)/eco_1_patch.odb: $(SEGMENT_DIR)/eco_1_patch.stamp
 	$(call segment_run,eco_1_patch,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/eco/1_patch.tcl)
 
 $(SEGMENT_DIR)/eco_2_route.stamp: $(SEGMENT_DIR)/eco_1_patch.odb segment-stamps
-	$(call segment_stamp,$< $(SEGMENT_DIR)/eco_nets.txt flow/eco/2_route.tcl flow/eco/3_release.tcl $(ECO_SETUP),$(ECO_ROUTE_VARS))
+	$(call segment_stamp,$< $(SEGMENT_DIR)/eco_nets.txt flow/eco/2_route.tcl flow/eco/3_release.tcl \
+	  flow/eco/3_check.tcl $(ECO_SETUP),$(ECO_ROUTE_VARS))
 
+# Rounds of route, release and check: each round after the first routes the
+# changed nets again with keep-outs at every marker found so far. Markers
+# left after the last round are reported and left to sign-off.
 $(SEGMENT_DIR)/eco_3_route.odb: $(SEGMENT_DIR)/eco_2_route.stamp
-	$(call segment_run,eco_2_route,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/eco/2_route.tcl)
-	$(call segment_run,eco_3_release,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/eco/3_release.tcl)
+	@mkdir -p $(SEGMENT_DIR)/logs
+	@rm -f $(SEGMENT_DIR)/eco_keep_outs.txt $(SEGMENT_DIR)/eco_markers.txt
+	@for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+	  for step in 2_route 3_release 3_check; do \
+	    echo "segment: eco_$$step, round $$round"; \
+	    log=$(SEGMENT_DIR)/logs/eco_$${step}_$$round.log; \
+	    openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/eco/$$step.tcl > $$log 2>&1 || \
+	      { tail -30 $$log; echo "segment: eco_$$step failed, log in $$log"; exit 1; }; \
+	  done; \
+	  markers=$$(grep -c . $(SEGMENT_DIR)/eco_markers.txt || true); \
+	  echo "segment: eco route round $$round, $$markers markers between a changed net and another"; \
+	  if [[ $$markers -eq 0 ]]; then exit 0; fi; \
+	  cat $(SEGMENT_DIR)/eco_markers.txt >> $(SEGMENT_DIR)/eco_keep_outs.txt; \
+	done; \
+	echo "WARNING: $$markers router markers left after $(ECO_ROUTE_ROUNDS) rounds, see $(SEGMENT_DIR)/reports/eco_3_check.rpt"
 
 $(SEGMENT_DIR)/eco_4_final.stamp: $(SEGMENT_DIR)/eco_3_route.odb segment-stamps
 	$(call segment_stamp,$< flow/eco/4_final.tcl $(SEGMENT_REPORT) $(ECO_SETUP) $(SEGMENT_TILE_FF_LIB) $(SEGMENT_SDC),$(ECO_FINAL_VARS))

@@ -95,4 +95,50 @@ scan_en                       = 0
 start  = "build/segment/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a functional ECO of the released segment (Segment Specification, section 16), routed below M7"
+except = [
+  "hold6244",
+  "hold6245",
+  "hold6288",
+  "hold6289",
+  "hold6541",
+  "hold6542",
+  "hold6543",
+  "hold6598",
+  "hold6599",
+  "hold6600",
+  "u_strip.u_axi_slave.cell551",
+  "u_strip.u_axi_slave.cell552",
+  "u_strip.u_axi_slave.cell553",
+  "u_strip.u_axi_slave.cell554",
+  "u_strip.u_axi_slave.cell555",
+  "u_strip.u_boundary_a.cell199",
+  "u_strip.areg_data_q_reg",
+  "u_strip.areg_high_q_reg",
+  "u_strip.areg_write_q_reg",
+  "u_strip.rst_delay_q_reg",
+  "u_strip.rst_q_reg",
+]
+reason = "a functional ECO of the released segment (Segment Specification, section 16), routed below M7. The removed cells are the gates of the released cones of the two READY registers and the A bank's clock-gate enable, with their hold delay cells, which the copied cones replace; the five added flops are the new reset stages and the AREG copy, whose clock pins join the strip's clk tree"
+
+# The ECO's own targets, from the netlist difference (Segment Specification,
+# section 16.4). The rerouted nets are the 85 changed nets that the ECO
+# routes and the 16 output nets of the removed cells.
+[[goal]]
+figure = "cells_added"
+max    = 48
+
+[[goal]]
+figure = "cells_removed"
+max    = 16
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 101

@@ -7,6 +7,13 @@
 # hold_nets), and only the changed nets keep guides and are routed, below
 # ECO_TOP_LAYER. 3_release.tcl gives the held nets their wires back in a
 # session of its own.
+#
+# The router keeps held wires at the LEF's spacing but does not judge the
+# corner-spacing and end-of-line rules of M2 to M4 against them, so
+# 3_check.tcl finds such markers between a changed net and a held one after
+# each round. The next round routes the changed nets again from the patched
+# database with the layer kept out for one pitch around each marker that
+# any round found (eco_keep_outs.txt).
 source [file dirname [info script]]/../segment/setup.tcl
 source [file dirname [info script]]/../segment/trunk.tcl
 open_design $out/eco_1_patch.odb
@@ -48,12 +55,26 @@ foreach net [$block getNets] {
   lappend others $net
 }
 set held [hold_nets $block $others]
+
+set keep_outs {}
+if {[file exists $out/eco_keep_outs.txt]} {
+  set channel [open $out/eco_keep_outs.txt]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {$line ne ""} {
+      lappend keep_outs [keep_out $block {*}$line]
+    }
+  }
+  close $channel
+}
 set channel [open $out/eco_held.txt w]
 puts $channel $held
 close $channel
 
 detailed_route -output_drc $out/reports/eco_2_route_drc.rpt -verbose 1 \
   -droute_end_iter $::env(SEGMENT_ROUTE_ITERATIONS)
+foreach keep_out $keep_outs {
+  odb::dbObstruction_destroy $keep_out
+}
 
 set violations 0
 if {[file exists $out/reports/eco_2_route_drc.rpt]} {
@@ -68,7 +89,7 @@ foreach name [dict keys $route] {
   }
 }
 set report [open $out/reports/eco_2_route.txt w]
-puts $report "nets routed [dict size $route], nets held $held"
+puts $report "nets routed [dict size $route], nets held $held, keep-outs [llength $keep_outs]"
 puts $report "router violations $violations, unrouted $unrouted"
 close $report
 if {$unrouted > 0} {

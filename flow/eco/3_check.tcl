@@ -1,0 +1,77 @@
+# ---------------------------------------------------------------------------
+# 3_check.tcl : router markers between changed and held nets
+# ---------------------------------------------------------------------------
+# The router's own rule check over the changed nets' area. A marker between
+# a changed net and another net becomes a keep-out of one pitch around it on
+# its layer for the next round (2_route.tcl). Markers of one net alone, or
+# of unchanged nets, are the released layout's and are left to sign-off.
+source [file dirname [info script]]/../segment/setup.tcl
+source [file dirname [info script]]/../segment/trunk.tcl
+open_design $out/eco_3_route.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+set channel [open $out/eco_nets.txt]
+set changed {}
+set names [split [string trim [read $channel]] "\n"]
+foreach name $names {
+  dict set changed [string map {"\\" ""} $name] 1
+}
+close $channel
+
+# The changed nets' area, with a margin of 2 um
+set area {}
+foreach name $names {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    error "eco check: $name is not routed"
+  }
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "wire"} {
+      lassign $shape - - sx0 sy0 sx1 sy1
+    } else {
+      lassign $shape - - sx0 sy0
+      set sx1 $sx0
+      set sy1 $sy0
+    }
+    if {$area eq ""} {
+      set area [list $sx0 $sy0 $sx1 $sy1]
+    } else {
+      lassign $area x0 y0 x1 y1
+      set area [list [expr {min($x0, $sx0)}] [expr {min($y0, $sy0)}] [expr {max($x1, $sx1)}] [expr {max($y1, $sy1)}]]
+    }
+  }
+}
+lassign $area x0 y0 x1 y1
+set margin [expr {2 * $dbu}]
+set area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+
+drt::check_drc -box $area -output_file $out/reports/eco_3_check.rpt -marker_name eco_check
+
+# Markers of the report: type, sources, box in um and layer
+set channel [open $out/reports/eco_3_check.rpt]
+set text [read $channel]
+close $channel
+set found {}
+foreach {- type sources bx0 by0 bx1 by1 layer} [regexp -all -inline \
+    {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+  set nets [lsort -unique [lmap source $sources {
+    expr {[string match net:* $source] ? [string range $source 4 end] : [continue]}
+  }]]
+  set ours [llength [lmap net $nets {expr {[dict exists $changed $net] ? $net : [continue]}}]]
+  if {[llength $nets] < 2 || $ours == 0} {
+    continue
+  }
+  set pitch [[$tech findLayer $layer] getPitch]
+  lappend found [list $layer [expr {round($bx0 * $dbu) - $pitch}] [expr {round($by0 * $dbu) - $pitch}] \
+    [expr {round($bx1 * $dbu) + $pitch}] [expr {round($by1 * $dbu) + $pitch}]]
+  puts "marker: $type on $layer at $bx0 $by0 between [join $nets { and }]"
+}
+
+set channel [open $out/eco_markers.txt w]
+foreach box $found {
+  puts $channel $box
+}
+close $channel
+puts "eco check: [llength $found] markers between a changed net and another"
