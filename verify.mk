@@ -8,10 +8,13 @@ SCAN_SEGMENT_DB     ?= $(SEGMENT_DIR)/6_final.odb
 RESET_TILE_NETLIST  ?= $(TILE_DIR)/1_synth.v
 
 # Cases proper to one segment level's slice count, which the other level
-# passes
-RESET_COUNT_CASES_segment_s24    := tests/cases/reset_x_define_ignored.patch
-AXI_IDLE_COUNT_CASES_segment     := tests/cases/axi_idle_proof_limit_24.sed
-AXI_IDLE_COUNT_CASES_segment_s24 := tests/cases/axi_idle_proof_limit_28.sed
+# passes. Each ECO level takes those of its slice count.
+RESET_COUNT_CASES_segment_s24        := tests/cases/reset_x_define_ignored.patch
+RESET_COUNT_CASES_segment_s24_eco    := tests/cases/reset_x_define_ignored.patch
+AXI_IDLE_COUNT_CASES_segment         := tests/cases/axi_idle_proof_limit_24.sed
+AXI_IDLE_COUNT_CASES_segment_eco     := tests/cases/axi_idle_proof_limit_24.sed
+AXI_IDLE_COUNT_CASES_segment_s24     := tests/cases/axi_idle_proof_limit_28.sed
+AXI_IDLE_COUNT_CASES_segment_s24_eco := tests/cases/axi_idle_proof_limit_28.sed
 
 SCAN_CASES      := tests/cases/scan_shift_broken.py tests/cases/scan_shift_inverted.py
 RESET_CASES     := tests/cases/reset_x_error_q.patch $(RESET_COUNT_CASES_$(SEGMENT_LEVEL))
@@ -32,7 +35,9 @@ CASE_VERDICT = \
 
 # ----- Scan shift -----------------------------------------------------------
 
-scan-shift: scan-shift-tile scan-shift-segment
+# An ECO level's tile is the released one, whose own shift the level pair
+# checks, and the segment's shift runs through it
+scan-shift: $(if $(ECO),,scan-shift-tile) scan-shift-segment
 
 scan-shift-tile: $(SCAN_TILE_NETLIST)
 	python3 scripts/scan_shift_sim.py --top dsp_tile --netlist $< --clock clk \
@@ -66,7 +71,9 @@ RESET_SEGMENT_OPTIONS := --top dsp_segment --design $(SEGMENT_JSON) --clock clk 
   --per-slice 'east_pattern_*' --high 's_axi_bready,s_axi_rready' \
   --low 'scan_en,s_axi_awvalid,s_axi_wvalid,s_axi_arvalid,west_rst*' --high-after-reset 'west_ce*'
 
-reset-x: reset-x-segment reset-x-tile
+# The tile's netlist is the released one under an ECO level, checked by the
+# level pair
+reset-x: reset-x-segment $(if $(ECO),,reset-x-tile)
 
 reset-x-segment:
 	python3 scripts/reset_x_check.py $(RESET_SEGMENT_OPTIONS) --work $(VERIFY_DIR)/reset_segment
@@ -78,6 +85,10 @@ reset-x-tile: $(RESET_TILE_NETLIST)
 	  --per-slice 'east_pattern_*' --low 'scan_en,west_rst*' --high-after-reset 'west_ce*' \
 	  --work $(VERIFY_DIR)/reset_tile
 
+# The cases patch rtl/. They are applied where the design description
+# takes its RTL from, which for an ECO level is the patched copy.
+RESET_RTL_DIR := $(patsubst %/,%,$(dir $(firstword $(SEGMENT_RTL))))
+
 reset-x-cases:
 	@mkdir -p $(VERIFY_DIR)/reset_cases
 	@status=0; \
@@ -85,11 +96,15 @@ reset-x-cases:
 	  name=$$(basename $$case .patch); \
 	  out=$(VERIFY_DIR)/reset_cases/$$name; \
 	  expect=$$(sed -n -E 's@^# expect: @@p' $$case); \
-	  check="python3 scripts/reset_x_check.py $(RESET_SEGMENT_OPTIONS) --patch $$case --work $$out"; \
+	  sed -E 's@^(---|\+\+\+) ([ab])/rtl/@\1 \2/$(RESET_RTL_DIR)/@' $$case > $$out.patch; \
+	  check="python3 scripts/reset_x_check.py $(RESET_SEGMENT_OPTIONS) --patch $$out.patch --work $$out"; \
 	  $(CASE_VERDICT); \
 	  sed -n -E "0,/^SLICES /s@^(SLICES .*)@$$name: \1@p" $$out.log 2>/dev/null || true; \
 	done; \
 	exit $$status
+
+# An ECO level's description names the patched copy of the RTL
+reset-x-segment reset-x-cases axi-idle-proof axi-idle-proof-cases: $(if $(ECO),eco-source)
 
 # ----- AXI4-Lite idle term --------------------------------------------------
 
@@ -133,3 +148,12 @@ rtl-equiv-cases:
 	  $(CASE_VERDICT); \
 	done; \
 	exit $$status
+
+# ----- ECO bench tests on the released, faulty and patched RTL --------------
+
+# The F-1 and F-2 tests of the patched bench must fail on the released RTL
+# and on their bad inputs under tests/cases/eco_*.patch, and pass on the
+# patched RTL; the regression test passes on all of them
+.PHONY: eco-bench-cases
+eco-bench-cases:
+	ECO_CASES_DIR=$(VERIFY_DIR)/eco_bench_cases scripts/eco_bench_cases.sh $(SEGMENT_JSON)

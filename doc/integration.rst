@@ -150,6 +150,17 @@ different x. The strip registers every ``south_`` input once before slice 0
 runs from a register of the top slice of the lower segment to a boundary
 register of the upper one, in one cycle.
 
+With its BOUNDARY bit at 0 a bank follows the enable and reset of the slice
+0 register that it feeds. The A bank therefore loads with ``west_cea1[0]``
+while slice 0's AREG is 2 or 3 and with ``west_cea2[0]`` while it is 1 or
+0, and clears with ``west_rsta[0]`` at every AREG (Interface Specification,
+section 2.7). The strip keeps its own copy of slice 0's AREG[1] for this,
+which changes at the edge at which a write of the attribute lands in tile 0.
+A controller that stalls a chain across the joint drives the enable that
+AREG selects. Release 1.3's A bank followed ``west_cea1[0]`` at every AREG,
+so a chain with AREG below 2 in slice 0 skipped a sample when stalled by
+CEA2 alone.
+
 The budgets of that path are listed below (Segment Specification, section
 8.5).
 
@@ -617,11 +628,11 @@ that samples ``rst_n`` high.
 Reset                Clock        Resets                        Timing
 ===================  ===========  ============================  ==============================================
 ``rst_n``            ``clk``      Every ``clk`` register of     Low for at least two ``clk`` cycles. The strip
-                                  the strip and the tiles,      resets at edge n+2 and tile k at edge n+3+k.
-                                  through the reset chain       Tile k loads normally from edge m+3+k and
-                                                                samples its west inputs from cycle m+2+k. The
+                                  the strip and the tiles,      resets at edge n+4 and tile k at edge n+5+k.
+                                  through the reset chain       Tile k loads normally from edge m+5+k and
+                                                                samples its west inputs from cycle m+4+k. The
                                                                 ``clk`` side reports ready at edge
-                                                                R + 2 x TILES + 4 (R+32 at 28 slices, R+28 at
+                                                                R + 2 x TILES + 6 (R+34 at 28 slices, R+30 at
                                                                 24), and the first address handshake follows
                                                                 3 or 4 edges later.
 
@@ -631,6 +642,18 @@ Reset                Clock        Resets                        Timing
                                                                 edge that samples it high, once the ``clk``
                                                                 side is idle.
 ===================  ===========  ============================  ==============================================
+
+The strip samples ``rst_n`` and passes it through two more ``clk`` stages
+before it resets the ``clk`` side, and the AXI4-Lite slave raises READY
+only at a ``cfg_clk`` edge that sees the pin and every stage high. An
+address handshake can complete up to edge n+2, and the bridge enters reset
+at edge n+3, so no transfer is accepted while the logic behind the port is
+in reset (Segment Specification, section 16.1). These are the edges of the
+hand-off, which holds the ECO levels ``segment_eco`` and
+``segment_s24_eco``. The released levels of release 1.3 reset every ``clk``
+register two edges earlier (the strip at n+2, tile k at n+3+k, ready at
+R + 2 x TILES + 4), and could accept an access at edge n+1 or n+2 that was
+then answered with SLVERR.
 
 Either reset may be asserted and released alone. Both together return the
 segment to its reset state and give no response. ``rst_n`` must stay low
@@ -643,7 +666,7 @@ normally. The outcome of a transfer in flight at each reset is given in the
 Segment Specification, section 6.
 
 Tile k leaves reset k+1 cycles after the strip, and its west inputs are
-ignored until then, so operands sent to tile k before cycle m+2+k are lost.
+ignored until then, so operands sent to tile k before cycle m+4+k are lost.
 ``rst_n`` clears the boundary registers, which ignore ``south_`` until the
 strip leaves reset. The resets of neighbouring segments are independent, so
 values that a chain passes into a segment in reset are lost there.

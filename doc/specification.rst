@@ -1598,3 +1598,39 @@ New logic gates             24     The reset-stage AND of the slave's ready term
 
 Removed logic gates         1      One inverter
 ==========================  =====  ==============================================================
+
+16.4 ECO targets
+----------------
+
+The ECO (flow/eco/) compares the two syntheses register by register. Nine
+register and clock-gate inputs differ: the five new registers, the input
+of ``u_strip.north_rst_n_reg``, the two READY registers of the slave, whose
+cones now read the reset stages, and the enable of the A bank's clock gate.
+Each of these cones is copied whole from the patched netlist into the
+released database, with its leaves on the registers and port buffers that
+the database holds, and the released gates that are left without loads
+are removed with the hold delay cells on them. A copied cone that equals
+the released input of a register takes that register's net. The nets to
+tile 0's pins are not shared this way, because a new load on one would
+reroute it across the strip, so the cones that read the bridge's command
+get copies of its output drivers (14 of the gates). The copied READY cones get
+delay cells until their hold slack reaches 10 ps on the released
+parasitics, as the removed ones had. Every other cell keeps its place and
+size, and only the changed nets are routed, below M7.
+
+The ECO's own targets follow from that difference and are held by sign-off
+on the frozen figures, as listed below. The rerouted nets are the changed
+nets that the ECO routes and the output nets of the removed cells.
+
+===============  ===========  ===============  ===========================================================
+Figure           segment_eco  segment_s24_eco  Basis
+===============  ===========  ===============  ===========================================================
+cells_added      62           63               5 registers, 49 or 48 gates of the copied cones, and 8 or 10
+                                               delay cells (at 24 slices one of them on a scan link)
+cells_removed    16           17               6 gates of the released cones and their 10 or 11 hold
+                                               delay cells
+cells_resized    0            0                No released cell changes size or threshold
+cells_moved      0            0                Released cells stay in place; the new cells take filler
+                                               sites
+nets_rerouted    114          116              98 or 99 changed nets, and 16 or 17 nets of removed cells
+===============  ===========  ===============  ===========================================================

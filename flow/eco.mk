@@ -41,7 +41,7 @@ ifneq ($(ECO),)
 # The ECO routes below the layers that it must leave as they are (the
 # spine's M7 among them)
 export ECO_TOP_LAYER := M6
-export ECO_ROUTE_ROUNDS := 3
+export ECO_ROUTE_ROUNDS := 5
 # The delay cell of the released hold repair on the strip's input paths
 export ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 

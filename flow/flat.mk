@@ -61,9 +61,11 @@ $(FLAT_SEGMENT_NETLIST): $(FLAT_SEGMENT_DB) scripts/flat_netlist.tcl
 
 # Every session runs even when another fails, and the summary line of each
 # is printed at the end. The inputs are made here, once, before the sessions.
+# The sessions' make derives the level's folders afresh, because a sub-make
+# of an ECO make would take the ECO's exported folder for the released one.
 flat-timing: $(FLAT_INPUTS)
 	@rm -f $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session:flat-timing-%=%)/summary.txt)
-	@$(MAKE) --no-print-directory -k $(FLAT_SESSIONS) && status=0 || status=$$?; \
+	@$(CLEAN_MAKE) -k $(FLAT_SESSIONS) && status=0 || status=$$?; \
 	echo "flat timing, reports in $(FLAT_DIR):"; \
 	for session in $(FLAT_SESSIONS); do \
 	  summary=$(FLAT_DIR)/$${session#flat-timing-}/summary.txt; \
@@ -88,7 +90,7 @@ $(FLAT_SESSIONS): flat-timing-%: $(FLAT_INPUTS)
 # the line that the case's expect comment gives
 flat-timing-cases: $(FLAT_INPUTS)
 	@[[ -n "$(FLAT_CASE_RUNS)" ]] || { echo "no flat timing case under tests/cases"; exit 1; }
-	@$(MAKE) --no-print-directory -k $(FLAT_CASE_RUNS)
+	@$(CLEAN_MAKE) -k $(FLAT_CASE_RUNS)
 
 $(FLAT_CASE_RUNS): flat-case-%: tests/cases/%.sh $(FLAT_INPUTS)
 	@rm -rf $(FLAT_DIR)/cases/$* && mkdir -p $(FLAT_DIR)/cases/$*

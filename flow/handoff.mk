@@ -100,8 +100,21 @@ HANDOFF_FILES := $(HANDOFF_TILE_DIR)/$(TILE_TOP).gds $(HANDOFF_TILE_DIR)/$(TILE_
 $(HANDOFF_DIR)/README.txt: $(HANDOFF_FILES) scripts/handoff_index.py
 	@HANDOFF_TILES=$(SEGMENT_TILES) python3 scripts/handoff_index.py $(HANDOFF_DIR) > $@.tmp && mv $@.tmp $@
 
+# The segment is handed off from its functional ECO, with the tile as
+# released (make ECO=1 handoff). Without ECO the folder holds both levels
+# as released, which the released levels' own hand-off check reads.
+ifeq ($(ECO),)
+HANDOFF_SOURCE := $(TILE_TOP) from $(TILE_DIR) and of $(SEGMENT_TOP) from $(SEGMENT_DIR), both as released
+HANDOFF_NOTE   := the segment with its functional ECO is handed off by make $(if $(VARIANT),VARIANT=$(VARIANT) )ECO=1 handoff
+else
+HANDOFF_SOURCE := $(TILE_TOP) from $(TILE_DIR), as released, and of $(SEGMENT_TOP) from its functional ECO in $(SEGMENT_DIR)
+HANDOFF_NOTE   :=
+endif
+
 handoff: $(HANDOFF_DIR)/README.txt
-	@echo "handoff: views of $(TILE_TOP) and $(SEGMENT_TOP) in $(HANDOFF_DIR), index in $(HANDOFF_DIR)/README.txt"
+	@echo "handoff: views of $(HANDOFF_SOURCE)"
+	@echo "handoff: in $(HANDOFF_DIR), index in $(HANDOFF_DIR)/README.txt"
+	$(if $(HANDOFF_NOTE),@echo "handoff: $(HANDOFF_NOTE)")
 
 # ----- Read-back ------------------------------------------------------------
 # Every view read back in a fresh session for each level, corner and mode:

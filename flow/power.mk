@@ -13,10 +13,13 @@ POWER_SEGMENT_RUN     ?=
 
 # ----- Tables ---------------------------------------------------------------
 
-# Both levels run even when one fails, and the make fails at the end
+# Each level runs even when another fails, and the make fails at the end. An
+# ECO level's tile is the released one, whose tables the level pair writes.
+POWER_LEVELS          := $(if $(ECO),,$(TILE_LEVEL)) $(SEGMENT_LEVEL)
+
 power-breakdown:
 	@status=0; \
-	for level in $(TILE_LEVEL) $(SEGMENT_LEVEL); do \
+	for level in $(POWER_LEVELS); do \
 	  case $$level in \
 	    $(TILE_LEVEL)) folder=$(POWER_TILE_SIGNOFF); run="$(POWER_TILE_RUN)";; \
 	    $(SEGMENT_LEVEL)) folder=$(POWER_SEGMENT_SIGNOFF); run="$(POWER_SEGMENT_RUN)";; \

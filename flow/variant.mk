@@ -78,7 +78,7 @@ endif
 ECO ?=
 
 ifneq ($(ECO),)
-export ECO_BASE_DIR           := $(or $(SEGMENT_DIR),build/segment)
+export ECO_BASE_DIR           := build/segment$(LEVEL_SUFFIX)
 export SEGMENT_LEVEL          := $(SEGMENT_LEVEL)_eco
 export SEGMENT_JSON           := designs/$(SEGMENT_LEVEL).json
 export SEGMENT_DIR            := $(ECO_BASE_DIR)_eco

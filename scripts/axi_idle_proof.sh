@@ -23,16 +23,23 @@ fail() {
 
 # ----- Mutated copy ---------------------------------------------------------
 
+# The slave that the description lists, so that an ECO level's patched copy
+# is mutated rather than the released file
+slave=$(python3 -c 'import json, os, sys
+files = [path for path in json.load(open(sys.argv[1]))["files"] if os.path.basename(path) == "dsp_axi_slave.sv"]
+print(files[0] if len(files) == 1 else "")' "$design")
+[[ -n $slave ]] || fail "$design lists no single dsp_axi_slave.sv"
+
 mutant=$work/dsp_axi_slave.sv
-cp rtl/dsp_axi_slave.sv "$mutant" || fail "cannot copy rtl/dsp_axi_slave.sv"
+cp "$slave" "$mutant" || fail "cannot copy $slave"
 if [[ -n $mutation ]]; then
     sed -i -f "$mutation" "$mutant" || fail "sed script $mutation does not apply"
 else
     sed -i "/assign idle /s/ !req_q / !1'b0 /" "$mutant"
 fi
-changed=$(diff rtl/dsp_axi_slave.sv "$mutant" | grep -c '^>')
-[[ $changed -eq 1 ]] || fail "the mutation changes $changed lines of dsp_axi_slave.sv, not one"
-diff rtl/dsp_axi_slave.sv "$mutant" | sed -n 's/^> *//p' | sed 's/^/mutant: /'
+changed=$(diff "$slave" "$mutant" | grep -c '^>')
+[[ $changed -eq 1 ]] || fail "the mutation changes $changed lines of $slave, not one"
+diff "$slave" "$mutant" | sed -n 's/^> *//p' | sed 's/^/mutant: /'
 
 # ----- Miter ----------------------------------------------------------------
 

@@ -2,7 +2,7 @@
 # ---------------------------------------------------------------------------
 # compare_runs.sh : stage databases of two runs, byte for byte
 # ---------------------------------------------------------------------------
-# Usage: compare_runs.sh [tile|segment] A B
+# Usage: compare_runs.sh [tile|segment|segment_eco] A B
 # A and B are each a build folder of the level or a checksum list written
 # by stage_checksums.sh. Two runs of one commit at one thread count must
 # write the same database at every stage. Prints a line a stage and exits 1

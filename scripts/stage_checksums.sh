@@ -2,8 +2,8 @@
 # ---------------------------------------------------------------------------
 # stage_checksums.sh : sha256 of every stage database of a level
 # ---------------------------------------------------------------------------
-# Usage: stage_checksums.sh tile|segment BUILD_DIR
-#        stage_checksums.sh tile|segment --stages
+# Usage: stage_checksums.sh tile|segment|segment_eco BUILD_DIR
+#        stage_checksums.sh tile|segment|segment_eco --stages
 # A SPEF's *DATE line, the time it was written, is left out of its sum, and
 # so is the GDS, whose header holds the time. A stage missing from the
 # folder prints "missing" and the script exits 1.
@@ -23,6 +23,9 @@ case $level in
             6_trunk_trunk.odb 6_trunk_feed.odb 6_trunk_level3.odb 6_trunk_level2.odb 6_trunk.odb 6_trunk.def
             6_route_held.odb 6_route.odb 6_route.spef 6_spine.odb 6_trim.odb 6_eco.odb 6_reroute.odb 6_final.odb 6_final.def
             6_final.spef
+            views/dsp_segment.lef views/dsp_segment.v views/dsp_segment_SS.lib views/dsp_segment_FF.lib" ;;
+  segment_eco)
+    stages="1_synth.v eco_1_patch.odb eco_2_route_held.odb eco_3_route.odb 6_final.odb 6_final.def 6_final.spef
             views/dsp_segment.lef views/dsp_segment.v views/dsp_segment_SS.lib views/dsp_segment_FF.lib" ;;
   *)
     echo "FAIL: unknown level $level" >&2

@@ -121,11 +121,11 @@ except = [
 reason = "a functional ECO of the released segment (Segment Specification, section 16), routed below M7. The removed cells are the gates of the released cones of the two READY registers and the A bank's clock-gate enable, with their hold delay cells, which the copied cones replace; the five added flops are the new reset stages and the AREG copy, whose clock pins join the strip's clk tree"
 
 # The ECO's own targets, from the netlist difference (Segment Specification,
-# section 16.4). The rerouted nets are the 85 changed nets that the ECO
+# section 16.4). The rerouted nets are the 98 changed nets that the ECO
 # routes and the 16 output nets of the removed cells.
 [[goal]]
 figure = "cells_added"
-max    = 48
+max    = 62
 
 [[goal]]
 figure = "cells_removed"
@@ -141,4 +141,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 101
+max    = 114

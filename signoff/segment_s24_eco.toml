@@ -95,4 +95,51 @@ scan_en                       = 0
 start  = "build/segment_s24/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a functional ECO of the released segment (Segment Specification, section 16), routed below M7"
+except = [
+  "hold5264",
+  "hold5265",
+  "hold5286",
+  "hold5287",
+  "hold5748",
+  "hold5749",
+  "hold5750",
+  "hold5751",
+  "hold5752",
+  "hold5753",
+  "hold5754",
+  "u_strip.u_axi_slave.cell609",
+  "u_strip.u_axi_slave.cell610",
+  "u_strip.u_axi_slave.cell611",
+  "u_strip.u_axi_slave.cell612",
+  "u_strip.u_axi_slave.cell613",
+  "u_strip.u_boundary_a.cell199",
+  "u_strip.areg_data_q_reg",
+  "u_strip.areg_high_q_reg",
+  "u_strip.areg_write_q_reg",
+  "u_strip.rst_delay_q_reg",
+  "u_strip.rst_q_reg",
+]
+reason = "a functional ECO of the released segment (Segment Specification, section 16), routed below M7. The removed cells are the gates of the released cones of the two READY registers and the A bank's clock-gate enable, with their hold delay cells, which the copied cones replace; the five added flops are the new reset stages and the AREG copy, whose clock pins join the strip's clk tree"
+
+# The ECO's own targets, from the netlist difference (Segment Specification,
+# section 16.4). The rerouted nets are the 99 changed nets that the ECO
+# routes and the 17 output nets of the removed cells.
+[[goal]]
+figure = "cells_added"
+max    = 63
+
+[[goal]]
+figure = "cells_removed"
+max    = 17
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 116

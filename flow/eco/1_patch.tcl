@@ -82,8 +82,9 @@ set created_insts {}
 set created_nets {}
 set touched_nets {}
 
+# Brackets inside a name carry escapes, as the database writes them
 proc new_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] [unique_name net $name]]
+  set net [odb::dbNet_create [ord::get_db_block] [unique_name net [regsub -all {([][])} $name {\\\1}]]]
   lappend ::created_nets [$net getName]
   return $net
 }
@@ -150,7 +151,9 @@ foreach name $new_state {
 
 # ===== Cones ================================================================
 
-# Released register inputs by cone number, with their nets in the database
+# Released register inputs by cone number, with their nets in the database.
+# Tile inputs are left out: their nets run to the tiles' pins, and a new
+# load on one would reroute the whole net across the strip.
 set reuse {}
 dict for {root net} $released_roots {
   if {[string match port:* $root]} {
@@ -158,7 +161,7 @@ dict for {root net} $released_roots {
   }
   set pin [lindex [split $root /] end]
   set inst [db_inst [string range $root 0 end-[expr {[string length $pin] + 1}]]]
-  if {$inst eq "NULL"} {
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
     continue
   }
   set number [signature released $net]
@@ -192,7 +195,7 @@ proc copy_net {net} {
     return $copied($net)
   }
   set master [$db findMaster $patched_cell($name)]
-  set inst [odb::dbInst_create [ord::get_db_block] $master [unique_name inst $name]]
+  set inst [odb::dbInst_create [ord::get_db_block] $master [unique_name inst [regsub -all {([][])} $name {\\\1}]]]
   lappend ::created_insts [$inst getName]
   foreach {cell_pin cell_net} $patched_pins($name) {
     if {[[$master findMTerm $cell_pin] getIoType] eq "OUTPUT"} {

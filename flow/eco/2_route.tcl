@@ -12,8 +12,8 @@
 # corner-spacing and end-of-line rules of M2 to M4 against them, so
 # 3_check.tcl finds such markers between a changed net and a held one after
 # each round. The next round routes the changed nets again from the patched
-# database with the layer kept out for one pitch around each marker that
-# any round found (eco_keep_outs.txt).
+# database with the layer kept out at each marker that any round found
+# (eco_keep_outs.txt).
 source [file dirname [info script]]/../segment/setup.tcl
 source [file dirname [info script]]/../segment/trunk.tcl
 open_design $out/eco_1_patch.odb

@@ -2,8 +2,10 @@
 # 3_check.tcl : router markers between changed and held nets
 # ---------------------------------------------------------------------------
 # The router's own rule check over the changed nets' area. A marker between
-# a changed net and another net becomes a keep-out of one pitch around it on
-# its layer for the next round (2_route.tcl). Markers of one net alone, or
+# a changed net and another net becomes a keep-out of its own box on its
+# layer for the next round (2_route.tcl), which the router then keeps its
+# spacing from. Keep-outs a pitch wider left the router shorts that it could
+# not repair in the crowded M2 and M3 of the strip. Markers of one net alone, or
 # of unchanged nets, are the released layout's and are left to sign-off.
 source [file dirname [info script]]/../segment/setup.tcl
 source [file dirname [info script]]/../segment/trunk.tcl
@@ -63,9 +65,20 @@ foreach {- type sources bx0 by0 bx1 by1 layer} [regexp -all -inline \
   if {[llength $nets] < 2 || $ours == 0} {
     continue
   }
-  set pitch [[$tech findLayer $layer] getPitch]
-  lappend found [list $layer [expr {round($bx0 * $dbu) - $pitch}] [expr {round($by0 * $dbu) - $pitch}] \
-    [expr {round($bx1 * $dbu) + $pitch}] [expr {round($by1 * $dbu) + $pitch}]]
+  # A marker thinner than the layer's width is widened to it
+  set width [[$tech findLayer $layer] getWidth]
+  set box {}
+  foreach {low high} [list [expr {round($bx0 * $dbu)}] [expr {round($bx1 * $dbu)}] \
+      [expr {round($by0 * $dbu)}] [expr {round($by1 * $dbu)}]] {
+    if {$high - $low < $width} {
+      set middle [expr {($low + $high) / 2}]
+      set low [expr {$middle - $width / 2}]
+      set high [expr {$low + $width}]
+    }
+    lappend box $low $high
+  }
+  lassign $box x_low x_high y_low y_high
+  lappend found [list $layer $x_low $y_low $x_high $y_high]
   puts "marker: $type on $layer at $bx0 $by0 between [join $nets { and }]"
 }
 
