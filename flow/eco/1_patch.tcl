@@ -487,12 +487,31 @@ dict for {y list} $fillers {
   dict set fillers $y [lsort -integer -index 0 $list]
 }
 
+# Clock buffers and gates by row. Their clock nets stay held while the ECO
+# routes, and a new cell that abuts one can leave its pin without access
+# past the held clock wire over it (run E4: a short on M2 between the
+# cfg_clk root net and an input of a copied READY cone), so new cells keep
+# ECO_CLOCK_CLEAR_SITES sites from them in their row and the rows beside.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  set clock_output 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_output 1
+    }
+  }
+  if {$clock_output} {
+    set box [$inst getBBox]
+    dict lappend clock_cells [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
 set removed_fillers {}
 
 # The filler run nearest to a target that the cell fits in; the fillers
 # under the cell are removed
 proc place_beside {inst tx ty} {
-  global fillers rows removed_fillers report
+  global fillers rows removed_fillers report clock_cells
   set block [ord::get_db_block]
   set width [[$inst getMaster] getWidth]
   set best {}
@@ -511,10 +530,41 @@ proc place_beside {inst tx ty} {
         set end [expr {$x + $filler_width}]
         continue
       }
-      if {$start >= 0 && $end - $start >= $width} {
+      # The parts of the run near a clock cell of the row or of a row
+      # beside it are not used
+      set parts [list [list $start $end]]
+      set clear [expr {$::env(ECO_CLOCK_CLEAR_SITES) * $site}]
+      foreach row_y [list [expr {$y - $height}] $y [expr {$y + $height}]] {
+        if {![dict exists $clock_cells $row_y]} {
+          continue
+        }
+        foreach cell [dict get $clock_cells $row_y] {
+          lassign $cell cx0 cx1
+          set kept_parts {}
+          foreach part $parts {
+            lassign $part p0 p1
+            if {$cx1 + $clear <= $p0 || $cx0 - $clear >= $p1} {
+              lappend kept_parts $part
+              continue
+            }
+            if {$cx0 - $clear > $p0} {
+              lappend kept_parts [list $p0 [expr {$p0 + (($cx0 - $clear - $p0) / $site) * $site}]]
+            }
+            if {$cx1 + $clear < $p1} {
+              lappend kept_parts [list [expr {$p1 - (($p1 - $cx1 - $clear) / $site) * $site}] $p1]
+            }
+          }
+          set parts $kept_parts
+        }
+      }
+      foreach part $parts {
+        lassign $part run_start run_end
+        if {$start < 0 || $run_end - $run_start < $width} {
+          continue
+        }
         set place [expr {round($tx - $width / 2.0)}]
-        set place [expr {$start + (($place - $start) / $site) * $site}]
-        set place [expr {max($start, min($place, $end - $width))}]
+        set place [expr {$run_start + (($place - $run_start) / $site) * $site}]
+        set place [expr {max($run_start, min($place, $run_end - $width))}]
         set cost [expr {abs($place + $width / 2.0 - $tx) + $row_distance}]
         if {[llength $best] == 0 || $cost < [lindex $best 0]} {
           set best [list $cost $place $y $orient]
