@@ -78,20 +78,23 @@ $(SEGMENT_DIR)/eco_1_patch.odb: $(SEGMENT_DIR)/eco_1_patch.stamp
 	$(call segment_run,eco_1_patch,openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/eco/1_patch.tcl)
 
 $(SEGMENT_DIR)/eco_2_route.stamp: $(SEGMENT_DIR)/eco_1_patch.odb segment-stamps
-	$(call segment_stamp,$< $(SEGMENT_DIR)/eco_nets.txt flow/eco/2_route.tcl flow/eco/3_release.tcl \
-	  flow/eco/3_check.tcl $(ECO_SETUP),$(ECO_ROUTE_VARS))
+	$(call segment_stamp,$< $(SEGMENT_DIR)/eco_1_patch_nets.txt flow/eco/1_patch.tcl flow/eco/netlist.tcl \
+	  flow/eco/2_route.tcl flow/eco/3_release.tcl flow/eco/3_check.tcl $(ECO_SETUP),$(ECO_ROUTE_VARS) $(ECO_PATCH_VARS))
 
-# Rounds of route, release and check: each round after the first routes the
-# changed nets again with keep-outs at every marker found so far. Markers
-# left after the last round are reported and left to sign-off.
+# Rounds of patch, route, release and check: each round after the first
+# routes the changed nets again with keep-outs at every marker found so
+# far, and places the new cells off the boxes of markers found twice at one
+# place. Markers left after the last round are reported and left to
+# sign-off.
 $(SEGMENT_DIR)/eco_3_route.odb: $(SEGMENT_DIR)/eco_2_route.stamp
 	@mkdir -p $(SEGMENT_DIR)/logs
-	@rm -f $(SEGMENT_DIR)/eco_keep_outs.txt $(SEGMENT_DIR)/eco_markers.txt
+	@rm -f $(SEGMENT_DIR)/eco_keep_outs.txt $(SEGMENT_DIR)/eco_markers.txt $(SEGMENT_DIR)/eco_avoid.txt
+	@touch $(SEGMENT_DIR)/eco_avoid.txt
 	@for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
-	  for step in 2_route 3_release 3_check; do \
+	  for step in 1_patch 2_route 3_release 3_check; do \
 	    echo "segment: eco_$$step, round $$round"; \
 	    log=$(SEGMENT_DIR)/logs/eco_$${step}_$$round.log; \
-	    openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/eco/$$step.tcl > $$log 2>&1 || \
+	    ECO_ROUND=$$round openroad -exit -no_init -threads $(SEGMENT_THREADS) flow/eco/$$step.tcl > $$log 2>&1 || \
 	      { tail -30 $$log; echo "segment: eco_$$step failed, log in $$log"; exit 1; }; \
 	  done; \
 	  markers=$$(grep -c . $(SEGMENT_DIR)/eco_markers.txt || true); \

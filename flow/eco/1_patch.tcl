@@ -508,10 +508,25 @@ foreach inst [$block getInsts] {
 
 set removed_fillers {}
 
+# Boxes where a marker of the ECO's route came back in two rounds at the
+# same place, from 3_check.tcl. No new cell covers one, since the marker
+# lies at one of its pins, whose access the held wires over it block.
+set avoid {}
+if {[file exists $out/eco_avoid.txt]} {
+  set channel [open $out/eco_avoid.txt]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {$line ne ""} {
+      lappend avoid $line
+    }
+  }
+  close $channel
+}
+puts $report "boxes to avoid [llength $avoid]"
+
 # The filler run nearest to a target that the cell fits in; the fillers
 # under the cell are removed
 proc place_beside {inst tx ty} {
-  global fillers rows removed_fillers report clock_cells
+  global fillers rows removed_fillers report clock_cells avoid
   set block [ord::get_db_block]
   set width [[$inst getMaster] getWidth]
   set best {}
@@ -556,6 +571,27 @@ proc place_beside {inst tx ty} {
           }
           set parts $kept_parts
         }
+      }
+      foreach box $avoid {
+        lassign $box ax0 ay0 ax1 ay1
+        if {$ay1 <= $y || $ay0 >= $y + $height} {
+          continue
+        }
+        set kept_parts {}
+        foreach part $parts {
+          lassign $part p0 p1
+          if {$ax1 <= $p0 || $ax0 >= $p1} {
+            lappend kept_parts $part
+            continue
+          }
+          if {$ax0 > $p0} {
+            lappend kept_parts [list $p0 [expr {$p0 + (($ax0 - $p0) / $site) * $site}]]
+          }
+          if {$ax1 < $p1} {
+            lappend kept_parts [list [expr {$p1 - (($p1 - $ax1) / $site) * $site}] $p1]
+          }
+        }
+        set parts $kept_parts
       }
       foreach part $parts {
         lassign $part run_start run_end
@@ -671,7 +707,10 @@ foreach name [lsort [dict keys $touched_nets]] {
   }
   lappend route_nets $name
 }
-set channel [open $out/eco_nets.txt w]
+# In the route's rounds (ECO_ROUND set) the database and net list of the
+# round are written beside the first patch's, which the stamps hash
+set patch_name [expr {[info exists ::env(ECO_ROUND)] ? "eco_round" : "eco_1_patch"}]
+set channel [open $out/${patch_name}_nets.txt w]
 puts $channel [join $route_nets "\n"]
 close $channel
 
@@ -685,4 +724,4 @@ foreach name $route_nets {
 close $report
 
 check_placement -verbose
-save_design $out/eco_1_patch.odb
+save_design $out/$patch_name.odb

@@ -16,10 +16,10 @@
 # (eco_keep_outs.txt).
 source [file dirname [info script]]/../segment/setup.tcl
 source [file dirname [info script]]/../segment/trunk.tcl
-open_design $out/eco_1_patch.odb
+open_design $out/eco_round.odb
 set block [ord::get_db_block]
 
-set channel [open $out/eco_nets.txt]
+set channel [open $out/eco_round_nets.txt]
 set names [split [string trim [read $channel]] "\n"]
 close $channel
 set route {}

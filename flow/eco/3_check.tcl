@@ -6,7 +6,9 @@
 # layer for the next round (2_route.tcl), which the router then keeps its
 # spacing from. Keep-outs a pitch wider left the router shorts that it could
 # not repair in the crowded M2 and M3 of the strip. Markers of one net alone, or
-# of unchanged nets, are the released layout's and are left to sign-off.
+# of unchanged nets, are the released layout's and are left to sign-off. A
+# marker found again at the same place marks a box that no new cell may
+# cover in the next round (eco_avoid.txt).
 source [file dirname [info script]]/../segment/setup.tcl
 source [file dirname [info script]]/../segment/trunk.tcl
 open_design $out/eco_3_route.odb
@@ -14,7 +16,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-set channel [open $out/eco_nets.txt]
+set channel [open $out/eco_round_nets.txt]
 set changed {}
 set names [split [string trim [read $channel]] "\n"]
 foreach name $names {
@@ -81,6 +83,24 @@ foreach {- type sources bx0 by0 bx1 by1 layer} [regexp -all -inline \
   lappend found [list $layer $x_low $y_low $x_high $y_high]
   puts "marker: $type on $layer at $bx0 $by0 between [join $nets { and }]"
 }
+
+# A marker that the round before found at the same place is at a pin that
+# the keep-out cannot free: the new cells stay off its box from the next
+# round on (1_patch.tcl)
+set previous {}
+if {[file exists $out/eco_markers.txt]} {
+  set channel [open $out/eco_markers.txt]
+  set previous [split [string trim [read $channel]] "\n"]
+  close $channel
+}
+set channel [open $out/eco_avoid.txt a]
+foreach box $found {
+  if {[lsearch -exact $previous $box] >= 0} {
+    puts $channel [lrange $box 1 end]
+    puts "marker again at [lrange $box 1 end] on [lindex $box 0]: no new cell over it"
+  }
+}
+close $channel
 
 set channel [open $out/eco_markers.txt w]
 foreach box $found {
