@@ -118,3 +118,16 @@ eco-final: $(SEGMENT_DIR)/6_final.odb
 eco: $(SEGMENT_DIR)/6_final.gds $(SEGMENT_DIR)/6_trunk.def $(SEGMENT_DIR)/6_trunk_nets.txt
 
 endif
+
+# ----- Picture --------------------------------------------------------------
+
+# The strip after the ECO, with the cells that the ECO added highlighted
+ECO_PICTURE := build/pictures/$(SEGMENT_LEVEL)_strip.png
+.PHONY: eco-picture
+eco-picture: $(SEGMENT_DIR)/6_final.odb
+	@mkdir -p $(dir $(ECO_PICTURE))
+	sed -n 's/^  added \([^ ]*\) .*/\1/p' $(SEGMENT_DIR)/reports/eco_1_patch.txt > $(ECO_PICTURE:.png=.names)
+	CHECK_DB=$< BOXES=$(ECO_PICTURE:.png=.tsv) $(OPENROAD) -no_init -no_splash -exit scripts/layout_boxes.tcl > $(ECO_PICTURE:.png=.log) 2>&1
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd input=$(ECO_PICTURE:.png=.tsv) -rd output=$(ECO_PICTURE) \
+	  -rd highlight=$(ECO_PICTURE:.png=.names) -rd window=0,0,84,14 -rd width=1200 -rd height=200
+	cp $(ECO_PICTURE) doc/images/

@@ -14,6 +14,21 @@ segment,setup_slack_ns,0.079567
 segment,synth_cells,1364
 segment,timed_endpoints,19264
 segment,wire_length_um,35121.7
+segment_eco,bench_macs_per_cycle,28
+segment_eco,bench_workload_end_ns,2522.52
+segment_eco,bench_workload_start_ns,339.864
+segment_eco,cell_area_um2,717.453
+segment_eco,core_area_um2,52514.3
+segment_eco,die_area_um2,53297.5
+segment_eco,excepted_endpoints,0
+segment_eco,exceptions,2
+segment_eco,hold_slack_ns,0.009692
+segment_eco,period_ns,1.176
+segment_eco,power_mw,80.1191
+segment_eco,setup_slack_ns,0.079567
+segment_eco,synth_cells,1392
+segment_eco,timed_endpoints,19284
+segment_eco,wire_length_um,35469.6
 segment_s24,bench_macs_per_cycle,24
 segment_s24,bench_workload_end_ns,2510.76
 segment_s24,bench_workload_start_ns,328.104

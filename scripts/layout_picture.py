@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 # klayout -zz -r scripts/layout_picture.py -rd input=X.tsv -rd output=X.png
 #         [-rd width=800 -rd height=800]; X.tsv from layout_boxes.tcl
+#         [-rd window=X0,Y0,X1,Y1] (um) [-rd highlight=NAMES.txt]
 import re
 import pya
 
@@ -22,6 +23,13 @@ GROUPS = [
     ("other",           r".",                                                     "#bdbdbd"),
 ]
 
+# Instances named in the highlight file, one name a line, come first
+highlighted = set()
+if "highlight" in globals():
+    with open(highlight) as names:
+        highlighted = {line.strip() for line in names if line.strip()}
+    GROUPS.insert(0, ("highlighted", None, "#e7298a"))
+
 # ----- Read and draw --------------------------------------------------------
 
 picture = pya.Layout()
@@ -39,7 +47,7 @@ with open(input) as table:
         name = fields[0]
         box = pya.Box(*[int(value) for value in fields[1:5]])
         for index, (label, pattern, colour) in enumerate(GROUPS):
-            if re.search(pattern, name):
+            if name in highlighted if pattern is None else re.search(pattern, name):
                 canvas.shapes(layers[index]).insert(box)
                 break
 
@@ -66,4 +74,6 @@ while not node.at_end():
     view.set_layer_properties(node, properties)
     node.next()
 view.zoom_fit()
+if "window" in globals():
+    view.zoom_box(pya.DBox(*[float(value) for value in window.split(",")]))
 view.save_image(output, pixels_x, pixels_y)

@@ -25,7 +25,7 @@ case $level in
             6_final.spef
             views/dsp_segment.lef views/dsp_segment.v views/dsp_segment_SS.lib views/dsp_segment_FF.lib" ;;
   segment_eco)
-    stages="1_synth.v eco_1_patch.odb eco_2_route_held.odb eco_3_route.odb 6_final.odb 6_final.def 6_final.spef
+    stages="1_synth.v eco_1_patch.odb eco_round.odb eco_2_route_held.odb eco_3_route.odb 6_final.odb 6_final.def 6_final.spef
             views/dsp_segment.lef views/dsp_segment.v views/dsp_segment_SS.lib views/dsp_segment_FF.lib" ;;
   *)
     echo "FAIL: unknown level $level" >&2
