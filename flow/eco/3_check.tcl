@@ -2,7 +2,7 @@
 # 3_check.tcl : router markers between changed and held nets
 # ---------------------------------------------------------------------------
 # The router's own rule check over the changed nets' area. A marker between
-# a changed net and another net becomes a keep-out of its own box on its
+# a changed net and another net, or a tile's obstruction, becomes a keep-out of its own box on its
 # layer for the next round (2_route.tcl), which the router then keeps its
 # spacing from. Keep-outs a pitch wider left the router shorts that it could
 # not repair in the crowded M2 and M3 of the strip. Markers of one net alone, or
@@ -63,8 +63,9 @@ foreach {- type sources bx0 by0 bx1 by1 layer} [regexp -all -inline \
   set nets [lsort -unique [lmap source $sources {
     expr {[string match net:* $source] ? [string range $source 4 end] : [continue]}
   }]]
+  set others [lsort -unique [lmap source $sources {expr {[string match inst:* $source] ? $source : [continue]}}]]
   set ours [llength [lmap net $nets {expr {[dict exists $changed $net] ? $net : [continue]}}]]
-  if {[llength $nets] < 2 || $ours == 0} {
+  if {[llength $nets] + [llength $others] < 2 || $ours == 0} {
     continue
   }
   # A marker thinner than the layer's width is widened to it
@@ -81,7 +82,7 @@ foreach {- type sources bx0 by0 bx1 by1 layer} [regexp -all -inline \
   }
   lassign $box x_low x_high y_low y_high
   lappend found [list $layer $x_low $y_low $x_high $y_high]
-  puts "marker: $type on $layer at $bx0 $by0 between [join $nets { and }]"
+  puts "marker: $type on $layer at $bx0 $by0 between [join [concat $nets $others] { and }]"
 }
 
 # A marker that the round before found at the same place is at a pin that

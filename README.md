@@ -14,6 +14,14 @@ twelve tiles above the same strip. It is built from the same RTL, with the
 define `DSP_SLICES=24` in its design description (designs/segment_s24.json),
 and `tile_s24` is the same `dsp_tile` outlined for a column of twelve.
 
+Release 1.4, in progress, corrects two faults of the strip by a functional
+ECO of both released segments, as levels `segment_eco` and
+`segment_s24_eco` (Segment Specification, section 16): the `clk` side's
+reset now follows the AXI4-Lite slave's last handshake, and the A boundary
+bank follows the enable that slice 0's AREG selects. The RTL, bench and
+model changes are patches in eco/, and flow/eco/ applies the change to the
+released routed databases, which `make` still rebuilds as released.
+
 <img src="doc/images/segment.png" height="420" align="right">
 
 The routed segment of release 1.2.1 (the database of runs S25 to S27, and
