@@ -44,6 +44,21 @@ segment_s24,setup_slack_ns,0.073436
 segment_s24,synth_cells,1404
 segment_s24,timed_endpoints,16720
 segment_s24,wire_length_um,31466
+segment_s24_eco,bench_macs_per_cycle,24
+segment_s24_eco,bench_workload_end_ns,2510.76
+segment_s24_eco,bench_workload_start_ns,328.104
+segment_s24_eco,cell_area_um2,660.284
+segment_s24_eco,core_area_um2,44784.6
+segment_s24_eco,die_area_um2,45512
+segment_s24_eco,excepted_endpoints,0
+segment_s24_eco,exceptions,2
+segment_s24_eco,hold_slack_ns,0.004556
+segment_s24_eco,period_ns,1.176
+segment_s24_eco,power_mw,67.7511
+segment_s24_eco,setup_slack_ns,0.032396
+segment_s24_eco,synth_cells,1432
+segment_s24_eco,timed_endpoints,16740
+segment_s24_eco,wire_length_um,31836.5
 tile,bench_workload_end_ns,2261.01
 tile,bench_workload_start_ns,78.351
 tile,cell_area_um2,2109

@@ -74,22 +74,24 @@ derivative's first builds (runs T32 and S31).
 
 ## Status
 
-Release 1.3 (commit 190590d) is signed off at all four levels. Its release
-run (runs/release_run_1_3.rst), one `make signoff` from an empty build
-folder, gave SIGNOFF PASS at `tile`, `segment`, `tile_s24` and
-`segment_s24` with every project check passing on its bad inputs, wrote
-release 1.2.1's databases for the 28-slice levels and runs T32 and S31's
-for the derivative at every stage, and `signoff run --record` and
-`--release` passed at all four with runs/signoff.csv unchanged and
-signoff/pending empty. Later commits change only documents, records and CI.
+Release 1.3 (commit 190590d) is signed off at all four levels by its
+release run (runs/release_run_1_3.rst).
+
+Release 1.4 is open. Its functional ECO is signed off in development runs
+(runs/functional_eco.rst, flow of commit 3fb540b): `segment_eco` SIGNOFF
+PASS, 30 checks (run E6), and `segment_s24_eco` S24_VERDICT (run E7), each
+with every project check passing on its bad inputs and its row in
+runs/signoff.csv. A second build of all six levels from an empty folder in
+a fresh clone matched release 1.3's checksums and the ECO levels' own at
+every stage. The release run of all six levels is next.
 
 Closed:
-- Releases 1.0 to 1.3 (doc/release_notes.rst): specification, interface, design review, integration notes, model, RTL and testbenches; both variants signed off with flat timing in every mode, hand-off views and stage checksums; power recovery with the RTL proved equal to release 1.1.1's.
-- CI installs pytest where a system Python refuses pip (a virtual environment under build/).
+- Releases 1.0 to 1.3 (doc/release_notes.rst).
+- The ECO levels, their patches, benches, scripts, checksums and CI.
 
 Open:
-- The `cfg_clk` root delay chain is sized from the placement estimate and trimmed by threshold swaps (7 of 18 cells to SLVT at 28 slices, 16 of 19 at 24); a chain whose length follows from the tiles' insertion is later work (Integration Notes, section 10).
-- The latest tile clock pin at FF lies 3.4 ps (28 slices) and 6.7 ps (24 slices) inside its 250 ps bound.
+- The release 1.4 run, and the README's targets from the ECO levels.
+- The `cfg_clk` root delay chain is trimmed by threshold swaps (Integration Notes, section 10); the latest tile clock pin at FF lies 3.4 ps (28 slices) and 6.7 ps (24) inside its 250 ps bound.
 
 ## Use
 
@@ -103,16 +105,18 @@ Test command (what CI runs):
 
     make -j 4 --output-sync=target ci
 
-It runs the model's tests, `make rtl-equiv` with its bad inputs, the
-lock, design, bench, mutant and coverage checks of all four levels, both
-tiles through placement with their setup, floorplan and early checks, and
-each segment's early check, in about ten minutes on 15 cores.
+It runs the model's tests (released and patched), `make rtl-equiv` with
+its bad inputs, the lock, design, bench, mutant and coverage checks of all
+six levels, both tiles through placement with their setup, floorplan and
+early checks, and each segment's early check, the ECO levels' on their
+patched synthesis, in about CI_MINUTES minutes on 15 cores.
 
-`make signoff` rebuilds all four levels from a clean checkout to GDS and
+`make signoff` rebuilds all six levels from a clean checkout to GDS and
 views, signs each off, builds the hand-off views and runs every project
-check with its bad inputs (about 2.5 hours). `make TARGET VARIANT=s24`
-builds and checks the derivative into build/tile_s24 and build/segment_s24
-instead of build/tile and build/segment.
+check with its bad inputs. `make TARGET VARIANT=s24` builds and checks the
+derivative into build/tile_s24 and build/segment_s24, and `ECO=1` takes the
+segment level's ECO instead (build/segment_eco; `make ECO=1 handoff` hands
+off the ECO segment with the released tile).
 
 The main make targets are listed below.
 
