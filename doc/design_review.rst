@@ -25,8 +25,9 @@ strip, each with a case simulated on the released RTL, and rows G-1 to G-5
 from a review of the functional ECO's design (release 1.4).
 The status is passed where every covering test or run has passed, partial
 where some of them have run and the rest have not, and open where the fix
-itself is not yet complete. Rows F-1 to G-5 stay open until the ECO levels
-``segment_eco`` and ``segment_s24_eco`` are built and signed off. The
+itself is not yet complete. Rows F-1 to G-5 passed with the sign-off of
+``segment_eco`` and ``segment_s24_eco`` in runs E6 and E7 and the ECO bench
+cases. The
 segment testbench runs (boundary, resets, attributes, workload, debug and
 axi) pass at 24 slices at bench commit 93ad764. The findings are listed
 below.
@@ -382,7 +383,7 @@ E-4    low       passed   CI allowed 45 minutes and left out  CI runs the deriva
                                                               checks and ``--early``, and keeps   ``segment_s24`` (100% and 95%,
                                                               the 20-minute aim.                  99.7% and 99.5%).
 
-F-1    high      open     At 24 slices a write to 0x060 with  The ``clk`` side's reset is         reset_order run of the patched
+F-1    high      passed   At 24 slices a write to 0x060 with  The ``clk`` side's reset is         reset_order run of the patched
                           READY raised at ``cfg_clk`` edge    ordered two edges behind the        segment testbench, which fails on
                           88 and ``rst_n`` low in cycles 88   slave's view of the pin: two more   the released RTL; sign-off of
                           and 89 completes its handshake at   stages behind the strip's reset     ``segment_eco`` and
@@ -393,7 +394,7 @@ F-1    high      open     At 24 slices a write to 0x060 with  The ``clk`` side's
                           is in reset, and the interface's    READY term is amended by G-1.
                           own reset table allowed it.
 
-F-2    medium    open     A FIR chain across the boundary     The A bank follows CEA1 at AREG =   boundary_areg run of the patched
+F-2    medium    passed   A FIR chain across the boundary     The A bank follows CEA1 at AREG =   boundary_areg run of the patched
                           with AREG = 1 in slice 0, stalled   2 and 3 and CEA2 at AREG = 1 and    segment testbench, with AREG = 2,
                           for one cycle by CEA2 with CEA1 at  0, selected by the strip's copy of  1 and 0 and the other A enable
                           1, loads the A bank during the      slice 0's AREG[1]. RSTA clears it   held at 0 and at 1, which fails on
@@ -402,7 +403,7 @@ F-2    medium    open     A FIR chain across the boundary     The A bank follows
                           the boundary, because the bank                                          ``segment_s24_eco``.
                           follows CEA1 whatever AREG.
 
-G-1    high      open     With the two stages and READY       READY needs the pin, every stage    reset_order run with pulses of
+G-1    high      passed   With the two stages and READY       READY needs the pin, every stage    reset_order run with pulses of
                           checking only the pin,              of the reset chain and              two, three and four cycles at both
                           ``core_ready`` falls four edges     ``core_ready`` high at its          ``cfg_clk`` phases, VALID held
                           after the pin. With ``rst_n`` low   ``cfg_clk`` edge.                   across the pulse and presented in
@@ -416,16 +417,16 @@ G-1    high      open     With the two stages and READY       READY needs the pi
                           five cycles at both ``cfg_clk``
                           phases gave 12 such cases.
 
-G-2    medium    open     [frozen] holds unchanged what it    The [frozen] layers name what the   The frozen check, the segment
+G-2    medium    passed   [frozen] holds unchanged what it    The [frozen] layers name what the   The frozen check, the segment
                           names, so listing the layers that   ECO leaves alone, M7 at least.      clock check and the spine check at
                           the ECO routes on fails on every    Only the changed nets are routed,   ``segment_eco`` and
                           new wire. An unheld detailed route  with the spine, the feed and every  ``segment_s24_eco``.
                           also moves neighbouring nets and    other net held as special wiring,
                           the M7 clock trunks, on which the   and the count of rerouted nets
-                          10 ps tile-pin bound and the        covers the changed nets alone.
-                          ``cfg_clk`` balance rest.
+                          10 ps tile-pin bound and the        covers the changed nets and those
+                          ``cfg_clk`` balance rest.           of the removed cells alone.
 
-G-3    medium    open     A copy of AREG loaded on ``clk``    The copy is a ``clk`` register      Setup and hold at SS and FF in the
+G-3    medium    passed   A copy of AREG loaded on ``clk``    The copy is a ``clk`` register      Setup and hold at SS and FF in the
                           from ``s_axi_awaddr``,              loaded from the command that the    sign-off of both ECO levels;
                           ``s_axi_wstrb`` and                 bridge issues (slice 0, word 0,     boundary_areg run with a change of
                           ``s_axi_wdata`` misses setup by     strobe bit 0, data bit 1) and       slice 0's AREG under a partial
@@ -437,14 +438,14 @@ G-3    medium    open     A copy of AREG loaded on ``clk``    The copy is a ``cl
                           G-1's case, which leave no tile
                           with the value.
 
-G-4    low       open     ``west_cea2[0]``'s port net has     The strip taps the buffer's output  The electrical check and timing in
+G-4    low       passed   ``west_cea2[0]``'s port net has     The strip taps the buffer's output  The electrical check and timing in
                           one load, its port buffer. A        net, as for ``west_cea1[0]``, and   the sign-off of ``segment_eco``
                           multiplexer joined to that net      the longer net to tile 0's pin is   and ``segment_s24_eco``.
                           makes the port drive logic, and     timed.
                           the sign-off's port buffer item
                           fails.
 
-G-5    low       open     ``s_axi_aresetn`` alone, and an     They are regression tests that      reset_regress run of the patched
+G-5    low       passed   ``s_axi_aresetn`` alone, and an     They are regression tests that      reset_regress run of the patched
                           access in the first cycle after a   pass on both RTLs. Every other      segment testbench, passing on the
                           long reset, behave alike before     test of the ECO names a bad input   released and on the patched RTL.
                           and after the ECO (handshake at     on which it fails.

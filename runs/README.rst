@@ -7,7 +7,7 @@ Runs
 ====
 
 Each run that decided something has a record beside this file, named in the
-last column. Slack is at the SS corner in ``func`` mode with 5% OCV and 35 ps
+last column (seg_s24_eco is ``segment_s24_eco``). Slack is at the SS corner in ``func`` mode with 5% OCV and 35 ps
 setup uncertainty, with ideal clocks before the clock tree; hold is at SS
 unless marked FF. Cells leave out tap cells. Area is the standard-cell area
 of the level's own cells (at the segment, the tiles left out), as sign-off
@@ -94,4 +94,13 @@ T34   tile         sign-off      +5.1    0         +6.2 FF   0         0        
 S33   segment      sign-off      +79.6   0         +9.7 FF   0         0        8,208 own     712.9      190590d  release_run_1_3
 T35   tile_s24     sign-off      +5.0    0         +8.3 FF   0         0        17,903        2,109.9    190590d  release_run_1_3
 S34   segment_s24  sign-off      +73.4   0         +5.2 FF   0         0        7,450 own     655.8      190590d  release_run_1_3
+E1    segment_eco  sign-off      +79.6   0         +9.5 FF   0         16       8,240 own     not kept   0428560  functional_eco
+E2    segment_eco  sign-off      +79.6   0         +9.5 FF   0         0        8,240 own     not kept   0acf068  functional_eco
+E3    seg_s24_eco  ECO route     n/a     n/a       n/a       0         12       not kept      not kept   0acf068  functional_eco
+E4    seg_s24_eco  ECO route     n/a     n/a       n/a       0         1        not kept      not kept   5648478  functional_eco
+E5    segment_eco  ECO route     +79.6   0         +9.7 FF   0         0        8,254 own     not kept   5648478  functional_eco
+E6    segment_eco  sign-off      +79.6   0         +9.7 FF   0         0        8,254 own     717.5      3fb540b  functional_eco
+E7    seg_s24_eco  sign-off      +32.4   0         +4.6 FF   0         0        7,496 own     660.3      3fb540b  functional_eco
+E8    segment_eco  ECO stages    n/a     n/a       n/a       0         not run  8,254 own     not kept   3fb540b  functional_eco
+E9    seg_s24_eco  ECO stages    n/a     n/a       n/a       0         not run  7,496 own     not kept   3fb540b  functional_eco
 ====  ===========  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================

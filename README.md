@@ -79,7 +79,7 @@ release run (runs/release_run_1_3.rst).
 
 Release 1.4 is open. Its functional ECO is signed off in development runs
 (runs/functional_eco.rst, flow of commit 3fb540b): `segment_eco` SIGNOFF
-PASS, 30 checks (run E6), and `segment_s24_eco` S24_VERDICT (run E7), each
+PASS, 30 checks (run E6), and `segment_s24_eco` SIGNOFF PASS, 30 checks (run E7), each
 with every project check passing on its bad inputs and its row in
 runs/signoff.csv. A second build of all six levels from an empty folder in
 a fresh clone matched release 1.3's checksums and the ECO levels' own at
@@ -109,7 +109,7 @@ It runs the model's tests (released and patched), `make rtl-equiv` with
 its bad inputs, the lock, design, bench, mutant and coverage checks of all
 six levels, both tiles through placement with their setup, floorplan and
 early checks, and each segment's early check, the ECO levels' on their
-patched synthesis, in about CI_MINUTES minutes on 15 cores.
+patched synthesis, in about 19 minutes on 15 cores.
 
 `make signoff` rebuilds all six levels from a clean checkout to GDS and
 views, signs each off, builds the hand-off views and runs every project
