@@ -59,15 +59,18 @@ DR-3   high      passed   Sign-off needs a buffer or pad at   A port-buffer colu
                           tiles. About 5,000 ports would be   column.                             0.27 µm of its tile pin's y.
                           bare.
 
-DR-4   medium    passed   A read of slice 23 is on the        After either reset, AWREADY and     resets run, with a read and a
-                          configuration bus when              ARREADY stay low until the ``clk``  write in flight at each reset and
-                          ``s_axi_aresetn`` is asserted.      side reports the bus empty. The     an access in the first cycle after
-                          After the reset its stale data      reset table of the Segment          it ends.
-                          answers the next read of slice 0,   Specification, section 6, gives
-                          or arrives after it. A write that   every outcome, including a landed
-                          ``rst_n`` should drop still lands,  write that its tile's reset
-                          because its command runs ahead of   clears.
-                          the reset wave.
+DR-4   medium    passed   A read of slice 23 is on the        After ``s_axi_aresetn``, AWREADY    resets run, with a read and a
+                          configuration bus when              and ARREADY stay low until the      write in flight at each reset and
+                          ``s_axi_aresetn`` is asserted.      ``clk`` side has finished the       an access in the first cycle after
+                          After the reset its stale data      access whose response was           it ends.
+                          answers the next read of slice 0,   discarded, and after ``rst_n``
+                          or arrives after it. A write that   until it reports the bus empty
+                          ``rst_n`` should drop still lands,  (Interface Specification, section
+                          because its command runs ahead of   5.3). The reset table of the
+                          the reset wave.                     Segment Specification, section 6,
+                                                              gives every outcome, including a
+                                                              landed write that its tile's reset
+                                                              clears.
 
 DR-5   medium    passed   The boundary budgets, 412 ps in     The SDC holds ``south_`` to 529 ps  The segment func constraints hold
                           and 647 ps out, add up to 1,059 ps  and ``north_`` to 764 ps, as        ``south_`` to 529 ps and

@@ -659,10 +659,12 @@ Either reset may be asserted and released alone. Both together return the
 segment to its reset state and give no response. ``rst_n`` must stay low
 for two ``clk`` cycles so that the ``cfg_clk`` side sees every core reset.
 The AXI4-Lite port accepts no transfer while the logic behind it is in
-reset, and after either reset ends it accepts nothing until the ``clk``
-side reports that the configuration bus is empty. An access presented in
-the first cycle after a reset ends is therefore held off and then served
-normally. The outcome of a transfer in flight at each reset is given in the
+reset. After ``s_axi_aresetn`` ends it accepts nothing until the ``clk``
+side has finished the access whose response was discarded, and after
+``rst_n`` ends nothing until the ``clk`` side reports that the
+configuration bus is empty (Interface Specification, section 5.3). An
+access presented in the first cycle after a reset ends is therefore held
+off and then served normally. The outcome of a transfer in flight at each reset is given in the
 Segment Specification, section 6.
 
 Tile k leaves reset k+1 cycles after the strip, and its west inputs are

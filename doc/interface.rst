@@ -294,8 +294,7 @@ alumode   R
 
 The product exists only as the two vectors M0 and M1, so a logic operation
 with X = M takes X as 0. R is then 0 for AND, Z for OR and XOR, and NOT Z
-for XNOR. The reference model leaves this combination undefined, and the
-testbenches do not check it.
+for XNOR.
 
 Lanes split an addition or a subtraction only when X is A:B. LANES = 00
 gives one 48-bit lane, 01 gives two 24-bit lanes ([23:0] and [47:24]), and
@@ -471,9 +470,9 @@ The depth attributes (AREG, BREG, CREG, DREG, ADREG, MREG and PREG) are
 changed while the slice is idle. A depth change while the slice computes is
 outside rated operation. The slice does not stop, and P is valid again once
 the pipeline has refilled. If edge E writes a depth attribute and L is the
-new latency of section 2.8, ``east_p`` and the detect flags are unspecified
-in cycles E to E+L-1 and follow the model for the new setting from cycle E+L,
-provided every enable on the path is high in between. A sum that P
+largest latency of section 2.8 in the new setting, ``east_p`` and the detect
+flags are unspecified in cycles E to E+L-1 and follow the model for the new
+setting from cycle E+L. A sum that P
 accumulates in those cycles is unspecified too, so an accumulating slice
 must be cleared by RSTP after the change.
 
@@ -546,6 +545,12 @@ after the write's response handshake. BVALID and RVALID stay high until
 BREADY and RREADY. Every output is driven by a register, so no ``s_axi_``
 input reaches an ``s_axi_`` output in the same cycle.
 
+The slave raises READY at the first ``cfg_clk`` edge that samples VALID
+(AWVALID and WVALID, or ARVALID) while the slave is free and the core is
+ready, and the handshake then completes at the next ``cfg_clk`` edge. The
+slave is free again from the first ``cfg_clk`` edge after a response
+handshake.
+
 5.2 Responses, strobes and reserved bits
 ----------------------------------------
 
@@ -553,8 +558,9 @@ The response is OKAY (00) or SLVERR (10), and RDATA is 0 with SLVERR. SLVERR
 is returned for the accesses of section 4 that are in error, for a write to a
 read-only register and for a transaction that ``rst_n`` kills (Segment
 Specification, section 6). Strobes apply per byte at every address. A write
-with wstrb = 0 changes nothing and gets OKAY at a valid address. Reserved
-bits read 0, and writes to them are ignored.
+with wstrb = 0 changes nothing. It gets SLVERR where section 4 gives SLVERR
+for the address or for a write to it, and OKAY elsewhere. Reserved bits read
+0, and writes to them are ignored.
 
 5.3 Reset and acceptance
 ------------------------
@@ -562,10 +568,13 @@ bits read 0, and writes to them are ignored.
 At the first ``cfg_clk`` edge that samples ``s_axi_aresetn`` low, the slave
 drops AWREADY, WREADY, ARREADY, BVALID and RVALID, and it accepts nothing
 while ``s_axi_aresetn`` is low. It also accepts nothing while the core is in
-reset. After either reset ends, it accepts nothing until the ``clk`` side of
-the bridge reports that no command or read data is left on the configuration
-bus. An access presented in the first cycle after a reset ends is held off in
-this way and then served normally.
+reset. After ``s_axi_aresetn`` ends, the slave accepts nothing until the
+``clk`` side has finished the access whose response was discarded, so no
+handshake comes at or before that response's edge in section 6. A command
+that the access has sent north stays ahead of every later command. After
+``rst_n`` ends, the slave accepts nothing until the ``clk`` side reports that
+no command or read data is left on the bus. An access presented in the first
+cycle after a reset ends is held off in this way and then served normally.
 
 The core reset is ordered against the slave. The strip samples ``rst_n`` and
 passes it through two more ``clk`` stages, and only the last stage resets the
@@ -580,9 +589,9 @@ stale after a short pulse.
 The cycles at which the port stops and starts accepting are listed below,
 beside those of release 1.3. They were measured by simulation of the RTL at
 24 and 28 slices. A remote access is one that the ``clk`` side serves, which
-is a slice access, a DEBUG_CTRL write that captures or shifts, or an access
-to BOUNDARY, CHAIN_LO or CHAIN_HI. H is the edge of the access's address
-handshake, as in section 6.
+is a slice access, a DEBUG_CTRL write that captures or shifts, an access to
+BOUNDARY, or a read of CHAIN_LO or CHAIN_HI. H is the edge of the access's
+address handshake, as in section 6.
 
 +--------------------------+----------------------------------------------------------+------------------------------------------+
 | Event                    | Behaviour                                                | Release 1.3                              |
@@ -591,12 +600,13 @@ handshake, as in section 6.
 | from cycle c             | ``cfg_clk`` edge and at c + 1 when it is not. The        | side took its reset values at edge       |
 |                          | ``clk`` side takes its reset values at edge c + 4, after | c + 2, so a remote access accepted at    |
 |                          | every accepted access has reached it. A remote access    | edge c + 1 or c + 2 got SLVERR at c + 4, |
-|                          | whose response edge in section 6 is c + 4 or earlier     | or c + 3, while the bridge was already   |
-|                          | gets that response, and any other gets SLVERR at edge    | in reset. Responses due at edge c + 2 or |
-|                          | c + 6, or c + 5 when c is not a ``cfg_clk`` edge. Every  | earlier were given. A slice write        |
-|                          | slice write and BOUNDARY write accepted before the reset | accepted at c - 1 or earlier landed and  |
-|                          | therefore gets OKAY. A slice write to tile k accepted at | was cleared by its tile's reset, and one |
-|                          | edge c + 1 or earlier lands at edge H + 3 + k and is     | accepted at c got OKAY and was dropped.  |
+|                          | whose response edge in section 6, or the SLVERR edge     | or c + 3, while the bridge was already   |
+|                          | that an earlier pulse gave it, is c + 4 or earlier gets  | in reset. Responses due at edge c + 2 or |
+|                          | that response, and any other gets SLVERR at edge c + 6,  | earlier were given. A slice write        |
+|                          | or c + 5 when c is not a ``cfg_clk`` edge. Every slice   | accepted at c - 1 or earlier landed and  |
+|                          | write and BOUNDARY write accepted before the reset       | was cleared by its tile's reset, and one |
+|                          | therefore gets OKAY. A slice write to tile k accepted at | accepted at c got OKAY and was dropped.  |
+|                          | edge c + 1 or earlier lands at edge H + 3 + k and is     |                                          |
 |                          | cleared by its tile's reset at c + 5 + k. One accepted   |                                          |
 |                          | at c + 2 is dropped by that reset.                       |                                          |
 +--------------------------+----------------------------------------------------------+------------------------------------------+
@@ -607,10 +617,13 @@ handshake, as in section 6.
 |                          | handshake completes between the last one before the      |                                          |
 |                          | reset and this one, whatever the length of the pulse.    |                                          |
 +--------------------------+----------------------------------------------------------+------------------------------------------+
-| ``s_axi_aresetn`` high   | AWREADY and WREADY, or ARREADY, can rise at the first    | The same.                                |
-| again, with the ``clk``  | ``cfg_clk`` edge that samples ``s_axi_aresetn`` high.    |                                          |
-| side idle                |                                                          |                                          |
+| ``s_axi_aresetn`` high   | AWREADY and WREADY, or ARREADY, rise at the first        | The same.                                |
+| again, with the ``clk``  | ``cfg_clk`` edge that samples ``s_axi_aresetn`` and      |                                          |
+| side idle                | VALID high with the ``clk`` side ready.                  |                                          |
 +--------------------------+----------------------------------------------------------+------------------------------------------+
+
+When both resets are low, at power-up or later, the first handshake is the
+later of the two rows' first handshakes.
 
 The figures for pulses of two, three and four cycles at both phases of
 ``cfg_clk`` are listed below, with ``rst_n`` low in cycles c to c + L - 1,
@@ -663,18 +676,25 @@ slice showed in cycle H + TILES + 1, the cycle before the capture edge.
 
 The edges at which BVALID or RVALID rises are listed below.
 
-=========================================================  ======================
-Access                                                     ``clk`` edge
-=========================================================  ======================
-Slice write                                                H + 2
-Slice read of tile k                                       H + 6 + 2k
-DEBUG_CTRL write that captures                             H + TILES + 4
-DEBUG_CTRL write that shifts                               H + 4
-BOUNDARY write                                             H + 2
-BOUNDARY, CHAIN_LO or CHAIN_HI read                        H + 2
-ID, SIZE or DEBUG_CTRL read, DEBUG_CTRL write that does    H
-nothing, access that gets SLVERR from its address
-=========================================================  ======================
++-----------------------------------------------------------+------------------------+
+| Access                                                    | ``clk`` edge           |
++===========================================================+========================+
+| Slice write                                               | H + 2                  |
++-----------------------------------------------------------+------------------------+
+| Slice read of tile k                                      | H + 6 + 2k             |
++-----------------------------------------------------------+------------------------+
+| DEBUG_CTRL write that captures                            | H + TILES + 4          |
++-----------------------------------------------------------+------------------------+
+| DEBUG_CTRL write that shifts                              | H + 4                  |
++-----------------------------------------------------------+------------------------+
+| BOUNDARY write                                            | H + 2                  |
++-----------------------------------------------------------+------------------------+
+| BOUNDARY, CHAIN_LO or CHAIN_HI read                       | H + 2                  |
++-----------------------------------------------------------+------------------------+
+| ID, SIZE or DEBUG_CTRL read, DEBUG_CTRL write that does   | H                      |
+| nothing, access that gets SLVERR from its address,        |                        |
+| write to ID, SIZE, CHAIN_LO or CHAIN_HI                   |                        |
++-----------------------------------------------------------+------------------------+
 
 A response at edge H is valid in the ``cfg_clk`` cycle right after the
 handshake. At 28 slices a capture loads at H + 16 and answers at H + 18, and
@@ -932,8 +952,9 @@ listed below.
 | Access to attribute word 5, 6 or 7 | SLVERR. At a tile's own pins, a write does nothing and a read  |
 |                                    | returns 0.                                                     |
 +------------------------------------+----------------------------------------------------------------+
-| Partial write strobes              | Only bytes whose strobe is 1 change. wstrb = 0 changes nothing |
-|                                    | and gets OKAY at a valid address.                              |
+| Partial write strobes              | Only bytes whose strobe is 1 change. A write with wstrb = 0    |
+|                                    | changes nothing. It gets SLVERR where section 4 gives SLVERR   |
+|                                    | for the address or for a write to it, and OKAY elsewhere.      |
 +------------------------------------+----------------------------------------------------------------+
 | Write to ID, SIZE, CHAIN_LO or     | SLVERR. Nothing changes.                                       |
 | CHAIN_HI                           |                                                                |

@@ -419,9 +419,12 @@ the reset chain (Interface Specification, section 8.5). ``s_axi_aresetn``
 resets the AXI4-Lite slave and the ``cfg_clk`` side of the bridge. While a
 domain is in reset its side of the bridge drops any request, and the
 AXI4-Lite port accepts no transfer while the logic behind it is in reset.
-After either reset ends, the slave accepts nothing until the ``clk`` side
-reports that no command or read data is left on the bus, so a stale read
-answer can never be taken for a new one.
+After ``s_axi_aresetn`` ends, the slave accepts nothing until the ``clk``
+side has finished the access whose response was discarded, and a command
+that the access has sent north stays ahead of every later command. After
+``rst_n`` ends, it accepts nothing until the ``clk`` side reports that no
+command or read data is left on the bus. A stale read answer can therefore
+never be taken for a new one (Interface Specification, section 5.3).
 
 The ``cfg_clk`` side completes with SLVERR every accepted transaction that
 ``rst_n`` kills, which is one that the ``clk`` side has not acknowledged when

@@ -288,9 +288,9 @@ class Slice:
         # operand selects
         if not at.preg and (z_select == 2 or w_select == 2):
             raise UnspecifiedOperation("P feedback selected with PREG=0")
-        if x_select == 1 and alumode & 4:
-            raise UnspecifiedOperation("logic operation on the product vectors")
-        if x_select == 1:
+        # The product exists only as the vectors M0 and M1, so a logic
+        # operation takes X as 0 (the final else)
+        if x_select == 1 and not alumode & 4:
             x, y = m_stage, 0
         elif x_select == 2:
             x, y = a1_stage << 18 | b_stage, 0

@@ -428,8 +428,19 @@ def test_p_feedback_without_preg_is_rejected():
         runner.step(SliceInputs())
 
 
-def test_logic_on_product_is_rejected():
+@pytest.mark.parametrize("alumode, expected", [
+    (0b100, lambda z: 0),
+    (0b101, lambda z: z),
+    (0b110, lambda z: z),
+    (0b111, lambda z: ~z & (1 << 48) - 1),
+])
+def test_logic_on_product_takes_x_as_zero(alumode, expected):
+    # A product far from 0 and from Z, so that a model using M as X fails
+    rng = random.Random(alumode)
     runner = SliceRunner()
-    runner.step(SliceInputs(cectrl=1, alumode=4, opmode=opmode(x=X_M)))
-    with pytest.raises(UnspecifiedOperation):
-        runner.step(SliceInputs())
+    for _ in range(20):
+        z = rng.getrandbits(48)
+        west = SliceInputs.enabled(a=0x1234567, b=0x2ABCD, c=z, alumode=alumode,
+                                   opmode=opmode(x=X_M, z=Z_C))
+        outputs = runner.run([west] * 5)
+        assert outputs[4].p == expected(z)
