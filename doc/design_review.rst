@@ -26,11 +26,12 @@ from a review of the functional ECO's design (release 1.4).
 The status is passed where every covering test or run has passed, partial
 where some of them have run and the rest have not, and open where the fix
 itself is not yet complete. Rows F-1 to G-5 passed with the sign-off of
-``segment_eco`` and ``segment_s24_eco`` in runs E6 and E7 and the ECO bench
-cases. The
-segment testbench runs (boundary, resets, attributes, workload, debug and
-axi) pass at 24 slices at bench commit 93ad764. The findings are listed
-below.
+``segment_eco`` and ``segment_s24_eco`` and the ECO bench cases in runs E6
+and E7, and again in the release 1.4 run (runs E10 and E11: SIGNOFF PASS,
+31 checks at each level, ``--release`` PASS, every ECO bench case as it
+should be). The segment testbench runs (boundary, resets, attributes,
+workload, debug and axi) pass at 24 slices at bench commit 93ad764. The
+findings are listed below.
 
 =====  ========  =======  ==================================  ==================================  ==================================
 ID     Severity  Status   Failing case                        Fix, or reason for none             Covered by

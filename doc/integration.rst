@@ -30,14 +30,16 @@ that tells them apart (Interface Specification, section 4).
 =========================  ==============================  ==============================
 Item                       28 slices                       24 slices
 =========================  ==============================  ==============================
-Sign-off levels            ``tile``, ``segment``           ``tile_s24``, ``segment_s24``
+Sign-off levels            ``tile``, ``segment``,          ``tile_s24``, ``segment_s24``,
+                           ``segment_eco``                 ``segment_s24_eco``
 Tiles                      14                              12
 ``DSP_SLICES``             not set, SLICES defaults to 28  24
 SIZE register              0x00000E1C                      0x00000C18
 Segment bench              28 checked MAC a cycle          24 checked MAC a cycle
                            (runs S10 and S14)              (run S34)
-Runs of the figures        T29 and S26 (release 1.2.1)     T35 and S34 (release 1.3)
-Hand-off views             ``build/handoff``               ``build/handoff_s24``
+Runs of the figures        T29 and S26 (release 1.2.1),    T35 and S34 (release 1.3),
+                           T36 and E10 (release 1.4)       T37 and E11 (release 1.4)
+Hand-off views             ``build/handoff_eco``           ``build/handoff_s24_eco``
 =========================  ==============================  ==============================
 
 Where the variants differ, the tables below give the released figure beside
@@ -84,6 +86,17 @@ are written from their databases. They wrote the same databases at every
 stage as the derivative's first builds, runs T32 and S31, so the figures
 that those runs gave hold unchanged. The same run wrote release 1.2.1's
 databases again for the 28-slice levels (runs T34 and S33).
+
+Release 1.4 changed only the strip, by a functional ECO of both routed
+segments (levels ``segment_eco`` and ``segment_s24_eco``, Segment
+Specification, section 16), and its hand-off holds the ECO levels with the
+released tiles. Its release run (runs T36, S35 and E10 at 28 slices, T37,
+S36 and E11 at 24) wrote release 1.3's databases again for the four
+released levels and runs E6's and E7's for the ECO levels, at every stage,
+with SIGNOFF PASS at all six levels. Figures that the ECO changed (the
+segment's timing, clocks, power, IR drop, scan chains and resets) name runs
+E10 and E11. The outline, pins, supply, port budgets, joint and register
+slots did not change, and their figures keep the runs named with them.
 
 1.1 Outline
 -----------
@@ -599,21 +612,23 @@ each level and from the flat timing script (Segment Specification, section
 15.4).
 
 ===========================================  =======================  =======================
-Figure                                       28 slices (T29, S26)     24 slices (T35, S34)
+Figure                                       28 slices (T36, E10)     24 slices (T37, E11)
 ===========================================  =======================  =======================
 Tile setup at SS                             +5.1 ps                  +5.0 ps
 Tile hold at FF                              +6.2 ps                  +8.3 ps
-Segment setup at SS, on the tiles' views     +79.6 ps                 +73.4 ps
-Segment hold at SS                           +20.0 ps                 +16.1 ps
-Segment hold at FF                           +9.7 ps                  +5.2 ps
-Flat setup and hold at SS                    +13.0 and +20.0 ps       +9.5 and +16.1 ps
+Segment setup at SS, on the tiles' views     +79.6 ps                 +32.4 ps
+Segment hold at SS                           +20.7 ps                 +14.7 ps
+Segment hold at FF                           +9.7 ps                  +4.6 ps
+Flat setup and hold at SS                    +13.0 and +20.7 ps       +9.5 and +14.7 ps
 ===========================================  =======================  =======================
 
-In run S34 the segment's tightest path on the views runs between tiles, from
-``north_p[8]`` of tile 7 to ``south_p[8]`` of tile 8. Flat through the
-twelve tiles, the derivative meets setup and hold by +232.8 and +5.2 ps at
-FF in ``func``, and by +3,074.8 and +16.1 ps at SS and +3,323.8 and +5.2 ps
-at FF in ``shift``.
+In run E11 the segment's tightest path on the views runs from the
+``rst_n`` pin through the slave's READY term, with the delay cells that
+the ECO added for hold, to a READY register (+32.4 ps; +73.4 ps in the
+released segment of run S34, whose tightest path ran between tiles, from
+``north_p[8]`` of tile 7 to ``south_p[8]`` of tile 8). Flat through the
+twelve tiles, the derivative meets setup and hold by +232.0 and +4.6 ps at FF in
+``func``, and by +3,075.7 and +14.7 ps at SS and +3,323.0 and +4.6 ps at FF in ``shift``.
 
 6. Resets
 =========
@@ -678,16 +693,17 @@ values that a chain passes into a segment in reset are lost there.
 
 The segment is full scan with ``SDFHx1_ASAP7_75t_L`` flops, which have only
 QN, so every chain inverts at each flop. Chains never mix clocks. The chains
-of the routed segments are listed below (scan shift simulation of the final
-netlist, 9 chains and 15,518 flops in run S14, 9 chains and 13,348 flops in
-run S34). A chain with an odd number of flops delivers the complement of
-what was shifted in.
+of the hand-off's segments, the ECO levels, are listed below (scan shift
+simulation of the final netlist, 9 chains and 15,523 flops in run E10, 9
+chains and 13,353 flops in run E11). Chain 1 holds the five flops that
+the ECO added to the strip. A chain with an odd number of flops delivers
+the complement of what was shifted in.
 
 ================  ================  ===========  ================  ================  ===============
 Input             Output            Clock        Flops, 28 slices  Flops, 24 slices  At the output
 ================  ================  ===========  ================  ================  ===============
 ``scan_in[0]``    ``scan_out[0]``   ``clk``      1,920             1,650             as shifted in
-``scan_in[1]``    ``scan_out[1]``   ``clk``      1,934             1,662             as shifted in
+``scan_in[1]``    ``scan_out[1]``   ``clk``      1,939             1,667             complemented
 ``scan_in[2]``    ``scan_out[2]``   ``clk``      1,920             1,650             as shifted in
 ``scan_in[3]``    ``scan_out[3]``   ``clk``      1,935             1,663             complemented
 ``scan_in[4]``    ``scan_out[4]``   ``clk``      1,934             1,662             as shifted in
@@ -709,8 +725,8 @@ A shift runs as follows (Interface Specification, section 1.1):
    test enable of every clock gate, so every gated clock runs.
 2. ``clk`` and ``cfg_clk`` run at 10 ns (100 MHz) with their edges aligned.
    Each rising edge moves every chain one flop, so a load of the longest
-   chain takes 1,935 cycles (19.4 µs) at 28 slices and 1,663 cycles
-   (16.6 µs) at 24.
+   chain, chain 1, takes 1,939 cycles (19.4 µs) at 28 slices and 1,667
+   cycles (16.7 µs) at 24.
 3. ``scan_en`` returns to 0 for functional operation.
 
 Both timing modes hold ``scan_en`` constant, so its changes are not timed.
@@ -809,12 +825,16 @@ only. A device timer that sees bypass settings uses the tile's bypass views
 9.1 Contents
 ------------
 
-``make handoff`` writes the views of the two 28-slice levels into
-``build/handoff``, and ``make handoff VARIANT=s24`` writes those of the
-derivative into ``build/handoff_s24``. Each is made from the routed
-databases and the views that the flow wrote, with an index in
-``README.txt``. Both folders hold the same file names, because both
-variants are the cells ``dsp_segment`` and ``dsp_tile``, so a device design
+The hand-off of release 1.4 is that of the ECO levels with the released
+tile: ``make ECO=1 handoff`` writes the views of ``tile`` and
+``segment_eco`` into ``build/handoff_eco``, and ``make ECO=1 handoff
+VARIANT=s24`` those of ``tile_s24`` and ``segment_s24_eco`` into
+``build/handoff_s24_eco``. ``make handoff`` without ``ECO`` writes the
+released levels of release 1.3 into ``build/handoff`` and
+``build/handoff_s24``. ``make signoff`` writes all four. Each is made from
+the routed databases and the views that the flow wrote, with an index in
+``README.txt``. Every folder holds the same file names, because every
+variant is the cells ``dsp_segment`` and ``dsp_tile``, so a device design
 reads the views of one variant only. Timing views are written at SS
 (0.63 V, 100 C) and FF (0.77 V, 0 C), one corner a session, without input
 drivers and with no clock source latency, which the level above adds. The
@@ -878,10 +898,12 @@ nothing. The check then reads the layouts against the abstracts, and the
 tile's cell in the segment's layout against the tile's own. Last, it runs
 the slot script from ``tile/slots`` and compares its slots with those of the
 flow. ``make handoff-check-cases`` damages one view at a time, five cases in
-all, and passes only if the check fails on each. Without ``VARIANT`` both
-targets read ``build/handoff``, and with ``VARIANT=s24`` they read
-``build/handoff_s24``. The derivative's views of runs T35 and S34 pass the
-check, and each of its five cases fails as it should.
+all, and passes only if the check fails on each. Without ``VARIANT`` or
+``ECO`` both targets read ``build/handoff``, with ``VARIANT=s24`` they read
+``build/handoff_s24``, and with ``ECO=1`` the ECO folders. In the release
+1.4 run the views of all four folders passed the check (5,949 segment pins
+at 28 slices, 5,145 at 24), and each folder's five cases failed as they
+should.
 
 9.3 Register slots
 ------------------

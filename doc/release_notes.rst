@@ -18,6 +18,8 @@ The releases and their release runs are listed below, newest first.
 =======  ==========================================  ==========================
 Release  Release run                                 Record
 =======  ==========================================  ==========================
+1.4      Commit 0b835c9, runs T36, S35, E10, T37,    runs/release_run_1_4.rst
+         S36 and E11 (all six levels)
 1.3      Commit 190590d, runs T34, S33, T35 and S34  runs/release_run_1_3.rst
          (all four levels)
 1.2.1    Commit 0715bb0, runs T29 and S26            runs/release_run_1_2_1.rst
@@ -30,7 +32,126 @@ Release  Release run                                 Record
 1.0      Commit 7787f40, runs T12 and S11            runs/release_run.rst
 =======  ==========================================  ==========================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is commit 0b835c9. It corrects two faults of the strip by a
+functional ECO of both released segments, as the sign-off levels
+``segment_eco`` and ``segment_s24_eco`` (Segment Specification, section
+16). The tiles and the released levels ``tile``, ``segment``, ``tile_s24``
+and ``segment_s24`` are unchanged: the release run wrote release 1.3's
+databases at every stage of them.
+
+1.1 Faults
+----------
+
+- An address handshake could complete while the ``clk`` side entered
+  reset and was then answered with SLVERR (Design Review, rows F-1 and
+  G-1). The strip now passes the ``rst_n`` sample through two more ``clk``
+  stages, only the last of which resets the ``clk`` side, and the slave
+  raises READY only with the pin and every stage high. The ``clk`` side
+  takes its reset values two edges later than in release 1.3, and a remote
+  access accepted before the reset gets its own response where that comes
+  by edge c + 4 (Interface Specification, section 5.3).
+- The A boundary bank followed CEA1 whatever slice 0's AREG, so a chain
+  stalled by CEA2 across the boundary skipped a sample (row F-2). The bank
+  now loads with ``west_cea2[0]`` at AREG = 1 and 0 and with
+  ``west_cea1[0]`` at AREG = 2 and 3, chosen by a staged copy of slice 0's
+  AREG[1] kept in the strip (Segment Specification, section 16.2).
+
+1.2 The ECO
+-----------
+
+The RTL, bench and model changes are patches in eco/, which ``make
+eco-source`` applies to a copy of the sources. The released sources stay as
+they are, so ``make`` still rebuilds release 1.3. flow/eco/ synthesises the
+patched RTL with the segment's own script, copies the cones of the nine
+changed register and clock-gate inputs into the released final database,
+sweeps the gates left without loads, places the new cells in filler
+sites, pads the copied READY cones for hold, and routes the changed nets
+below M7 with every other net held, in rounds that keep the router off
+each marker of its own rule check. Sign-off's ``frozen`` check holds
+ports, pins, pin order, outline, placement and clock tree, with the removed
+cells and the five new flops excepted, and layers V6 to M9. The figures
+against the targets of the Segment Specification, section 16.4, are
+listed below; they are the same in the release run as in the development
+runs E6 and E7.
+
+===============  ===========  ===============
+Figure           segment_eco  segment_s24_eco
+===============  ===========  ===============
+cells_added      62 (62)      63 (63)
+cells_removed    16 (16)      17 (17)
+cells_resized    0 (0)        0 (0)
+cells_moved      0 (0)        0 (0)
+nets_rerouted    114 (114)    116 (116)
+===============  ===========  ===============
+
+The targets are in brackets. Die, outline and utilization are the released
+segments' (57.6% and 58.0% over all levels).
+
+1.3 Hand-off
+------------
+
+The hand-off of release 1.4 holds the ECO levels with the released tiles:
+``make ECO=1 handoff`` writes ``tile`` and ``segment_eco`` into
+build/handoff_eco, and ``make ECO=1 handoff VARIANT=s24`` writes
+``tile_s24`` and ``segment_s24_eco`` into build/handoff_s24_eco
+(Integration Notes, section 9). The tiles' views are release 1.3's. The
+segment's pins, abstract and outline are unchanged; its netlist, parasitics,
+timing views and layout are the ECO's. Chain 1 holds the ECO's five new
+strip flops (1,939 flops at 28 slices, 1,667 at 24), and its output is now
+the complement of what was shifted in (Integration Notes, section 7). The
+``clk`` side takes its reset values two edges later than in release 1.3,
+and the port first accepts two edges later after ``rst_n`` (Interface
+Specification, section 5.3).
+
+1.4 Release run
+---------------
+
+The release run is one ``make signoff`` of all six levels in a fresh clone
+of commit 0b835c9, beside the lock, into an empty build folder with no
+stage copied in: the released levels at 8 threads beside the derivative's
+at 4, each pair's ECO level after the pair (runs T36, S35, E10, T37, S36
+and E11, runs/release_run_1_4.rst). It ran 16,575 s and ended with SIGNOFF
+PASS at every level (``tile`` 28 checks, ``segment`` 30, ``segment_eco``
+31, ``tile_s24`` 27, ``segment_s24`` 30, ``segment_s24_eco`` 31) and no
+failed step. Every project check passed at every level that it serves,
+with its bad inputs.
+
+Every stage equalled the committed lists: the four released levels release
+1.3's (21, 28, 21 and 28 stages), and the ECO levels those of runs E6 and
+E7 (12 stages each). From other clones beside the lock, on the release
+run's build, ``signoff run --record`` gave SIGNOFF PASS at all six levels
+and left runs/signoff.csv unchanged, and ``signoff run --release`` gave
+SIGNOFF PASS at all six (28, 30, 31, 27, 30 and 31 checks, lock and record
+included), with signoff/pending empty.
+
+The ECO levels' figures are those of runs E6 and E7 (runs/functional_eco.rst,
+section 3): setup at SS +79.6 and +32.4 ps, hold at FF +9.7 and +4.6 ps,
+power 80.12 and 67.75 mW, static IR drop 0.54% and 0.82%.
+
+1.5 Known limitations
+---------------------
+
+The following were noticed in release 1.4 and left alone:
+
+- ``segment_s24_eco``'s setup at SS is +32.4 ps (+73.4 ps in
+  ``segment_s24``), on the path from ``rst_n`` to the slave's READY
+  registers through the delay cells that the ECO added for hold.
+- The ECO's route needs rounds, because the router holds the other nets'
+  wires at the LEF's spacing only and does not judge the corner-spacing
+  and end-of-line rules against them; sign-off's routing check does.
+- A mutant that drops one of the three reset stages from the slave's READY
+  term would survive the bench, whose pulses are two cycles or more long,
+  the specification's minimum; none is drawn.
+- The ``cfg_clk`` root delay chain and the latest tile clock pin at FF
+  (246.6 ps at 28 slices, 243.4 ps at 24, against 250 ps) are as in
+  release 1.3.
+- Plain ``make handoff`` writes release 1.3's views; release 1.4's are
+  ``make ECO=1 handoff``.
+
+2. Release 1.3
 ==============
 
 Release 1.3 is commit 190590d. It adds a 24-slice derivative of the
@@ -41,7 +162,7 @@ section 15). The 28-slice levels are unchanged: their release run wrote
 release 1.2.1's databases at every stage, so their views, figures and
 hand-off are release 1.2.1's.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes that apply to both variants are listed below.
@@ -74,7 +195,7 @@ The changes that apply to both variants are listed below.
   (run S30, runs/derivative_s24.rst). The released segment's guides are
   unchanged.
 
-1.2 Derivative figures
+2.2 Derivative figures
 ----------------------
 
 The derivative's figures from the release run (runs T35 and S34, which
@@ -108,7 +229,7 @@ Hold delay cells a tile                851                   948
 The derivative's limits set no power goal; its power is reported. The
 segment bench checks 24 MAC a cycle at 24 slices.
 
-1.3 Release run
+2.3 Release run
 ---------------
 
 The release run is one ``make signoff`` of all four levels in a fresh
@@ -132,7 +253,7 @@ checks, lock and record included), with signoff/pending empty.
 The commits after 190590d change only documents, records and CI's
 installation of pytest (``.ci/run``), which no stage or check reads.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
 The following were noticed in release 1.3 and left alone:
@@ -154,7 +275,7 @@ The following were noticed in release 1.3 and left alone:
 - The segment clock check's must-pass case reads its patch offsets from
   odb's raw wire data, which depends on odb's internal encoding.
 
-2. Release 1.2.1
+3. Release 1.2.1
 ================
 
 Release 1.2.1 is commit 0715bb0. It closes release 1.2's one miss, the
@@ -163,7 +284,7 @@ against 58% +- 0.5 with every other target held. The tiles, RTL,
 constraints and testbench are those of release 1.2, and the tile's
 databases equal release 1.2's at every stage.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The segment's floorplan and routing changed as follows (run S25,
@@ -202,7 +323,7 @@ Strip's own ``clk`` skew at SS     28.7 ps      21.9 ps
 Latest tile clock pin at FF        241.6 ps     246.6 ps
 =================================  ===========  =============
 
-2.2 Release run
+3.2 Release run
 ---------------
 
 The release run is one ``make signoff`` in a fresh clone of commit 0715bb0
@@ -227,7 +348,7 @@ The hand-off views, the breakdown tables of doc/generated/, the pin table
 and the segment's picture come from this run's databases. The commits from
 0715bb0 to b8f7780 change only documents, records and runs/checksums/.
 
-2.3 Against release 1.1.1
+3.3 Against release 1.1.1
 -------------------------
 
 The figures of release 1.1.1 (runs T16 and S18) that differ from those of
@@ -249,7 +370,7 @@ Static IR drop, tile               0.24%          0.20%
 Static IR drop, segment            1.37%          0.54%
 =================================  =============  =============
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
 The following were noticed in release 1.2.1 and left alone:
@@ -281,7 +402,7 @@ The following were noticed in release 1.2.1 and left alone:
   lies above its maximum at FF (Integration Notes, section 4.1), as
   OpenROAD's timing-model writer takes them.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 is commit 7e0019b. It recovers power on the locked workload,
@@ -289,7 +410,7 @@ with goals of at most 5.67 mW a tile and 82.2 mW for the segment and every
 other target held. With the same locked testbench, the power of the
 sustained workload falls by about 12% at both levels.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are listed below, each with its saving measured on the tile's
@@ -344,7 +465,7 @@ The testbench (locked since), the constraints, the tile's outline, slots and
 pins, the segment's pin order and grid settings, and every register's
 contents did not change.
 
-3.2 Miss
+4.2 Miss
 --------
 
 The segment's utilization over all levels is 57.1%, outside the 58% +- 0.5
@@ -357,7 +478,7 @@ tracks, the static IR drop at the output port buffers above the top tile
 30) or the routing (runs/segment_utilization.rst). The miss stood in
 signoff/pending with that cause until release 1.2.1 closed it.
 
-3.3 Release run
+4.3 Release run
 ---------------
 
 The release run is one ``make signoff`` in a fresh clone of commit 7e0019b
@@ -386,14 +507,14 @@ Release 1.2 stays buildable from its own commit with ``git checkout
 7e0019b`` in a fresh clone and ``make signoff`` into an empty build folder.
 Its run fails only ``make segment-check-final``, on its 57.1%.
 
-4. Release 1.1.1
+5. Release 1.1.1
 ================
 
 Release 1.1.1 is commit 1f00f8b. It measures power on the sustained
 workload. The RTL, the constraints, the flow and the tile and segment
 databases did not change.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes are as follows:
@@ -432,7 +553,7 @@ takes the added area first (5.292 µm, aspect 7.72), the strip keeps
 12.15 µm, and the floorplan check holds 58% within 0.5 points (a case at
 59.9% fails it).
 
-4.2 Release run
+5.2 Release run
 ---------------
 
 The release run is one ``make signoff`` in a fresh clone of commit 1f00f8b
@@ -470,13 +591,13 @@ Its flow, RTL and constraints are unchanged there. Only its sign-off's lock
 check compares with today's lock, which has since gained the power goals and
 the testbench.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 re-outlines the segment at 58% and gives it a clock spine of its
 own. The RTL, the tile and its flow are those of release 1.0.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes against release 1.0 are as follows:
@@ -506,7 +627,7 @@ The changes against release 1.0 are as follows:
 - The segment's ECO gives each output port with less than 12 ps of setup
   slack on the views a faster threshold on its port buffer.
 
-5.2 Release runs
+6.2 Release runs
 ----------------
 
 Release 1.1 took two release runs, each one ``make signoff`` in a fresh
@@ -543,7 +664,7 @@ The commits that followed aeea921 in this release change only documents and
 records, and empty signoff/pending. No setting, flow script, constraint, RTL
 or limits file differs.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is commit 692489a. Its release run is one ``make signoff`` in a

@@ -103,4 +103,10 @@ E6    segment_eco  sign-off      +79.6   0         +9.7 FF   0         0        
 E7    seg_s24_eco  sign-off      +32.4   0         +4.6 FF   0         0        7,496 own     660.3      3fb540b  functional_eco
 E8    segment_eco  ECO stages    n/a     n/a       n/a       0         not run  8,254 own     not kept   3fb540b  functional_eco
 E9    seg_s24_eco  ECO stages    n/a     n/a       n/a       0         not run  7,496 own     not kept   3fb540b  functional_eco
+T36   tile         sign-off      +5.1    0         +6.2 FF   0         0        17,892        2,109.0    0b835c9  release_run_1_4
+S35   segment      sign-off      +79.6   0         +9.7 FF   0         0        8,208 own     712.9      0b835c9  release_run_1_4
+E10   segment_eco  sign-off      +79.6   0         +9.7 FF   0         0        8,254 own     717.5      0b835c9  release_run_1_4
+T37   tile_s24     sign-off      +5.0    0         +8.3 FF   0         0        17,903        2,109.9    0b835c9  release_run_1_4
+S36   segment_s24  sign-off      +73.4   0         +5.2 FF   0         0        7,450 own     655.8      0b835c9  release_run_1_4
+E11   seg_s24_eco  sign-off      +32.4   0         +4.6 FF   0         0        7,496 own     660.3      0b835c9  release_run_1_4
 ====  ===========  ============  ======  ========  ========  ========  =======  ============  =========  =======  =================
