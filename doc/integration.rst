@@ -679,8 +679,8 @@ side has finished the access whose response was discarded, and after
 ``rst_n`` ends nothing until the ``clk`` side reports that the
 configuration bus is empty (Interface Specification, section 5.3). An
 access presented in the first cycle after a reset ends is therefore held
-off and then served normally. The outcome of a transfer in flight at each reset is given in the
-Segment Specification, section 6.
+off and then served normally. The outcome of a transfer in flight at each
+reset is given in the Segment Specification, section 6.
 
 Tile k leaves reset k+1 cycles after the strip, and its west inputs are
 ignored until then, so operands sent to tile k before cycle m+4+k are lost.
